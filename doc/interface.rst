@@ -1,0 +1,549 @@
+Interface specification
+=======================
+
+The engine takes Ethernet frames on two ingress streams, looks up the
+destination station, rewrites every frame as an A-MSDU subframe, collects the
+subframes of one station and TID in an aggregation buffer and sends each closed
+A-MSDU, behind its 26-byte QoS Data header, on one of two egress streams with a
+64-bit descriptor. Configuration arrives in-band on ingress 0. This page gives
+everything that is seen at the ports, and it is the reference that the
+testbench and the reference model are written from.
+
+All ports are synchronous to ``clk``. Byte ``k`` of a 128-bit stream beat is
+``tdata[8k+7:8k]`` and is the earlier byte on the wire, as usual for
+AXI4-Stream. Multi-byte fields inside a beat are little-endian unless a table
+says otherwise.
+
+Ports
+-----
+
+Every stream port is on the south edge, west to east in the order of this
+table, each bus LSB first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``ig0_tdata``, ``ig0_tkeep``
+     - in
+     - 128, 16
+     - Ingress 0 data and byte enables
+   * - ``ig0_tuser``
+     - in
+     - 2
+     - Bit 0 on the first beat: configuration packet. Bit 1 on the last beat:
+       drop this frame
+   * - ``ig0_tlast``, ``ig0_tvalid``
+     - in
+     - 1, 1
+     - Ingress 0 handshake
+   * - ``ig0_tready``
+     - out
+     - 1
+     - Ingress 0 ready
+   * - ``ig1_*``
+     - 
+     - 
+     - Ingress 1, the same set of ports
+   * - ``eg0_tdata``, ``eg0_tkeep``
+     - out
+     - 128, 16
+     - Egress 0 data and byte enables
+   * - ``eg0_tlast``, ``eg0_tvalid``
+     - out
+     - 1, 1
+     - Egress 0 handshake
+   * - ``eg0_tready``
+     - in
+     - 1
+     - Egress 0 ready
+   * - ``eg1_*``
+     - 
+     - 
+     - Egress 1, the same set of ports
+   * - ``desc_data``
+     - out
+     - 64
+     - Descriptor of an A-MSDU
+   * - ``desc_valid``
+     - out
+     - 1
+     - Descriptor handshake
+   * - ``desc_ready``
+     - in
+     - 1
+     - Descriptor ready
+   * - ``clk``
+     - in
+     - 1
+     - 1.0 GHz in operation, 100 MHz during scan shift (west edge)
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asynchronous at the pin (west edge)
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in operation (west edge)
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs (west edge)
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs, low in operation until the chains are stitched
+       (west edge)
+
+Every input is captured in a register next to its pin, and every output is
+driven by a register next to its pin. ``tkeep`` on ingress is all ones on every
+beat but the last, where it is contiguous from byte 0 and not zero. The
+engine's own ``tkeep`` on egress follows the same rule.
+
+Ingress frames
+--------------
+
+A frame is an Ethernet frame without preamble and FCS: destination address
+(DA, bytes 0 to 5), source address (SA, bytes 6 to 11), an optional 802.1Q tag
+(type 0x8100 in bytes 12 and 13, TCI in bytes 14 and 15), then the type or
+length field (two bytes, big-endian) and the payload. Only one tag is
+recognized. A frame of type 0x88A8 or any other value is taken as untagged.
+
+The field after SA (after the tag, if there is one) is a length when its value
+is 1,500 or less, and an EtherType otherwise.
+
+Frames are dropped in these cases. A dropped frame leaves no trace in any
+buffer, context or output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Where it is detected
+   * - Runt: ``tlast`` on the first beat
+     - Before the lookup
+   * - ``tuser[0]`` on the first beat of ingress 1
+     - Before the lookup
+   * - ``tuser[1]`` on the last beat
+     - At the last beat
+   * - DA matches neither candidate entry of the station table
+     - At the header beat
+   * - MSDU length above the effective maximum (see Registers)
+     - While the frame is written
+   * - Tagged frame of fewer than 18 bytes
+     - At the last beat
+   * - Length field larger than the bytes that follow it
+     - At the last beat
+
+Every frame, also a dropped one, is taken from ingress in full. Bytes after the
+end of the MSDU that a length field gives (Ethernet padding) are discarded.
+
+TID
+---
+
+The TID is taken once for each frame from its first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - TID
+   * - Tagged
+     - ``PCP_MAP`` entry of PCP (byte 14, bits 7 to 5)
+   * - Untagged, EtherType 0x0800 (IPv4)
+     - ``DSCP_MAP`` entry of DSCP (byte 15, bits 7 to 2)
+   * - Untagged, EtherType 0x86DD (IPv6)
+     - ``DSCP_MAP`` entry of DSCP (byte 14 bits 3 to 0, then byte 15 bits 7
+       and 6)
+   * - Anything else, length-encoded frames too
+     - 0
+
+Station table
+-------------
+
+The station table has 2,048 entries in eight banks of 256. An entry is 64
+bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - valid
+   * - 62:59
+     - key index
+   * - 58:48
+     - station index
+   * - 47:0
+     - MAC address, with the first byte on the wire in bits 47:40
+
+Each DA has two candidate entries. Both hashes are computed over the six DA
+bytes in wire order, most significant bit of each byte first, with an initial
+value of zero, no reflection and no final XOR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hash
+     - Polynomial
+     - Known as
+     - Check value over "123456789"
+   * - ``hash_a``
+     - 0x1021
+     - CRC-16/XMODEM
+     - 0x31C3
+   * - ``hash_b``
+     - 0x8005
+     - CRC-16/UMTS
+     - 0xFEE8
+
+Candidate A is row ``hash_a[7:0]`` of bank ``hash_a[10:8]``. Candidate B is row
+``hash_b[7:0]`` of bank ``hash_a[10:8] ^ {hash_b[10:9], 1}``. Because the XOR
+term is odd, the two banks always differ. A frame takes the station and key
+index of the candidate whose entry is valid and whose MAC address equals its
+DA, and candidate A when both match. Software places each entry in one of its
+two candidates.
+
+The lookup of a frame starts at its header beat. Results are the same whatever
+bank holds the entry and whatever the other pipe does.
+
+Configuration packets
+---------------------
+
+A frame on ingress 0 whose first beat has ``tuser[0]`` set is a configuration
+packet. Every beat of it is one 16-byte command, executed in order. A beat
+whose ``tkeep`` is not all ones is ignored, and so is the last beat when it
+has ``tuser[1]`` set. Commands before it have taken effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Register write (byte 0 = 0x01)
+     - Table write (byte 0 = 0x02)
+   * - 1
+     - register address
+     - 0
+   * - 3:2
+     - 0
+     - table address: bank in bits 10:8, row in bits 7:0
+   * - 15:8
+     - value, bits 7:0 in byte 8
+     - entry, bits 7:0 in byte 8
+
+Any other value of byte 0 is no operation. A configuration packet takes no
+lookup and produces no output. The frame that follows a configuration packet on
+ingress 0 sees every write of that packet: its header beat is not accepted
+until all of them have taken effect. Frames on ingress 1 see a write either
+before or after it takes effect, and the order between them is free.
+
+Registers
+---------
+
+Registers are written only by configuration packets, are not readable, and
+take their reset value at every reset. Unlisted addresses and unused bits are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``AMSDU_LIMIT``
+     - 11:0
+     - 3839
+     - Largest A-MSDU in bytes, without the 26-byte header. Values above 3,839
+       read as 3,839, values below 64 as 64
+   * - 0x01
+     - ``MAX_MSDU``
+     - 11:0
+     - 2304
+     - Largest MSDU in bytes. Values above 2,304 read as 2,304
+   * - 0x02
+     - ``MAX_SUBFRAMES``
+     - 5:0
+     - 16
+     - Subframes in an A-MSDU. Zero reads as 1
+   * - 0x03
+     - ``TIMEOUT``
+     - 15:0
+     - 4096
+     - Cycles from opening a context to its close. Zero reads as 1
+   * - 0x04
+     - ``PCP_MAP``
+     - 31:0
+     - 0x76543210
+     - TID of PCP ``p`` in bits ``4p+3:4p``
+   * - 0x08 to 0x0B
+     - ``DSCP_MAP0`` to ``DSCP_MAP3``
+     - 63:0
+     - DSCP / 8
+     - TID of DSCP ``16k+i`` in bits ``4i+3:4i`` of ``DSCP_MAPk``
+   * - 0x10 to 0x13
+     - ``BSSID0`` to ``BSSID3``
+     - 47:0
+     - 0
+     - BSSID of radio 0 to 3, first byte on the wire in bits 47:40
+
+The effective maximum MSDU length is ``min(MAX_MSDU, AMSDU_LIMIT - 14)``, so an
+empty context always admits a frame of that size. Both values are sampled once
+for each frame at its header beat, so a write during a frame never acts on that
+frame. Station index bits 10:9 select the radio and so the BSSID.
+
+Subframes
+---------
+
+A frame becomes one A-MSDU subframe, as in the A-MSDU format of IEEE 802.11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Subframe
+     - MSDU length
+   * - EtherType ``T``, payload ``P``
+     - DA, SA, Length (big-endian), AA AA 03 00 00 00, ``T``, ``P``
+     - ``len(P) + 8``
+   * - Length ``N``, data ``D`` (first ``N`` bytes after the field)
+     - DA, SA, Length ``N`` (big-endian), ``D``
+     - ``N``
+
+The Length field holds the MSDU length. A VLAN tag is removed in both cases.
+Subframes follow each other padded to a multiple of 4 bytes, counted from the
+start of the first subframe. The last subframe of an A-MSDU carries no pad, so
+a pad is written only when the next frame joins.
+
+Aggregation buffer and A-MSDU
+-----------------------------
+
+Each context owns one 4,096-byte buffer. Byte ``b`` of the A-MSDU is byte
+``b mod 16`` of row ``b / 16``. The buffer holds the 26-byte QoS Data header
+in bytes 0 to 25 and the first subframe from byte 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 1:0
+     - Frame control
+     - 0x88, 0x02 (QoS Data, From DS)
+   * - 3:2
+     - Duration
+     - 0
+   * - 9:4
+     - Address 1
+     - MAC address of the station entry
+   * - 15:10
+     - Address 2
+     - ``BSSID`` of the station's radio, read at close
+   * - 21:16
+     - Address 3
+     - ``BSSID`` of the station's radio, read at open
+   * - 23:22
+     - Sequence control
+     - 0, filled in by the radio MAC
+   * - 24
+     - QoS control, low byte
+     - TID in bits 3:0, A-MSDU present (0x80)
+   * - 25
+     - QoS control, high byte
+     - 0
+
+Software changes a ``BSSID`` register only while no context of that radio is
+open. Otherwise addresses 2 and 3 can differ.
+
+The A-MSDU length is 26 plus the bytes of all subframes and the pads between
+them. It is at most 26 + 3,839 = 3,865 bytes.
+
+Contexts
+--------
+
+A context collects the subframes of one (station index, TID). There are
+``NUM_CONTEXTS`` of them. A context records the station index, key index, TID
+and MAC address of the frame that opened it.
+
+A frame whose lookup found (station, key, MAC) with TID ``t`` goes as follows,
+at its header beat:
+
+1. If an open context has the same station index and TID but another MAC
+   address or key index, that context is closed, and the frame continues at
+   step 3. The new context gets the new entry, so no frame leaves under a
+   stale address or key.
+2. If an open context has the same station index, TID, MAC address and key
+   index, and ``A + pad(A) + 14 + M <= AMSDU_LIMIT`` holds for its A-MSDU
+   bytes ``A`` (without the header) and the effective maximum ``M``, the
+   frame joins it. If the condition fails, that context is closed, and the
+   frame continues at step 3.
+3. A free context is opened for the frame. If none is free, the oldest open
+   context that no pipe is writing is closed, and the frame waits until a
+   context is free.
+
+``pad(A) = (4 - A mod 4) mod 4``. A new context is provisional until its first
+frame is complete. If that frame is dropped, the context is free again, and a
+context without a subframe is never closed or sent.
+
+A context closes, always between frames:
+
+* right after a frame completes, when its subframe count reaches
+  ``MAX_SUBFRAMES``, or when a frame of the effective maximum could no longer
+  join;
+* when ``TIMEOUT`` cycles have passed since it was opened, once no frame is
+  being written into it;
+* in steps 1 to 3 above.
+
+A closing context writes its header and its last partial row into its buffer,
+and is then queued for egress. It is free again once egress has read its last
+row.
+
+Egress and descriptor
+---------------------
+
+Closed A-MSDUs are queued in close order. Each egress port sends one A-MSDU at
+a time. A free port takes the oldest queued A-MSDU that may start. An A-MSDU
+may not start while an older one of the same station index and TID is queued
+or still being sent on the other port (until its last beat is accepted), so
+A-MSDUs of one station and TID leave in order. Others may pass it. When both
+ports are free in one cycle, port 0 takes the oldest A-MSDU that may start and
+port 1 the next.
+
+Beat ``k`` of an A-MSDU on egress carries row ``k`` of its buffer. ``tkeep`` is
+all ones except on the last beat, where it has ``length mod 16`` ones (16 when
+that is zero), and ``tlast`` marks the last beat.
+
+One descriptor is issued for each A-MSDU when it is assigned to its egress
+port. ``desc_valid`` never waits for the egress port's ``tready``, and egress
+``tvalid`` never waits for ``desc_ready``. A port takes its next A-MSDU only
+once its previous descriptor has been accepted. Descriptors leave in the order
+in which their A-MSDUs were assigned, port 0 first when both are assigned in
+one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - station index
+   * - 14:11
+     - key index
+   * - 18:15
+     - TID
+   * - 30:19
+     - A-MSDU length in bytes, header included
+   * - 36:31
+     - subframe count
+   * - 37
+     - egress port
+   * - 41:38
+     - context
+   * - 63:42
+     - zero
+
+Throughput
+----------
+
+Each ingress pipe takes one beat a cycle while the two pipes feed different
+contexts, less at most one cycle for each frame (header growth). Egress keeps
+up with ingress only while every A-MSDU satisfies
+
+.. math::
+
+   26 + \sum S \le 16 \sum (N + 1)
+
+with ``S`` the bytes of a subframe (pad included) and ``N`` the number of
+beats of its frame. A-MSDUs of one to three subframes whose frames fill their
+last beat break it, because the 128-bit egress ports carry no more. Then the
+buffers fill and ingress stalls. Both egress ports together carry two beats a
+cycle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Station bank
+     - Lookups of both pipes in one cycle
+     - Pipe 0 first. Both results keep the fixed lookup latency
+   * - Station bank
+     - Lookup and table write
+     - The lookup first. The write waits for a free cycle of its bank
+   * - Station entry
+     - Lookup on ingress 1 and a table write of the same entry
+     - Free: the lookup sees the old or the new entry
+   * - Context
+     - Both pipes' header beats for one (station, TID) in one cycle
+     - Pipe 0 first. Pipe 1 waits until pipe 0's frame completes or is
+       dropped, then joins if it fits
+   * - Context
+     - Both pipes need a new context and one is free
+     - Pipe 0 takes it. Pipe 1 waits for the next
+   * - Context
+     - A frame is being written when the context times out
+     - The close waits for the end of the frame
+   * - Buffer
+     - Pipe write, contexts unit write and egress read
+     - Never at once: a pipe writes only an open context it owns, the
+       contexts unit writes only a closing one, egress reads only a closed one
+   * - Egress port
+     - Two A-MSDUs may start
+     - The older first, subject to the order rule above
+   * - Descriptor
+     - Both ports assigned in one cycle
+     - Port 0's descriptor first
+   * - Registers
+     - Write while frames pass on ingress 1
+     - Free: each frame sees the value at its header beat, old or new
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer and two distribution stages, and then
+resets the control state synchronously. Buffers and the data path are not
+reset. When the reset ends, each station bank clears the valid bit of its 256
+rows, all banks at once, in 256 cycles. Registers return to their reset
+values, all contexts are free, all queues are empty, and an A-MSDU that was
+leaving is cut off: ``tvalid`` and ``desc_valid`` fall with the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - ``rst_n`` low, least
+     - 4 (2 synchronizer + 2 distribution stages)
+   * - From ``rst_n`` low to ``tready``, ``tvalid`` and ``desc_valid`` low,
+       at most
+     - 5
+   * - From ``rst_n`` high to ``tready`` high
+     - 261 (4 stages, 256 clear cycles, 1 port register)
+   * - Minimum reset length, ``rst_n`` low to the first accepted beat
+     - 4 + 261 = 265
+
+No port accepts a transfer while the logic behind it is in reset or during the
+table clear: ``ig0_tready`` and ``ig1_tready`` are low, and ``eg*_tvalid`` and
+``desc_valid`` are low. A frame whose beats were being sent when reset came
+must be sent again from its first beat. In the first cycle in which ``tready``
+is high, a beat is accepted normally, and a lookup of an entry written before
+the reset misses.
+
+Scan
+----
+
+``scan_en`` is 0 in operation. With ``scan_en`` at 1 the clock runs at 10 ns,
+every clock gate is open, and each of the 16 chains shifts one bit a cycle
+from ``scan_in[i]`` to ``scan_out[i]``. ASAP7 scan flip-flops have only an
+inverted output, so a chain inverts its data at each flip-flop.

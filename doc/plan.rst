@@ -1,0 +1,122 @@
+Design plan
+===========
+
+Dresden-HCE converts Ethernet frames into A-MSDU subframes and aggregates them
+per station and TID for the four radio MACs of a Wi-Fi 7 access point. It is
+one flat block in ASAP7 with one 1.0 GHz clock, two 128-bit ingress pipes, an
+eight-bank station table, ``NUM_CONTEXTS`` aggregation buffers and two 128-bit
+egress ports. What the ports do is specified in the interface specification
+(doc/interface.rst). This page describes how the block is built: its units,
+the interfaces between them, the lookup pipeline, clocking and reset, the
+floorplan and the main sizes and margins.
+
+Units
+-----
+
+The top ``hce`` holds the reset synchronizer and three groups of units. Each
+group is one module, so that each can be built and tested on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+     - Function
+   * - ``hce_front``
+     - ``hce_parser`` (x2), ``hce_lookup`` with eight ``hce_bank`` wrappers
+       around ``hce_sram_256x64``, ``hce_config``
+     - Port registers and skid buffers, drops before the lookup, TID, station
+       lookup with a result FIFO of 4 per pipe, configuration packets,
+       registers and table writes
+   * - ``hce_aggregate``
+     - ``hce_converter`` (x2), ``hce_contexts``, ``hce_write_xbar``
+     - Delay line, byte rotator and merge into 16-byte rows, contexts with
+       their tail rows, join, open and close decisions, row writes to the
+       buffers
+   * - ``hce_drain``
+     - ``hce_buffer`` (``NUM_CONTEXTS``, each around ``hce_sram_256x128``),
+       ``hce_flush``, ``hce_read_chain``, ``hce_egress`` (x2),
+       ``hce_descriptor``
+     - Buffers, egress queue and port assignment, the read chain with equal
+       latency, egress FIFOs and output registers, descriptors
+
+Shared cells stand behind wrappers of their own: ``hce_clock_gate`` (an
+ICGx1_ASAP7_75t_R with its test enable on ``scan_en``), ``hce_reset_sync`` and
+the two SRAM wrappers. Each wrapper's model writes a row rather than ORing it
+into the old contents, as the kit's fakeram model does.
+
+Interfaces between the groups
+-----------------------------
+
+Frames (front to aggregate, one set per pipe). A valid and ready stream of the
+frames that took a lookup, in order: runts, configuration packets and
+configuration packets on ingress 1 never appear on it. ``beat_data`` holds the
+raw bytes of the frame, a VLAN tag still in place. ``beat_count`` gives the
+valid bytes of the beat (1 to 16), ``beat_first`` and ``beat_last`` mark the
+frame's beats, and ``beat_drop`` marks a last beat that had ``tuser[1]`` set.
+On the first beat ``beat_tid``, ``beat_tagged``, ``beat_length_coded`` and
+``beat_type_length`` describe the frame. The TID already comes from the
+programmable maps.
+
+Lookup results (front to aggregate, one set per pipe). One result for each
+frame on the frame stream, in the same order. The aggregate side takes a
+result with ``result_ready`` when it takes the frame's first beat, and never
+takes a first beat while ``result_valid`` is low. ``result_hit`` is low for a
+frame whose DA matched no entry, and the frame is then dropped.
+
+Registers (front to aggregate). ``amsdu_limit``, ``max_msdu``,
+``max_subframes``, ``timeout`` and the four ``bssid`` values carry the
+registers after the clamps of the interface specification, so that the
+aggregate side never sees a value out of range.
+
+Buffer writes (aggregate to drain). Each pipe has a broadcast row write
+(``write_valid``, ``write_context``, ``write_row``, ``write_data``). The two
+pipes never write one context in the same cycle. The contexts unit has a local
+write (``local_valid`` one-hot by context, ``local_row``, ``local_data``) for
+row 0, the last partial row and nothing else. It writes only a closing
+context, which no pipe writes any more.
+
+Close and free (between aggregate and drain). ``close_valid`` is a pulse for a
+context whose closing writes have all been issued, with the figures of its
+descriptor. The drain starts no read of it earlier than its own write path
+needs to land those rows. ``free_valid`` is a pulse once the last row of a
+context has been read out of its macro, after which the aggregate side may
+open the context again and write its buffer in the next cycle.
+
+Station lookup pipeline
+-----------------------
+
+The lookup latency is counted from the edge that completes the header beat's
+handshake at the ingress port (edge ``t``, when it enters the port register)
+to the edge that loads station and key index at the converter side. It is 7
+cycles for every bank, with or without contention. The bound is 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - t
+     - Header beat in the port register
+   * - t+1
+     - Both hashes, bank and row registered
+   * - t+2
+     - Request crossbar, registered in the bank wrapper beside the macro
+   * - t+3
+     - Arbitration slot: the second of two requests to one bank
+   * - t+4
+     - Macro captures the address
+   * - t+5
+     - Read data registered under the macro row
+   * - t+6
+     - Return crossbar, registered in the lookup unit
+   * - t+7
+     - Both entries compared, result registered in the pipe's FIFO
+
+Runts are dropped before the lookup, so a pipe sends at most one lookup every
+two cycles, and because a frame's two candidates lie in different banks, a bank
+sees at most two requests in any two cycles. Each request is served by the
+macro in the first or second cycle after it reaches the bank wrapper, and its
+data is delayed accordingly, so the slot absorbs every conflict and the latency
+stays 7. Pipe 0 goes first when both pipes meet on one bank. A table write
+takes a macro cycle that no request needs, so it never delays a lookup.
