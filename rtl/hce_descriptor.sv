@@ -1,0 +1,132 @@
+// Descriptor queue of two entries, the head of which drives the port.
+// Both ports can be assigned in one cycle, port 0's descriptor going first.
+// A port has at most one descriptor waiting, so two entries always suffice.
+module hce_descriptor (
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   scan_en,
+
+  input  logic [1:0]                             push,
+  input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0]  push_context,
+  input  logic [1:0][10:0]                       push_station,
+  input  logic [1:0][3:0]                        push_key,
+  input  logic [1:0][3:0]                        push_tid,
+  input  logic [1:0][11:0]                       push_length,
+  input  logic [1:0][5:0]                        push_count,
+  output logic [1:0]                             pending,
+
+  output logic [63:0]                            desc_data,
+  output logic                                   desc_valid,
+  input  logic                                   desc_ready
+);
+
+  // descriptor words
+  logic [1:0][63:0] word;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      word[p] = '0;
+      word[p][10:0] = push_station[p];
+      word[p][14:11] = push_key[p];
+      word[p][18:15] = push_tid[p];
+      word[p][30:19] = push_length[p];
+      word[p][36:31] = push_count[p];
+      word[p][37] = 1'(p);
+      word[p][41:38] = push_context[p];
+    end
+  end
+
+  // queue order
+  logic        pop;
+  logic        keep_head;
+  logic        spare_valid;
+  logic [63:0] spare_data;
+  logic        head_load;
+  logic [63:0] head_next;
+  logic        spare_load;
+  logic [63:0] spare_next;
+  logic        spare_valid_next;
+  logic [63:0] first_push;
+
+  assign pop = desc_valid && desc_ready;
+  assign keep_head = desc_valid && !pop;
+  assign first_push = push[0] ? word[0] : word[1];
+
+  always_comb begin
+    head_load = 1'b0;
+    head_next = first_push;
+    spare_load = 1'b0;
+    spare_next = first_push;
+    spare_valid_next = spare_valid;
+    if (keep_head) begin
+      if (!spare_valid && (push[0] || push[1])) begin
+        spare_load = 1'b1;
+        spare_valid_next = 1'b1;
+      end
+    end else if (spare_valid) begin
+      head_load = 1'b1;
+      head_next = spare_data;
+      spare_load = push[0] || push[1];
+      spare_valid_next = push[0] || push[1];
+    end else begin
+      head_load = push[0] || push[1];
+      spare_load = push[0] && push[1];
+      spare_next = word[1];
+      spare_valid_next = push[0] && push[1];
+    end
+  end
+
+  // registers
+  logic head_clk;
+  logic spare_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      desc_valid <= keep_head || head_load;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  hce_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    desc_data <= head_next;
+  end
+
+  hce_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= spare_next;
+  end
+
+  // descriptor waiting, per port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        pending[p] <= push[p] || (pending[p] && !(pop && desc_data[37] == 1'(p)));
+      end
+    end
+  end
+
+  // two entries at most
+  assert property (@(posedge clk) disable iff (reset) !(keep_head && spare_valid && (push[0] || push[1])));
+  assert property (@(posedge clk) disable iff (reset) !(keep_head && push[0] && push[1]));
+  assert property (@(posedge clk) disable iff (reset) !(spare_valid && push[0] && push[1]));
+  assert property (@(posedge clk) disable iff (reset) !(push[0] && pending[0]) && !(push[1] && pending[1]));
+
+endmodule

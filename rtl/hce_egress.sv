@@ -1,0 +1,224 @@
+// One egress port: row reads, FIFO behind the read chain, output registers.
+// The port issues one row read a cycle for its current A-MSDU while it holds
+// a credit. Every read returns from the chain a fixed time later into the
+// FIFO, and the credits equal the FIFO depth, which covers the loop from a
+// pop through the next read to its data, so the port streams without gaps.
+// tready acts only on the output registers and the FIFO pop.
+module hce_egress #(
+  parameter int NUM_CONTEXTS = 8
+) (
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             scan_en,
+
+  input  logic                             start,
+  input  logic [hce_pkg::CONTEXT_BITS-1:0] start_context,
+  input  logic [11:0]                      start_length,
+  output logic                             idle_next,
+
+  output logic                             issue_valid,
+  output logic [hce_pkg::CONTEXT_BITS-1:0] issue_context,
+  output logic [7:0]                       issue_row,
+  output logic                             issue_last,
+
+  input  logic                             chain_valid,
+  input  logic [127:0]                     chain_data,
+
+  output logic [127:0]                     tdata,
+  output logic [15:0]                      tkeep,
+  output logic                             tlast,
+  output logic                             tvalid,
+  input  logic                             tready,
+
+  output logic                             last_accepted
+);
+
+  // Issue register to FIFO write is PAIRS + 5 cycles. A pop returns its
+  // credit at once, the next read leaves one cycle later and its row can be
+  // popped PAIRS + 6 cycles after that.
+  localparam int PAIRS = (NUM_CONTEXTS + 1) / 2;
+  localparam int DEPTH = PAIRS + 7;
+  localparam int CB = hce_pkg::CONTEXT_BITS;
+  localparam logic [3:0] LAST_ENTRY = 4'(DEPTH - 1);
+  localparam logic [3:0] FULL_CREDITS = 4'(DEPTH);
+
+  // current A-MSDU
+  logic          active;
+  logic [CB-1:0] context_q;
+  logic [7:0]    row;
+  logic [7:0]    last_row;
+  logic [3:0]    last_bytes;
+  logic [3:0]    credits;
+  logic          issue;
+  logic          issue_final;
+  logic [7:0]    start_last_row;
+
+  assign issue = active && credits != 4'd0;
+  assign issue_final = issue && row == last_row;
+  assign idle_next = !active || issue_final;
+  assign start_last_row = start_length[11:4] - 8'(start_length[3:0] == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (issue_final) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      context_q <= start_context;
+      row <= '0;
+      last_row <= start_last_row;
+      last_bytes <= start_length[3:0];
+    end else if (issue) begin
+      row <= row + 8'd1;
+    end
+  end
+
+  // issue register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= 1'b0;
+      issue_last <= 1'b0;
+    end else begin
+      issue_valid <= issue;
+      issue_last <= issue_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_context <= context_q;
+    issue_row <= row;
+  end
+
+  // credits and pointers
+  logic [3:0] issue_pointer;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [3:0] count;
+  logic       pop;
+
+  assign pop = count != 4'd0 && (!tvalid || tready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= FULL_CREDITS;
+      issue_pointer <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      credits <= credits - 4'(issue) + 4'(pop);
+      count <= count + 4'(chain_valid) - 4'(pop);
+      if (issue) begin
+        issue_pointer <= issue_pointer == LAST_ENTRY ? '0 : issue_pointer + 4'd1;
+      end
+      if (chain_valid) begin
+        write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 4'd1;
+      end
+    end
+  end
+
+  // FIFO entries
+  logic [DEPTH-1:0][127:0] entry_data;
+  logic [DEPTH-1:0]        entry_last;
+  logic [DEPTH-1:0][3:0]   entry_bytes;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic entry_clk;
+
+    hce_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (chain_valid && write_pointer == 4'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [127:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      data <= chain_data;
+    end
+
+    assign entry_data[e] = data;
+
+    // Last flag and byte count are known at the read, so they wait here
+    // from the issue on rather than travel with the row.
+    always_ff @(posedge clk) begin
+      if (issue && issue_pointer == 4'(e)) begin
+        entry_last[e] <= issue_final;
+        entry_bytes[e] <= last_bytes;
+      end
+    end
+  end
+
+  // output registers
+  logic [127:0] head_data;
+  logic         head_last;
+  logic [3:0]   head_bytes;
+  logic [15:0]  head_keep;
+  logic         output_clk;
+
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    head_bytes = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_pointer == 4'(e)) begin
+        head_data = entry_data[e];
+        head_last = entry_last[e];
+        head_bytes = entry_bytes[e];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      head_keep[b] = !head_last || head_bytes == 4'd0 || 4'(b) < head_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tvalid <= 1'b0;
+    end else if (pop) begin
+      tvalid <= 1'b1;
+    end else if (tready) begin
+      tvalid <= 1'b0;
+    end
+  end
+
+  hce_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    tdata <= head_data;
+    tkeep <= head_keep;
+    tlast <= head_last;
+  end
+
+  // end of A-MSDU at the port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_accepted <= 1'b0;
+    end else begin
+      last_accepted <= tvalid && tready && tlast;
+    end
+  end
+
+  // credits bound the FIFO
+  assert property (@(posedge clk) disable iff (reset) !(chain_valid && count == FULL_CREDITS && !pop));
+  assert property (@(posedge clk) disable iff (reset) !(start && !idle_next));
+
+endmodule
