@@ -120,3 +120,82 @@ macro in the first or second cycle after it reaches the bank wrapper, and its
 data is delayed accordingly, so the slot absorbs every conflict and the latency
 stays 7. Pipe 0 goes first when both pipes meet on one bank. A table write
 takes a macro cycle that no request needs, so it never delays a lookup.
+
+Clock and reset
+---------------
+
+There is one clock, ``clk``, at 1.0 ns in operation (mode ``func``) and 10 ns
+during scan shift (mode ``shift``). There are no other clock domains, so the
+only asynchronous input is ``rst_n``. It enters ``hce_reset_sync`` through two
+flip-flops and then passes two distribution stages, and the resulting
+``reset`` acts synchronously on the control state. No ASAP7 scan flip-flop has
+an asynchronous reset, which is why the reset is synchronous everywhere past
+the synchronizer. Data registers, the SRAMs and the tail rows are not reset.
+
+Every pipe stage's data registers and each context's registers sit behind an
+``hce_clock_gate``. Its test enable is ``scan_en``, so every gate is open during
+shift. The SRAM clock pins are taken off the clock net before the tree is built
+and hung on the register tree afterwards, because the tree builder would
+otherwise put them on a macro tree of their own, clocked well ahead of the
+registers that feed them.
+
+Floorplan
+---------
+
+The macros form one row along the north edge of the core, 84 um deep, away
+from the pins on the south edge. The eight station banks stand at the west end,
+two per column in four columns, as two mirrored pairs whose pins face a shared
+channel. The buffers follow to the east as mirrored pairs (R0 and MY), because
+fakeram pins all lie on one vertical edge. The channels between facing macros
+are at least 8 um wide and hold only the wrapper input registers and their
+hold buffers. Read registers and the read chain sit in a strip under the row,
+level with the read data pins.
+
+Below the row, the parsers, the lookup and the converters sit in the west half
+over the ingress pins. The write crossbar runs up into the buffer channels, the
+read chain runs east along the row, and the egress units and the descriptor
+sit in the east half over their pins. The ingress pins take the western 45% of
+the south edge, egress and descriptor the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Outline
+     - Rectangle, width to height 1.4 to 1, core 2 um inside each edge
+   * - Utilization
+     - Standard cells and macros fill 52% of the core at the floorplan
+   * - Signal layers
+     - M2 to M7 (M1 inside cells)
+   * - Grid
+     - M1 and M2 rails, M5 and M6 straps, M5 over the macros to their M4
+       supply pins, M7 straps
+   * - SoC grid
+     - M8 and M9 straps, supply pins on M9
+   * - Pins
+     - South edge on M5 and M7, west edge on M4 and M6, placed from the pin
+       order file flow/pin_order.txt
+   * - Macro orientation
+     - R0 and MY, pins facing their channel
+
+Sizes and margins
+-----------------
+
+The macros take 8 x 16.72 x 42.0 = 5,618 um2 for the station banks and
+``NUM_CONTEXTS`` x 16.72 x 84.0 um2 for the buffers, 11,236 um2 at 8 contexts,
+so 16,854 um2 together. Twelve macro columns of 16.72 um and six channels of
+8 um take 248.6 um of core width. The core is derived from the synthesized cell
+area A as (A + 16,854) / 0.52, and the die adds 2 um on each side at a ratio of
+1.4 to 1.
+
+The SRAM views are typical-only, so sign-off derates them by 10%. Their
+clock-to-output is 218 ps (240 ps derated), and their setup and hold are
+50 ps each. A read therefore leaves about 1,000 - 240 - 30 - 50 = 680 ps for the
+wire to the read register under the row, and every macro input needs about
+three HB1 hold cells at the fast corner, which is why the channels are kept
+free of other logic.
+
+The farthest station bank stands about 150 um from the lookup unit. The
+request and return crossbars each take one full cycle for that distance, and
+the lookup keeps one cycle of its bound of 8 in reserve.

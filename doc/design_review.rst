@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements. Each finding below comes with a concrete failing case, and the
+plan was changed before the RTL was written. A second round worked further
+cases through the plan (S1 to S6). Each row names the testbench run or the
+flow check that covers it. Bench runs are the ``+test=`` names of the
+top-level testbench (tb/README.rst lists them).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Header beats on both pipes in one cycle whose candidates share a
+       bank. With the bank serving pipe 1 a cycle later, pipe 1's result
+       arrives after its header has left a fixed delay line. A table write
+       after a configuration packet delays pipe 0 the same way.
+     - Fixed lookup latency of 7 with one arbitration slot. Runts are
+       dropped before the lookup, so a bank sees at most two requests in two
+       cycles. Table writes yield to lookups. A result FIFO of 4 per pipe.
+     - Bench run ``contention``: same-bank header beats for every
+       overlapping bank pair, back-to-back minimum frames, a table write
+       into the busy bank, a frame right after a configuration packet.
+   * - R2
+     - high
+     - With one chain register per buffer pair, buffers have different read
+       latencies, and rows of two buffers meet in the last stage when a port
+       moves from a far buffer to a near one.
+     - Every buffer has the same read latency. The read command is delayed by
+       the stages its data skips, and the egress credits count that depth.
+     - Bench run ``review``: close buffer 0 then the last buffer, and the
+       reverse, to one always-ready port, byte-compared.
+   * - R3
+     - high
+     - A context closes on its count or timeout while both pipes are busy.
+       Its Length and tail rows wait for a pipe slot while an idle egress
+       already reads the buffer.
+     - A closing state. The contexts unit writes row 0 and the last partial
+       row through a local write port, and only then queues the context.
+     - Bench run ``review``: count limits 1 and 2 and a timeout right after a
+       last beat with both pipes busy and one egress idle. Assertion in the
+       buffer wrapper that no buffer is read and written in one cycle.
+   * - R4
+     - medium
+     - A 64-byte frame that opens a context completes two more rows than it
+       has beats, so a burst to new stations stalls too often.
+     - Row 0 of the header is written by the contexts unit at close, never
+       by a pipe.
+     - Bench run ``workload``, which prints ``ingress_stall_excess``.
+   * - R5
+     - high
+     - A-MSDUs of one to three subframes whose frames fill their last beat
+       need more egress beats than ingress cycles.
+     - No design fix, because the port widths are fixed. The interface
+       specification states the condition 26 + sum(S) <= 16 x sum(N + 1).
+     - Bench run ``workload`` stays within it. Bench run ``review`` runs
+       outside it and prints ``ingress_stall_outside``.
+   * - R6
+     - medium
+     - A frame that opens a context and is then dropped leaves an empty
+       context that times out into a bare header with a count-0 descriptor.
+     - A new context is provisional until its first frame commits. A dropped
+       frame frees it, and a context without a subframe is never closed.
+     - Bench run ``review``: drops into a new context with free and with all
+       busy contexts. No egress data and no descriptor.
+   * - R7
+     - medium
+     - A register write in mid-frame raises the maximum MSDU so that an
+       A-MSDU overruns its buffer, or lowers the limit so that no context
+       admits any frame.
+     - Both registers are sampled once per frame at its header beat. The
+       effective maximum is min(MAX_MSDU, AMSDU_LIMIT - 14), so an empty
+       context always admits a frame of that size.
+     - Bench run ``review``: register writes while ingress 1 streams into a
+       nearly full context. Assertion in the contexts unit that the length
+       stays within the buffer.
+   * - R8
+     - medium
+     - The channels between facing buffers were to hold input registers,
+       hold buffers, read registers and chain gates, about 90% of their free
+       area.
+     - Channels hold only the wrapper input registers and their hold
+       buffers. Read registers and the chain sit in a strip under the row.
+       Halos are set in the floorplan script.
+     - Floorplan check in CI: channel cell density at most 60% after global
+       placement.
+   * - R9
+     - low
+     - Clearing the table through the request crossbar takes 512 cycles, not
+       256, so the reset length was derived wrongly.
+     - A clear counter in each bank wrapper, all banks at once. The reset
+       length is derived from it in the interface specification.
+     - Bench run ``reset``: the time ``tready`` stays low, and a lookup of an
+       entry written before the reset in the first cycle after it.
+   * - R10
+     - low
+     - A core of 255 by 182 um with a 2 um margin gives a die of 1.392 to 1.
+     - The die is 1.4 to 1, and the core is derived inside it at 52%.
+     - Floorplan check in CI: die ratio and utilization.
+   * - R11
+     - low
+     - A single 65-byte frame is padded to a multiple of 4 at the end of its
+       A-MSDU, so egress sends pad bytes after the last MSDU.
+     - Pads stand only between subframes. A pad is written when the next
+       frame joins.
+     - Bench run ``review``: last MSDU lengths of 1, 2 and 3 modulo 4, with
+       the descriptor length and the last ``tkeep``.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - S1
+     - high
+     - A station index is given to a new MAC address and key while its
+       context is open. A match on station and TID alone appends the new
+       station's frame to the old A-MSDU, which leaves with the old address
+       and key.
+     - A context keeps the MAC address and key index of its opening frame.
+       Same station and TID with another address or key closes it and opens a
+       new context.
+     - Bench run ``config``: an entry replaced while its context is open.
+   * - S2
+     - high
+     - A short A-MSDU of one station and TID starts on the free port while a
+       long earlier one of the same station and TID is still leaving on the
+       other port, so the radio receives newer frames first.
+     - An A-MSDU may not start while an older one of the same station and TID
+       is queued or still being sent. Others may pass it.
+     - Bench run ``review``: a throttled long A-MSDU and a short one right
+       behind it.
+   * - S3
+     - high
+     - A frame behind a configuration packet that adds its station is looked
+       up before the table write lands, because the write yields to pipe 1's
+       lookups, and the frame is dropped.
+     - After a configuration packet, ingress 0 accepts no header beat until
+       every write of the packet has taken effect.
+     - Bench run ``contention``: a frame right after the packet that adds its
+       station, with pipe 1 loading the bank.
+   * - S4
+     - medium
+     - If the descriptor waits for egress data to be accepted, or egress data
+       waits for the descriptor, a radio MAC that does the opposite hangs.
+     - ``desc_valid`` never waits for egress ``tready`` and egress ``tvalid``
+       never waits for ``desc_ready``. A port's next A-MSDU waits until its
+       previous descriptor is taken.
+     - Bench run ``backpressure``: MAC models that wait in each direction.
+   * - S5
+     - medium
+     - With one BSSID for four radios, stations of radios 1 to 3 get headers
+       with the wrong BSSID.
+     - One BSSID register for each radio, selected by station index bits
+       10:9.
+     - Bench run ``config``: stations on all four radios.
+   * - S6
+     - medium
+     - An 802.3 frame with a length field gets a SNAP header and keeps its
+       Ethernet padding, so the receiver discards it.
+     - A type or length value of 1,500 or less is kept as the Length, and
+       only that many bytes are copied.
+     - Bench run ``limits``: a 60-byte frame of length 38 with padding, and a
+       length field larger than the frame.
