@@ -1,0 +1,71 @@
+# Dresden-HCE build
+
+SHELL := /bin/bash
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+NUM_CORES ?= 8
+FLOW_NETLIST ?= build/synth/hce.v
+FLOW_SDC ?= $(firstword $(wildcard constraints/hce_flow.sdc) constraints/hce_func.sdc)
+FLOW_WORK ?= $(CURDIR)/build/flow
+PICTURE_EXE ?= openroad
+
+FLOW_INPUTS = $(FLOW_WORK)/inputs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hce/base
+FLOW_FILES = flow/config.mk flow/pin_order.txt $(wildcard flow/*.tcl)
+
+# The stock flow would rebuild its synthesis stage on every call, so its two
+# outputs are staged here and marked old for it.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_INPUTS)/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-inputs floorplan place ci-flow flow-picture check-floorplan test-check-floorplan
+
+# Inputs are copied only when their content differs, so a stage is redone
+# only when what it reads has changed.
+flow-inputs: $(FLOW_NETLIST) $(FLOW_SDC)
+	@mkdir -p $(FLOW_INPUTS) $(FLOW_RESULTS)
+	@for file in $(FLOW_FILES); do \
+	  cmp -s $$file $(FLOW_INPUTS)/$$(basename $$file) || cp $$file $(FLOW_INPUTS)/; \
+	done
+	@cmp -s $(FLOW_NETLIST) $(FLOW_INPUTS)/hce.v || cp $(FLOW_NETLIST) $(FLOW_INPUTS)/hce.v
+	@cmp -s $(FLOW_SDC) $(FLOW_INPUTS)/hce.sdc || cp $(FLOW_SDC) $(FLOW_INPUTS)/hce.sdc
+	@cmp -s $(FLOW_INPUTS)/hce.v $(FLOW_RESULTS)/1_2_yosys.v || cp -p $(FLOW_INPUTS)/hce.v $(FLOW_RESULTS)/1_2_yosys.v
+	@cmp -s $(FLOW_INPUTS)/hce.sdc $(FLOW_RESULTS)/1_2_yosys.sdc || cp -p $(FLOW_INPUTS)/hce.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/2_floorplan.odb
+
+place: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# placed design: checks, DEF and netlist for sign-off and equivalence
+$(FLOW_WORK)/hce_placed.def: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed.tcl
+	FLOW_WORK=$(FLOW_WORK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_placed
+
+$(FLOW_WORK)/hce_placed.png: $(FLOW_WORK)/hce_placed.def flow/picture.tcl
+	FLOW_WORK=$(FLOW_WORK) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl \
+	  > $(FLOW_WORK)/picture.log 2>&1
+
+flow-picture: $(FLOW_WORK)/hce_placed.png
+
+check-floorplan: $(FLOW_WORK)/hce_placed.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --pin-order flow/pin_order.txt \
+	  --floorplan-log $(FLOW_WORK)/logs/asap7/hce/base/2_1_floorplan.log
+
+# The check must reject a floorplan that breaks its rules, and name each fault.
+test-check-floorplan:
+	@! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	    --config flow/config.mk --pin-order tests/cases/bad_pin_order.txt > $(FLOW_WORK)/bad_floorplan.log
+	@for miss in "die ratio" "bank_a has no halo" "orientation MX" "on the east edge" \
+	    "out of order" "ingress pin" "chain 0 does not run"; do \
+	  grep -q "MISS.*$$miss" $(FLOW_WORK)/bad_floorplan.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan rejected the bad floorplan"
+
+ci-flow: place
+	$(MAKE) --no-print-directory $(FLOW_WORK)/hce_placed.def
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture

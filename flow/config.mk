@@ -1,0 +1,80 @@
+# Dresden-HCE layout settings for the ORFS flow
+
+export DESIGN_NAME = hce
+export DESIGN_NICKNAME = hce
+export PLATFORM = asap7
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# netlist and constraints, staged by the project Makefile
+export SYNTH_NETLIST_FILES = $(FLOW_DIR)/hce.v
+export SDC_FILE = $(FLOW_DIR)/hce.sdc
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners: slow for setup, fast for hold
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin, and the platform sets this list with a plain
+# assignment, so override it here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# floorplan
+export HCE_DIE_RATIO = 1.4
+export HCE_CORE_MARGIN = 2.0
+export HCE_UTILIZATION = 0.52
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# pins
+export HCE_PIN_ORDER = $(FLOW_DIR)/pin_order.txt
+export HCE_INGRESS_SHARE = 0.45
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+
+# scan
+export HCE_SCAN_CHAINS = 16
+export HCE_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# macros
+export HCE_MACRO_DEPTH = 84.0
+export HCE_CHANNEL_WIDTH = 8.0
+export HCE_PAIR_GAP = 1.0
+export HCE_HALO = 1.0
+export HCE_CHANNEL_DENSITY = 50
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = $(HCE_HALO) $(HCE_HALO)
+export MACRO_ROWS_HALO_X = $(HCE_HALO)
+export MACRO_ROWS_HALO_Y = $(HCE_HALO)
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# Stage inputs. The project Makefile copies each file here only when its
+# content changes, so these dates follow content and not checkouts.
+FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIR)/config.mk $(FLOW_DIR)/hce.v $(FLOW_DIR)/hce.sdc
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/layers.tcl \
+    $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_order.txt $(FLOW_DIR)/scan_swap.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/grid.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+.DEFAULT_GOAL :=
