@@ -123,7 +123,7 @@ buffer, context or output.
 
    * - Case
      - Where it is detected
-   * - Runt: ``tlast`` on the first beat
+   * - Runt: ``tlast`` on the first beat, also with ``tuser[0]`` set
      - Before the lookup
    * - ``tuser[0]`` on the first beat of ingress 1
      - Before the lookup
@@ -215,7 +215,9 @@ Configuration packets
 ---------------------
 
 A frame on ingress 0 whose first beat has ``tuser[0]`` set is a configuration
-packet. Every beat of it is one 16-byte command, executed in order. A beat
+packet. Like every frame it has at least two beats, so a packet with a single
+command carries a no-operation beat after it. Every beat is one 16-byte
+command, executed in order. A beat
 whose ``tkeep`` is not all ones is ignored, and so is the last beat when it
 has ``tuser[1]`` set. Commands before it have taken effect.
 
@@ -245,8 +247,9 @@ Registers
 ---------
 
 Registers are written only by configuration packets, are not readable, and
-take their reset value at every reset. Unlisted addresses and unused bits are
-ignored.
+take their reset value at every reset. Unlisted addresses and value bits above
+a register's field are ignored, and a clamp applies to the field as written
+(5,000 written to ``AMSDU_LIMIT`` leaves 904 in bits 11:0).
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +298,8 @@ ignored.
 
 The effective maximum MSDU length is ``min(MAX_MSDU, AMSDU_LIMIT - 14)``, so an
 empty context always admits a frame of that size. Both values are sampled once
-for each frame at its header beat, so a write during a frame never acts on that
-frame. Station index bits 10:9 select the radio and so the BSSID.
+for each frame, when its header beat reaches the converter, so a write during a frame
+never acts on that frame. Station index bits 10:9 select the radio and so the BSSID.
 
 Subframes
 ---------

@@ -59,10 +59,13 @@ On the first beat ``beat_tid``, ``beat_tagged``, ``beat_length_coded`` and
 programmable maps.
 
 Lookup results (front to aggregate, one set per pipe). One result for each
-frame on the frame stream, in the same order. The aggregate side takes a
-result with ``result_ready`` when it takes the frame's first beat, and never
-takes a first beat while ``result_valid`` is low. ``result_hit`` is low for a
-frame whose DA matched no entry, and the frame is then dropped.
+frame on the frame stream, in the same order. The converter takes the beats
+into its delay line as they come, and takes a frame's result with
+``result_ready`` when the frame's first beat leaves the delay line. A first
+beat waits there while ``result_valid`` is low. ``result_hit`` is low for a
+frame whose DA matched no entry, and the frame is then dropped. The front
+holds ``tready`` low while four results could be outstanding, so the result
+FIFO never overflows.
 
 Registers (front to aggregate). ``amsdu_limit``, ``max_msdu``,
 ``max_subframes``, ``timeout`` and the four ``bssid`` values carry the
