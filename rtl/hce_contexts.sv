@@ -1,0 +1,700 @@
+// Aggregation contexts: join, open and close decisions, tail rows and the closing writes.
+// A header's request is compared against every context in one cycle and decided in the next, from
+// the registered matches and the current state, so a request that meets a change of the last cycle
+// waits one cycle and is decided again. A closing context gets its held Length rows, row 0 and its
+// partial tail row through the local write port, one row a cycle, before its close pulse.
+module hce_contexts #(
+  parameter int NUM_CONTEXTS = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  scan_en,
+
+  input  logic [1:0]                            request_valid,
+  input  logic [1:0]                            request_fresh,
+  input  logic [1:0][10:0]                      request_station,
+  input  logic [1:0][3:0]                       request_key,
+  input  logic [1:0][3:0]                       request_tid,
+  input  logic [1:0][47:0]                      request_address,
+  input  logic [1:0][11:0]                      request_threshold,
+
+  output logic [1:0]                            grant_valid,
+  output logic [1:0][1:0]                       grant_kind,
+  output logic [1:0][hce_pkg::CONTEXT_BITS-1:0] grant_context,
+  output logic [1:0][11:0]                      grant_start,
+  output logic [1:0][11:0]                      grant_length,
+  output logic [1:0][5:0]                       grant_count,
+  output logic [1:0][127:0]                     grant_tail,
+  input  logic [1:0]                            grant_taken,
+
+  input  logic [1:0]                            forward_valid,
+  input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0] forward_context,
+  input  logic [1:0]                            forward_fit,
+  input  logic [1:0]                            forward_close,
+
+  input  logic [1:0]                            commit_valid,
+  input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0] commit_context,
+  input  logic [1:0]                            commit_drop,
+  input  logic [1:0][11:0]                      commit_length,
+  input  logic [1:0][11:0]                      commit_next_start,
+  input  logic [1:0][5:0]                       commit_count,
+  input  logic [1:0][11:0]                      commit_threshold,
+  input  logic [1:0][5:0]                       commit_max_subframes,
+  input  logic [1:0][127:0]                     commit_tail,
+
+  input  logic [1:0][1:0]                       hold_valid,
+  input  logic [1:0][1:0][hce_pkg::CONTEXT_BITS-1:0] hold_context,
+  input  logic [1:0][1:0][7:0]                  hold_row,
+  input  logic [1:0][1:0][127:0]                hold_data,
+  output logic [1:0][1:0]                       hold_take,
+  output logic [NUM_CONTEXTS-1:0]               closing,
+
+  input  logic [15:0]                           timeout,
+  input  logic [3:0][47:0]                      bssid,
+
+  output logic [NUM_CONTEXTS-1:0]               local_valid,
+  output logic [7:0]                            local_row,
+  output logic [127:0]                          local_data,
+
+  output logic                                  close_valid,
+  output logic [hce_pkg::CONTEXT_BITS-1:0]      close_context,
+  output logic [10:0]                           close_station,
+  output logic [3:0]                            close_key,
+  output logic [3:0]                            close_tid,
+  output logic [11:0]                           close_length,
+  output logic [5:0]                            close_count,
+  input  logic                                  free_valid,
+  input  logic [hce_pkg::CONTEXT_BITS-1:0]      free_context
+);
+
+  localparam int N = NUM_CONTEXTS;
+  localparam int CB = hce_pkg::CONTEXT_BITS;
+  localparam logic [1:0] KIND_OPEN = 2'd0;
+  localparam logic [1:0] KIND_JOIN = 2'd1;
+  localparam logic [1:0] KIND_CONTINUE = 2'd2;
+
+  // context state
+  logic [N-1:0]       active;
+  logic [N-1:0]       provisional;
+  logic [N-1:0]       queued;
+  logic [N-1:0]       owned;
+  logic [N-1:0]       owner;
+  logic [N-1:0]       close_pending;
+  logic [N-1:0]       expired;
+  logic [N-1:0]       changed;
+  logic [2:0]         inflight [N];
+  logic [15:0]        age [N];
+  logic [N-1:0]       older [N];
+
+  // context registers, one entry each
+  logic [10:0]        station [N];
+  logic [3:0]         key [N];
+  logic [3:0]         tid [N];
+  logic [47:0]        address [N];
+  logic [11:0]        length [N];
+  logic [11:0]        next_start [N];
+  logic [5:0]         count [N];
+  logic [127:0]       tail [N];
+
+  logic [N-1:0]       free;
+
+  assign free = ~(active | closing | queued);
+
+  // request compare
+  logic [1:0][N-1:0]  match_key;
+  logic [1:0][N-1:0]  match_same;
+  logic [1:0][N-1:0]  match_fit;
+  logic [1:0]         crossing;
+  logic [1:0]         crossing_now;
+
+  assign crossing_now[0] = request_valid[0] && request_valid[1] && request_station[0] == request_station[1] &&
+                        request_tid[0] == request_tid[1];
+  assign crossing_now[1] = crossing_now[0];
+
+  logic compare_gated_clk;
+
+  hce_clock_gate u_gate_compare (
+    .clk         (clk),
+    .enable      (|request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compare_gated_clk)
+  );
+
+  always_ff @(posedge compare_gated_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < N; c++) begin
+        match_key[p][c]  <= active[c] && station[c] == request_station[p] && tid[c] == request_tid[p];
+        match_same[p][c] <= address[c] == request_address[p] && key[c] == request_key[p];
+        match_fit[p][c]  <= length[c] <= request_threshold[p];
+      end
+    end
+    crossing <= crossing_now;
+  end
+
+  // hold rows of the other pipe by context
+  logic [1:0][N-1:0] held_other;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      held_other[p] = '0;
+      for (int i = 0; i < 2; i++) begin
+        for (int c = 0; c < N; c++) begin
+          if (hold_valid[1-p][i] && hold_context[1-p][i] == CB'(c)) begin
+            held_other[p][c] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // decision
+  logic [1:0]         ready;
+  logic [1:0]         granted_previous;
+  logic [1:0]         evicted;
+  logic [1:0]         grant_now;
+  logic [1:0][1:0]    grant_kind_now;
+  logic [1:0][N-1:0]  grant_onehot_now;
+  logic [1:0][N-1:0]  close_now;
+  logic [1:0][N-1:0]  pend_now;
+  logic [1:0]         evict_now;
+  logic [N-1:0]       lowest_free;
+  logic [N-1:0]       highest_free;
+  logic [N-1:0]       forward_onehot [2];
+
+  assign ready = request_valid & ~request_fresh;
+
+  always_comb begin
+    lowest_free  = '0;
+    highest_free = '0;
+    for (int c = N - 1; c >= 0; c--) begin
+      if (free[c]) begin
+        lowest_free = '0;
+        lowest_free[c] = 1'b1;
+      end
+    end
+    for (int c = 0; c < N; c++) begin
+      if (free[c]) begin
+        highest_free = '0;
+        highest_free[c] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [N-1:0] hit;
+      logic [N-1:0] candidates;
+      logic [N-1:0] oldest;
+      logic         want_open;
+      logic         hit_any;
+      logic         owner_other;
+      logic         owner_self;
+
+      for (int c = 0; c < N; c++) begin
+        forward_onehot[p][c] = forward_valid[p] && forward_context[p] == CB'(c);
+      end
+
+      hit         = match_key[p] & active & ~close_pending;
+      hit_any     = |hit;
+      owner_other = |(hit & owned & (p == 0 ? owner : ~owner));
+      owner_self  = |(hit & owned & (p == 0 ? ~owner : owner));
+
+      grant_now[p]        = 1'b0;
+      grant_kind_now[p]   = KIND_OPEN;
+      grant_onehot_now[p] = '0;
+      close_now[p]        = '0;
+      pend_now[p]         = '0;
+      evict_now[p]        = 1'b0;
+      want_open           = 1'b0;
+
+      if (!ready[p] || grant_valid[p]) begin
+        want_open = 1'b0;
+      end else if ((granted_previous[1-p] && crossing[p]) || (p == 1 && ready[0] && crossing[1])) begin
+        want_open = 1'b0;
+      end else if (hit_any && owner_other) begin
+        want_open = 1'b0;
+      end else if (hit_any && |(hit & (changed | held_other[p]))) begin
+        want_open = 1'b0;
+      end else if (hit_any && owner_self) begin
+        if (!(|(hit & forward_onehot[p]))) begin
+          want_open = 1'b0;
+        end else if (|(hit & match_same[p]) && forward_fit[p] && !forward_close[p] &&
+                     !(|(hit & (expired | close_pending)))) begin
+          grant_now[p]        = 1'b1;
+          grant_kind_now[p]   = KIND_CONTINUE;
+          grant_onehot_now[p] = hit;
+        end else begin
+          pend_now[p] = hit;
+          want_open   = 1'b1;
+        end
+      end else if (hit_any) begin
+        if (|(hit & match_same[p] & match_fit[p] & ~expired)) begin
+          grant_now[p]        = 1'b1;
+          grant_kind_now[p]   = KIND_JOIN;
+          grant_onehot_now[p] = hit;
+        end else begin
+          close_now[p] = hit;
+          want_open    = 1'b1;
+        end
+      end else begin
+        want_open = 1'b1;
+      end
+
+      // open a free context, pipe 0 from the bottom and pipe 1 from the top
+      candidates = active & ~provisional & ~owned & ~close_now[p] & ~match_key[0] & ~match_key[1];
+      for (int c = 0; c < N; c++) begin
+        oldest[c] = candidates[c] && !(|(older[c] & candidates));
+      end
+      if (want_open) begin
+        if (p == 0 && |free) begin
+          grant_now[p]        = 1'b1;
+          grant_onehot_now[p] = lowest_free;
+        end else if (p == 1 && |free && (lowest_free != highest_free || !ready[0])) begin
+          grant_now[p]        = 1'b1;
+          grant_onehot_now[p] = highest_free;
+        end else if (!(|free) && !evicted[p]) begin
+          close_now[p] = close_now[p] | oldest;
+          evict_now[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // grant registers
+  logic [1:0][N-1:0] grant_onehot;
+  logic [N-1:0]      all_opens;
+
+  assign all_opens = (grant_now[0] && grant_kind_now[0] == KIND_OPEN ? grant_onehot_now[0] : '0) |
+                     (grant_now[1] && grant_kind_now[1] == KIND_OPEN ? grant_onehot_now[1] : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_valid      <= '0;
+      granted_previous <= '0;
+      evicted          <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        granted_previous[p] <= grant_now[p];
+        if (grant_now[p]) begin
+          grant_valid[p] <= 1'b1;
+          evicted[p]     <= 1'b0;
+        end else if (grant_taken[p]) begin
+          grant_valid[p] <= 1'b0;
+        end
+        if (evict_now[p]) begin
+          evicted[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic grant_gated_clk;
+
+  hce_clock_gate u_gate_grant (
+    .clk         (clk),
+    .enable      (|grant_now),
+    .test_enable (scan_en),
+    .gated_clk   (grant_gated_clk)
+  );
+
+  always_ff @(posedge grant_gated_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (grant_now[p]) begin
+        grant_kind[p]   <= grant_kind_now[p];
+        grant_onehot[p] <= grant_onehot_now[p];
+        for (int c = 0; c < N; c++) begin
+          if (grant_onehot_now[p][c]) begin
+            grant_context[p] <= CB'(c);
+          end
+        end
+      end
+    end
+  end
+
+  // granted context's figures
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      grant_start[p]  = '0;
+      grant_length[p] = '0;
+      grant_count[p]  = '0;
+      grant_tail[p]   = '0;
+      for (int c = 0; c < N; c++) begin
+        grant_start[p]  = grant_start[p]  | (next_start[c] & {12{grant_onehot[p][c]}});
+        grant_length[p] = grant_length[p] | (length[c] & {12{grant_onehot[p][c]}});
+        grant_count[p]  = grant_count[p]  | (count[c] & {6{grant_onehot[p][c]}});
+        grant_tail[p]   = grant_tail[p]   | (tail[c] & {128{grant_onehot[p][c]}});
+      end
+    end
+  end
+
+  // close engine
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_HOLD,
+    ENGINE_HEADER,
+    ENGINE_TAIL,
+    ENGINE_DONE
+  } engine_state_t;
+
+  engine_state_t engine_state;
+  logic [N-1:0]  engine_onehot;
+  logic [CB-1:0] engine_context;
+  logic [N-1:0]  engine_pick;
+  logic          engine_done;
+  logic          local_load;
+  logic [7:0]    local_row_next;
+  logic [127:0]  local_data_next;
+  logic [10:0]   engine_station;
+  logic [3:0]    engine_key;
+  logic [3:0]    engine_tid;
+  logic [47:0]   engine_address;
+  logic [11:0]   engine_length;
+  logic [5:0]    engine_count;
+  logic [127:0]  engine_tail;
+  logic [47:0]   engine_bssid;
+  logic          hold_found;
+
+  // closes leave in the order they were decided, so A-MSDUs of one station and TID stay in order
+  logic [N-1:0] closing_before [N];
+  logic [N-1:0] closing_first;
+  logic [N-1:0] closing_enter;
+  logic [N-1:0] closing_live;
+
+  // the context that finishes this cycle no longer counts, so the next one starts at once
+  assign closing_live = closing & ~(engine_done ? engine_onehot : '0);
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      closing_first[c] = closing_live[c] && !(|(closing_before[c] & closing_live));
+    end
+    engine_pick = '0;
+    for (int c = N - 1; c >= 0; c--) begin
+      if (closing_first[c]) begin
+        engine_pick = '0;
+        engine_pick[c] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    engine_station = '0;
+    engine_key     = '0;
+    engine_tid     = '0;
+    engine_address = '0;
+    engine_length  = '0;
+    engine_count   = '0;
+    engine_tail    = '0;
+    for (int c = 0; c < N; c++) begin
+      if (engine_onehot[c]) begin
+        engine_station = station[c];
+        engine_key     = key[c];
+        engine_tid     = tid[c];
+        engine_address = address[c];
+        engine_length  = length[c];
+        engine_count   = count[c];
+        engine_tail    = tail[c];
+      end
+    end
+  end
+
+  assign engine_bssid = bssid[engine_station[10:9]];
+
+  always_comb begin
+    hold_take  = '0;
+    hold_found = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (engine_state == ENGINE_HOLD && !hold_found && hold_valid[p][i] &&
+            hold_context[p][i] == engine_context) begin
+          hold_take[p][i] = 1'b1;
+          hold_found      = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    local_load      = 1'b0;
+    local_row_next  = '0;
+    local_data_next = '0;
+    case (engine_state)
+      ENGINE_HOLD: begin
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < 2; i++) begin
+            if (hold_take[p][i]) begin
+              local_load      = 1'b1;
+              local_row_next  = hold_row[p][i];
+              local_data_next = hold_data[p][i];
+            end
+          end
+        end
+      end
+      ENGINE_HEADER: begin
+        local_load            = 1'b1;
+        local_row_next        = 8'd0;
+        local_data_next[15:0] = 16'h0288;
+        local_data_next[79:32] = engine_address;
+        for (int i = 0; i < 6; i++) begin
+          local_data_next[80 + 8*i +: 8] = engine_bssid[47 - 8*i -: 8];
+        end
+      end
+      ENGINE_TAIL: begin
+        local_load      = 1'b1;
+        local_row_next  = engine_length[11:4];
+        local_data_next = engine_tail;
+      end
+      default: begin
+        local_load = 1'b0;
+      end
+    endcase
+  end
+
+  assign engine_done = engine_state == ENGINE_DONE;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_state <= ENGINE_IDLE;
+      local_valid  <= '0;
+      close_valid  <= 1'b0;
+    end else begin
+      case (engine_state)
+        ENGINE_IDLE:   engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
+        ENGINE_HOLD:   engine_state <= hold_found ? ENGINE_HOLD : ENGINE_HEADER;
+        ENGINE_HEADER: engine_state <= (engine_length[3:0] != 4'd0) ? ENGINE_TAIL : ENGINE_DONE;
+        ENGINE_TAIL:   engine_state <= ENGINE_DONE;
+        default:       engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
+      endcase
+      local_valid <= local_load ? engine_onehot : '0;
+      close_valid <= engine_done;
+    end
+  end
+
+  logic engine_gated_clk;
+
+  hce_clock_gate u_gate_engine (
+    .clk         (clk),
+    .enable      (engine_state == ENGINE_IDLE || engine_done),
+    .test_enable (scan_en),
+    .gated_clk   (engine_gated_clk)
+  );
+
+  always_ff @(posedge engine_gated_clk) begin
+    engine_onehot <= engine_pick;
+    for (int c = 0; c < N; c++) begin
+      if (engine_pick[c]) begin
+        engine_context <= CB'(c);
+      end
+    end
+  end
+
+  logic local_gated_clk;
+  logic close_gated_clk;
+
+  hce_clock_gate u_gate_local (
+    .clk         (clk),
+    .enable      (local_load),
+    .test_enable (scan_en),
+    .gated_clk   (local_gated_clk)
+  );
+
+  always_ff @(posedge local_gated_clk) begin
+    local_row  <= local_row_next;
+    local_data <= local_data_next;
+  end
+
+  hce_clock_gate u_gate_close (
+    .clk         (clk),
+    .enable      (engine_done),
+    .test_enable (scan_en),
+    .gated_clk   (close_gated_clk)
+  );
+
+  always_ff @(posedge close_gated_clk) begin
+    close_context <= engine_context;
+    close_station <= engine_station;
+    close_key     <= engine_key;
+    close_tid     <= engine_tid;
+    close_length  <= engine_length;
+    close_count   <= engine_count;
+  end
+
+  // the close order never waits on itself
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(|closing_live && !(|closing_first)));
+    end
+  end
+
+  // context updates
+  for (genvar c = 0; c < N; c++) begin : g_context
+    logic       open_event;
+    logic       open_pipe;
+    logic       join_event;
+    logic       join_pipe;
+    logic       continue_event;
+    logic       commit_event;
+    logic       commit_pipe;
+    logic       commit_keep;
+    logic [2:0] inflight_next;
+    logic       limit_reached;
+    logic       release_close;
+    logic       release_free;
+    logic       close_request;
+    logic [N-1:0] other_opens;
+
+    always_comb begin
+      open_event     = 1'b0;
+      open_pipe      = 1'b0;
+      join_event     = 1'b0;
+      join_pipe      = 1'b0;
+      continue_event = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (grant_now[p] && grant_onehot_now[p][c]) begin
+          case (grant_kind_now[p])
+            KIND_OPEN: begin
+              open_event = 1'b1;
+              open_pipe  = p == 1;
+            end
+            KIND_JOIN: begin
+              join_event = 1'b1;
+              join_pipe  = p == 1;
+            end
+            default: begin
+              continue_event = 1'b1;
+            end
+          endcase
+        end
+      end
+      commit_event = 1'b0;
+      commit_pipe  = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (commit_valid[p] && commit_context[p] == CB'(c)) begin
+          commit_event = 1'b1;
+          commit_pipe  = p == 1;
+        end
+      end
+    end
+
+    assign commit_keep   = commit_event && !commit_drop[commit_pipe];
+    assign inflight_next = inflight[c] + 3'(open_event || join_event || continue_event) - 3'(commit_event);
+    assign limit_reached = commit_keep && (commit_count[commit_pipe] >= commit_max_subframes[commit_pipe] ||
+                                           commit_length[commit_pipe] > commit_threshold[commit_pipe]);
+    assign release_free  = commit_event && inflight_next == 3'd0 && provisional[c] && !commit_keep;
+    assign release_close = commit_event && inflight_next == 3'd0 && !release_free &&
+                           (limit_reached || close_pending[c] || pend_now[0][c] || pend_now[1][c] || expired[c]);
+    assign closing_enter[c] = close_request && active[c] && !release_free;
+    assign close_request = release_close || close_now[0][c] || close_now[1][c] ||
+                           (active[c] && !provisional[c] && !owned[c] && expired[c]);
+
+    // pipe 1 opens after pipe 0 when both open in one cycle
+    always_comb begin
+      other_opens = '0;
+      for (int p = 0; p < 2; p++) begin
+        if (grant_now[p] && grant_kind_now[p] == KIND_OPEN && !grant_onehot_now[p][c]) begin
+          other_opens = other_opens | grant_onehot_now[p];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        active[c]        <= 1'b0;
+        provisional[c]   <= 1'b0;
+        closing[c]       <= 1'b0;
+        queued[c]        <= 1'b0;
+        owned[c]         <= 1'b0;
+        owner[c]         <= 1'b0;
+        close_pending[c] <= 1'b0;
+        expired[c]       <= 1'b0;
+        changed[c]       <= 1'b0;
+        inflight[c]      <= '0;
+        age[c]           <= '0;
+        older[c]         <= '0;
+        closing_before[c] <= '0;
+      end else begin
+        changed[c]  <= commit_event;
+        inflight[c] <= inflight_next;
+        expired[c]  <= active[c] && age[c] >= timeout;
+
+        if (open_event) begin
+          active[c]        <= 1'b1;
+          provisional[c]   <= 1'b1;
+          owned[c]         <= 1'b1;
+          owner[c]         <= open_pipe;
+          close_pending[c] <= 1'b0;
+          age[c]           <= '0;
+          expired[c]       <= 1'b0;
+          older[c]         <= ~(N'(1) << c) & ~(open_pipe ? '0 : other_opens);
+        end else begin
+          if (active[c] && age[c] != 16'hffff) begin
+            age[c] <= age[c] + 16'd1;
+          end
+          older[c] <= older[c] & ~all_opens;
+          closing_before[c] <= closing_before[c] & ~closing_enter;
+          if (join_event) begin
+            owned[c] <= 1'b1;
+            owner[c] <= join_pipe;
+          end
+          if (pend_now[0][c] || pend_now[1][c]) begin
+            close_pending[c] <= 1'b1;
+          end
+          if (commit_keep) begin
+            provisional[c] <= 1'b0;
+          end
+          if (commit_event && inflight_next == 3'd0) begin
+            owned[c] <= 1'b0;
+          end
+          if (release_free) begin
+            active[c]      <= 1'b0;
+            provisional[c] <= 1'b0;
+          end else if (close_request && active[c]) begin
+            active[c]         <= 1'b0;
+            closing[c]        <= 1'b1;
+            closing_before[c] <= closing & ~closing_enter;
+          end
+          if (engine_done && engine_onehot[c]) begin
+            closing[c] <= 1'b0;
+            queued[c]  <= 1'b1;
+          end
+          if (free_valid && free_context == CB'(c)) begin
+            queued[c] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    hce_contexts_entry u_entry (
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .open_event        (open_event),
+      .commit_keep       (commit_keep),
+      .open_station      (request_station[open_pipe]),
+      .open_key          (request_key[open_pipe]),
+      .open_tid          (request_tid[open_pipe]),
+      .open_address      (request_address[open_pipe]),
+      .commit_length     (commit_length[commit_pipe]),
+      .commit_next_start (commit_next_start[commit_pipe]),
+      .commit_count      (commit_count[commit_pipe]),
+      .commit_tail       (commit_tail[commit_pipe]),
+      .station           (station[c]),
+      .key               (key[c]),
+      .tid               (tid[c]),
+      .address           (address[c]),
+      .length            (length[c]),
+      .next_start        (next_start[c]),
+      .count             (count[c]),
+      .tail              (tail[c])
+    );
+
+    // checks
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(local_valid[c] && !closing[c]));
+        assert (!(active[c] && length[c] > 12'd3865));
+        assert (!(commit_event && !owned[c]));
+        assert (!(active[c] && close_pending[c] && !owned[c]));
+      end
+    end
+  end
+
+endmodule
