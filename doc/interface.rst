@@ -391,7 +391,11 @@ at its header beat:
    context that no pipe is writing is closed, and the frame waits until a
    context is free.
 
-``pad(A) = (4 - A mod 4) mod 4``. A new context is provisional until its first
+``pad(A) = (4 - A mod 4) mod 4``. Frames of one station and TID keep their
+order on one ingress pipe. Between the two pipes they are taken in the order in
+which their header beats reach the converters, which can differ from the order
+at the ports by a few cycles, so the packet processor sends the frames of one
+station and TID on one pipe where their order matters. A new context is provisional until its first
 frame is complete. If that frame is dropped, the context is free again, and a
 context without a subframe is never closed or sent.
 
@@ -488,9 +492,11 @@ Where requests meet
      - Lookup on ingress 1 and a table write of the same entry
      - Free: the lookup sees the old or the new entry
    * - Context
-     - Both pipes' header beats for one (station, TID) in one cycle
-     - Pipe 0 first. Pipe 1 waits until pipe 0's frame completes or is
-       dropped, then joins if it fits
+     - Both pipes' frames for one (station, TID)
+     - The frame whose header beat reaches its converter first goes first,
+       pipe 0 in the same cycle. The other waits until that frame completes
+       or is dropped, then joins if it fits. The order between the pipes is
+       not the order at the ports
    * - Context
      - Both pipes need a new context and one is free
      - Pipe 0 takes it. Pipe 1 waits for the next

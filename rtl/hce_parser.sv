@@ -239,6 +239,13 @@ module hce_parser #(
     logic [15:0]  type_length;
   } entry_t;
 
+  // lookups in flight and results not yet taken
+  logic [2:0] outstanding;
+  logic [2:0] outstanding_next;
+  logic       earlier_taken;
+
+  assign earlier_taken = outstanding == '0;
+
   entry_t                    stage_entry;
   entry_t [SKID_DEPTH-1:0]   fifo_entry;
   entry_t                    head;
@@ -282,7 +289,10 @@ module hce_parser #(
 
   assign head = fifo_entry[read_pointer];
   assign head_valid = occupancy != '0;
-  assign pop = head_valid & (head.config_beat ? config_ready : beat_ready);
+
+  // A command waits until every earlier frame has taken its registers at the converter, so that
+  // configuration acts only on the frames behind its packet.
+  assign pop = head_valid & (head.config_beat ? config_ready & earlier_taken : beat_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -317,9 +327,6 @@ module hce_parser #(
   assign config_last = head.last;
   assign config_drop = head.drop;
 
-  // lookups in flight and results not yet taken
-  logic [2:0] outstanding;
-  logic [2:0] outstanding_next;
 
   assign outstanding_next = outstanding + 3'(lookup_valid) - 3'(result_taken);
 
