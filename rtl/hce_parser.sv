@@ -287,7 +287,15 @@ module hce_parser #(
     assign fifo_entry[e] = entry;
   end
 
-  assign head = fifo_entry[read_pointer];
+  // read mux over the entries alone, so that no pointer value reads past them
+  always_comb begin
+    head = fifo_entry[0];
+    for (int e = 1; e < SKID_DEPTH; e++) begin
+      if (read_pointer == POINTER_BITS'(e)) begin
+        head = fifo_entry[e];
+      end
+    end
+  end
   assign head_valid = occupancy != '0;
 
   // A command waits until every earlier frame has taken its registers at the converter, so that
