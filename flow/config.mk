@@ -16,6 +16,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Synthesis maps to all three flavours with RVT as the base, so the flow reads
+# the LVT and SLVT views too. The first flavour gives flops and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+
 # corners: slow for setup, fast for hold
 export CORNER = WC
 export CORNERS = slow fast

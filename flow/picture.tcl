@@ -1,8 +1,12 @@
 # Picture of the placed design
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(FLOW_WORK)/hce_placed.def
-save_image -resolution 0.25 $::env(FLOW_WORK)/hce_placed.png
+
+# the supply wires would hide the cells
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_WORK)/hce_placed.png

@@ -18,15 +18,30 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# every endpoint constrained
+# Every endpoint constrained. The reset synchronizer's first stage has no
+# clocked input delay by design: set_max_delay bounds it, which is accepted
+# here once a report shows that bound.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
 puts -nonewline $unconstrained
-if { [string trim $unconstrained] ne "" } {
-  lappend failures "timing: unconstrained endpoints"
+foreach line [split $unconstrained "\n"] {
+  if { ![regexp {^  (\S+)$} $line -> endpoint] } {
+    continue
+  }
+  sta::redirect_string_begin
+  set pattern [string map {[ \\[ ] \\]} $endpoint]
+  if { [string first / $endpoint] < 0 } {
+    report_checks -from [get_ports $pattern] -path_delay max -format end
+  } else {
+    report_checks -to [get_pins $pattern] -path_delay max -format end
+  }
+  set bound [sta::redirect_string_end]
+  if { ![regexp {max_delay} $bound] } {
+    lappend failures "timing: unconstrained endpoint $endpoint"
+  }
 }
 
 # macros: inside the core, on the manufacturing grid, apart

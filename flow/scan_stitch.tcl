@@ -108,20 +108,28 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # The port's driver, a buffer or the tie that held it low, now takes the
-  # last cell's output.
-  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver [driver_of $output_net]
-  set driver_inst [$driver getInst]
+  # last cell's output. Synthesis may share that tie with other constant
+  # loads, so the port gets a net and a buffer of its own and the tie stays
+  # for the rest.
+  lassign $::env(HCE_PORT_BUFFER) buffer_name buffer_in buffer_out
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set output_net [$port getNet]
+  set driver_inst [[driver_of $output_net] getInst]
   if { [string match TIE* [[$driver_inst getMaster] getName]] } {
-    odb::dbInst_destroy $driver_inst
-    set buffer_master [[ord::get_db] findMaster [lindex $::env(HCE_PORT_BUFFER) 0]]
+    set tie_net $output_net
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $port disconnect
+    $port connect $port_net
+    set buffer_master [[ord::get_db] findMaster $buffer_name]
     set driver_inst [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$driver_inst findITerm [lindex $::env(HCE_PORT_BUFFER) 2]] connect $output_net
-  }
-  set driver_input [$driver_inst findITerm [lindex $::env(HCE_PORT_BUFFER) 1]]
-  set tie_net [$driver_input getNet]
-  if { $tie_net ne "NULL" } {
-    $driver_input disconnect
+    [$driver_inst findITerm $buffer_out] connect $port_net
+    set driver_input [$driver_inst findITerm $buffer_in]
+  } else {
+    set driver_input [$driver_inst findITerm $buffer_in]
+    set tie_net [$driver_input getNet]
+    if { $tie_net ne "NULL" } {
+      $driver_input disconnect
+    }
   }
   $driver_input connect $previous
   lassign [$last getLocation] x y
@@ -129,12 +137,13 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   $driver_inst setPlacementStatus PLACED
 
   # drop the tie once nothing else hangs on it
-  if { $tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 } {
+  if { $tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0
+       && [llength [$tie_net getITerms]] == 1 } {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     if { [string match TIE* [[$tie getMaster] getName]] } {
       odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
     }
-    odb::dbNet_destroy $tie_net
   }
   puts "scan: chain $chain has [llength $members] cells"
 }

@@ -1,6 +1,6 @@
 // Frame header conversion and A-MSDU aggregation engine, top level
 module hce #(
-  parameter int NUM_CONTEXTS = 8
+  parameter int NUM_CONTEXTS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

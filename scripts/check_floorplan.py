@@ -183,10 +183,26 @@ def main():
     cell_area = sum(area(entry) for entry in cells.values())
     utilization = 100.0 * (macro_area + cell_area) / core_area
     target = 100.0 * float(settings["HCE_UTILIZATION"])
-    figures.append("utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)"
+    figures.append("utilization after placement %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)"
                    % (utilization, cell_area, macro_area, core_area))
-    if abs(utilization - target) > 1.0:
-        misses.append("utilization %.2f%% is not %.0f%% within 1 point" % (utilization, target))
+
+    # The target holds at the floorplan, before port buffers and repair add cells, so it is read
+    # from the outline step's own figure when its log is given.
+    floorplan_utilization = utilization
+    if arguments.floorplan_log:
+        found = None
+        with open(arguments.floorplan_log) as log:
+            for line in log:
+                match = re.search(r"outline: utilization ([0-9.]+)% of the core", line)
+                if match:
+                    found = float(match.group(1))
+        if found is None:
+            misses.append("no utilization figure in %s" % arguments.floorplan_log)
+        else:
+            floorplan_utilization = found
+            figures.append("utilization at the floorplan %.2f%%" % found)
+    if abs(floorplan_utilization - target) > 1.0:
+        misses.append("utilization %.2f%% is not %.0f%% within 1 point" % (floorplan_utilization, target))
 
     # macros: placed, halos, orientation and facing channels
     channel_width = float(settings["HCE_CHANNEL_WIDTH"])
