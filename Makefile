@@ -69,3 +69,22 @@ test-check-floorplan:
 ci-flow: place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/hce_placed.def
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture
+
+# Continuous integration: the bench on the RTL beside the layout through global
+# placement, then equivalence and the early sign-off on the placed design.
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/hce.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-function -j 4
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_WORK)/hce_placed.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/hce_placed.def --out build/signoff-early -j 4
+
+ci:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout \
+	  && echo "ci: 2 passed, 0 failed" || { echo "ci: 0 passed, 1 failed"; exit 1; }

@@ -321,7 +321,7 @@ A frame becomes one A-MSDU subframe, as in the A-MSDU format of IEEE 802.11:
 
 The Length field holds the MSDU length. A VLAN tag is removed in both cases.
 Subframes follow each other padded to a multiple of 4 bytes, counted from the
-start of the first subframe. The last subframe of an A-MSDU carries no pad, so
+start of the first subframe. Pad bytes are zero. The last subframe of an A-MSDU carries no pad, so
 a pad is written only when the next frame joins.
 
 Aggregation buffer and A-MSDU
@@ -387,9 +387,10 @@ at its header beat:
    bytes ``A`` (without the header) and the effective maximum ``M``, the
    frame joins it. If the condition fails, that context is closed, and the
    frame continues at step 3.
-3. A free context is opened for the frame. If none is free, the oldest open
-   context that no pipe is writing is closed, and the frame waits until a
-   context is free.
+3. A free context is opened for the frame: the lowest-numbered free one for
+   ingress 0 and the highest-numbered for ingress 1. If none is free, the
+   oldest open context that no pipe is writing is closed, and the frame waits
+   until a context is free.
 
 ``pad(A) = (4 - A mod 4) mod 4``. Frames of one station and TID keep their
 order on one ingress pipe. Between the two pipes they are taken in the order in
@@ -472,6 +473,16 @@ beats of its frame. A-MSDUs of one to three subframes whose frames fill their
 last beat break it, because the 128-bit egress ports carry no more. Then the
 buffers fill and ingress stalls. Both egress ports together carry two beats a
 cycle.
+
+Latency
+-------
+
+On an idle engine with the default six contexts and ``MAX_SUBFRAMES`` at 1, the
+first beat of a two-beat frame's A-MSDU appears on egress 38 cycles after the
+edge that completes the frame's header beat at the ingress port. Seven of
+those cycles are the station lookup, and the figure is the same for every bank
+and both candidates. A lookup that took longer for one bank would show there as
+a longer latency.
 
 Where requests meet
 -------------------
