@@ -49,7 +49,18 @@
     "data": [],
     "seconds": null,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=lookup +seed=2",
+      "+test=vlan +seed=3",
+      "+test=dscp +seed=4",
+      "+test=limits +seed=5",
+      "+test=contention +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=config +seed=8",
+      "+test=reset +seed=9",
+      "+test=review +seed=10",
+      "+test=order +seed=11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2022 @@
+// Self-checking top-level testbench of the engine
+module hce_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hce_model_pkg::*;
+
+  // contexts of hce with its default parameter
+  localparam int NUM_CONTEXTS = 8;
+
+  // Edges from the header beat's handshake to the first egress beat of a 4-beat frame on an
+  // idle engine with one subframe per A-MSDU, when the lookup takes its 7 cycles.
+  // Placeholder until it is derived from the latency table.
+  localparam int LOOKUP_REFERENCE_CYCLES = 30;
+
+  localparam longint WATCHDOG_CYCLES = 120000;
+
+  // egress and descriptor handshake models
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_AFTER_DESCRIPTOR = 2;
+  localparam int DESCRIPTOR_AFTER_DATA = 3;
+
+  // windows around a write in which an ingress 1 frame may see either state
+  localparam int WINDOW_BEFORE = 8;
+  localparam int WINDOW_AFTER = 32;
+
+  // delay from pairing to checking, so that every ingress 1 frame is judged first
+  localparam int CHECK_DELAY = WINDOW_AFTER + 8;
+
+  // run
+  string     test_name;
+  int        seed;
+  real       period_ns;
+  rng_c      rng;
+  model_c    model;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic [127:0] ig_tdata [2];
+  logic [15:0]  ig_tkeep [2];
+  logic [1:0]   ig_tuser [2];
+  logic         ig_tlast [2];
+  logic         ig_tvalid [2];
+  wire          ig_tready [2];
+  wire  [127:0] eg_tdata [2];
+  wire  [15:0]  eg_tkeep [2];
+  wire          eg_tlast [2];
+  wire          eg_tvalid [2];
+  logic         eg_tready [2];
+  wire  [63:0]  desc_data;
+  wire          desc_valid;
+  logic         desc_ready;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  hce dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ig0_tdata  (ig_tdata[0]),
+    .ig0_tkeep  (ig_tkeep[0]),
+    .ig0_tuser  (ig_tuser[0]),
+    .ig0_tlast  (ig_tlast[0]),
+    .ig0_tvalid (ig_tvalid[0]),
+    .ig0_tready (ig_tready[0]),
+    .ig1_tdata  (ig_tdata[1]),
+    .ig1_tkeep  (ig_tkeep[1]),
+    .ig1_tuser  (ig_tuser[1]),
+    .ig1_tlast  (ig_tlast[1]),
+    .ig1_tvalid (ig_tvalid[1]),
+    .ig1_tready (ig_tready[1]),
+    .eg0_tdata  (eg_tdata[0]),
+    .eg0_tkeep  (eg_tkeep[0]),
+    .eg0_tlast  (eg_tlast[0]),
+    .eg0_tvalid (eg_tvalid[0]),
+    .eg0_tready (eg_tready[0]),
+    .eg1_tdata  (eg_tdata[1]),
+    .eg1_tkeep  (eg_tkeep[1]),
+    .eg1_tlast  (eg_tlast[1]),
+    .eg1_tvalid (eg_tvalid[1]),
+    .eg1_tready (eg_tready[1]),
+    .desc_data  (desc_data),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // results
+  int     errors = 0;
+  int     amsdus_checked = 0;
+  int     subframes_checked = 0;
+  int     frames_sent = 0;
+  int     frames_dropped = 0;
+  int     frames_expected = 0;
+  int     amsdus_cut = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0d @%0d: %s", errors, cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------- state
+
+  longint cycle = 0;
+  bit     judging = 0;
+  bit     in_reset = 0;
+  longint reset_low_cycle = 0;
+  longint reset_high_cycle = 0;
+  longint ready_cycle = 0;
+  int     outputs_low_delay = 0;
+  bit     outputs_low_seen = 0;
+  int     tready_delay [$];
+
+  // drivers
+  frame_c send_queue0 [$];
+  frame_c send_queue1 [$];
+  frame_c drive_frame [2];
+  int     drive_beat [2];
+  int     drive_wait [2];
+  int     bubble_percent [2];
+  int     next_id = 0;
+
+  // ingress monitors
+  byte_queue_t monitor_bytes [2];
+  longint      monitor_header [2];
+  bit          monitor_config [2];
+  int          monitor_id [2];
+  int          monitor_after [2];
+  int          monitor_beats [2];
+  longint      header_cycle_of [int];
+
+  // stall counting
+  bit     count_stalls = 0;
+  longint stall_cycles [2];
+  longint stall_frames [2];
+
+  // expected frames
+  expect_c expected0 [$];
+  expect_c expected1 [$];
+  expect_c to_evaluate [$];
+  bit      consumed [int];
+  bit      dropped [int];
+  result_c result_of [int];
+
+  // egress monitors
+  int          egress_mode = READY_ALWAYS;
+  int          egress_percent [2];
+  int          descriptor_percent = 100;
+  bit          egress_hold [2];
+  bit          descriptor_hold = 0;
+  bit          egress_busy [2];
+  bit          egress_stalled [2];
+  logic [144:0] egress_held [2];
+  longint      egress_start [2];
+  int          egress_rank [2];
+  byte_queue_t egress_bytes [2];
+  int          amsdus_started [2];
+  int          amsdus_done [2];
+  int          descriptors_accepted [2];
+  int          start_rank = 0;
+  int          descriptor_order = 0;
+  bit          descriptor_stalled = 0;
+  logic [63:0] descriptor_held;
+  bit          descriptor_taken = 0;
+  amsdu_c      egress_done0 [$];
+  amsdu_c      egress_done1 [$];
+  descriptor_c descriptor_queue0 [$];
+  descriptor_c descriptor_queue1 [$];
+  amsdu_c      check_queue [$];
+  amsdu_c      history [$];
+  bit          strict_start_order = 0;
+  int          next_amsdu = 0;
+  int          amsdus_outside_condition = 0;
+  longint      last_egress_cycle = 0;
+  int          stream_trace [string][$];
+
+  function automatic int ones(logic [15:0] keep);
+    int n = 0;
+    for (int i = 0; i < 16; i++) n += keep[i];
+    return n;
+  endfunction
+
+  function automatic bit contiguous(logic [15:0] keep);
+    int n;
+    n = ones(keep);
+    return n > 0 && keep == 16'((32'd1 << n) - 1);
+  endfunction
+
+  function automatic string stream_name(int station, int tid);
+    return $sformatf("%0d/%0d", station, tid);
+  endfunction
+
+  // ---------------------------------------------------------------- ingress
+
+  function automatic void drive_present(int p);
+    frame_c f;
+    int first;
+    int count;
+    f = drive_frame[p];
+    first = 16 * drive_beat[p];
+    count = f.data.size() - first;
+    if (count > 16) count = 16;
+    for (int i = 0; i < 16; i++) ig_tdata[p][8*i +: 8] <= (i < count) ? f.data[first + i] : 8'h00;
+    ig_tkeep[p] <= 16'((32'd1 << count) - 1);
+    ig_tlast[p] <= (first + count >= f.data.size());
+    ig_tuser[p] <= {(first + count >= f.data.size()) && f.user_drop, drive_beat[p] == 0 && f.config_packet};
+    ig_tvalid[p] <= 1'b1;
+  endfunction
+
+  function automatic void drive_load(int p);
+    if (p == 0) drive_frame[0] = send_queue0.pop_front();
+    else drive_frame[1] = send_queue1.pop_front();
+    drive_beat[p] = 0;
+    drive_wait[p] = 0;
+    drive_present(p);
+  endfunction
+
+  function automatic frame_c queue_head(int p);
+    if (p == 0) return (send_queue0.size() > 0) ? send_queue0[0] : null;
+    return (send_queue1.size() > 0) ? send_queue1[0] : null;
+  endfunction
+
+  function automatic void create_expect(int p, bit user_drop);
+    expect_c e;
+    e = new();
+    e.id = monitor_id[p];
+    e.pipe = p;
+    e.header_cycle = monitor_header[p];
+    e.last_cycle = cycle;
+    e.beats = monitor_beats[p];
+    e.frame = monitor_bytes[p];
+    e.user_drop = user_drop;
+    e.after_id = monitor_after[p];
+    e.evaluated = 0;
+    e.done = 0;
+    e.evaluate_cycle = (p == 0) ? cycle : monitor_header[p] + WINDOW_AFTER + 1;
+    frames_sent++;
+    if (p == 0) expected0.push_back(e);
+    else expected1.push_back(e);
+    if (p == 0) evaluate(e);
+    else to_evaluate.push_back(e);
+  endfunction
+
+  function automatic void evaluate(expect_c e);
+    int drops;
+    if (e.evaluated) return;
+    if (e.pipe == 0) model.outcomes(e.frame, e.user_drop, e.header_cycle, 0, 0, e.outcome);
+    else model.outcomes(e.frame, e.user_drop, e.header_cycle, WINDOW_BEFORE, WINDOW_AFTER, e.outcome);
+    e.evaluated = 1;
+    drops = 0;
+    foreach (e.outcome[i]) drops += e.outcome[i].drop;
+    e.certain = (e.outcome.size() == 1 && drops == 0);
+    if (drops == e.outcome.size()) begin
+      e.done = 1;
+      dropped[e.id] = 1;
+      frames_dropped++;
+    end else begin
+      frames_expected++;
+    end
+  endfunction
+
+  function automatic void ingress_beat(int p);
+    byte_queue_t beat;
+    int n;
+    if (drive_beat[p] == 0) begin
+      monitor_bytes[p].delete();
+      monitor_header[p] = cycle;
+      monitor_config[p] = ig_tuser[p][0];
+      monitor_id[p] = drive_frame[p].id;
+      monitor_after[p] = drive_frame[p].after_id;
+      monitor_beats[p] = 0;
+      header_cycle_of[monitor_id[p]] = cycle;
+      if (count_stalls) stall_frames[p]++;
+    end
+    monitor_beats[p]++;
+    n = ones(ig_tkeep[p]);
+    for (int i = 0; i < n; i++) monitor_bytes[p].push_back(ig_tdata[p][8*i +: 8]);
+
+    // configuration commands act beat by beat
+    if (p == 0 && monitor_config[0] && ig_tkeep[0] == 16'hFFFF && !(ig_tlast[0] && ig_tuser[0][1])) begin
+      for (int i = 0; i < 16; i++) beat.push_back(ig_tdata[0][8*i +: 8]);
+      model.command(cycle, beat);
+    end
+
+    if (ig_tlast[p] && !monitor_config[p]) create_expect(p, ig_tuser[p][1]);
+  endfunction
+
+  // ---------------------------------------------------------------- egress
+
+  function automatic void pair(int p);
+    amsdu_c a;
+    descriptor_c d;
+    forever begin
+      if (p == 0 && (egress_done0.size() == 0 || descriptor_queue0.size() == 0)) break;
+      if (p == 1 && (egress_done1.size() == 0 || descriptor_queue1.size() == 0)) break;
+      a = (p == 0) ? egress_done0.pop_front() : egress_done1.pop_front();
+      d = (p == 0) ? descriptor_queue0.pop_front() : descriptor_queue1.pop_front();
+      a.descriptor = d.value;
+      a.descriptor_cycle = d.cycle;
+      a.descriptor_order = d.order;
+      a.ready_cycle = cycle + CHECK_DELAY;
+      check_queue.push_back(a);
+    end
+  endfunction
+
+  // the next A-MSDU to check is the one whose last beat left first
+  function automatic void check_ready();
+    int best;
+    longint first_unpaired;
+    forever begin
+      best = -1;
+      foreach (check_queue[i]) begin
+        if (check_queue[i].ready_cycle > cycle) continue;
+        if (best < 0 || check_queue[i].end_cycle < check_queue[best].end_cycle) best = i;
+      end
+      if (best < 0) break;
+      first_unpaired = 64'h7FFF_FFFF_FFFF_FFFF;
+      if (egress_done0.size() > 0 && egress_done0[0].end_cycle < first_unpaired) first_unpaired = egress_done0[0].end_cycle;
+      if (egress_done1.size() > 0 && egress_done1[0].end_cycle < first_unpaired) first_unpaired = egress_done1[0].end_cycle;
+      if (first_unpaired < check_queue[best].end_cycle) break;
+      check_amsdu(check_queue[best]);
+      check_queue.delete(best);
+    end
+  endfunction
+
+  function automatic void evaluate_due();
+    while (to_evaluate.size() > 0 && to_evaluate[0].evaluate_cycle <= cycle) begin
+      evaluate(to_evaluate.pop_front());
+    end
+  endfunction
+
+  function automatic void evaluate_all();
+    while (to_evaluate.size() > 0) evaluate(to_evaluate.pop_front());
+  endfunction
+
+  // first pending frame of either pipe that may carry this subframe
+  function automatic expect_c match(int station, int tid, byte_queue_t subframe, output outcome_c found);
+    expect_c best;
+    outcome_c best_outcome;
+    int best_index;
+    int best_pipe;
+    best = null;
+    best_index = -1;
+    best_pipe = -1;
+    found = null;
+    for (int p = 0; p < 2; p++) begin
+      int size;
+      size = (p == 0) ? expected0.size() : expected1.size();
+      for (int i = 0; i < size; i++) begin
+        expect_c e;
+        outcome_c hit;
+        e = (p == 0) ? expected0[i] : expected1[i];
+        if (e.done) continue;
+        if (!e.evaluated) evaluate(e);
+        if (e.done || !e.may_be_in(station, tid)) continue;
+        hit = null;
+        foreach (e.outcome[k]) begin
+          if (!e.outcome[k].drop && e.outcome[k].station == station && e.outcome[k].tid == tid
+              && bytes_equal(e.outcome[k].subframe, subframe)) hit = e.outcome[k];
+        end
+        if (hit != null) begin
+          if (best == null || e.header_cycle < best.header_cycle) begin
+            best = e;
+            best_outcome = hit;
+            best_index = i;
+            best_pipe = p;
+          end
+          break;
+        end
+        if (e.certain) break;
+      end
+    end
+    if (best == null) return null;
+
+    // frames of this stream that were skipped can no longer come
+    for (int i = 0; i < best_index; i++) begin
+      expect_c e;
+      e = (best_pipe == 0) ? expected0[i] : expected1[i];
+      if (!e.done && e.may_be_in(station, tid)) e.done = 1;
+    end
+    found = best_outcome;
+    return best;
+  endfunction
+
+  function automatic void trim_expected();
+    while (expected0.size() > 0 && expected0[0].done) void'(expected0.pop_front());
+    while (expected1.size() > 0 && expected1[0].done) void'(expected1.pop_front());
+  endfunction
+
+  function automatic void check_amsdu(amsdu_c a);
+    descriptor_t d;
+    int length;
+    int offset;
+    int count;
+    int radio;
+    int prior;
+    int ingress_cycles;
+    logic [47:0] address1;
+    logic [47:0] address2;
+    logic [47:0] address3;
+    byte_queue_t subframe;
+    string where;
+    result_c positions [$];
+
+    d = a.descriptor;
+    length = a.bytes.size();
+    where = $sformatf("A-MSDU %0d (egress %0d, station %0d, TID %0d, context %0d, %0d bytes)",
+                      a.id, a.port, d.station, d.tid, d.context_index, length);
+    amsdus_checked++;
+
+    // descriptor
+    if (d.zero != 0) fail($sformatf("%s: descriptor bits 63:42 not zero", where));
+    if (d.port != a.port) fail($sformatf("%s: descriptor names egress %0d", where, d.port));
+    if (d.context_index >= NUM_CONTEXTS) fail($sformatf("%s: no such context", where));
+    if (int'(d.length) != length) fail($sformatf("%s: descriptor length %0d", where, d.length));
+    if (d.count == 0) fail($sformatf("%s: descriptor count 0", where));
+    if (a.last_keep != ((length % 16 == 0) ? 16 : length % 16))
+      fail($sformatf("%s: last tkeep has %0d bytes", where, a.last_keep));
+    if (length > HEADER_BYTES + model.max_limit_seen) fail($sformatf("%s: above the length limit", where));
+    if (int'(d.count) > model.max_subframes_seen) fail($sformatf("%s: %0d subframes", where, d.count));
+    if (strict_start_order && a.descriptor_order != a.start_rank)
+      fail($sformatf("%s: descriptor %0d but start %0d in order", where, a.descriptor_order, a.start_rank));
+    if (length < HEADER_BYTES + 14) begin
+      fail($sformatf("%s: too short", where));
+      return;
+    end
+
+    // header
+    address1 = {a.bytes[4], a.bytes[5], a.bytes[6], a.bytes[7], a.bytes[8], a.bytes[9]};
+    address2 = {a.bytes[10], a.bytes[11], a.bytes[12], a.bytes[13], a.bytes[14], a.bytes[15]};
+    address3 = {a.bytes[16], a.bytes[17], a.bytes[18], a.bytes[19], a.bytes[20], a.bytes[21]};
+    radio = int'(d.station[10:9]);
+    if (a.bytes[0] != 8'h88 || a.bytes[1] != 8'h02 || a.bytes[2] != 0 || a.bytes[3] != 0)
+      fail($sformatf("%s: frame control or duration %02x %02x %02x %02x", where, a.bytes[0], a.bytes[1], a.bytes[2], a.bytes[3]));
+    if (address2 != model.regs.bssid[radio]) fail($sformatf("%s: address 2 %012x, BSSID %012x", where, address2, model.regs.bssid[radio]));
+    if (address3 != model.regs.bssid[radio]) fail($sformatf("%s: address 3 %012x, BSSID %012x", where, address3, model.regs.bssid[radio]));
+    if (a.bytes[22] != 0 || a.bytes[23] != 0) fail($sformatf("%s: sequence control not zero", where));
+    if (a.bytes[24] != (8'h80 | 8'(d.tid)) || a.bytes[25] != 0)
+      fail($sformatf("%s: QoS control %02x %02x", where, a.bytes[24], a.bytes[25]));
+
+    // subframes
+    offset = HEADER_BYTES;
+    count = 0;
+    prior = 0;
+    ingress_cycles = 0;
+    while (offset < length) begin
+      int size;
+      expect_c e;
+      outcome_c o;
+      result_c r;
+      if (offset + 14 > length) begin
+        fail($sformatf("%s: subframe %0d cut at byte %0d", where, count, offset));
+        break;
+      end
+      size = 14 + int'({a.bytes[offset + 12], a.bytes[offset + 13]});
+      if (offset + size > length) begin
+        fail($sformatf("%s: subframe %0d of %0d bytes runs past the end", where, count, size));
+        break;
+      end
+      subframe.delete();
+      for (int i = 0; i < size; i++) subframe.push_back(a.bytes[offset + i]);
+      e = match(int'(d.station), int'(d.tid), subframe, o);
+      if (e == null) begin
+        fail($sformatf("%s: subframe %0d (DA %02x%02x%02x%02x%02x%02x, Length %0d) is no pending frame of this station and TID",
+                       where, count, subframe[0], subframe[1], subframe[2], subframe[3], subframe[4], subframe[5], size - 14));
+      end else begin
+        e.done = 1;
+        consumed[e.id] = 1;
+        subframes_checked++;
+        ingress_cycles += e.beats + 1;
+        if (o.mac != address1) fail($sformatf("%s: address 1 %012x, frame %0d found %012x", where, address1, e.id, o.mac));
+        if (o.key != int'(d.key)) fail($sformatf("%s: key %0d, frame %0d found %0d", where, d.key, e.id, o.key));
+        if (count > 0 && prior + pad_of(prior) + 14 + o.effective_max > o.limit)
+          fail($sformatf("%s: frame %0d joined %0d bytes, above the limit %0d for an MSDU of %0d", where, e.id, prior, o.limit, o.effective_max));
+        // pipe 0 goes first only when both header beats met in one cycle
+        if (e.after_id >= 0 && header_cycle_of.exists(e.after_id) && header_cycle_of[e.after_id] == e.header_cycle
+            && !consumed.exists(e.after_id) && !dropped.exists(e.after_id))
+          fail($sformatf("%s: frame %0d left before frame %0d", where, e.id, e.after_id));
+        r = new();
+        r.amsdu = a.id;
+        r.port = a.port;
+        r.position = count;
+        r.context_index = int'(d.context_index);
+        r.start_cycle = a.start_cycle;
+        r.end_cycle = a.end_cycle;
+        result_of[e.id] = r;
+        positions.push_back(r);
+      end
+      count++;
+      offset += size;
+      prior = offset - HEADER_BYTES;
+      if (offset < length) offset += pad_of(prior);
+    end
+    if (count != int'(d.count)) fail($sformatf("%s: %0d subframes, descriptor count %0d", where, count, d.count));
+    if (length > 16 * ingress_cycles) amsdus_outside_condition++;
+    foreach (positions[i]) begin
+      positions[i].length = length;
+      positions[i].count = count;
+    end
+    trim_expected();
+
+    // A-MSDUs of one station and TID never overlap on the two ports
+    foreach (history[i]) begin
+      amsdu_c h;
+      h = history[i];
+      if (h.port != a.port && h.descriptor.station == d.station && h.descriptor.tid == d.tid
+          && !(a.start_cycle > h.end_cycle || h.start_cycle > a.end_cycle))
+        fail($sformatf("%s: overlaps A-MSDU %0d of the same station and TID on egress %0d (%0d..%0d against %0d..%0d)",
+                       where, h.id, h.port, a.start_cycle, a.end_cycle, h.start_cycle, h.end_cycle));
+    end
+    history.push_back(a);
+    if (history.size() > 64) void'(history.pop_front());
+    stream_trace[stream_name(int'(d.station), int'(d.tid))].push_back(count);
+  endfunction
+
+  // ---------------------------------------------------------------- reset
+
+  function automatic void reset_scoreboard();
+    evaluate_all();
+    for (int p = 0; p < 2; p++) pair(p);
+    foreach (check_queue[i]) check_queue[i].ready_cycle = 0;
+    while (check_queue.size() > 0) begin
+      int waiting;
+      waiting = check_queue.size();
+      check_ready();
+      if (check_queue.size() == waiting) begin
+        // an unpaired earlier A-MSDU blocks the rest: it was cut off
+        amsdus_cut += egress_done0.size() + egress_done1.size();
+        egress_done0.delete();
+        egress_done1.delete();
+      end
+    end
+    amsdus_cut += egress_done0.size() + egress_done1.size();
+    foreach (expected0[i]) expected0[i].done = 1;
+    foreach (expected1[i]) expected1[i].done = 1;
+    expected0.delete();
+    expected1.delete();
+    egress_done0.delete();
+    egress_done1.delete();
+    descriptor_queue0.delete();
+    descriptor_queue1.delete();
+    history.delete();
+    for (int p = 0; p < 2; p++) begin
+      egress_busy[p] = 0;
+      egress_stalled[p] = 0;
+      amsdus_started[p] = 0;
+      amsdus_done[p] = 0;
+      descriptors_accepted[p] = 0;
+    end
+    descriptor_stalled = 0;
+    start_rank = 0;
+    descriptor_order = 0;
+    model.reset();
+  endfunction
+
+  // ---------------------------------------------------------------- every edge
+
+  always @(posedge clk) begin
+    bit handshake [2];
+    bit sync_ready [2];
+    frame_c head;
+
+    // reset and its timing
+    if (rst_n === 1'b0 && !in_reset) begin
+      in_reset = 1;
+      judging = 0;
+      reset_low_cycle = cycle;
+      outputs_low_seen = 0;
+      reset_scoreboard();
+      for (int p = 0; p < 2; p++) begin
+        drive_frame[p] = null;
+        ig_tvalid[p] <= 1'b0;
+      end
+    end
+    if (rst_n === 1'b1 && in_reset && reset_high_cycle <= reset_low_cycle) reset_high_cycle = cycle;
+    if (in_reset) begin
+      bit low;
+      low = ig_tready[0] === 1'b0 && ig_tready[1] === 1'b0 && eg_tvalid[0] === 1'b0 && eg_tvalid[1] === 1'b0
+            && desc_valid === 1'b0;
+      if (low && !outputs_low_seen) begin
+        outputs_low_seen = 1;
+        outputs_low_delay = int'(cycle - reset_low_cycle);
+        if (outputs_low_delay > 6) fail($sformatf("outputs low %0d cycles after rst_n fell", outputs_low_delay));
+      end
+      if (cycle - reset_low_cycle >= 6 && !low && !(outputs_low_seen && reset_high_cycle > reset_low_cycle && (ig_tready[0] === 1'b1 || ig_tready[1] === 1'b1)))
+        fail("a port is active or unknown during reset");
+      if (outputs_low_seen && reset_high_cycle > reset_low_cycle && (ig_tready[0] === 1'b1 || ig_tready[1] === 1'b1)) begin
+        in_reset = 0;
+        judging = 1;
+        ready_cycle = cycle;
+        tready_delay.push_back(int'(cycle - reset_high_cycle));
+        if (ig_tready[0] !== ig_tready[1]) fail("the two ingress ports leave reset in different cycles");
+        if (eg_tvalid[0] !== 1'b0 || eg_tvalid[1] !== 1'b0 || desc_valid !== 1'b0) fail("egress active as tready rises");
+      end
+    end
+
+    // ingress handshakes
+    for (int p = 0; p < 2; p++) begin
+      handshake[p] = judging && ig_tvalid[p] === 1'b1 && ig_tready[p] === 1'b1 && drive_frame[p] != null;
+      if (judging && count_stalls && ig_tvalid[p] === 1'b1 && ig_tready[p] !== 1'b1) stall_cycles[p]++;
+      if (handshake[p]) begin
+        ingress_beat(p);
+        drive_beat[p]++;
+        if (16 * drive_beat[p] >= drive_frame[p].data.size()) drive_frame[p] = null;
+      end
+    end
+
+    // ingress drivers
+    for (int p = 0; p < 2; p++) begin
+      sync_ready[p] = 0;
+      if (drive_frame[p] != null) begin
+        if (handshake[p]) begin
+          if (rng.chance(bubble_percent[p])) ig_tvalid[p] <= 1'b0;
+          else drive_present(p);
+        end else if (ig_tvalid[p] !== 1'b1) begin
+          drive_present(p);
+        end
+      end else begin
+        ig_tvalid[p] <= 1'b0;
+        head = queue_head(p);
+        if (head != null && !(in_reset && cycle - reset_low_cycle < 7)) begin
+          if (drive_wait[p] < head.gap) drive_wait[p]++;
+          else if (head.sync == 0) drive_load(p);
+          else sync_ready[p] = 1;
+        end
+      end
+    end
+    if (sync_ready[0] && sync_ready[1] && queue_head(0).sync == queue_head(1).sync) begin
+      drive_load(0);
+      drive_load(1);
+    end
+
+    // egress monitors
+    for (int p = 0; p < 2; p++) begin
+      if (!judging) begin
+        egress_busy[p] = 0;
+        egress_stalled[p] = 0;
+      end else if (eg_tvalid[p] === 1'b1) begin
+        last_egress_cycle = cycle;
+        if (!egress_busy[p]) begin
+          egress_busy[p] = 1;
+          egress_start[p] = cycle;
+          egress_rank[p] = start_rank++;
+          egress_bytes[p].delete();
+          amsdus_started[p]++;
+          if (amsdus_started[p] > descriptors_accepted[p] + 1 + (desc_valid === 1'b1 && desc_ready && desc_data[37] == p))
+            fail($sformatf("egress %0d starts an A-MSDU before the previous descriptor was taken", p));
+        end
+        if (egress_stalled[p] && {eg_tdata[p], eg_tkeep[p], eg_tlast[p]} !== egress_held[p])
+          fail($sformatf("egress %0d changed a beat that was not taken", p));
+        if (eg_tready[p]) begin
+          int n;
+          n = ones(eg_tkeep[p]);
+          if (!eg_tlast[p] && eg_tkeep[p] != 16'hFFFF) fail($sformatf("egress %0d: tkeep %04x before the last beat", p, eg_tkeep[p]));
+          if (eg_tlast[p] && !contiguous(eg_tkeep[p])) fail($sformatf("egress %0d: last tkeep %04x", p, eg_tkeep[p]));
+          if ($isunknown({eg_tdata[p], eg_tkeep[p], eg_tlast[p]})) fail($sformatf("egress %0d: unknown bits in a beat", p));
+          for (int i = 0; i < n; i++) egress_bytes[p].push_back(eg_tdata[p][8*i +: 8]);
+          egress_stalled[p] = 0;
+          if (eg_tlast[p]) begin
+            amsdu_c a;
+            a = new();
+            a.id = next_amsdu++;
+            a.port = p;
+            a.bytes = egress_bytes[p];
+            a.last_keep = n;
+            a.start_cycle = egress_start[p];
+            a.end_cycle = cycle;
+            a.start_rank = egress_rank[p];
+            egress_busy[p] = 0;
+            amsdus_done[p]++;
+            if (p == 0) egress_done0.push_back(a);
+            else egress_done1.push_back(a);
+          end
+        end else begin
+          egress_stalled[p] = 1;
+          egress_held[p] = {eg_tdata[p], eg_tkeep[p], eg_tlast[p]};
+        end
+      end else if (eg_tvalid[p] !== 1'b0) begin
+        fail($sformatf("egress %0d tvalid unknown", p));
+      end else if (egress_stalled[p]) begin
+        fail($sformatf("egress %0d dropped tvalid before its beat was taken", p));
+        egress_stalled[p] = 0;
+      end
+    end
+
+    // descriptor monitor
+    descriptor_taken = 0;
+    if (!judging) begin
+      descriptor_stalled = 0;
+    end else if (desc_valid === 1'b1) begin
+      if (descriptor_stalled && desc_data !== descriptor_held) fail("descriptor changed before it was taken");
+      if (desc_ready) begin
+        descriptor_c d;
+        d = new();
+        d.value = desc_data;
+        d.cycle = cycle;
+        d.order = descriptor_order++;
+        descriptor_taken = 1;
+        descriptors_accepted[desc_data[37]]++;
+        if (desc_data[37] == 0) descriptor_queue0.push_back(d);
+        else descriptor_queue1.push_back(d);
+        descriptor_stalled = 0;
+      end else begin
+        descriptor_stalled = 1;
+        descriptor_held = desc_data;
+      end
+    end else if (desc_valid !== 1'b0) begin
+      fail("desc_valid unknown");
+    end else if (descriptor_stalled) begin
+      fail("desc_valid fell before the descriptor was taken");
+      descriptor_stalled = 0;
+    end
+
+    // scoreboard
+    if (judging) begin
+      evaluate_due();
+      pair(0);
+      pair(1);
+      check_ready();
+    end
+
+    // radio MAC models
+    for (int p = 0; p < 2; p++) begin
+      bit ready;
+      case (egress_mode)
+        READY_RANDOM, DESCRIPTOR_AFTER_DATA: ready = rng.chance(egress_percent[p]);
+        READY_AFTER_DESCRIPTOR: ready = descriptors_accepted[p] > amsdus_done[p] && rng.chance(egress_percent[p]);
+        default: ready = 1;
+      endcase
+      eg_tready[p] <= ready && !egress_hold[p];
+    end
+    begin
+      bit ready;
+      case (egress_mode)
+        READY_RANDOM, READY_AFTER_DESCRIPTOR: ready = rng.chance(descriptor_percent);
+        DESCRIPTOR_AFTER_DATA: ready = !descriptor_taken && desc_valid === 1'b1
+                                       && amsdus_started[desc_data[37]] > descriptors_accepted[desc_data[37]];
+        default: ready = 1;
+      endcase
+      desc_ready <= ready && !descriptor_hold;
+    end
+
+    if (cycle >= WATCHDOG_CYCLES) begin
+      fail("watchdog");
+      finish_run();
+    end
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------- test helpers
+
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic int send(int p, frame_c f);
+    f.id = next_id++;
+    if (p == 0) send_queue0.push_back(f);
+    else send_queue1.push_back(f);
+    return f.id;
+  endfunction
+
+  function automatic bit ingress_idle();
+    return send_queue0.size() == 0 && send_queue1.size() == 0 && drive_frame[0] == null && drive_frame[1] == null;
+  endfunction
+
+  task automatic wait_sent(int limit = 20000);
+    int n = 0;
+    while (!ingress_idle()) begin
+      tick();
+      if (++n > limit) begin
+        fail("ingress does not take the frames");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic int pending_certain();
+    int n = 0;
+    foreach (expected0[i]) n += !expected0[i].done && expected0[i].certain;
+    foreach (expected1[i]) n += !expected1[i].done && expected1[i].certain;
+    return n;
+  endfunction
+
+  function automatic int pending_any();
+    int n = 0;
+    foreach (expected0[i]) n += !expected0[i].done;
+    foreach (expected1[i]) n += !expected1[i].done;
+    return n;
+  endfunction
+
+  function automatic bit egress_idle();
+    return !egress_busy[0] && !egress_busy[1] && egress_done0.size() == 0 && egress_done1.size() == 0
+        && descriptor_queue0.size() == 0 && descriptor_queue1.size() == 0 && check_queue.size() == 0
+        && to_evaluate.size() == 0 && desc_valid !== 1'b1;
+  endfunction
+
+  // until every frame that must leave has left and been checked
+  task automatic wait_drain(int limit = 12000);
+    int n = 0;
+    wait_sent();
+    while (pending_certain() > 0 || !egress_idle()) begin
+      tick();
+      if (++n > limit) begin
+        fail($sformatf("%0d frames did not leave within %0d cycles", pending_certain(), limit));
+        report_pending();
+        finish_run();
+      end
+    end
+    // frames that may or may not leave get a full timeout
+    if (pending_any() > 0) begin
+      n = 0;
+      while (n < timeout_of(model.regs) + 400 || !egress_idle()) begin
+        tick();
+        if (++n > limit + timeout_of(model.regs)) break;
+      end
+    end
+    tick(4);
+  endtask
+
+  function automatic void report_pending();
+    int shown = 0;
+    for (int p = 0; p < 2; p++) begin
+      int size;
+      size = (p == 0) ? expected0.size() : expected1.size();
+      for (int i = 0; i < size; i++) begin
+        expect_c e;
+        e = (p == 0) ? expected0[i] : expected1[i];
+        if (e.done || !e.certain || shown >= 12) continue;
+        shown++;
+        $display("  pending frame %0d on ingress %0d, station %0d TID %0d, %0d bytes, header beat at %0d",
+                 e.id, p, e.outcome[0].station, e.outcome[0].tid, e.frame.size(), e.header_cycle);
+      end
+    end
+  endfunction
+
+  // until one frame has left and been checked
+  task automatic wait_frame(int id, int limit = 12000);
+    int n = 0;
+    while (!result_of.exists(id) && !dropped.exists(id)) begin
+      tick();
+      if (++n > limit) begin
+        fail($sformatf("frame %0d did not leave within %0d cycles", id, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic apply_reset(int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (low_cycles) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_ready(int limit = 2000);
+    int n = 0;
+    while (!judging) begin
+      tick();
+      if (++n > limit) begin
+        fail("tready does not rise after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- stations and frames
+
+  logic [63:0] shadow [int];
+  bit          used_mac [logic [47:0]];
+  station_c    stations [$];
+  int          next_serial = 1;
+
+  function automatic logic [47:0] random_mac();
+    logic [47:0] mac;
+    do begin
+      mac = {rng.next(), rng.next()};
+      mac[40] = 1'b0;
+    end while (used_mac.exists(mac));
+    return mac;
+  endfunction
+
+  // a station whose chosen candidate lies in bank (any bank when negative)
+  function automatic station_c new_station(int station, int key, int place_b = -1, int bank = -1);
+    station_c s;
+    s = new();
+    for (int tries = 0; tries < 100000; tries++) begin
+      logic [47:0] mac;
+      int address;
+      bit at_b;
+      mac = random_mac();
+      at_b = (place_b < 0) ? rng.chance(50) : place_b[0];
+      address = at_b ? address_b(mac) : address_a(mac);
+      if (bank >= 0 && (address >> 8) != bank) continue;
+      if (shadow.exists(address) && shadow[address][63]) begin
+        if (place_b >= 0) continue;
+        at_b = !at_b;
+        address = at_b ? address_b(mac) : address_a(mac);
+        if (shadow.exists(address) && shadow[address][63]) continue;
+      end
+      s.mac = mac;
+      s.station = station;
+      s.key = key;
+      s.address = address;
+      s.at_b = at_b;
+      used_mac[mac] = 1;
+      shadow[address] = make_entry(mac, station, key);
+      return s;
+    end
+    $fatal(1, "no free table row");
+    return null;
+  endfunction
+
+  function automatic frame_c config_frame(byte_queue_t commands);
+    frame_c f;
+    f = new();
+    f.config_packet = 1;
+    f.data = commands;
+    if (f.data.size() < 32) add_no_operation(f.data, 8'h00);
+    return f;
+  endfunction
+
+  function automatic void add_station_write(ref byte_queue_t packet, input station_c s);
+    add_table_write(packet, s.address, make_entry(s.mac, s.station, s.key));
+  endfunction
+
+  // frame of length bytes in all: DA, SA, optional tag, type or length, body
+  function automatic frame_c make_frame(logic [47:0] da, int length, logic [15:0] type_length,
+                                        bit with_tag = 0, logic [2:0] pcp = 0, int dscp = -1);
+    frame_c f;
+    int start;
+    f = new();
+    f.data = mac_bytes(da);
+    for (int i = 0; i < 6; i++) f.data.push_back(8'(rng.next()));
+    f.data[6] = {f.data[6][7:2], 2'b10};
+    if (with_tag) begin
+      f.data.push_back(8'h81);
+      f.data.push_back(8'h00);
+      f.data.push_back({pcp, 5'(rng.next())});
+      f.data.push_back(8'(rng.next()));
+    end
+    f.data.push_back(type_length[15:8]);
+    f.data.push_back(type_length[7:0]);
+    start = f.data.size();
+    while (f.data.size() < length) f.data.push_back(8'(rng.next()));
+    while (f.data.size() > length) void'(f.data.pop_back());
+    if (dscp >= 0 && !with_tag && type_length == 16'h0800 && length >= 16) begin
+      f.data[14] = 8'h45;
+      f.data[15] = {6'(dscp), 2'(rng.next())};
+    end
+    if (dscp >= 0 && !with_tag && type_length == 16'h86DD && length >= 16) begin
+      f.data[14] = {4'h6, 4'(dscp >> 2)};
+      f.data[15] = {2'(dscp), 6'(rng.next())};
+    end
+    // serial number, so that no two frames look alike
+    if (length >= start + 8) begin
+      for (int i = 0; i < 4; i++) f.data[start + 4 + i] = 8'(next_serial >> (8 * i));
+      next_serial++;
+    end
+    return f;
+  endfunction
+
+  // a frame of the given TID under the model's current maps
+  function automatic frame_c frame_for(station_c s, int tid, int length, int kind = -1);
+    int choice;
+    choice = (kind >= 0) ? kind : rng.range(0, 2);
+    if (choice == 0) begin
+      for (int pcp = 0; pcp < 8; pcp++) begin
+        if (int'(model.regs.pcp_map[4*pcp +: 4]) == tid) return make_frame(s.mac, length, 16'h0800, 1, 3'(pcp), rng.range(0, 63));
+      end
+    end
+    for (int tries = 0; tries < 64; tries++) begin
+      int dscp;
+      dscp = (tries + rng.range(0, 63)) % 64;
+      if (int'(model.regs.dscp_map[dscp >> 4][4*(dscp % 16) +: 4]) == tid)
+        return make_frame(s.mac, length, (choice == 2) ? 16'h86DD : 16'h0800, 0, 0, dscp);
+    end
+    if (tid == 0) return make_frame(s.mac, length, 16'h88B5);
+    $fatal(1, "no frame kind gives TID %0d", tid);
+    return null;
+  endfunction
+
+  function automatic frame_c length_frame(logic [47:0] da, int msdu, int length, bit with_tag = 0, logic [2:0] pcp = 0);
+    return make_frame(da, length, 16'(msdu), with_tag, pcp);
+  endfunction
+
+  task automatic configure(byte_queue_t commands);
+    void'(send(0, config_frame(commands)));
+  endtask
+
+  task automatic write_register(int address, logic [63:0] value);
+    byte_queue_t commands;
+    add_register_write(commands, address, value);
+    configure(commands);
+  endtask
+
+  // stations 0.. with keys, written in one configuration packet
+  task automatic add_stations(int count, int first_station = 0);
+    byte_queue_t commands;
+    for (int i = 0; i < count; i++) begin
+      station_c s;
+      s = new_station(first_station + i, (first_station + i) % 16);
+      stations.push_back(s);
+      add_station_write(commands, s);
+    end
+    configure(commands);
+  endtask
+
+  task automatic start_run(int reset_cycles = 8);
+    rst_n = 0;
+    for (int p = 0; p < 2; p++) begin
+      ig_tvalid[p] = 0;
+      ig_tdata[p] = '0;
+      ig_tkeep[p] = '0;
+      ig_tuser[p] = '0;
+      ig_tlast[p] = 0;
+      eg_tready[p] = 1;
+      egress_percent[p] = 100;
+      egress_hold[p] = 0;
+      bubble_percent[p] = 0;
+      drive_frame[p] = null;
+      drive_beat[p] = 0;
+      drive_wait[p] = 0;
+      stall_cycles[p] = 0;
+      stall_frames[p] = 0;
+      egress_busy[p] = 0;
+      egress_stalled[p] = 0;
+      amsdus_started[p] = 0;
+      amsdus_done[p] = 0;
+      descriptors_accepted[p] = 0;
+    end
+    desc_ready = 1;
+    scan_en = 0;
+    scan_in = '0;
+    repeat (reset_cycles) @(negedge clk);
+    rst_n = 1;
+    wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------- end of run
+
+  function automatic void finish_run();
+    if (pending_certain() > 0) begin
+      fail($sformatf("%0d accepted frames never left", pending_certain()));
+      report_pending();
+    end
+    if (amsdus_checked == 0) fail("no A-MSDU was checked");
+    $display("SUMMARY test=%s seed=%0d cycles=%0d frames=%0d expected=%0d dropped=%0d amsdus=%0d subframes=%0d cut=%0d outside_condition=%0d",
+             test_name, seed, cycle, frames_sent, frames_expected, frames_dropped, amsdus_checked, subframes_checked,
+             amsdus_cut, amsdus_outside_condition);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = new(longint'(seed));
+    model = new();
+    rst_n = 0;
+    check_hashes();
+    start_run();
+    case (test_name)
+      "workload":     test_workload();
+      "lookup":       test_lookup();
+      "vlan":         test_vlan();
+      "dscp":         test_dscp();
+      "limits":       test_limits();
+      "contention":   test_contention();
+      "backpressure": test_backpressure();
+      "config":       test_config();
+      "reset":        test_reset();
+      "review":       test_review();
+      "order":        test_order();
+      "mixed":        test_mixed();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drain();
+    finish_run();
+  end
+
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic set_registers(int limit, int max_msdu, int subframes, int timeout);
+    byte_queue_t commands;
+    add_register_write(commands, 8'h00, limit);
+    add_register_write(commands, 8'h01, max_msdu);
+    add_register_write(commands, 8'h02, subframes);
+    add_register_write(commands, 8'h03, timeout);
+    configure(commands);
+    wait_sent();
+  endtask
+
+  // station index with the radio in bits 10:9
+  function automatic int station_index(int radio, int number);
+    return (radio << 9) | number;
+  endfunction
+
+  task automatic add_radio_stations(int count);
+    byte_queue_t commands;
+    for (int i = 0; i < count; i++) begin
+      station_c s;
+      s = new_station(station_index(i % 4, 16 + i), i % 16);
+      stations.push_back(s);
+      add_station_write(commands, s);
+    end
+    configure(commands);
+    wait_sent();
+  endtask
+
+  task automatic program_bssids();
+    byte_queue_t commands;
+    for (int r = 0; r < 4; r++) add_register_write(commands, 8'h10 + r, {16'h0, 8'h02, 8'(r), 32'(rng.next())});
+    configure(commands);
+    wait_sent();
+  endtask
+
+  // frame of n beats that fills r bytes of its last beat
+  function automatic int beats_length(int beats, int last);
+    return 16 * (beats - 1) + last;
+  endfunction
+
+  function automatic int print_stalls(string name);
+    longint excess;
+    excess = 0;
+    for (int p = 0; p < 2; p++) begin
+      $display("ingress %0d: %0d frames, %0d stalled cycles", p, stall_frames[p], stall_cycles[p]);
+      if (stall_cycles[p] > stall_frames[p]) excess += stall_cycles[p] - stall_frames[p];
+      stall_cycles[p] = 0;
+      stall_frames[p] = 0;
+    end
+    $display("FIGURE %s %0d", name, excess);
+    return int'(excess);
+  endfunction
+
+  // trace of a stream from a given point, compared with the plan
+  task automatic check_composition(string name, station_c s, int tid, int first, outcome_c plan[$], int max_subframes);
+    int counts[$];
+    int seen[$];
+    string key;
+    plan_stream(plan, max_subframes, counts);
+    key = stream_name(s.station, tid);
+    if (stream_trace.exists(key)) for (int i = first; i < stream_trace[key].size(); i++) seen.push_back(stream_trace[key][i]);
+    if (seen.size() != counts.size()) begin
+      fail($sformatf("%s: %0d A-MSDUs, %0d planned", name, seen.size(), counts.size()));
+    end else begin
+      foreach (counts[i]) if (counts[i] != seen[i]) fail($sformatf("%s: A-MSDU %0d has %0d subframes, %0d planned", name, i, seen[i], counts[i]));
+    end
+  endtask
+
+  function automatic int trace_size(station_c s, int tid);
+    string key;
+    key = stream_name(s.station, tid);
+    return stream_trace.exists(key) ? stream_trace[key].size() : 0;
+  endfunction
+
+  // send frames to one stream on ingress 0 and check the planned composition
+  task automatic stream_case(string name, station_c s, int tid, int lengths[$], int max_subframes, int kind = -1);
+    outcome_c plan[$];
+    int first;
+    first = trace_size(s, tid);
+    foreach (lengths[i]) begin
+      frame_c f;
+      f = frame_for(s, tid, lengths[i], kind);
+      plan.push_back(model.evaluate_at(f.data, 0, cycle));
+      void'(send(0, f));
+    end
+    wait_drain();
+    check_composition(name, s, tid, first, plan, max_subframes);
+  endtask
+
+  // workload: both pipes, two streams each, within the egress condition
+  task automatic test_workload();
+    int tids[4] = '{5, 0, 6, 3};
+    program_bssids();
+    set_registers(3839, 1600, 4, 3000);
+    add_radio_stations(4);
+    count_stalls = 1;
+    strict_start_order = 1;
+    for (int p = 0; p < 2; p++) begin
+      int stream;
+      stream = 2 * p;
+      for (int i = 0; i < 70; i++) begin
+        int beats;
+        int size;
+        if (!rng.chance(40)) stream = 2 * p + rng.range(0, 1);
+        size = rng.range(0, 99);
+        beats = (size < 35) ? rng.range(4, 8) : (size < 85) ? rng.range(9, 40) : rng.range(60, 95);
+        void'(send(p, frame_for(stations[stream], tids[stream], beats_length(beats, rng.range(1, 4)))));
+      end
+    end
+    wait_sent();
+    count_stalls = 0;
+    void'(print_stalls("ingress_stall_excess"));
+  endtask
+
+  // lookup: every bank through candidate A and B, one frame at a time
+  task automatic test_lookup();
+    station_c probe [2][8];
+    byte_queue_t commands;
+    int measured [2][2][8];
+    int worst;
+    int best;
+    set_registers(3839, 2304, 1, 4000);
+    strict_start_order = 1;
+    for (int b = 0; b < 8; b++) begin
+      for (int c = 0; c < 2; c++) begin
+        probe[c][b] = new_station(station_index(b % 4, 32 * c + b), b, c, b);
+        add_station_write(commands, probe[c][b]);
+      end
+      // candidate A of the B probe holds another MAC
+      if (!shadow.exists(address_a(probe[1][b].mac))) begin
+        logic [63:0] decoy;
+        decoy = make_entry(random_mac(), 100 + b, 1);
+        shadow[address_a(probe[1][b].mac)] = decoy;
+        add_table_write(commands, address_a(probe[1][b].mac), decoy);
+      end
+    end
+    configure(commands);
+    wait_sent();
+    tick(20);
+    worst = 0;
+    best = 1 << 30;
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int b = 0; b < 8; b++) begin
+          int id;
+          id = send(p, make_frame(probe[c][b].mac, 64, 16'h88B5));
+          wait_drain();
+          if (!result_of.exists(id)) begin
+            fail($sformatf("lookup frame of bank %0d candidate %s did not leave", b, c ? "B" : "A"));
+            measured[p][c][b] = 0;
+          end else begin
+            measured[p][c][b] = int'(result_of[id].start_cycle - header_cycle_of[id]);
+          end
+          if (measured[p][c][b] > worst) worst = measured[p][c][b];
+          if (measured[p][c][b] < best) best = measured[p][c][b];
+          tick(10);
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        $display("lookup ingress %0d candidate %s, banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d cycles to egress", p, c ? "B" : "A",
+                 measured[p][c][0], measured[p][c][1], measured[p][c][2], measured[p][c][3],
+                 measured[p][c][4], measured[p][c][5], measured[p][c][6], measured[p][c][7]);
+      end
+    end
+    if (worst != best) fail($sformatf("lookup latency differs between banks: %0d to %0d cycles", best, worst));
+    $display("FIGURE lookup_cycles %0d", 7 + worst - LOOKUP_REFERENCE_CYCLES);
+  endtask
+
+  // VLAN: every PCP through a programmed map, tagged length-coded frames
+  task automatic test_vlan();
+    logic [15:0] types[6] = '{16'h0800, 16'h86DD, 16'h88B5, 16'h0806, 16'h8100, 16'h88A8};
+    byte_queue_t commands;
+    set_registers(3839, 2304, 4, 500);
+    add_radio_stations(4);
+    for (int phase = 0; phase < 2; phase++) begin
+      commands.delete();
+      add_register_write(commands, 8'h04, {rng.next()});
+      configure(commands);
+      wait_sent();
+      for (int i = 0; i < 96; i++) begin
+        int p;
+        station_c s;
+        logic [2:0] pcp;
+        int kind;
+        int length;
+        frame_c f;
+        p = rng.range(0, 1);
+        s = stations[rng.range(0, 3)];
+        pcp = 3'(i % 8);
+        kind = rng.range(0, 9);
+        if (kind < 5) begin
+          length = (i % 16 == 3) ? 18 : rng.range(18, 300);
+          f = make_frame(s.mac, length, types[rng.range(0, 5)], 1, pcp, rng.range(0, 63));
+        end else if (kind < 8) begin
+          int msdu;
+          msdu = (i % 16 == 5) ? 0 : rng.range(1, 200);
+          length = 18 + msdu + ((rng.chance(50)) ? 0 : rng.range(1, 40));
+          if (length < 64 && rng.chance(50)) length = 64;
+          f = length_frame(s.mac, msdu, length, 1, pcp);
+        end else if (kind < 9) begin
+          // S-tag only: untagged, TID 0
+          f = make_frame(s.mac, rng.range(20, 200), 16'h88A8);
+        end else begin
+          f = make_frame(s.mac, rng.range(18, 200), 16'h0800, 1, pcp, rng.range(0, 63));
+        end
+        f.gap = rng.range(0, 3);
+        void'(send(p, f));
+      end
+      wait_drain();
+    end
+  endtask
+
+  // DSCP over IPv4 and IPv6 with programmed maps, other types to TID 0
+  task automatic test_dscp();
+    logic [15:0] others[6] = '{16'h0806, 16'h88CC, 16'h8847, 16'h0801, 16'h86DC, 16'h88B5};
+    byte_queue_t commands;
+    set_registers(3839, 2304, 3, 400);
+    add_radio_stations(3);
+    for (int k = 0; k < 4; k++) add_register_write(commands, 8'h08 + k, {rng.next(), rng.next()});
+    configure(commands);
+    wait_sent();
+    for (int dscp = 0; dscp < 64; dscp++) begin
+      station_c s;
+      frame_c f;
+      s = stations[dscp % 3];
+      f = make_frame(s.mac, rng.range(17, 200), 16'h0800, 0, 0, dscp);
+      void'(send(dscp % 2, f));
+      f = make_frame(s.mac, rng.range(17, 200), 16'h86DD, 0, 0, dscp);
+      void'(send(1 - dscp % 2, f));
+      if (dscp % 4 == 0) begin
+        f = make_frame(s.mac, rng.range(17, 200), others[rng.range(0, 5)]);
+        f.data[15] = 8'hFC;
+        void'(send(rng.range(0, 1), f));
+        f = length_frame(s.mac, rng.range(3, 40), 60);
+        f.data[14] = 8'h45;
+        void'(send(rng.range(0, 1), f));
+      end
+    end
+    wait_drain();
+  endtask
+
+  // limits: count, length, timeout, oversize, runts, drops, misses, length-coded frames
+  task automatic test_limits();
+    station_c s;
+    station_c ghost;
+    int lengths[$];
+    byte_queue_t commands;
+    int id;
+    int first_id;
+    frame_c f;
+    strict_start_order = 1;
+    add_radio_stations(2);
+    s = stations[0];
+
+    // subframe count
+    set_registers(3839, 2304, 3, 2000);
+    lengths.delete();
+    for (int i = 0; i < 10; i++) lengths.push_back(rng.range(60, 200));
+    stream_case("count limit 3", s, 0, lengths, 3);
+
+    // length limit
+    set_registers(500, 2304, 16, 2000);
+    lengths.delete();
+    for (int i = 0; i < 12; i++) lengths.push_back(rng.range(40, 300));
+    stream_case("length limit 500", s, 0, lengths, 16);
+
+    // timeout
+    set_registers(3839, 2304, 16, 150);
+    first_id = send(0, frame_for(s, 0, 100));
+    void'(send(0, frame_for(s, 0, 80)));
+    wait_drain();
+    if (result_of.exists(first_id)) begin
+      longint waited;
+      waited = result_of[first_id].start_cycle - header_cycle_of[first_id];
+      $display("timeout 150: first egress beat %0d cycles after the header beat", waited);
+      if (waited < 150 || waited > 150 + 80) fail($sformatf("timeout 150 closed after %0d cycles", waited));
+      if (result_of[first_id].count != 2) fail("timeout: both frames belong to one A-MSDU");
+    end
+
+    // effective maximum MSDU, with EtherType and length-coded frames
+    for (int k = 0; k < 5; k++) begin
+      int limit_value;
+      int msdu_value;
+      int m;
+      limit_value = (k == 1) ? 500 : (k == 2) ? 1600 : (k == 3) ? 4000 : (k == 4) ? 10 : 3839;
+      msdu_value = (k == 0) ? 600 : (k == 3) ? 3000 : 2304;
+      set_registers(limit_value, msdu_value, 16, 300);
+      m = effective_max_of(model.regs);
+      $display("limits: AMSDU_LIMIT %0d, MAX_MSDU %0d, effective maximum %0d", limit_value, msdu_value, m);
+      if (m >= 8) void'(send(0, make_frame(s.mac, 14 + m - 8, 16'h88B5)));
+      void'(send(0, make_frame(s.mac, 14 + m - 7, 16'h88B5)));
+      if (m <= 1500) begin
+        void'(send(1, length_frame(s.mac, m, 14 + m + rng.range(0, 20))));
+        if (m + 1 <= 1500) void'(send(1, length_frame(s.mac, m + 1, 14 + m + 1)));
+      end
+      void'(send(0, make_frame(s.mac, 17, 16'h88B5)));
+      wait_drain();
+    end
+    set_registers(3839, 2304, 0, 0);
+    lengths = '{100, 120, 140};
+    stream_case("subframes 0 read as 1", s, 0, lengths, 1);
+
+    // runts, drops by tuser, misses
+    set_registers(3839, 2304, 4, 300);
+    for (int n = 1; n <= 16; n++) void'(send(n % 2, make_frame(s.mac, n, 16'h88B5)));
+    for (int i = 0; i < 6; i++) begin
+      f = frame_for(s, 0, rng.range(17, 400));
+      f.user_drop = 1;
+      void'(send(i % 2, f));
+      void'(send(i % 2, frame_for(s, 0, rng.range(17, 100))));
+    end
+    ghost = new_station(99, 1);
+    commands.delete();
+    add_table_write(commands, ghost.address, make_entry(ghost.mac, ghost.station, ghost.key) & ~(64'd1 << 63));
+    add_table_write(commands, ghost.address ^ 1, make_entry(random_mac(), 98, 2));
+    configure(commands);
+    void'(send(0, make_frame(ghost.mac, 64, 16'h88B5)));
+    void'(send(1, make_frame(random_mac(), 64, 16'h88B5)));
+    void'(send(0, make_frame(random_mac(), 200, 16'h0800)));
+    wait_drain();
+
+    // configuration packets on ingress 1 are dropped
+    begin
+      station_c hidden;
+      hidden = new_station(77, 7);
+      commands.delete();
+      add_station_write(commands, hidden);
+      add_register_write(commands, 8'h02, 1);
+      add_register_write(commands, 8'h04, 32'hFFFF_FFFF);
+      f = config_frame(commands);
+      void'(send(1, f));
+      wait_sent();
+      tick(40);
+      void'(send(1, make_frame(hidden.mac, 80, 16'h88B5)));
+      void'(send(0, make_frame(hidden.mac, 80, 16'h88B5)));
+      wait_drain();
+      lengths = '{64, 70, 80, 90, 100, 64, 64, 64, 64};
+      stream_case("ingress 1 configuration ignored", s, 0, lengths, 4, 1);
+    end
+
+    // length-coded frames with padding and too short
+    id = send(0, length_frame(s.mac, 38, 60));
+    void'(send(0, length_frame(s.mac, 30, 40)));
+    void'(send(1, length_frame(s.mac, 46, 60)));
+    void'(send(1, length_frame(s.mac, 47, 60)));
+    void'(send(0, length_frame(s.mac, 1500, 1514)));
+    void'(send(0, make_frame(s.mac, 100, 16'h05DD)));
+    void'(send(0, make_frame(s.mac, 17, 16'h8100)));
+    void'(send(1, length_frame(s.mac, 0, 18, 1, 3)));
+    void'(send(1, length_frame(s.mac, 3, 20, 1, 3)));
+    void'(send(1, length_frame(s.mac, 4, 20, 1, 3)));
+    wait_drain();
+    if (!result_of.exists(id)) fail("the 60-byte frame of length 38 did not leave");
+  endtask
+
+  // station with its candidate A (which 0) or B (which 1) in a bank, placed in either
+  function automatic station_c station_in_bank(int station, int which, int bank);
+    station_c s;
+    s = new();
+    for (int tries = 0; tries < 100000; tries++) begin
+      logic [47:0] mac;
+      int a;
+      int b;
+      mac = random_mac();
+      a = address_a(mac);
+      b = address_b(mac);
+      if ((((which == 0) ? a : b) >> 8) != bank) continue;
+      s.at_b = rng.chance(50);
+      s.address = s.at_b ? b : a;
+      if (shadow.exists(s.address) && shadow[s.address][63]) continue;
+      s.mac = mac;
+      s.station = station;
+      s.key = station % 16;
+      used_mac[mac] = 1;
+      shadow[s.address] = make_entry(mac, station, s.key);
+      return s;
+    end
+    $fatal(1, "no station for bank %0d", bank);
+    return null;
+  endfunction
+
+  // contention on banks and contexts
+  task automatic test_contention();
+    station_c left [32];
+    station_c right [32];
+    station_c pool [$];
+    station_c late;
+    byte_queue_t commands;
+    int ids [32][2];
+    int together;
+    int bank;
+    set_registers(3839, 2304, 1, 300);
+
+    // both pipes on one bank in one cycle, every bank and every pair of candidates
+    for (int i = 0; i < 32; i++) begin
+      left[i] = station_in_bank(i, (i >> 3) & 1, i % 8);
+      right[i] = station_in_bank(64 + i, (i >> 4) & 1, i % 8);
+      add_station_write(commands, left[i]);
+      add_station_write(commands, right[i]);
+    end
+    configure(commands);
+    wait_sent();
+    for (int i = 0; i < 32; i++) begin
+      frame_c f0;
+      frame_c f1;
+      f0 = make_frame(left[i].mac, rng.range(17, 32), 16'h88B5);
+      f1 = make_frame(right[i].mac, rng.range(17, 32), 16'h88B5);
+      f0.sync = i + 1;
+      f1.sync = i + 1;
+      f0.gap = 12;
+      f1.gap = 12;
+      ids[i][0] = send(0, f0);
+      ids[i][1] = send(1, f1);
+    end
+    wait_drain();
+    together = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (header_cycle_of.exists(ids[i][0]) && header_cycle_of.exists(ids[i][1])
+          && header_cycle_of[ids[i][0]] == header_cycle_of[ids[i][1]]) together++;
+    end
+    $display("contention: %0d of 32 bank pairs met in one cycle", together);
+    if (together < 24) fail($sformatf("only %0d of 32 same-bank pairs met in one cycle", together));
+
+    // back-to-back minimum frames on both pipes
+    for (int i = 0; i < 16; i++) pool.push_back(i < 8 ? left[i] : right[i]);
+    for (int i = 0; i < 120; i++) void'(send(i % 2, make_frame(pool[rng.range(0, 15)].mac, rng.range(17, 32), 16'h88B5)));
+    wait_drain();
+
+    // a table write into a bank that ingress 1 keeps busy, then a frame to the new station
+    bank = rng.range(0, 7);
+    pool.delete();
+    for (int i = 0; i < 4; i++) pool.push_back(left[bank + 8 * i]);
+    for (int i = 0; i < 60; i++) void'(send(1, make_frame(pool[i % 4].mac, 17 + i % 16, 16'h88B5)));
+    tick(12);
+    late = station_in_bank(200, 0, bank);
+    commands.delete();
+    add_station_write(commands, late);
+    configure(commands);
+    void'(send(0, make_frame(late.mac, 17, 16'h88B5)));
+    for (int i = 0; i < 10; i++) void'(send(0, make_frame(pool[i % 4].mac, 17, 16'h88B5)));
+    wait_drain();
+
+    // one context from both pipes at once: pipe 0 first
+    set_registers(3839, 2304, 4, 300);
+    for (int i = 0; i < 10; i++) begin
+      frame_c f0;
+      frame_c f1;
+      station_c s;
+      s = left[i];
+      f0 = make_frame(s.mac, rng.range(17, 120), 16'h88B5);
+      f1 = make_frame(s.mac, rng.range(17, 120), 16'h88B5);
+      f0.user_drop = (i == 7);
+      f0.sync = 100 + i;
+      f1.sync = 100 + i;
+      void'(send(0, f0));
+      f1.after_id = f0.id;
+      void'(send(1, f1));
+    end
+    wait_drain();
+  endtask
+
+  // a frame of any kind to a station; TIDs follow the maps in force
+  function automatic frame_c random_frame(station_c s, int length);
+    int kind;
+    int dscp;
+    logic [2:0] pcp;
+    kind = rng.range(0, 9);
+    pcp = rng.chance(70) ? 3'(s.station) : 3'(rng.range(0, 7));
+    dscp = rng.chance(70) ? (5 * s.station) % 64 : rng.range(0, 63);
+    if (kind < 3) return make_frame(s.mac, length, rng.chance(50) ? 16'h0800 : 16'h88B5, 1, pcp, dscp);
+    if (kind < 6) return make_frame(s.mac, length, 16'h0800, 0, 0, dscp);
+    if (kind < 8) return make_frame(s.mac, length, 16'h86DD, 0, 0, dscp);
+    if (kind < 9) return make_frame(s.mac, length, 16'h88B5);
+    return length_frame(s.mac, rng.range(0, length - 14), length, rng.chance(30), pcp);
+  endfunction
+
+  // random traffic of a few streams shared by both pipes
+  task automatic random_traffic(int frames, int max_length, int drop_percent);
+    for (int i = 0; i < frames; i++) begin
+      frame_c f;
+      f = random_frame(stations[rng.range(0, stations.size() - 1)], rng.range(17, max_length));
+      f.user_drop = rng.chance(drop_percent);
+      f.gap = rng.chance(20) ? rng.range(1, 30) : 0;
+      void'(send(rng.range(0, 1), f));
+    end
+  endtask
+
+  // random ready on egress and descriptor, and the two radio MAC models
+  task automatic test_backpressure();
+    set_registers(2000, 1600, 5, 500);
+    add_radio_stations(6);
+    bubble_percent[0] = 20;
+    bubble_percent[1] = 20;
+    egress_mode = READY_RANDOM;
+    egress_percent[0] = rng.range(30, 90);
+    egress_percent[1] = rng.range(30, 90);
+    descriptor_percent = 50;
+    random_traffic(120, 600, 5);
+    wait_drain(30000);
+    egress_mode = READY_AFTER_DESCRIPTOR;
+    egress_percent[0] = 80;
+    egress_percent[1] = 60;
+    descriptor_percent = 40;
+    random_traffic(100, 400, 5);
+    wait_drain(30000);
+    egress_mode = DESCRIPTOR_AFTER_DATA;
+    random_traffic(100, 400, 5);
+    wait_drain(30000);
+  endtask
+
+  // configuration in mid-traffic, station entries replaced, BSSID per radio
+  task automatic test_config();
+    byte_queue_t commands;
+    station_c old_entry;
+    station_c new_entry;
+    int old_id;
+    int new_id;
+    program_bssids();
+    set_registers(3839, 1000, 4, 400);
+    add_radio_stations(8);
+
+    // register writes between ingress 0 frames while ingress 1 streams
+    for (int i = 0; i < 120; i++) begin
+      station_c s;
+      s = stations[4 + i % 4];
+      void'(send(1, make_frame(s.mac, rng.range(200, 700), 16'h0800, rng.chance(30), 3'(rng.range(0, 7)), rng.range(0, 63))));
+    end
+    for (int i = 0; i < 14; i++) begin
+      commands.delete();
+      case (i % 7)
+        0: add_register_write(commands, 8'h01, rng.range(300, 900));
+        1: add_register_write(commands, 8'h02, rng.range(1, 6));
+        2: add_register_write(commands, 8'h03, rng.range(100, 600));
+        3: add_register_write(commands, 8'h00, rng.range(1000, 3839));
+        4: add_register_write(commands, 8'h04, {rng.next()});
+        5: add_register_write(commands, 8'h08 + rng.range(0, 3), {rng.next(), rng.next()});
+        default: add_no_operation(commands, 8'h7F);
+      endcase
+      configure(commands);
+      for (int k = 0; k < 6; k++) begin
+        station_c s;
+        s = stations[k % 4];
+        void'(send(0, make_frame(s.mac, rng.range(60, 700), 16'h0800, rng.chance(30), 3'(rng.range(0, 7)), rng.range(0, 63))));
+      end
+    end
+    wait_drain(40000);
+
+    // a station entry replaced while its context is open
+    set_registers(3839, 2304, 16, 3000);
+    for (int variant = 0; variant < 2; variant++) begin
+      old_entry = new_station(station_index(variant + 1, 300 + variant), 3);
+      commands.delete();
+      add_station_write(commands, old_entry);
+      configure(commands);
+      old_id = send(0, make_frame(old_entry.mac, 120, 16'h88B5));
+      void'(send(0, make_frame(old_entry.mac, 90, 16'h88B5)));
+      wait_sent();
+      tick(30);
+      commands.delete();
+      if (variant == 0) begin
+        // new MAC and key under the same station index
+        shadow.delete(old_entry.address);
+        add_table_write(commands, old_entry.address, 64'd0);
+        new_entry = new_station(old_entry.station, 9);
+      end else begin
+        // same MAC, new key
+        new_entry = old_entry;
+        new_entry = new();
+        new_entry.mac = old_entry.mac;
+        new_entry.station = old_entry.station;
+        new_entry.key = 12;
+        new_entry.address = old_entry.address;
+        shadow[old_entry.address] = make_entry(new_entry.mac, new_entry.station, new_entry.key);
+      end
+      add_station_write(commands, new_entry);
+      configure(commands);
+      new_id = send(0, make_frame(new_entry.mac, 70, 16'h88B5));
+      void'(send(0, make_frame(new_entry.mac, 75, 16'h88B5)));
+      wait_drain();
+      if (result_of.exists(old_id) && result_of.exists(new_id)) begin
+        if (result_of[old_id].amsdu == result_of[new_id].amsdu) fail("a frame joined the A-MSDU of a replaced entry");
+        if (result_of[old_id].start_cycle > header_cycle_of[new_id] + 200)
+          fail("the A-MSDU of a replaced entry did not close at the next frame");
+      end else begin
+        fail("station replacement: frames missing");
+      end
+    end
+
+    // a BSSID changed while its radio is idle
+    commands.delete();
+    add_register_write(commands, 8'h12, 48'h0A0B_0C0D_0E0F);
+    configure(commands);
+    wait_sent();
+    random_traffic(40, 300, 0);
+    wait_drain();
+  endtask
+
+  // reset: minimum length, mid-traffic, from a random state, first access
+  task automatic test_reset();
+    station_c early;
+    int id0;
+    int id1;
+    byte_queue_t commands;
+
+    set_registers(3839, 2304, 4, 300);
+    add_radio_stations(4);
+    random_traffic(30, 300, 0);
+    wait_drain();
+
+    // reset of the minimum length in mid-traffic, egress held
+    for (int round = 0; round < 3; round++) begin
+      egress_hold[0] = (round == 1);
+      random_traffic(60, 500, 0);
+      tick(rng.range(150, 400));
+      apply_reset(round == 0 ? 4 : rng.range(4, 12));
+      egress_hold[0] = 0;
+      send_queue0.delete();
+      send_queue1.delete();
+      shadow.delete();
+      stations.delete();
+      wait_ready();
+      set_registers(3839, 2304, 4, 300);
+      add_radio_stations(4);
+      random_traffic(20, 300, 0);
+      wait_drain();
+    end
+
+    // first access after reset: a stale entry misses
+    early = stations[0];
+    apply_reset(4);
+    shadow.delete();
+    stations.delete();
+    tick(8);
+    id0 = send(0, make_frame(early.mac, 64, 16'h88B5));
+    id1 = send(1, make_frame(early.mac, 48, 16'h88B5));
+    wait_ready();
+    tick(2);
+    if (!header_cycle_of.exists(id0) || header_cycle_of[id0] != ready_cycle || !header_cycle_of.exists(id1)
+        || header_cycle_of[id1] != ready_cycle)
+      fail("the first beat after reset was not taken in the first cycle of tready");
+    wait_drain();
+
+    // first access after reset: a configuration packet, then its station hits
+    apply_reset(4);
+    tick(8);
+    commands.delete();
+    add_register_write(commands, 8'h02, 2);
+    early = new_station(station_index(3, 5), 5);
+    stations.push_back(early);
+    add_station_write(commands, early);
+    configure(commands);
+    for (int i = 0; i < 4; i++) void'(send(0, make_frame(early.mac, 64 + i, 16'h88B5)));
+    wait_ready();
+    wait_drain();
+
+    foreach (tready_delay[i]) begin
+      $display("reset %0d: tready high %0d cycles after rst_n rose", i, tready_delay[i]);
+      if (tready_delay[i] != 261) fail($sformatf("tready rose %0d cycles after rst_n, not 261", tready_delay[i]));
+    end
+    $display("outputs low %0d cycles after rst_n fell", outputs_low_delay);
+  endtask
+
+  // design review findings not covered elsewhere
+  task automatic test_review();
+    station_c c;
+    station_c big [2];
+    int lengths[$];
+    int id;
+    int excess;
+    int amsdus_before;
+    add_radio_stations(12);
+    c = stations[0];
+    big[0] = stations[1];
+    big[1] = stations[2];
+
+    // R3: count limits 1 and 2 and short timeouts while both pipes stream large frames
+    for (int step = 0; step < 10; step++) begin
+      int subframes;
+      int timeout;
+      subframes = (step == 0) ? 1 : (step == 1) ? 2 : 16;
+      timeout = (step < 2) ? 4000 : step + 1;
+      set_registers(3839, 2304, subframes, timeout);
+      for (int k = 0; k < ((step == 1) ? 2 : 1); k++) void'(send(0, make_frame(c.mac, 64, 16'h88B5)));
+      for (int k = 0; k < 2; k++) void'(send(0, make_frame(big[0].mac, (step < 2) ? 1500 : 600, 16'h88B5)));
+      for (int k = 0; k < 3; k++) void'(send(1, make_frame(big[1].mac, (step < 2) ? 1500 : 600, 16'h88B5)));
+      wait_drain();
+    end
+
+    // R4: every frame opens a context, 64- and 128-byte frames on one pipe
+    set_registers(3839, 2304, 1, 4000);
+    count_stalls = 1;
+    for (int i = 0; i < 100; i++) void'(send(0, make_frame(stations[3 + i % 4].mac, rng.chance(50) ? 64 : 128, 16'h88B5)));
+    wait_sent();
+    count_stalls = 0;
+    excess = print_stalls("ingress_stall_open");
+    if (excess > 0) fail($sformatf("ingress stalled %0d cycles more than one a frame while opening contexts", excess));
+    wait_drain();
+
+    // R5: outside the egress condition, two full 1,504-byte frames per A-MSDU
+    set_registers(3839, 2304, 2, 4000);
+    count_stalls = 1;
+    for (int i = 0; i < 12; i++) begin
+      void'(send(0, make_frame(stations[3 + i % 2].mac, 1504, 16'h88B5)));
+      void'(send(1, make_frame(stations[5 + i % 2].mac, 1504, 16'h88B5)));
+    end
+    wait_sent();
+    count_stalls = 0;
+    void'(print_stalls("ingress_stall_outside"));
+    wait_drain();
+
+    // R6: dropped frames into new contexts, with free and with all busy contexts
+    set_registers(3839, 1000, 16, 300);
+    amsdus_before = next_amsdu;
+    begin
+      frame_c f;
+      f = make_frame(stations[7].mac, 200, 16'h88B5);
+      f.user_drop = 1;
+      void'(send(0, f));
+      void'(send(1, make_frame(stations[8].mac, 1100, 16'h88B5)));
+      wait_sent();
+      tick(700);
+      if (next_amsdu != amsdus_before || desc_valid === 1'b1) fail("a dropped frame into a new context left an A-MSDU");
+      for (int i = 0; i < NUM_CONTEXTS; i++) void'(send(i % 2, make_frame(stations[3 + i].mac, 100, 16'h88B5)));
+      wait_sent();
+      f = make_frame(stations[11].mac, 200, 16'h88B5);
+      f.user_drop = 1;
+      void'(send(0, f));
+      void'(send(1, make_frame(stations[11].mac, 1100, 16'h88B5)));
+      wait_drain();
+      if (next_amsdu - amsdus_before != NUM_CONTEXTS) fail($sformatf("%0d A-MSDUs after dropped frames, %0d expected", next_amsdu - amsdus_before, NUM_CONTEXTS));
+    end
+
+    // R7: register writes while ingress 1 streams into a nearly full context
+    set_registers(3839, 1518, 16, 4000);
+    void'(send(1, make_frame(stations[9].mac, 1500, 16'h88B5)));
+    void'(send(1, make_frame(stations[9].mac, 790, 16'h88B5)));
+    id = send(1, make_frame(stations[9].mac, 2000, 16'h88B5));
+    void'(send(1, make_frame(stations[9].mac, 2000, 16'h88B5)));
+    while (!header_cycle_of.exists(id)) tick();
+    tick(WINDOW_AFTER + 20);
+    begin
+      byte_queue_t commands;
+      add_register_write(commands, 8'h01, 2304);
+      add_register_write(commands, 8'h00, 3839);
+      configure(commands);
+    end
+    wait_drain();
+    if (result_of.exists(id)) fail("R7: a frame above the maximum at its header beat was taken");
+
+    // R11: last MSDU length 0 to 3 mod 4
+    for (int subframes = 1; subframes <= 2; subframes++) begin
+      set_registers(3839, 2304, subframes, 4000);
+      for (int r = 0; r < 4; r++) begin
+        int first;
+        int second;
+        first = send(0, make_frame(c.mac, 64 + r, 16'h88B5));
+        second = first;
+        if (subframes == 2) second = send(0, make_frame(c.mac, 61 + 2 * r, 16'h88B5));
+        wait_drain();
+        if (result_of.exists(second)) begin
+          int expected_length;
+          expected_length = (subframes == 1) ? 26 + 64 + r + 8 : 26 + 72 + r + pad_of(72 + r) + 61 + 2 * r + 8;
+          if (result_of[second].length != expected_length)
+            fail($sformatf("R11: A-MSDU of %0d bytes, %0d expected", result_of[second].length, expected_length));
+        end
+      end
+    end
+  endtask
+
+  // close buffers 0 and last back to back on one egress port, and the order rule
+  task automatic test_order();
+    station_c open [$];
+    station_c blocker;
+    station_c x;
+    int context_of [int];
+    int closing [int];
+    int first_ids [$];
+    int id;
+    bit seen_up;
+    bit seen_down;
+    int low;
+    int high;
+    add_radio_stations(12);
+    set_registers(3839, 2304, 2, 6000);
+
+    // egress 1 held with a long A-MSDU, egress 0 free
+    x = stations[0];
+    blocker = stations[1];
+    egress_hold[0] = 1;
+    egress_hold[1] = 1;
+    void'(send(0, make_frame(x.mac, 100, 16'h88B5)));
+    void'(send(0, make_frame(x.mac, 100, 16'h88B5)));
+    while (descriptors_accepted[0] == 0) tick();
+    void'(send(0, make_frame(blocker.mac, 1500, 16'h88B5)));
+    void'(send(0, make_frame(blocker.mac, 1500, 16'h88B5)));
+    while (descriptors_accepted[1] == 0) tick();
+    egress_hold[0] = 0;
+    tick(100);
+
+    // learn which context each stream gets
+    for (int i = 0; i < NUM_CONTEXTS - 1; i++) open.push_back(stations[2 + i]);
+    foreach (open[i]) void'(send(0, make_frame(open[i].mac, 200, 16'h88B5)));
+    wait_sent();
+    foreach (open[i]) begin
+      id = send(0, make_frame(open[i].mac, 200, 16'h88B5));
+      wait_frame(id);
+      context_of[i] = result_of[id].context_index;
+    end
+
+    // reopen in the same order, then close buffer 0 and the last buffer back to back
+    seen_up = 0;
+    seen_down = 0;
+    for (int attempt = 0; attempt < 4 && !(seen_up && seen_down); attempt++) begin
+      int first;
+      int second;
+      frame_c f0;
+      frame_c f1;
+      int a;
+      int b;
+      low = -1;
+      high = -1;
+      foreach (open[i]) begin
+        if (context_of[i] == 0) low = i;
+        if (context_of[i] == NUM_CONTEXTS - 1) high = i;
+      end
+      if (low < 0 || high < 0) break;
+      foreach (open[i]) void'(send(0, make_frame(open[i].mac, 200, 16'h88B5)));
+      wait_sent();
+      tick(20);
+      a = seen_up ? high : low;
+      b = seen_up ? low : high;
+      f0 = make_frame(open[a].mac, 200, 16'h88B5);
+      f1 = make_frame(open[b].mac, 240, 16'h88B5);
+      f0.sync = 500 + attempt;
+      f1.sync = 500 + attempt;
+      first = send(0, f0);
+      second = send(1, f1);
+      wait_frame(first);
+      wait_frame(second);
+      foreach (open[i]) begin
+        if (i == a || i == b) continue;
+        closing[i] = send(0, make_frame(open[i].mac, 200, 16'h88B5));
+      end
+      foreach (closing[i]) begin
+        wait_frame(closing[i]);
+        context_of[i] = result_of[closing[i]].context_index;
+      end
+      closing.delete();
+      if (result_of.exists(first) && result_of.exists(second)) begin
+        result_c r0;
+        result_c r1;
+        r0 = result_of[first];
+        r1 = result_of[second];
+        context_of[a] = r0.context_index;
+        context_of[b] = r1.context_index;
+        $display("order: contexts %0d then %0d on egress %0d and %0d, %0d cycles apart",
+                 r0.context_index, r1.context_index, r0.port, r1.port, r1.start_cycle - r0.end_cycle);
+        if (r0.port == 0 && r1.port == 0 && r0.context_index == 0 && r1.context_index == NUM_CONTEXTS - 1) seen_up = 1;
+        if (r0.port == 0 && r1.port == 0 && r0.context_index == NUM_CONTEXTS - 1 && r1.context_index == 0) seen_down = 1;
+      end
+    end
+    if (!seen_up || !seen_down) fail("buffer 0 and the last buffer were not closed back to back in both orders on one port");
+    egress_hold[1] = 0;
+    wait_drain();
+
+    // a later A-MSDU of one station and TID never overtakes, others pass it
+    begin
+      int long_id;
+      int short_id;
+      int other_id;
+      egress_mode = READY_RANDOM;
+      egress_percent[0] = 25;
+      egress_percent[1] = 100;
+      descriptor_percent = 100;
+      long_id = send(0, make_frame(x.mac, 1500, 16'h88B5));
+      void'(send(0, make_frame(x.mac, 1500, 16'h88B5)));
+      short_id = send(0, make_frame(x.mac, 64, 16'h88B5));
+      void'(send(0, make_frame(x.mac, 64, 16'h88B5)));
+      wait_sent();
+      tick(30);
+      other_id = send(1, make_frame(blocker.mac, 64, 16'h88B5));
+      void'(send(1, make_frame(blocker.mac, 64, 16'h88B5)));
+      wait_drain();
+      if (result_of.exists(long_id) && result_of.exists(short_id) && result_of.exists(other_id)) begin
+        if (result_of[short_id].start_cycle <= result_of[long_id].end_cycle) fail("a later A-MSDU of one station and TID started before the earlier one ended");
+        if (result_of[other_id].start_cycle >= result_of[short_id].start_cycle) fail("an A-MSDU of another station did not pass a waiting one");
+        $display("order: long %0d..%0d on egress %0d, short from %0d on egress %0d, other from %0d on egress %0d",
+                 result_of[long_id].start_cycle, result_of[long_id].end_cycle, result_of[long_id].port,
+                 result_of[short_id].start_cycle, result_of[short_id].port,
+                 result_of[other_id].start_cycle, result_of[other_id].port);
+      end else begin
+        fail("order: frames missing");
+      end
+      egress_mode = READY_ALWAYS;
+    end
+  endtask
+
+  // everything at once, at random
+  task automatic test_mixed();
+    program_bssids();
+    add_radio_stations(10);
+    for (int phase = 0; phase < 4; phase++) begin
+      set_registers(rng.range(800, 3839), rng.range(400, 2304), rng.range(1, 8), rng.range(100, 800));
+      egress_mode = (phase == 0) ? READY_ALWAYS : READY_RANDOM;
+      egress_percent[0] = rng.range(40, 100);
+      egress_percent[1] = rng.range(40, 100);
+      descriptor_percent = rng.range(50, 100);
+      bubble_percent[0] = rng.range(0, 30);
+      bubble_percent[1] = rng.range(0, 30);
+      random_traffic(90, 1000, 5);
+      wait_drain(30000);
+    end
+  endtask
+
+  // check values of both hashes over "123456789"
+  function automatic void check_hashes();
+    byte_queue_t text;
+    for (int i = 1; i <= 9; i++) text.push_back(8'h30 + 8'(i));
+    if (crc16(16'h1021, text) != 16'h31C3) fail($sformatf("hash A check value %04x", crc16(16'h1021, text)));
+    if (crc16(16'h8005, text) != 16'hFEE8) fail($sformatf("hash B check value %04x", crc16(16'h8005, text)));
+  endfunction
+
+endmodule
