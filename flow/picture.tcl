@@ -9,4 +9,4 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(FLOW_WORK)/hce_placed.def
 
 # the supply wires would hide the cells
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_WORK)/hce_placed.png
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_WORK)/hce_placed.png
