@@ -461,7 +461,10 @@ Throughput
 ----------
 
 Each ingress pipe takes one beat a cycle while the two pipes feed different
-contexts, less at most one cycle for each frame (header growth). Egress keeps
+contexts, less at most one cycle for each frame (header growth). With the
+default six contexts this holds for one open stream (station and TID) on each
+pipe, since a closed A-MSDU keeps its context until egress has read it. Four
+open streams need eight contexts or more. Egress keeps
 up with ingress only while every A-MSDU satisfies
 
 .. math::
@@ -478,7 +481,7 @@ Latency
 -------
 
 On an idle engine with the default six contexts and ``MAX_SUBFRAMES`` at 1, the
-first beat of a two-beat frame's A-MSDU appears on egress 38 cycles after the
+first beat of a two-beat frame's A-MSDU appears on egress 36 cycles after the
 edge that completes the frame's header beat at the ingress port. Seven of
 those cycles are the station lookup, and the figure is the same for every bank
 and both candidates. A lookup that took longer for one bank would show there as

@@ -215,7 +215,7 @@ module hce_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert ({1'b0, previous_count} + {2'b0, input_valid[0]} + {2'b0, input_valid[1]} <= 3'd2);
       assert (!(slot_valid && pair));
       assert (!(write_start && write_pending));

@@ -128,9 +128,9 @@ module hce_buffer #(
   end
 
   // one access a cycle
-  assert property (@(posedge clk) disable iff (reset) !(write && read));
-  assert property (@(posedge clk) disable iff (reset) !(pipe_hit[0] && pipe_hit[1]));
-  assert property (@(posedge clk) disable iff (reset) !(local_valid && (pipe_hit[0] || pipe_hit[1])));
-  assert property (@(posedge clk) disable iff (reset) !(read_hit[0] && read_hit[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && read));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pipe_hit[0] && pipe_hit[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(local_valid && (pipe_hit[0] || pipe_hit[1])));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_hit[0] && read_hit[1]));
 
 endmodule

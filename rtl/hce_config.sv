@@ -45,8 +45,9 @@ module hce_config (
   logic [36:0] unused_command_data;
 
   assign unused_command_data = command_data[63:27];
-  assign command_ready = ~pending;
-  assign take = command_valid & ~pending & command_full & ~(command_last & command_drop) &
+  // a register write finishes in its own cycle, so the next command can follow at once
+  assign command_ready = ~pending | ~pending_table;
+  assign take = command_valid & command_ready & command_full & ~(command_last & command_drop) &
                 (command_data[7:0] == REGISTER_WRITE || command_data[7:0] == TABLE_WRITE);
 
   hce_clock_gate u_command_gate (

@@ -2,7 +2,7 @@
 // A header's request is compared against every context in one cycle and decided in the next, from
 // the registered matches and the current state, so a request that meets a change of the last cycle
 // waits one cycle and is decided again. A closing context gets its held Length rows, row 0 and its
-// partial tail row through the local write port, one row a cycle, before its close pulse.
+// partial tail row through the local write port, one row a cycle, the last one with its close pulse.
 module hce_contexts #(
   parameter int NUM_CONTEXTS = 8
 ) (
@@ -328,10 +328,9 @@ module hce_contexts #(
   end
 
   // close engine
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     ENGINE_IDLE,
     ENGINE_HOLD,
-    ENGINE_HEADER,
     ENGINE_TAIL,
     ENGINE_DONE
   } engine_state_t;
@@ -418,24 +417,25 @@ module hce_contexts #(
     local_row_next  = '0;
     local_data_next = '0;
     case (engine_state)
+      // held Length rows first, then row 0 in the cycle that finds none
       ENGINE_HOLD: begin
-        for (int p = 0; p < 2; p++) begin
-          for (int i = 0; i < 2; i++) begin
-            if (hold_take[p][i]) begin
-              local_load      = 1'b1;
-              local_row_next  = hold_row[p][i];
-              local_data_next = hold_data[p][i];
+        local_load = 1'b1;
+        if (hold_found) begin
+          for (int p = 0; p < 2; p++) begin
+            for (int i = 0; i < 2; i++) begin
+              if (hold_take[p][i]) begin
+                local_row_next  = hold_row[p][i];
+                local_data_next = hold_data[p][i];
+              end
             end
           end
-        end
-      end
-      ENGINE_HEADER: begin
-        local_load            = 1'b1;
-        local_row_next        = 8'd0;
-        local_data_next[15:0] = 16'h0288;
-        local_data_next[79:32] = engine_address;
-        for (int i = 0; i < 6; i++) begin
-          local_data_next[80 + 8*i +: 8] = engine_bssid[47 - 8*i -: 8];
+        end else begin
+          local_row_next         = 8'd0;
+          local_data_next[15:0]  = 16'h0288;
+          local_data_next[79:32] = engine_address;
+          for (int i = 0; i < 6; i++) begin
+            local_data_next[80 + 8*i +: 8] = engine_bssid[47 - 8*i -: 8];
+          end
         end
       end
       ENGINE_TAIL: begin
@@ -449,7 +449,9 @@ module hce_contexts #(
     endcase
   end
 
-  assign engine_done = engine_state == ENGINE_DONE;
+  // The close pulse leaves with the last local write. The drain reads the buffer several cycles
+  // after the pulse, well behind that write.
+  assign engine_done = engine_state == ENGINE_TAIL || engine_state == ENGINE_DONE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -459,10 +461,16 @@ module hce_contexts #(
     end else begin
       case (engine_state)
         ENGINE_IDLE:   engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
-        ENGINE_HOLD:   engine_state <= hold_found ? ENGINE_HOLD : ENGINE_HEADER;
-        ENGINE_HEADER: engine_state <= (engine_length[3:0] != 4'd0) ? ENGINE_TAIL : ENGINE_DONE;
-        ENGINE_TAIL:   engine_state <= ENGINE_DONE;
-        default:       engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
+        ENGINE_HOLD: begin
+          if (hold_found) begin
+            engine_state <= ENGINE_HOLD;
+          end else if (engine_length[3:0] != 4'd0) begin
+            engine_state <= ENGINE_TAIL;
+          end else begin
+            engine_state <= ENGINE_DONE;
+          end
+        end
+        default:     engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
       endcase
       local_valid <= local_load ? engine_onehot : '0;
       close_valid <= engine_done;
@@ -520,7 +528,7 @@ module hce_contexts #(
 
   // the close order never waits on itself
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!(|closing_live && !(|closing_first)));
     end
   end
@@ -688,8 +696,8 @@ module hce_contexts #(
 
     // checks
     always_ff @(posedge clk) begin
-      if (!reset) begin
-        assert (!(local_valid[c] && !closing[c]));
+      if (reset === 1'b0) begin
+        assert (!(local_valid[c] && !closing[c] && !(close_valid && close_context == CB'(c))));
         assert (!(active[c] && length[c] > 12'd3865));
         assert (!(commit_event && !owned[c]));
         assert (!(active[c] && close_pending[c] && !owned[c]));

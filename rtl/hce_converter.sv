@@ -1060,7 +1060,7 @@ module hce_converter #(
 
   // checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!(hold_push && merge_advance && hold_full && !hold_any_drain));
     end
   end

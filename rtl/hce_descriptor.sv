@@ -124,9 +124,9 @@ module hce_descriptor (
   end
 
   // two entries at most
-  assert property (@(posedge clk) disable iff (reset) !(keep_head && spare_valid && (push[0] || push[1])));
-  assert property (@(posedge clk) disable iff (reset) !(keep_head && push[0] && push[1]));
-  assert property (@(posedge clk) disable iff (reset) !(spare_valid && push[0] && push[1]));
-  assert property (@(posedge clk) disable iff (reset) !(push[0] && pending[0]) && !(push[1] && pending[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(keep_head && spare_valid && (push[0] || push[1])));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(keep_head && push[0] && push[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(spare_valid && push[0] && push[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push[0] && pending[0]) && !(push[1] && pending[1]));
 
 endmodule

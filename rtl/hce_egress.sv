@@ -218,7 +218,7 @@ module hce_egress #(
   end
 
   // credits bound the FIFO
-  assert property (@(posedge clk) disable iff (reset) !(chain_valid && count == FULL_CREDITS && !pop));
-  assert property (@(posedge clk) disable iff (reset) !(start && !idle_next));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(chain_valid && count == FULL_CREDITS && !pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start && !idle_next));
 
 endmodule

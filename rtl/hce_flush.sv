@@ -399,9 +399,9 @@ module hce_flush #(
   end
 
   // capacity
-  assert property (@(posedge clk) disable iff (reset) !(insert && (queued & insert_onehot) != '0));
-  assert property (@(posedge clk) disable iff (reset) free_rest + 2'(free_in[0]) + 2'(free_in[1]) <= 2'd2);
-  assert property (@(posedge clk) disable iff (reset) !(free_rest == 2'd1 && free_in[0] && free_in[1]));
-  assert property (@(posedge clk) disable iff (reset) !(start[0] && start[1] && assign_onehot[0] == assign_onehot[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(insert && (queued & insert_onehot) != '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) free_rest + 2'(free_in[0]) + 2'(free_in[1]) <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(free_rest == 2'd1 && free_in[0] && free_in[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start[0] && start[1] && assign_onehot[0] == assign_onehot[1]));
 
 endmodule

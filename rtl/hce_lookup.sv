@@ -246,7 +246,7 @@ module hce_lookup (
 
     // the parser bounds lookups in flight, so a result always finds room
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset === 1'b0) begin
         assert (!(fifo_push && !fifo_pop && fifo_count == 3'd4));
       end
     end

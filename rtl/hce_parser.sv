@@ -384,7 +384,9 @@ module hce_parser #(
 
   assign beats_bound = (COUNT_BITS+2)'(occupancy) - (COUNT_BITS+2)'(pop) + (COUNT_BITS+2)'(stage_valid) +
                        (COUNT_BITS+2)'(port_valid) + (COUNT_BITS+2)'(in_tready) + 1'b1;
-  assign results_bound = 4'(outstanding_next) + 4'(in_tready & expect_first) + 1'b1;
+  // A frame that takes a lookup has two beats at least, so of the beat taken now and the one
+  // taken next at most one starts a lookup. One slot covers both.
+  assign results_bound = 4'(outstanding_next) + 1'b1;
   assign ready_next = ~clear_busy & ~barrier_next & ~config_risk &
                       (beats_bound <= (COUNT_BITS+2)'(SKID_DEPTH)) & (results_bound <= 4'(RESULT_SLOTS));
 
@@ -397,7 +399,7 @@ module hce_parser #(
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!(stage_push && !pop && occupancy == COUNT_BITS'(SKID_DEPTH)));
       assert (outstanding <= 3'(RESULT_SLOTS));
     end

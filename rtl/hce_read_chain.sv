@@ -137,9 +137,9 @@ module hce_read_chain #(
       assign stage_data[s][p] = data_q;
 
       // rows never meet in a stage
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(previous_valid && (slot_port[2*s][p] || slot_port[2*s+1][p])));
-      assert property (@(posedge clk) disable iff (reset)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(slot_port[2*s][p] && slot_port[2*s+1][p]));
     end
 

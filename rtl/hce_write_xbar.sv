@@ -47,7 +47,7 @@ module hce_write_xbar (
 
   // one context is never written by both pipes in a cycle
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset === 1'b0) begin
       assert (!(write_valid[0] && write_valid[1] && write_context[0] == write_context[1]));
     end
   end
