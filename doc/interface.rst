@@ -417,7 +417,11 @@ Egress and descriptor
 ---------------------
 
 Closed A-MSDUs are queued in close order. Each egress port sends one A-MSDU at
-a time. A free port takes the oldest queued A-MSDU that may start. An A-MSDU
+a time. A port is free for its next A-MSDU once every row of the current one
+has been read from its buffer (the last rows then wait in the port's FIFO) and
+its previous descriptor has been accepted, so a port moves from one A-MSDU to
+the next without a gap. A free port takes the oldest queued A-MSDU that may
+start. An A-MSDU
 may not start while an older one of the same station index and TID is queued
 or still being sent on the other port (until its last beat is accepted), so
 A-MSDUs of one station and TID leave in order. Others may pass it. When both
@@ -463,8 +467,9 @@ Throughput
 Each ingress pipe takes one beat a cycle while the two pipes feed different
 contexts, less at most one cycle for each frame (header growth). With the
 default six contexts this holds for one open stream (station and TID) on each
-pipe, since a closed A-MSDU keeps its context until egress has read it. Four
-open streams need eight contexts or more. Egress keeps
+pipe while closed A-MSDUs leave about as fast as they close, since a closed
+A-MSDU keeps its context until egress has read it. Four open streams need eight
+contexts or more. Egress keeps
 up with ingress only while every A-MSDU satisfies
 
 .. math::
@@ -481,7 +486,7 @@ Latency
 -------
 
 On an idle engine with the default six contexts and ``MAX_SUBFRAMES`` at 1, the
-first beat of a two-beat frame's A-MSDU appears on egress 36 cycles after the
+first beat of a two-beat frame's A-MSDU appears on egress 34 cycles after the
 edge that completes the frame's header beat at the ingress port. Seven of
 those cycles are the station lookup, and the figure is the same for every bank
 and both candidates. A lookup that took longer for one bank would show there as

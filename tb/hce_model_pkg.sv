@@ -29,6 +29,12 @@ package hce_model_pkg;
       return product[63:32];
     endfunction
 
+    function longint unsigned wide();
+      longint unsigned high;
+      high = next();
+      return (high << 32) | next();
+    endfunction
+
     function int range(int low, int high);
       if (high <= low) return low;
       return low + int'(next() % (high - low + 1));
@@ -39,14 +45,14 @@ package hce_model_pkg;
     endfunction
   endclass
 
-  function automatic bit bytes_equal(byte_queue_t a, byte_queue_t b);
+  function automatic bit bytes_equal(byte_queue_t a, byte_queue_t b); /*verilator no_inline_task*/
     if (a.size() != b.size()) return 0;
     foreach (a[i]) if (a[i] != b[i]) return 0;
     return 1;
   endfunction
 
   // hashes
-  function automatic logic [15:0] crc16(logic [15:0] polynomial, byte_queue_t data);
+  function automatic logic [15:0] crc16(logic [15:0] polynomial, byte_queue_t data); /*verilator no_inline_task*/
     logic [15:0] crc;
     crc = '0;
     foreach (data[i]) begin
@@ -58,28 +64,28 @@ package hce_model_pkg;
     return crc;
   endfunction
 
-  function automatic byte_queue_t mac_bytes(logic [47:0] mac);
+  function automatic byte_queue_t mac_bytes(logic [47:0] mac); /*verilator no_inline_task*/
     byte_queue_t bytes;
     for (int i = 5; i >= 0; i--) bytes.push_back(mac[8*i +: 8]);
     return bytes;
   endfunction
 
-  function automatic logic [15:0] hash_a(logic [47:0] mac);
+  function automatic logic [15:0] hash_a(logic [47:0] mac); /*verilator no_inline_task*/
     return crc16(16'h1021, mac_bytes(mac));
   endfunction
 
-  function automatic logic [15:0] hash_b(logic [47:0] mac);
+  function automatic logic [15:0] hash_b(logic [47:0] mac); /*verilator no_inline_task*/
     return crc16(16'h8005, mac_bytes(mac));
   endfunction
 
   // table address: bank in bits 10:8, row in bits 7:0
-  function automatic int address_a(logic [47:0] mac);
+  function automatic int address_a(logic [47:0] mac); /*verilator no_inline_task*/
     logic [15:0] a;
     a = hash_a(mac);
     return int'({a[10:8], a[7:0]});
   endfunction
 
-  function automatic int address_b(logic [47:0] mac);
+  function automatic int address_b(logic [47:0] mac); /*verilator no_inline_task*/
     logic [15:0] a;
     logic [15:0] b;
     logic [2:0] bank;
@@ -89,7 +95,7 @@ package hce_model_pkg;
     return int'({bank, b[7:0]});
   endfunction
 
-  function automatic logic [63:0] make_entry(logic [47:0] mac, int station, int key);
+  function automatic logic [63:0] make_entry(logic [47:0] mac, int station, int key); /*verilator no_inline_task*/
     logic [10:0] station_bits;
     logic [3:0] key_bits;
     station_bits = station[10:0];
@@ -108,7 +114,7 @@ package hce_model_pkg;
     logic [3:0][47:0] bssid;
   } regs_t;
 
-  function automatic regs_t reset_regs();
+  function automatic regs_t reset_regs(); /*verilator no_inline_task*/
     regs_t r;
     r.amsdu_limit = 12'd3839;
     r.max_msdu = 12'd2304;
@@ -122,35 +128,35 @@ package hce_model_pkg;
     return r;
   endfunction
 
-  function automatic int limit_of(regs_t r);
+  function automatic int limit_of(regs_t r); /*verilator no_inline_task*/
     if (r.amsdu_limit > AMSDU_LIMIT_TOP) return AMSDU_LIMIT_TOP;
     if (r.amsdu_limit < AMSDU_LIMIT_BOTTOM) return AMSDU_LIMIT_BOTTOM;
     return int'(r.amsdu_limit);
   endfunction
 
-  function automatic int max_msdu_of(regs_t r);
+  function automatic int max_msdu_of(regs_t r); /*verilator no_inline_task*/
     return (r.max_msdu > MAX_MSDU_TOP) ? MAX_MSDU_TOP : int'(r.max_msdu);
   endfunction
 
-  function automatic int effective_max_of(regs_t r);
+  function automatic int effective_max_of(regs_t r); /*verilator no_inline_task*/
     int m;
     m = max_msdu_of(r);
     return (limit_of(r) - 14 < m) ? limit_of(r) - 14 : m;
   endfunction
 
-  function automatic int subframes_of(regs_t r);
+  function automatic int subframes_of(regs_t r); /*verilator no_inline_task*/
     return (r.max_subframes == 0) ? 1 : int'(r.max_subframes);
   endfunction
 
-  function automatic int timeout_of(regs_t r);
+  function automatic int timeout_of(regs_t r); /*verilator no_inline_task*/
     return (r.timeout == 0) ? 1 : int'(r.timeout);
   endfunction
 
-  function automatic int pad_of(int length);
+  function automatic int pad_of(int length); /*verilator no_inline_task*/
     return (4 - length % 4) % 4;
   endfunction
 
-  function automatic regs_t write_register(regs_t r, int address, logic [63:0] value);
+  function automatic regs_t write_register(regs_t r, int address, logic [63:0] value); /*verilator no_inline_task*/
     case (address)
       8'h00: r.amsdu_limit = value[11:0];
       8'h01: r.max_msdu = value[11:0];
@@ -165,14 +171,14 @@ package hce_model_pkg;
   endfunction
 
   // configuration commands, one 16-byte beat each
-  function automatic void add_register_write(ref byte_queue_t packet, input int address, input logic [63:0] value);
+  function automatic void add_register_write(ref byte_queue_t packet, input int address, input logic [63:0] value); /*verilator no_inline_task*/
     packet.push_back(8'h01);
     packet.push_back(8'(address));
     for (int i = 2; i < 8; i++) packet.push_back(8'h00);
     for (int i = 0; i < 8; i++) packet.push_back(value[8*i +: 8]);
   endfunction
 
-  function automatic void add_table_write(ref byte_queue_t packet, input int address, input logic [63:0] entry);
+  function automatic void add_table_write(ref byte_queue_t packet, input int address, input logic [63:0] entry); /*verilator no_inline_task*/
     packet.push_back(8'h02);
     packet.push_back(8'h00);
     packet.push_back(8'(address));
@@ -181,7 +187,7 @@ package hce_model_pkg;
     for (int i = 0; i < 8; i++) packet.push_back(entry[8*i +: 8]);
   endfunction
 
-  function automatic void add_no_operation(ref byte_queue_t packet, input byte unsigned code);
+  function automatic void add_no_operation(ref byte_queue_t packet, input byte unsigned code); /*verilator no_inline_task*/
     packet.push_back(code);
     for (int i = 1; i < 16; i++) packet.push_back(8'(i * 37));
   endfunction
@@ -208,11 +214,11 @@ package hce_model_pkg;
   endclass
 
   // tagged, type or length, TID
-  function automatic bit is_tagged(byte_queue_t frame);
+  function automatic bit is_tagged(byte_queue_t frame); /*verilator no_inline_task*/
     return frame.size() >= 14 && frame[12] == 8'h81 && frame[13] == 8'h00;
   endfunction
 
-  function automatic int tid_of(byte_queue_t frame, regs_t r);
+  function automatic int tid_of(byte_queue_t frame, regs_t r); /*verilator no_inline_task*/
     logic [15:0] type_length;
     logic [5:0] dscp;
     logic [2:0] pcp;
@@ -344,7 +350,7 @@ package hce_model_pkg;
   } descriptor_t;
 
   // composition of one stream sent frame after frame, count and length rules only
-  function automatic void plan_stream(outcome_c frames[$], int max_subframes, ref int counts[$]);
+  function automatic void plan_stream(outcome_c frames[$], int max_subframes, ref int counts[$]); /*verilator no_inline_task*/
     int length;
     int count;
     counts.delete();
@@ -370,8 +376,11 @@ package hce_model_pkg;
 
   // register and table state with a log of writes, so that a frame can be judged
   // against every state that a window of cycles around its header beat saw
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   typedef struct {
     longint      cycle;
+    longint      settle;
     bit          table_write;
     int          address;
     logic [63:0] old_entry;
@@ -407,6 +416,7 @@ package hce_model_pkg;
       logic [63:0] value;
       for (int i = 0; i < 8; i++) value[8*i +: 8] = beat[8 + i];
       w.cycle = cycle;
+      w.settle = NEVER;
       if (beat[0] == 8'h01) begin
         w.table_write = 0;
         w.old_regs = regs;
@@ -451,16 +461,29 @@ package hce_model_pkg;
                       entry_at(address_a(da), cycle), entry_at(address_b(da), cycle));
     endfunction
 
-    // every outcome that the writes in [cycle - lead, cycle + lag] allow
+    // the next ingress 0 header beat waits until every earlier write has taken effect
+    function void settle(longint cycle);
+      for (int i = log.size() - 1; i >= 0 && log[i].settle > cycle; i--) log[i].settle = cycle;
+    endfunction
+
+    // Every outcome that the writes may give which were not surely in effect at the cycle, up to
+    // cycle + lag. A write is in effect once an ingress 0 header beat has followed it, or lead
+    // cycles after its beat.
     function void outcomes(byte_queue_t frame, bit user_drop, longint cycle, int lead, int lag,
                            ref outcome_c list[$]);
       longint times[$];
       outcome_c o;
       bit known;
+      int first;
       list.delete();
-      times.push_back(cycle - lead - 1);
-      foreach (log[i]) begin
-        if (log[i].cycle >= cycle - lead && log[i].cycle <= cycle + lag) times.push_back(log[i].cycle);
+      first = log.size();
+      for (int i = log.size() - 1; i >= 0; i--) begin
+        if (log[i].settle <= cycle || log[i].cycle < cycle - lead) break;
+        first = i;
+      end
+      times.push_back((first < log.size()) ? log[first].cycle - 1 : cycle);
+      for (int i = first; i < log.size(); i++) begin
+        if (log[i].cycle <= cycle + lag) times.push_back(log[i].cycle);
       end
       foreach (times[t]) begin
         o = evaluate_at(frame, user_drop, times[t]);

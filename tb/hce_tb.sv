@@ -1,17 +1,19 @@
 // Self-checking top-level testbench of the engine
 module hce_tb;
+  // verilator lint_off IMPURE
   timeunit 1ns;
   timeprecision 1ps;
 
   import hce_model_pkg::*;
 
   // contexts of hce with its default parameter
-  localparam int NUM_CONTEXTS = 8;
+  localparam int NUM_CONTEXTS = 6;
 
-  // Edges from the header beat's handshake to the first egress beat of a 4-beat frame on an
-  // idle engine with one subframe per A-MSDU, when the lookup takes its 7 cycles.
-  // Placeholder until it is derived from the latency table.
-  localparam int LOOKUP_REFERENCE_CYCLES = 30;
+  // Edges from the header beat's handshake to the first egress beat of a two-beat frame on an
+  // idle engine with one subframe per A-MSDU, of which the lookup takes 7
+  localparam int LOOKUP_REFERENCE_CYCLES = 34;
+  localparam int LOOKUP_CYCLES = 7;
+  localparam int LOOKUP_FRAME_BYTES = 30;
 
   localparam longint WATCHDOG_CYCLES = 120000;
 
@@ -21,9 +23,19 @@ module hce_tb;
   localparam int READY_AFTER_DESCRIPTOR = 2;
   localparam int DESCRIPTOR_AFTER_DATA = 3;
 
-  // windows around a write in which an ingress 1 frame may see either state
-  localparam int WINDOW_BEFORE = 8;
+  // Windows around a write in which an ingress 1 frame may see either state. A write that no
+  // ingress 0 header beat has followed yet counts as pending for WINDOW_BEFORE cycles.
+  localparam int WINDOW_BEFORE = 64;
   localparam int WINDOW_AFTER = 32;
+
+  // cycles from one A-MSDU's last beat to the next one's first beat on a port that always takes
+  localparam int BACK_TO_BACK_GAP = 1;
+
+  // cycles from an A-MSDU's close to its first egress beat, with margin
+  localparam int WORKLOAD_SLACK = 16;
+
+  // cycles by which the order at the converters may differ from the port order
+  localparam int ORDER_SLACK = 8;
 
   // delay from pairing to checking, so that every ingress 1 frame is judged first
   localparam int CHECK_DELAY = WINDOW_AFTER + 8;
@@ -36,7 +48,7 @@ module hce_tb;
   model_c    model;
 
   // ports
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
   logic [127:0] ig_tdata [2];
   logic [15:0]  ig_tkeep [2];
@@ -92,11 +104,11 @@ module hce_tb;
   // clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    clk = 0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // results
+  longint cycle = 0;
   int     errors = 0;
   int     amsdus_checked = 0;
   int     subframes_checked = 0;
@@ -104,15 +116,15 @@ module hce_tb;
   int     frames_dropped = 0;
   int     frames_expected = 0;
   int     amsdus_cut = 0;
+  int     pairs_reversed = 0;
 
-  function automatic void fail(string message);
+  function automatic void fail(string message); /*verilator no_inline_task*/
     errors++;
     if (errors <= 30) $display("ERROR %0d @%0d: %s", errors, cycle, message);
   endfunction
 
   // ---------------------------------------------------------------- state
 
-  longint cycle = 0;
   bit     judging = 0;
   bit     in_reset = 0;
   longint reset_low_cycle = 0;
@@ -185,25 +197,25 @@ module hce_tb;
   longint      last_egress_cycle = 0;
   int          stream_trace [string][$];
 
-  function automatic int ones(logic [15:0] keep);
+  function automatic int ones(logic [15:0] keep); /*verilator no_inline_task*/
     int n = 0;
     for (int i = 0; i < 16; i++) n += keep[i];
     return n;
   endfunction
 
-  function automatic bit contiguous(logic [15:0] keep);
+  function automatic bit contiguous(logic [15:0] keep); /*verilator no_inline_task*/
     int n;
     n = ones(keep);
     return n > 0 && keep == 16'((32'd1 << n) - 1);
   endfunction
 
-  function automatic string stream_name(int station, int tid);
+  function automatic string stream_name(int station, int tid); /*verilator no_inline_task*/
     return $sformatf("%0d/%0d", station, tid);
   endfunction
 
   // ---------------------------------------------------------------- ingress
 
-  function automatic void drive_present(int p);
+  function automatic void drive_present(int p); /*verilator no_inline_task*/
     frame_c f;
     int first;
     int count;
@@ -218,7 +230,7 @@ module hce_tb;
     ig_tvalid[p] <= 1'b1;
   endfunction
 
-  function automatic void drive_load(int p);
+  function automatic void drive_load(int p); /*verilator no_inline_task*/
     if (p == 0) drive_frame[0] = send_queue0.pop_front();
     else drive_frame[1] = send_queue1.pop_front();
     drive_beat[p] = 0;
@@ -226,12 +238,12 @@ module hce_tb;
     drive_present(p);
   endfunction
 
-  function automatic frame_c queue_head(int p);
+  function automatic frame_c queue_head(int p); /*verilator no_inline_task*/
     if (p == 0) return (send_queue0.size() > 0) ? send_queue0[0] : null;
     return (send_queue1.size() > 0) ? send_queue1[0] : null;
   endfunction
 
-  function automatic void create_expect(int p, bit user_drop);
+  function automatic void create_expect(int p, bit user_drop); /*verilator no_inline_task*/
     expect_c e;
     e = new();
     e.id = monitor_id[p];
@@ -252,7 +264,7 @@ module hce_tb;
     else to_evaluate.push_back(e);
   endfunction
 
-  function automatic void evaluate(expect_c e);
+  function automatic void evaluate(expect_c e); /*verilator no_inline_task*/
     int drops;
     if (e.evaluated) return;
     if (e.pipe == 0) model.outcomes(e.frame, e.user_drop, e.header_cycle, 0, 0, e.outcome);
@@ -270,7 +282,7 @@ module hce_tb;
     end
   endfunction
 
-  function automatic void ingress_beat(int p);
+  function automatic void ingress_beat(int p); /*verilator no_inline_task*/
     byte_queue_t beat;
     int n;
     if (drive_beat[p] == 0) begin
@@ -282,13 +294,15 @@ module hce_tb;
       monitor_beats[p] = 0;
       header_cycle_of[monitor_id[p]] = cycle;
       if (count_stalls) stall_frames[p]++;
+      if (p == 0 && !ig_tlast[0]) model.settle(cycle);
     end
     monitor_beats[p]++;
     n = ones(ig_tkeep[p]);
     for (int i = 0; i < n; i++) monitor_bytes[p].push_back(ig_tdata[p][8*i +: 8]);
 
     // configuration commands act beat by beat
-    if (p == 0 && monitor_config[0] && ig_tkeep[0] == 16'hFFFF && !(ig_tlast[0] && ig_tuser[0][1])) begin
+    if (p == 0 && monitor_config[0] && ig_tkeep[0] == 16'hFFFF && !(ig_tlast[0] && ig_tuser[0][1])
+        && !(ig_tlast[0] && monitor_beats[0] == 1)) begin
       for (int i = 0; i < 16; i++) beat.push_back(ig_tdata[0][8*i +: 8]);
       model.command(cycle, beat);
     end
@@ -298,7 +312,7 @@ module hce_tb;
 
   // ---------------------------------------------------------------- egress
 
-  function automatic void pair(int p);
+  function automatic void pair(int p); /*verilator no_inline_task*/
     amsdu_c a;
     descriptor_c d;
     forever begin
@@ -315,7 +329,7 @@ module hce_tb;
   endfunction
 
   // the next A-MSDU to check is the one whose last beat left first
-  function automatic void check_ready();
+  function automatic void check_ready(); /*verilator no_inline_task*/
     int best;
     longint first_unpaired;
     forever begin
@@ -334,18 +348,18 @@ module hce_tb;
     end
   endfunction
 
-  function automatic void evaluate_due();
+  function automatic void evaluate_due(); /*verilator no_inline_task*/
     while (to_evaluate.size() > 0 && to_evaluate[0].evaluate_cycle <= cycle) begin
       evaluate(to_evaluate.pop_front());
     end
   endfunction
 
-  function automatic void evaluate_all();
+  function automatic void evaluate_all(); /*verilator no_inline_task*/
     while (to_evaluate.size() > 0) evaluate(to_evaluate.pop_front());
   endfunction
 
   // first pending frame of either pipe that may carry this subframe
-  function automatic expect_c match(int station, int tid, byte_queue_t subframe, output outcome_c found);
+  function automatic expect_c match(int station, int tid, byte_queue_t subframe, output outcome_c found); /*verilator no_inline_task*/
     expect_c best;
     outcome_c best_outcome;
     int best_index;
@@ -393,12 +407,12 @@ module hce_tb;
     return best;
   endfunction
 
-  function automatic void trim_expected();
+  function automatic void trim_expected(); /*verilator no_inline_task*/
     while (expected0.size() > 0 && expected0[0].done) void'(expected0.pop_front());
     while (expected1.size() > 0 && expected1[0].done) void'(expected1.pop_front());
   endfunction
 
-  function automatic void check_amsdu(amsdu_c a);
+  function automatic void check_amsdu(amsdu_c a); /*verilator no_inline_task*/
     descriptor_t d;
     int length;
     int offset;
@@ -483,10 +497,15 @@ module hce_tb;
         if (o.key != int'(d.key)) fail($sformatf("%s: key %0d, frame %0d found %0d", where, d.key, e.id, o.key));
         if (count > 0 && prior + pad_of(prior) + 14 + o.effective_max > o.limit)
           fail($sformatf("%s: frame %0d joined %0d bytes, above the limit %0d for an MSDU of %0d", where, e.id, prior, o.limit, o.effective_max));
-        // pipe 0 goes first only when both header beats met in one cycle
-        if (e.after_id >= 0 && header_cycle_of.exists(e.after_id) && header_cycle_of[e.after_id] == e.header_cycle
-            && !consumed.exists(e.after_id) && !dropped.exists(e.after_id))
-          fail($sformatf("%s: frame %0d left before frame %0d", where, e.id, e.after_id));
+        // The pipes meet at the converters, not at the ports, so a pair may leave in either
+        // order unless the header beats were more than a few cycles apart.
+        if (e.after_id >= 0 && header_cycle_of.exists(e.after_id) && !consumed.exists(e.after_id)
+            && !dropped.exists(e.after_id)) begin
+          pairs_reversed++;
+          if (header_cycle_of[e.after_id] + ORDER_SLACK < e.header_cycle)
+            fail($sformatf("%s: frame %0d left before frame %0d, whose header beat was %0d cycles earlier",
+                           where, e.id, e.after_id, e.header_cycle - header_cycle_of[e.after_id]));
+        end
         r = new();
         r.amsdu = a.id;
         r.port = a.port;
@@ -500,7 +519,12 @@ module hce_tb;
       count++;
       offset += size;
       prior = offset - HEADER_BYTES;
-      if (offset < length) offset += pad_of(prior);
+      if (offset < length) begin
+        for (int i = 0; i < pad_of(prior) && offset + i < length; i++) begin
+          if (a.bytes[offset + i] != 8'h00) fail($sformatf("%s: pad byte %0d after subframe %0d is %02x", where, i, count - 1, a.bytes[offset + i]));
+        end
+        offset += pad_of(prior);
+      end
     end
     if (count != int'(d.count)) fail($sformatf("%s: %0d subframes, descriptor count %0d", where, count, d.count));
     if (length > 16 * ingress_cycles) amsdus_outside_condition++;
@@ -526,7 +550,7 @@ module hce_tb;
 
   // ---------------------------------------------------------------- reset
 
-  function automatic void reset_scoreboard();
+  function automatic void reset_scoreboard(); /*verilator no_inline_task*/
     evaluate_all();
     for (int p = 0; p < 2; p++) pair(p);
     foreach (check_queue[i]) check_queue[i].ready_cycle = 0;
@@ -760,22 +784,22 @@ module hce_tb;
 
   // ---------------------------------------------------------------- test helpers
 
-  task automatic tick(int n = 1);
+  task automatic tick(int n = 1); /*verilator no_inline_task*/
     repeat (n) @(negedge clk);
   endtask
 
-  function automatic int send(int p, frame_c f);
+  function automatic int send(int p, frame_c f); /*verilator no_inline_task*/
     f.id = next_id++;
     if (p == 0) send_queue0.push_back(f);
     else send_queue1.push_back(f);
     return f.id;
   endfunction
 
-  function automatic bit ingress_idle();
+  function automatic bit ingress_idle(); /*verilator no_inline_task*/
     return send_queue0.size() == 0 && send_queue1.size() == 0 && drive_frame[0] == null && drive_frame[1] == null;
   endfunction
 
-  task automatic wait_sent(int limit = 20000);
+  task automatic wait_sent(int limit = 20000); /*verilator no_inline_task*/
     int n = 0;
     while (!ingress_idle()) begin
       tick();
@@ -786,28 +810,28 @@ module hce_tb;
     end
   endtask
 
-  function automatic int pending_certain();
+  function automatic int pending_certain(); /*verilator no_inline_task*/
     int n = 0;
     foreach (expected0[i]) n += !expected0[i].done && expected0[i].certain;
     foreach (expected1[i]) n += !expected1[i].done && expected1[i].certain;
     return n;
   endfunction
 
-  function automatic int pending_any();
+  function automatic int pending_any(); /*verilator no_inline_task*/
     int n = 0;
     foreach (expected0[i]) n += !expected0[i].done;
     foreach (expected1[i]) n += !expected1[i].done;
     return n;
   endfunction
 
-  function automatic bit egress_idle();
+  function automatic bit egress_idle(); /*verilator no_inline_task*/
     return !egress_busy[0] && !egress_busy[1] && egress_done0.size() == 0 && egress_done1.size() == 0
         && descriptor_queue0.size() == 0 && descriptor_queue1.size() == 0 && check_queue.size() == 0
         && to_evaluate.size() == 0 && desc_valid !== 1'b1;
   endfunction
 
   // until every frame that must leave has left and been checked
-  task automatic wait_drain(int limit = 12000);
+  task automatic wait_drain(int limit = 12000); /*verilator no_inline_task*/
     int n = 0;
     wait_sent();
     while (pending_certain() > 0 || !egress_idle()) begin
@@ -829,7 +853,7 @@ module hce_tb;
     tick(4);
   endtask
 
-  function automatic void report_pending();
+  function automatic void report_pending(); /*verilator no_inline_task*/
     int shown = 0;
     for (int p = 0; p < 2; p++) begin
       int size;
@@ -846,7 +870,7 @@ module hce_tb;
   endfunction
 
   // until one frame has left and been checked
-  task automatic wait_frame(int id, int limit = 12000);
+  task automatic wait_frame(int id, int limit = 12000); /*verilator no_inline_task*/
     int n = 0;
     while (!result_of.exists(id) && !dropped.exists(id)) begin
       tick();
@@ -857,14 +881,14 @@ module hce_tb;
     end
   endtask
 
-  task automatic apply_reset(int low_cycles);
+  task automatic apply_reset(int low_cycles); /*verilator no_inline_task*/
     @(negedge clk);
     rst_n = 0;
     repeat (low_cycles) @(negedge clk);
     rst_n = 1;
   endtask
 
-  task automatic wait_ready(int limit = 2000);
+  task automatic wait_ready(int limit = 2000); /*verilator no_inline_task*/
     int n = 0;
     while (!judging) begin
       tick();
@@ -882,17 +906,17 @@ module hce_tb;
   station_c    stations [$];
   int          next_serial = 1;
 
-  function automatic logic [47:0] random_mac();
+  function automatic logic [47:0] random_mac(); /*verilator no_inline_task*/
     logic [47:0] mac;
     do begin
-      mac = {rng.next(), rng.next()};
+      mac = 48'(rng.wide());
       mac[40] = 1'b0;
     end while (used_mac.exists(mac));
     return mac;
   endfunction
 
   // a station whose chosen candidate lies in bank (any bank when negative)
-  function automatic station_c new_station(int station, int key, int place_b = -1, int bank = -1);
+  function automatic station_c new_station(int station, int key, int place_b = -1, int bank = -1); /*verilator no_inline_task*/
     station_c s;
     s = new();
     for (int tries = 0; tries < 100000; tries++) begin
@@ -922,7 +946,7 @@ module hce_tb;
     return null;
   endfunction
 
-  function automatic frame_c config_frame(byte_queue_t commands);
+  function automatic frame_c config_frame(byte_queue_t commands); /*verilator no_inline_task*/
     frame_c f;
     f = new();
     f.config_packet = 1;
@@ -931,13 +955,13 @@ module hce_tb;
     return f;
   endfunction
 
-  function automatic void add_station_write(ref byte_queue_t packet, input station_c s);
+  function automatic void add_station_write(ref byte_queue_t packet, input station_c s); /*verilator no_inline_task*/
     add_table_write(packet, s.address, make_entry(s.mac, s.station, s.key));
   endfunction
 
   // frame of length bytes in all: DA, SA, optional tag, type or length, body
   function automatic frame_c make_frame(logic [47:0] da, int length, logic [15:0] type_length,
-                                        bit with_tag = 0, logic [2:0] pcp = 0, int dscp = -1);
+                                        bit with_tag = 0, logic [2:0] pcp = 0, int dscp = -1); /*verilator no_inline_task*/
     frame_c f;
     int start;
     f = new();
@@ -972,7 +996,7 @@ module hce_tb;
   endfunction
 
   // a frame of the given TID under the model's current maps
-  function automatic frame_c frame_for(station_c s, int tid, int length, int kind = -1);
+  function automatic frame_c frame_for(station_c s, int tid, int length, int kind = -1); /*verilator no_inline_task*/
     int choice;
     choice = (kind >= 0) ? kind : rng.range(0, 2);
     if (choice == 0) begin
@@ -991,29 +1015,17 @@ module hce_tb;
     return null;
   endfunction
 
-  function automatic frame_c length_frame(logic [47:0] da, int msdu, int length, bit with_tag = 0, logic [2:0] pcp = 0);
+  function automatic frame_c length_frame(logic [47:0] da, int msdu, int length, bit with_tag = 0, logic [2:0] pcp = 0); /*verilator no_inline_task*/
     return make_frame(da, length, 16'(msdu), with_tag, pcp);
   endfunction
 
-  task automatic configure(byte_queue_t commands);
+  task automatic configure(byte_queue_t commands); /*verilator no_inline_task*/
     void'(send(0, config_frame(commands)));
   endtask
 
-  task automatic write_register(int address, logic [63:0] value);
+  task automatic write_register(int address, logic [63:0] value); /*verilator no_inline_task*/
     byte_queue_t commands;
     add_register_write(commands, address, value);
-    configure(commands);
-  endtask
-
-  // stations 0.. with keys, written in one configuration packet
-  task automatic add_stations(int count, int first_station = 0);
-    byte_queue_t commands;
-    for (int i = 0; i < count; i++) begin
-      station_c s;
-      s = new_station(first_station + i, (first_station + i) % 16);
-      stations.push_back(s);
-      add_station_write(commands, s);
-    end
     configure(commands);
   endtask
 
@@ -1050,7 +1062,7 @@ module hce_tb;
 
   // ---------------------------------------------------------------- end of run
 
-  function automatic void finish_run();
+  function automatic void finish_run(); /*verilator no_inline_task*/
     if (pending_certain() > 0) begin
       fail($sformatf("%0d accepted frames never left", pending_certain()));
       report_pending();
@@ -1096,7 +1108,7 @@ module hce_tb;
 
   // ---------------------------------------------------------------- tests
 
-  task automatic set_registers(int limit, int max_msdu, int subframes, int timeout);
+  task automatic set_registers(int limit, int max_msdu, int subframes, int timeout); /*verilator no_inline_task*/
     byte_queue_t commands;
     add_register_write(commands, 8'h00, limit);
     add_register_write(commands, 8'h01, max_msdu);
@@ -1107,11 +1119,11 @@ module hce_tb;
   endtask
 
   // station index with the radio in bits 10:9
-  function automatic int station_index(int radio, int number);
+  function automatic int station_index(int radio, int number); /*verilator no_inline_task*/
     return (radio << 9) | number;
   endfunction
 
-  task automatic add_radio_stations(int count);
+  task automatic add_radio_stations(int count); /*verilator no_inline_task*/
     byte_queue_t commands;
     for (int i = 0; i < count; i++) begin
       station_c s;
@@ -1123,19 +1135,14 @@ module hce_tb;
     wait_sent();
   endtask
 
-  task automatic program_bssids();
+  task automatic program_bssids(); /*verilator no_inline_task*/
     byte_queue_t commands;
     for (int r = 0; r < 4; r++) add_register_write(commands, 8'h10 + r, {16'h0, 8'h02, 8'(r), 32'(rng.next())});
     configure(commands);
     wait_sent();
   endtask
 
-  // frame of n beats that fills r bytes of its last beat
-  function automatic int beats_length(int beats, int last);
-    return 16 * (beats - 1) + last;
-  endfunction
-
-  function automatic int print_stalls(string name);
+  function automatic int print_stalls(string name); /*verilator no_inline_task*/
     longint excess;
     excess = 0;
     for (int p = 0; p < 2; p++) begin
@@ -1149,7 +1156,7 @@ module hce_tb;
   endfunction
 
   // trace of a stream from a given point, compared with the plan
-  task automatic check_composition(string name, station_c s, int tid, int first, outcome_c plan[$], int max_subframes);
+  task automatic check_composition(string name, station_c s, int tid, int first, outcome_c plan[$], int max_subframes); /*verilator no_inline_task*/
     int counts[$];
     int seen[$];
     string key;
@@ -1161,16 +1168,17 @@ module hce_tb;
     end else begin
       foreach (counts[i]) if (counts[i] != seen[i]) fail($sformatf("%s: A-MSDU %0d has %0d subframes, %0d planned", name, i, seen[i], counts[i]));
     end
+    if (seen != counts) $display("%s: subframes %p, planned %p", name, seen, counts);
   endtask
 
-  function automatic int trace_size(station_c s, int tid);
+  function automatic int trace_size(station_c s, int tid); /*verilator no_inline_task*/
     string key;
     key = stream_name(s.station, tid);
     return stream_trace.exists(key) ? stream_trace[key].size() : 0;
   endfunction
 
   // send frames to one stream on ingress 0 and check the planned composition
-  task automatic stream_case(string name, station_c s, int tid, int lengths[$], int max_subframes, int kind = -1);
+  task automatic stream_case(string name, station_c s, int tid, int lengths[$], int max_subframes, int kind = -1); /*verilator no_inline_task*/
     outcome_c plan[$];
     int first;
     first = trace_size(s, tid);
@@ -1184,33 +1192,128 @@ module hce_tb;
     check_composition(name, s, tid, first, plan, max_subframes);
   endtask
 
+  // realistic frame sizes
+  function automatic int workload_length(); /*verilator no_inline_task*/
+    int size;
+    size = rng.range(0, 99);
+    if (size < 40) return rng.range(64, 127);
+    if (size < 60) return rng.range(128, 599);
+    return rng.range(1000, 1518);
+  endfunction
+
+  // Frames of one stream by the close rules: every A-MSDU meets the egress condition and closes
+  // on its count or length, so that none waits for the timeout.
+  function automatic void workload_stream(station_c s, int tid, int frames, ref frame_c list[$], ref int groups[$],
+                                          ref int ingress_cycles[$], ref int egress_beats[$]); /*verilator no_inline_task*/
+    int count;
+    int bytes;
+    int cycles;
+    list.delete();
+    groups.delete();
+    ingress_cycles.delete();
+    egress_beats.delete();
+    count = 0;
+    bytes = 0;
+    cycles = 0;
+    for (int i = 0; i < frames || count > 0; i++) begin
+      frame_c f;
+      outcome_c o;
+      int joined;
+      int beats;
+      bit closes;
+      for (int tries = 0; tries < 200; tries++) begin
+        f = frame_for(s, tid, workload_length());
+        o = model.evaluate_at(f.data, 0, cycle);
+        beats = (f.data.size() + 15) / 16;
+        joined = (count == 0) ? o.subframe.size() : bytes + pad_of(bytes) + o.subframe.size();
+        closes = count + 1 >= subframes_of(model.regs) || joined + pad_of(joined) + 14 + o.effective_max > o.limit;
+        if (!closes || HEADER_BYTES + joined <= 16 * (cycles + beats + 1)) break;
+      end
+      list.push_back(f);
+      if (closes) begin
+        groups.push_back(count + 1);
+        ingress_cycles.push_back(cycles + beats + 1);
+        egress_beats.push_back((HEADER_BYTES + joined + 15) / 16);
+        count = 0;
+        bytes = 0;
+        cycles = 0;
+      end else begin
+        count++;
+        bytes = joined;
+        cycles += beats + 1;
+      end
+    end
+  endfunction
+
   // workload: both pipes, two streams each, within the egress condition
-  task automatic test_workload();
+  task automatic test_workload(); /*verilator no_inline_task*/
     int tids[4] = '{5, 0, 6, 3};
+    frame_c streams [4][$];
+    int groups [4][$];
+    int ingress_cycles [4][$];
+    int egress_beats [4][$];
+    int spacing;
+    outcome_c plan [4][$];
+    int first [4];
+    int excess;
     program_bssids();
-    set_registers(3839, 1600, 4, 3000);
+    set_registers(3839, 1600, 4, 65535);
     add_radio_stations(4);
+    tick(WINDOW_AFTER + 8);
+    for (int k = 0; k < 4; k++) begin
+      workload_stream(stations[k], tids[k], 36, streams[k], groups[k], ingress_cycles[k], egress_beats[k]);
+      for (int i = 0; i < streams[k].size(); i++) plan[k].push_back(model.evaluate_at(streams[k][i].data, 0, cycle));
+      first[k] = trace_size(stations[k], tids[k]);
+    end
+
+    // Each pipe sends its two streams in turn, one A-MSDU at a time, and a short A-MSDU after a
+    // long one waits until the long one has nearly left. Closed A-MSDUs that queue for a port
+    // keep their contexts, and with six contexts the next frame would wait for one.
     count_stalls = 1;
     strict_start_order = 1;
+    amsdus_outside_condition = 0;
+    spacing = 0;
     for (int p = 0; p < 2; p++) begin
       int stream;
+      int previous;
       stream = 2 * p;
-      for (int i = 0; i < 70; i++) begin
-        int beats;
-        int size;
-        if (!rng.chance(40)) stream = 2 * p + rng.range(0, 1);
-        size = rng.range(0, 99);
-        beats = (size < 35) ? rng.range(4, 8) : (size < 85) ? rng.range(9, 40) : rng.range(60, 95);
-        void'(send(p, frame_for(stations[stream], tids[stream], beats_length(beats, rng.range(1, 4)))));
+      previous = 0;
+      while (groups[2 * p].size() > 0 || groups[2 * p + 1].size() > 0) begin
+        if (groups[stream].size() > 0) begin
+          int gap;
+          gap = previous + WORKLOAD_SLACK - ingress_cycles[stream][0];
+          if (gap > 0) begin
+            streams[stream][0].gap = gap;
+            spacing += gap;
+          end
+          previous = egress_beats[stream].pop_front();
+          void'(ingress_cycles[stream].pop_front());
+          repeat (groups[stream].pop_front()) void'(send(p, streams[stream].pop_front()));
+        end
+        stream = 4 * p + 1 - stream;
       end
     end
     wait_sent();
     count_stalls = 0;
-    void'(print_stalls("ingress_stall_excess"));
+    excess = print_stalls("ingress_stall_excess");
+    if (excess > 0) fail($sformatf("ingress stalled %0d cycles more than one a frame within the egress condition", excess));
+    wait_drain();
+    for (int k = 0; k < 4; k++) check_composition($sformatf("workload stream %0d", k), stations[k], tids[k], first[k], plan[k], 4);
+    $display("workload: %0d cycles of spacing, %0d A-MSDUs outside the egress condition", spacing, amsdus_outside_condition);
+    if (amsdus_outside_condition > 0) fail("the workload left the egress condition");
   endtask
 
+  // context that a frame opened on an idle engine
+  function automatic void check_context(int id, int p); /*verilator no_inline_task*/
+    int expected;
+    expected = (p == 0) ? 0 : NUM_CONTEXTS - 1;
+    if (result_of[id].context_index != expected)
+      fail($sformatf("frame %0d from ingress %0d opened context %0d on an idle engine, not %0d",
+                     id, p, result_of[id].context_index, expected));
+  endfunction
+
   // lookup: every bank through candidate A and B, one frame at a time
-  task automatic test_lookup();
+  task automatic test_lookup(); /*verilator no_inline_task*/
     station_c probe [2][8];
     byte_queue_t commands;
     int measured [2][2][8];
@@ -1240,13 +1343,14 @@ module hce_tb;
       for (int c = 0; c < 2; c++) begin
         for (int b = 0; b < 8; b++) begin
           int id;
-          id = send(p, make_frame(probe[c][b].mac, 64, 16'h88B5));
+          id = send(p, make_frame(probe[c][b].mac, LOOKUP_FRAME_BYTES, 16'h88B5));
           wait_drain();
           if (!result_of.exists(id)) begin
             fail($sformatf("lookup frame of bank %0d candidate %s did not leave", b, c ? "B" : "A"));
             measured[p][c][b] = 0;
           end else begin
             measured[p][c][b] = int'(result_of[id].start_cycle - header_cycle_of[id]);
+            check_context(id, p);
           end
           if (measured[p][c][b] > worst) worst = measured[p][c][b];
           if (measured[p][c][b] < best) best = measured[p][c][b];
@@ -1262,11 +1366,11 @@ module hce_tb;
       end
     end
     if (worst != best) fail($sformatf("lookup latency differs between banks: %0d to %0d cycles", best, worst));
-    $display("FIGURE lookup_cycles %0d", 7 + worst - LOOKUP_REFERENCE_CYCLES);
+    $display("FIGURE lookup_cycles %0d", LOOKUP_CYCLES + worst - LOOKUP_REFERENCE_CYCLES);
   endtask
 
   // VLAN: every PCP through a programmed map, tagged length-coded frames
-  task automatic test_vlan();
+  task automatic test_vlan(); /*verilator no_inline_task*/
     logic [15:0] types[6] = '{16'h0800, 16'h86DD, 16'h88B5, 16'h0806, 16'h8100, 16'h88A8};
     byte_queue_t commands;
     set_registers(3839, 2304, 4, 500);
@@ -1281,6 +1385,7 @@ module hce_tb;
         station_c s;
         logic [2:0] pcp;
         int kind;
+        int type_index;
         int length;
         frame_c f;
         p = rng.range(0, 1);
@@ -1289,7 +1394,8 @@ module hce_tb;
         kind = rng.range(0, 9);
         if (kind < 5) begin
           length = (i % 16 == 3) ? 18 : rng.range(18, 300);
-          f = make_frame(s.mac, length, types[rng.range(0, 5)], 1, pcp, rng.range(0, 63));
+          type_index = rng.range(0, 5);
+          f = make_frame(s.mac, length, types[type_index], 1, pcp, rng.range(0, 63));
         end else if (kind < 8) begin
           int msdu;
           msdu = (i % 16 == 5) ? 0 : rng.range(1, 200);
@@ -1300,7 +1406,8 @@ module hce_tb;
           // S-tag only: untagged, TID 0
           f = make_frame(s.mac, rng.range(20, 200), 16'h88A8);
         end else begin
-          f = make_frame(s.mac, rng.range(18, 200), 16'h0800, 1, pcp, rng.range(0, 63));
+          length = rng.range(18, 200);
+          f = make_frame(s.mac, length, 16'h0800, 1, pcp, rng.range(0, 63));
         end
         f.gap = rng.range(0, 3);
         void'(send(p, f));
@@ -1310,24 +1417,26 @@ module hce_tb;
   endtask
 
   // DSCP over IPv4 and IPv6 with programmed maps, other types to TID 0
-  task automatic test_dscp();
+  task automatic test_dscp(); /*verilator no_inline_task*/
     logic [15:0] others[6] = '{16'h0806, 16'h88CC, 16'h8847, 16'h0801, 16'h86DC, 16'h88B5};
     byte_queue_t commands;
     set_registers(3839, 2304, 3, 400);
     add_radio_stations(3);
-    for (int k = 0; k < 4; k++) add_register_write(commands, 8'h08 + k, {rng.next(), rng.next()});
+    for (int k = 0; k < 4; k++) add_register_write(commands, 8'h08 + k, rng.wide());
     configure(commands);
     wait_sent();
     for (int dscp = 0; dscp < 64; dscp++) begin
       station_c s;
       frame_c f;
+      int length;
       s = stations[dscp % 3];
       f = make_frame(s.mac, rng.range(17, 200), 16'h0800, 0, 0, dscp);
       void'(send(dscp % 2, f));
       f = make_frame(s.mac, rng.range(17, 200), 16'h86DD, 0, 0, dscp);
       void'(send(1 - dscp % 2, f));
       if (dscp % 4 == 0) begin
-        f = make_frame(s.mac, rng.range(17, 200), others[rng.range(0, 5)]);
+        length = rng.range(17, 200);
+        f = make_frame(s.mac, length, others[rng.range(0, 5)]);
         f.data[15] = 8'hFC;
         void'(send(rng.range(0, 1), f));
         f = length_frame(s.mac, rng.range(3, 40), 60);
@@ -1339,7 +1448,7 @@ module hce_tb;
   endtask
 
   // limits: count, length, timeout, oversize, runts, drops, misses, length-coded frames
-  task automatic test_limits();
+  task automatic test_limits(); /*verilator no_inline_task*/
     station_c s;
     station_c ghost;
     int lengths[$];
@@ -1437,6 +1546,29 @@ module hce_tb;
       stream_case("ingress 1 configuration ignored", s, 0, lengths, 4, 1);
     end
 
+    // one-beat configuration packets are runts
+    begin
+      station_c hidden;
+      hidden = new_station(78, 8);
+      commands.delete();
+      add_station_write(commands, hidden);
+      f = new();
+      f.config_packet = 1;
+      f.data = commands;
+      void'(send(0, f));
+      commands.delete();
+      add_register_write(commands, 8'h02, 1);
+      f = new();
+      f.config_packet = 1;
+      f.data = commands;
+      void'(send(0, f));
+      void'(send(0, make_frame(hidden.mac, 80, 16'h88B5)));
+      void'(send(1, make_frame(hidden.mac, 80, 16'h88B5)));
+      wait_drain();
+      lengths = '{64, 70, 80, 90, 100, 64, 64, 64, 64};
+      stream_case("one-beat configuration ignored", s, 0, lengths, 4, 1);
+    end
+
     // length-coded frames with padding and too short
     id = send(0, length_frame(s.mac, 38, 60));
     void'(send(0, length_frame(s.mac, 30, 40)));
@@ -1453,7 +1585,7 @@ module hce_tb;
   endtask
 
   // station with its candidate A (which 0) or B (which 1) in a bank, placed in either
-  function automatic station_c station_in_bank(int station, int which, int bank);
+  function automatic station_c station_in_bank(int station, int which, int bank); /*verilator no_inline_task*/
     station_c s;
     s = new();
     for (int tries = 0; tries < 100000; tries++) begin
@@ -1479,7 +1611,7 @@ module hce_tb;
   endfunction
 
   // contention on banks and contexts
-  task automatic test_contention();
+  task automatic test_contention(); /*verilator no_inline_task*/
     station_c left [32];
     station_c right [32];
     station_c pool [$];
@@ -1522,7 +1654,11 @@ module hce_tb;
 
     // back-to-back minimum frames on both pipes
     for (int i = 0; i < 16; i++) pool.push_back(i < 8 ? left[i] : right[i]);
-    for (int i = 0; i < 120; i++) void'(send(i % 2, make_frame(pool[rng.range(0, 15)].mac, rng.range(17, 32), 16'h88B5)));
+    for (int i = 0; i < 120; i++) begin
+      station_c s;
+      s = pool[rng.range(0, 15)];
+      void'(send(i % 2, make_frame(s.mac, rng.range(17, 32), 16'h88B5)));
+    end
     wait_drain();
 
     // a table write into a bank that ingress 1 keeps busy, then a frame to the new station
@@ -1539,8 +1675,9 @@ module hce_tb;
     for (int i = 0; i < 10; i++) void'(send(0, make_frame(pool[i % 4].mac, 17, 16'h88B5)));
     wait_drain();
 
-    // one context from both pipes at once: pipe 0 first
+    // one context from both pipes at once, either order
     set_registers(3839, 2304, 4, 300);
+    pairs_reversed = 0;
     for (int i = 0; i < 10; i++) begin
       frame_c f0;
       frame_c f1;
@@ -1556,12 +1693,14 @@ module hce_tb;
       void'(send(1, f1));
     end
     wait_drain();
+    $display("contention: ingress 1 went first in %0d of 10 pairs on one context", pairs_reversed);
   endtask
 
   // a frame of any kind to a station; TIDs follow the maps in force
-  function automatic frame_c random_frame(station_c s, int length);
+  function automatic frame_c random_frame(station_c s, int length); /*verilator no_inline_task*/
     int kind;
     int dscp;
+    int msdu;
     logic [2:0] pcp;
     kind = rng.range(0, 9);
     pcp = rng.chance(70) ? 3'(s.station) : 3'(rng.range(0, 7));
@@ -1570,14 +1709,28 @@ module hce_tb;
     if (kind < 6) return make_frame(s.mac, length, 16'h0800, 0, 0, dscp);
     if (kind < 8) return make_frame(s.mac, length, 16'h86DD, 0, 0, dscp);
     if (kind < 9) return make_frame(s.mac, length, 16'h88B5);
-    return length_frame(s.mac, rng.range(0, length - 14), length, rng.chance(30), pcp);
+    msdu = rng.range(0, length - 14);
+    return length_frame(s.mac, msdu, length, rng.chance(30), pcp);
+  endfunction
+
+  // IPv4 frame, tagged or not, of any DSCP and PCP
+  function automatic frame_c ipv4_frame(station_c s, int shortest, int longest); /*verilator no_inline_task*/
+    int length;
+    bit with_tag;
+    logic [2:0] pcp;
+    length = rng.range(shortest, longest);
+    with_tag = rng.chance(30);
+    pcp = 3'(rng.range(0, 7));
+    return make_frame(s.mac, length, 16'h0800, with_tag, pcp, rng.range(0, 63));
   endfunction
 
   // random traffic of a few streams shared by both pipes
-  task automatic random_traffic(int frames, int max_length, int drop_percent);
+  task automatic random_traffic(int frames, int max_length, int drop_percent); /*verilator no_inline_task*/
     for (int i = 0; i < frames; i++) begin
       frame_c f;
-      f = random_frame(stations[rng.range(0, stations.size() - 1)], rng.range(17, max_length));
+      station_c s;
+      s = stations[rng.range(0, stations.size() - 1)];
+      f = random_frame(s, rng.range(17, max_length));
       f.user_drop = rng.chance(drop_percent);
       f.gap = rng.chance(20) ? rng.range(1, 30) : 0;
       void'(send(rng.range(0, 1), f));
@@ -1585,7 +1738,7 @@ module hce_tb;
   endtask
 
   // random ready on egress and descriptor, and the two radio MAC models
-  task automatic test_backpressure();
+  task automatic test_backpressure(); /*verilator no_inline_task*/
     set_registers(2000, 1600, 5, 500);
     add_radio_stations(6);
     bubble_percent[0] = 20;
@@ -1608,7 +1761,7 @@ module hce_tb;
   endtask
 
   // configuration in mid-traffic, station entries replaced, BSSID per radio
-  task automatic test_config();
+  task automatic test_config(); /*verilator no_inline_task*/
     byte_queue_t commands;
     station_c old_entry;
     station_c new_entry;
@@ -1622,7 +1775,7 @@ module hce_tb;
     for (int i = 0; i < 120; i++) begin
       station_c s;
       s = stations[4 + i % 4];
-      void'(send(1, make_frame(s.mac, rng.range(200, 700), 16'h0800, rng.chance(30), 3'(rng.range(0, 7)), rng.range(0, 63))));
+      void'(send(1, ipv4_frame(s, 200, 700)));
     end
     for (int i = 0; i < 14; i++) begin
       commands.delete();
@@ -1632,14 +1785,18 @@ module hce_tb;
         2: add_register_write(commands, 8'h03, rng.range(100, 600));
         3: add_register_write(commands, 8'h00, rng.range(1000, 3839));
         4: add_register_write(commands, 8'h04, {rng.next()});
-        5: add_register_write(commands, 8'h08 + rng.range(0, 3), {rng.next(), rng.next()});
+        5: begin
+          int address;
+          address = 8'h08 + rng.range(0, 3);
+          add_register_write(commands, address, rng.wide());
+        end
         default: add_no_operation(commands, 8'h7F);
       endcase
       configure(commands);
       for (int k = 0; k < 6; k++) begin
         station_c s;
         s = stations[k % 4];
-        void'(send(0, make_frame(s.mac, rng.range(60, 700), 16'h0800, rng.chance(30), 3'(rng.range(0, 7)), rng.range(0, 63))));
+        void'(send(0, ipv4_frame(s, 60, 700)));
       end
     end
     wait_drain(40000);
@@ -1695,7 +1852,7 @@ module hce_tb;
   endtask
 
   // reset: minimum length, mid-traffic, from a random state, first access
-  task automatic test_reset();
+  task automatic test_reset(); /*verilator no_inline_task*/
     station_c early;
     int id0;
     int id1;
@@ -1760,7 +1917,7 @@ module hce_tb;
   endtask
 
   // design review findings not covered elsewhere
-  task automatic test_review();
+  task automatic test_review(); /*verilator no_inline_task*/
     station_c c;
     station_c big [2];
     int lengths[$];
@@ -1867,102 +2024,66 @@ module hce_tb;
   endtask
 
   // close buffers 0 and last back to back on one egress port, and the order rule
-  task automatic test_order();
-    station_c open [$];
-    station_c blocker;
+  task automatic test_order(); /*verilator no_inline_task*/
     station_c x;
-    int context_of [int];
-    int closing [int];
-    int first_ids [$];
-    int id;
-    bit seen_up;
-    bit seen_down;
-    int low;
-    int high;
-    add_radio_stations(12);
-    set_registers(3839, 2304, 2, 6000);
-
-    // egress 1 held with a long A-MSDU, egress 0 free
+    station_c blocker;
+    int x_id;
+    int blocker_id;
+    add_radio_stations(8);
+    set_registers(3839, 2304, 1, 6000);
     x = stations[0];
     blocker = stations[1];
+
+    // Egress 1 is held inside a long A-MSDU from context 1 and egress 0 is free. The first
+    // A-MSDU is longer than a port's read FIFO, so egress 0 stays busy until it is released.
     egress_hold[0] = 1;
     egress_hold[1] = 1;
-    void'(send(0, make_frame(x.mac, 100, 16'h88B5)));
-    void'(send(0, make_frame(x.mac, 100, 16'h88B5)));
+    x_id = send(0, make_frame(x.mac, 600, 16'h88B5));
     while (descriptors_accepted[0] == 0) tick();
-    void'(send(0, make_frame(blocker.mac, 1500, 16'h88B5)));
-    void'(send(0, make_frame(blocker.mac, 1500, 16'h88B5)));
+    blocker_id = send(0, make_frame(blocker.mac, 1500, 16'h88B5));
     while (descriptors_accepted[1] == 0) tick();
     egress_hold[0] = 0;
-    tick(100);
+    wait_frame(x_id);
+    if (result_of.exists(x_id) && result_of[x_id].context_index != 0)
+      fail($sformatf("order: first frame on an idle engine opened context %0d", result_of[x_id].context_index));
 
-    // learn which context each stream gets
-    for (int i = 0; i < NUM_CONTEXTS - 1; i++) open.push_back(stations[2 + i]);
-    foreach (open[i]) void'(send(0, make_frame(open[i].mac, 200, 16'h88B5)));
-    wait_sent();
-    foreach (open[i]) begin
-      id = send(0, make_frame(open[i].mac, 200, 16'h88B5));
-      wait_frame(id);
-      context_of[i] = result_of[id].context_index;
-    end
-
-    // reopen in the same order, then close buffer 0 and the last buffer back to back
-    seen_up = 0;
-    seen_down = 0;
-    for (int attempt = 0; attempt < 4 && !(seen_up && seen_down); attempt++) begin
-      int first;
-      int second;
-      frame_c f0;
-      frame_c f1;
-      int a;
-      int b;
-      low = -1;
-      high = -1;
-      foreach (open[i]) begin
-        if (context_of[i] == 0) low = i;
-        if (context_of[i] == NUM_CONTEXTS - 1) high = i;
-      end
-      if (low < 0 || high < 0) break;
-      foreach (open[i]) void'(send(0, make_frame(open[i].mac, 200, 16'h88B5)));
+    // Ingress 0 opens context 0 and ingress 1 the last one. The long A-MSDU closes first and the
+    // short one closes while it is still leaving, so egress 0 reads both buffers back to back.
+    for (int round = 0; round < 2; round++) begin
+      int long_pipe;
+      int long_id;
+      int short_id;
+      result_c r0;
+      result_c r1;
+      long_pipe = round;
+      long_id = send(long_pipe, make_frame(stations[2 + 2 * round].mac, 600, 16'h88B5));
       wait_sent();
-      tick(20);
-      a = seen_up ? high : low;
-      b = seen_up ? low : high;
-      f0 = make_frame(open[a].mac, 200, 16'h88B5);
-      f1 = make_frame(open[b].mac, 240, 16'h88B5);
-      f0.sync = 500 + attempt;
-      f1.sync = 500 + attempt;
-      first = send(0, f0);
-      second = send(1, f1);
-      wait_frame(first);
-      wait_frame(second);
-      foreach (open[i]) begin
-        if (i == a || i == b) continue;
-        closing[i] = send(0, make_frame(open[i].mac, 200, 16'h88B5));
+      short_id = send(1 - long_pipe, make_frame(stations[3 + 2 * round].mac, 100, 16'h88B5));
+      wait_frame(long_id);
+      wait_frame(short_id);
+      if (!result_of.exists(long_id) || !result_of.exists(short_id)) begin
+        fail("order: frames missing");
+        continue;
       end
-      foreach (closing[i]) begin
-        wait_frame(closing[i]);
-        context_of[i] = result_of[closing[i]].context_index;
-      end
-      closing.delete();
-      if (result_of.exists(first) && result_of.exists(second)) begin
-        result_c r0;
-        result_c r1;
-        r0 = result_of[first];
-        r1 = result_of[second];
-        context_of[a] = r0.context_index;
-        context_of[b] = r1.context_index;
-        $display("order: contexts %0d then %0d on egress %0d and %0d, %0d cycles apart",
-                 r0.context_index, r1.context_index, r0.port, r1.port, r1.start_cycle - r0.end_cycle);
-        if (r0.port == 0 && r1.port == 0 && r0.context_index == 0 && r1.context_index == NUM_CONTEXTS - 1) seen_up = 1;
-        if (r0.port == 0 && r1.port == 0 && r0.context_index == NUM_CONTEXTS - 1 && r1.context_index == 0) seen_down = 1;
-      end
+      r0 = result_of[long_id];
+      r1 = result_of[short_id];
+      $display("order: contexts %0d then %0d on egress %0d and %0d, %0d cycles from last beat to first beat",
+               r0.context_index, r1.context_index, r0.port, r1.port, r1.start_cycle - r0.end_cycle);
+      if (r0.context_index != ((long_pipe == 0) ? 0 : NUM_CONTEXTS - 1) || r1.context_index != ((long_pipe == 0) ? NUM_CONTEXTS - 1 : 0))
+        fail($sformatf("order: ingress %0d opened context %0d and ingress %0d context %0d", long_pipe, r0.context_index,
+                       1 - long_pipe, r1.context_index));
+      if (r0.port != 0 || r1.port != 0) fail("order: an A-MSDU left on the held egress port");
+      if (r1.start_cycle - r0.end_cycle > BACK_TO_BACK_GAP)
+        fail($sformatf("order: contexts %0d and %0d were not sent back to back", r0.context_index, r1.context_index));
     end
-    if (!seen_up || !seen_down) fail("buffer 0 and the last buffer were not closed back to back in both orders on one port");
     egress_hold[1] = 0;
+    wait_frame(blocker_id);
+    if (result_of.exists(blocker_id) && result_of[blocker_id].context_index != 1)
+      fail($sformatf("order: second frame opened context %0d while context 0 was leaving", result_of[blocker_id].context_index));
     wait_drain();
 
     // a later A-MSDU of one station and TID never overtakes, others pass it
+    set_registers(3839, 2304, 2, 6000);
     begin
       int long_id;
       int short_id;
@@ -1995,11 +2116,17 @@ module hce_tb;
   endtask
 
   // everything at once, at random
-  task automatic test_mixed();
+  task automatic test_mixed(); /*verilator no_inline_task*/
     program_bssids();
     add_radio_stations(10);
     for (int phase = 0; phase < 4; phase++) begin
-      set_registers(rng.range(800, 3839), rng.range(400, 2304), rng.range(1, 8), rng.range(100, 800));
+      int limit;
+      int max_msdu;
+      int subframes;
+      limit = rng.range(800, 3839);
+      max_msdu = rng.range(400, 2304);
+      subframes = rng.range(1, 8);
+      set_registers(limit, max_msdu, subframes, rng.range(100, 800));
       egress_mode = (phase == 0) ? READY_ALWAYS : READY_RANDOM;
       egress_percent[0] = rng.range(40, 100);
       egress_percent[1] = rng.range(40, 100);
@@ -2012,7 +2139,7 @@ module hce_tb;
   endtask
 
   // check values of both hashes over "123456789"
-  function automatic void check_hashes();
+  function automatic void check_hashes(); /*verilator no_inline_task*/
     byte_queue_t text;
     for (int i = 1; i <= 9; i++) text.push_back(8'h30 + 8'(i));
     if (crc16(16'h1021, text) != 16'h31C3) fail($sformatf("hash A check value %04x", crc16(16'h1021, text)));
