@@ -571,7 +571,9 @@ the reset misses.
 Scan
 ----
 
-``scan_en`` is 0 in operation. With ``scan_en`` at 1 the clock runs at 10 ns,
+``scan_en`` is 0 in operation, and ``scan_out`` then shows the last flip-flop
+of each chain, which has no meaning outside shift. With ``scan_en`` at 1 the
+clock runs at 10 ns,
 every clock gate is open, and each of the 16 chains shifts one bit a cycle
 from ``scan_in[i]`` to ``scan_out[i]``. ASAP7 scan flip-flops have only an
 inverted output, so a chain inverts its data at each flip-flop.

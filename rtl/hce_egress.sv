@@ -205,7 +205,15 @@ module hce_egress #(
   always_ff @(posedge output_clk) begin
     tdata <= head_data;
     tkeep <= head_keep;
-    tlast <= head_last;
+  end
+
+  // tlast is a control output, so it is reset and sits on the free clock
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tlast <= 1'b0;
+    end else if (pop) begin
+      tlast <= head_last;
+    end
   end
 
   // end of A-MSDU at the port
