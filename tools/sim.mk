@@ -1,0 +1,7 @@
+# Simulator of the sign-off checks, included by signoff.mk
+
+SIM_EXE ?= poppy
+SIM_THREADS ?= 4
+
+# rtl or gate, the top, a file list, the log, then the run's plusargs
+SIM_RUN = SIM_EXE=$(SIM_EXE) SIM_THREADS=$(SIM_THREADS) tools/poppy_run.sh
