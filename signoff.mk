@@ -1,0 +1,170 @@
+# Own sign-off checks beside the sign-off command, included by the Makefile
+
+SHELL := /bin/bash
+
+SIM_MK ?= tools/sim.mk
+include $(SIM_MK)
+
+SIGNOFF_WORK ?= build/scripts
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# NETLIST from the command line or the environment, else the placed netlist.
+# The synthesized netlist, which is NETLIST's default for equivalence, has no
+# chains yet.
+PLACED_NETLIST ?= build/flow/hce_placed.v
+CHECK_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(PLACED_NETLIST))
+CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
+
+RTL_FILES = rtl/hce_pkg.sv $(filter-out rtl/hce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODEL_FILES = $(sort $(wildcard models/*.sv))
+
+# Gate-level models
+# The kit models only its RVT cells. LVT and SLVT cells have the same
+# function, so they get copies of those models under their own names. The
+# kit's clock gate model stands in for the project's own one.
+CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(SIGNOFF_WORK)/cells/asap7_cells.v
+GATE_MODELS = $(CELL_MODELS) models/fakeram_256x64.sv models/fakeram_256x128.sv
+
+$(CELL_MODELS): $(wildcard $(CELL_DIR)/*.v)
+	@mkdir -p $(@D)
+	@{ for vt in R L SL; do \
+	     for file in $(CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v; do sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; done; \
+	   done; cat $(CELL_DIR)/empty.v; } > $@
+
+.PHONY: signoff-scripts scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
+  slvt-share test-slvt-share lookup-latency test-lookup-latency clock-skew
+
+# Scan shift
+SCAN_CHAINS ?= 16
+
+# netlist $(1), work folder $(2)
+scan_shift_run = mkdir -p $(2); \
+  python3 scripts/scan_chains.py --netlist $(1) --chains $(SCAN_CHAINS) --plusargs $(2)/chains.args > $(2)/chains.log; \
+  trace=$$?; cat $(2)/chains.log; \
+  printf '%s\n' $(GATE_MODELS) $(1) tests/scan/hce_scan_shift_tb.sv > $(2)/files.f; \
+  $(SIM_RUN) gate hce_scan_shift_tb $(2)/files.f $(2)/shift.log $$(cat $(2)/chains.args); \
+  grep -E '^(MISS|chain|SCAN SHIFT)' $(2)/shift.log || tail -20 $(2)/shift.log; \
+  grep -q '^SCAN SHIFT PASS' $(2)/shift.log && test $$trace -eq 0
+
+scan-shift: $(CELL_MODELS)
+	@$(call scan_shift_run,$(CHECK_NETLIST),$(SIGNOFF_WORK)/scan/$(CHECK_NAME))
+
+# Chain 5 takes its first bit from scan_in[6], which both the trace and the
+# shift must catch.
+BROKEN_CHAIN_DIR = $(SIGNOFF_WORK)/scan/broken_chain
+test-scan-shift: $(CELL_MODELS)
+	@mkdir -p $(BROKEN_CHAIN_DIR)
+	@sed 's/\.SI(scan_in\[5\])/.SI(scan_in[6])/' $(CHECK_NETLIST) > $(BROKEN_CHAIN_DIR)/hce_broken_chain.v
+	@test $$(grep -c 'SI(scan_in\[6\])' $(BROKEN_CHAIN_DIR)/hce_broken_chain.v) -eq 2 \
+	  || { echo "test-scan-shift: no SI pin on scan_in[5] to reconnect"; exit 1; }
+	@! ( $(call scan_shift_run,$(BROKEN_CHAIN_DIR)/hce_broken_chain.v,$(BROKEN_CHAIN_DIR)) ) > $(BROKEN_CHAIN_DIR)/check.log 2>&1 \
+	  || { echo "test-scan-shift: the broken chain passed"; exit 1; }
+	@for miss in "MISS: chain 5 starts at scan_in\[6\]" "MISS: chain 5 cycle" "SCAN SHIFT FAIL: 1 of 16"; do \
+	  grep -q "$$miss" $(BROKEN_CHAIN_DIR)/check.log || { echo "test-scan-shift: no '$$miss'"; exit 1; }; \
+	done
+	@grep -E '^(MISS|SCAN SHIFT)' $(BROKEN_CHAIN_DIR)/check.log
+	@echo "test-scan-shift: the broken chain was rejected"
+
+# Outputs after reset
+# design files $(1) as a list, work folder $(2), rtl or gate $(3)
+reset_x_run = mkdir -p $(2); \
+  printf '%s\n' $(1) tests/signoff/hce_reset_x_tb.sv > $(2)/files.f; \
+  $(SIM_RUN) $(3) hce_reset_x_tb $(2)/files.f $(2)/reset_x.log; \
+  grep -E '^(MISS|reset|scan_out|RESET X)' $(2)/reset_x.log || tail -20 $(2)/reset_x.log; \
+  grep -q '^RESET X PASS' $(2)/reset_x.log
+
+reset-x:
+	@$(call reset_x_run,$(RTL_FILES) $(MODEL_FILES),$(SIGNOFF_WORK)/reset/rtl,rtl)
+
+reset-x-netlist: $(CELL_MODELS)
+	@$(call reset_x_run,$(GATE_MODELS) $(CHECK_NETLIST),$(SIGNOFF_WORK)/reset/$(CHECK_NAME),gate)
+
+# The parsers' count of outstanding lookups loses its reset, so both tready
+# outputs stay unknown.
+RESET_VARIANT_DIR = $(SIGNOFF_WORK)/reset/no_outstanding_reset
+test-reset-x:
+	@rm -rf $(RESET_VARIANT_DIR) && mkdir -p $(RESET_VARIANT_DIR)/rtl
+	@cp $(RTL_FILES) $(RESET_VARIANT_DIR)/rtl/
+	@sed -i "s/^\( *\)outstanding <= '0;/\1outstanding <= outstanding;/" $(RESET_VARIANT_DIR)/rtl/hce_parser.sv
+	@! cmp -s rtl/hce_parser.sv $(RESET_VARIANT_DIR)/rtl/hce_parser.sv \
+	  || { echo "test-reset-x: no reset of outstanding to remove"; exit 1; }
+	@! ( $(call reset_x_run,$(addprefix $(RESET_VARIANT_DIR)/,$(RTL_FILES)) $(MODEL_FILES),$(RESET_VARIANT_DIR),rtl) ) \
+	  > $(RESET_VARIANT_DIR)/check.log 2>&1 || { echo "test-reset-x: the variant passed"; exit 1; }
+	@for miss in "MISS: ig0_tready unknown" "MISS: ig1_tready unknown"; do \
+	  grep -q "$$miss" $(RESET_VARIANT_DIR)/check.log || { echo "test-reset-x: no '$$miss'"; exit 1; }; \
+	done
+	@grep -E '^(MISS|RESET X)' $(RESET_VARIANT_DIR)/check.log
+	@echo "test-reset-x: the variant without the reset was rejected"
+
+# Threshold flavours
+VT_DESIGN ?= build/flow/hce_placed.def
+VT_MAX_SLVT_PCT ?= 25
+
+slvt-share:
+	@python3 scripts/vt_share.py $(VT_DESIGN) --max-slvt-pct $(VT_MAX_SLVT_PCT)
+
+test-slvt-share:
+	@mkdir -p $(SIGNOFF_WORK)/vt
+	@! python3 scripts/vt_share.py tests/cases/slvt_heavy.def --max-slvt-pct $(VT_MAX_SLVT_PCT) \
+	  > $(SIGNOFF_WORK)/vt/slvt_heavy.log || { echo "test-slvt-share: the SLVT-heavy case passed"; exit 1; }
+	@grep -q "MISS: SLVT share 37.50%" $(SIGNOFF_WORK)/vt/slvt_heavy.log \
+	  || { echo "test-slvt-share: no miss on the SLVT share"; exit 1; }
+	@grep MISS $(SIGNOFF_WORK)/vt/slvt_heavy.log
+	@echo "test-slvt-share: the SLVT-heavy case was rejected"
+
+# Lookup latency on a netlist
+LOOKUP_MAX_CYCLES ?= 8
+LOOKUP_PLUSARGS = +test=lookup +seed=2
+BENCH_FILES = tb/hce_model_pkg.sv tb/hce_tb.sv
+
+# netlist $(1), work folder $(2)
+lookup_run = mkdir -p $(2); \
+  printf '%s\n' $(GATE_MODELS) $(1) $(BENCH_FILES) > $(2)/files.f; \
+  $(SIM_RUN) gate hce_tb $(2)/files.f $(2)/lookup.log $(LOOKUP_PLUSARGS); \
+  python3 scripts/bench_figure.py $(2)/lookup.log --figure lookup_cycles --max $(LOOKUP_MAX_CYCLES) --show "lookup ingress"
+
+lookup-latency: $(CELL_MODELS)
+	@$(call lookup_run,$(CHECK_NETLIST),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME))
+
+# Bank 3's macro never reads, so its lookups fail and the run gives no
+# figure. A small log with a figure over the bound must fail too.
+BROKEN_LOOKUP_DIR = $(SIGNOFF_WORK)/lookup/broken_bank
+test-lookup-latency: $(CELL_MODELS)
+	@mkdir -p $(BROKEN_LOOKUP_DIR)
+	@python3 scripts/reconnect_pin.py $(CHECK_NETLIST) $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v \
+	  --instance '\u_front.u_lookup.g_bank[3].u_bank.u_sram.u_macro' --pin ce_in --net "1'b0"
+	@! ( $(call lookup_run,$(BROKEN_LOOKUP_DIR)/hce_broken_bank.v,$(BROKEN_LOOKUP_DIR)) ) > $(BROKEN_LOOKUP_DIR)/check.log 2>&1 \
+	  || { echo "test-lookup-latency: the broken lookup passed"; exit 1; }
+	@for miss in "MISS: the run printed no FIGURE" "MISS: the run did not end in BENCH PASS"; do \
+	  grep -q "$$miss" $(BROKEN_LOOKUP_DIR)/check.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \
+	done
+	@grep MISS $(BROKEN_LOOKUP_DIR)/check.log
+	@! python3 scripts/bench_figure.py tests/cases/lookup_slow.log --figure lookup_cycles --max $(LOOKUP_MAX_CYCLES) \
+	  > $(BROKEN_LOOKUP_DIR)/slow.log || { echo "test-lookup-latency: a figure of 9 passed"; exit 1; }
+	@grep MISS $(BROKEN_LOOKUP_DIR)/slow.log
+	@echo "test-lookup-latency: the broken lookup and the slow figure were rejected"
+
+# Skew and insertion delay of the routed clock tree are measured by the
+# layout side's own timing script, which is not written yet.
+CLOCK_SKEW_SCRIPT ?= flow/clock_skew.tcl
+clock-skew:
+	@test -f $(CLOCK_SKEW_SCRIPT) || { echo "clock-skew: $(CLOCK_SKEW_SCRIPT) does not exist, so skew is unchecked"; exit 1; }
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/$(CLOCK_SKEW_SCRIPT) RUN_LOG_NAME_STEM=6_clock_skew
+
+# All own checks and their bad inputs, one after the other
+SIGNOFF_SCRIPTS = scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
+  slvt-share test-slvt-share lookup-latency test-lookup-latency
+
+signoff-scripts: $(CELL_MODELS)
+	@passed=0; failed=0; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$target"; start=$$SECONDS; \
+	  if $(SIGNOFF_MAKE) $$target; then \
+	    passed=$$((passed + 1)); echo "== $$target passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$target FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "signoff-scripts: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
