@@ -946,6 +946,25 @@ module hce_tb;
     return null;
   endfunction
 
+  // entries in the rows that a clear with a faulty row counter would skip, in every bank
+  function automatic void add_stale_entries(ref byte_queue_t commands, ref logic [47:0] macs[$]); /*verilator no_inline_task*/
+    int rows[8] = '{0, 1, 2, 3, 4, 6, 128, 255};
+    bit wanted [int];
+    foreach (rows[i]) for (int b = 0; b < 8; b++) wanted[(b << 8) | rows[i]] = 1;
+    while (wanted.size() > 0) begin
+      logic [47:0] mac;
+      int address;
+      mac = random_mac();
+      address = address_a(mac);
+      if (!wanted.exists(address)) address = address_b(mac);
+      if (!wanted.exists(address)) continue;
+      wanted.delete(address);
+      used_mac[mac] = 1;
+      add_table_write(commands, address, make_entry(mac, station_index(macs.size() % 4, 400 + macs.size()), macs.size() % 16));
+      macs.push_back(mac);
+    end
+  endfunction
+
   function automatic frame_c config_frame(byte_queue_t commands); /*verilator no_inline_task*/
     frame_c f;
     f = new();
@@ -1177,8 +1196,9 @@ module hce_tb;
     return stream_trace.exists(key) ? stream_trace[key].size() : 0;
   endfunction
 
-  // send frames to one stream on ingress 0 and check the planned composition
-  task automatic stream_case(string name, station_c s, int tid, int lengths[$], int max_subframes, int kind = -1); /*verilator no_inline_task*/
+  // send frames to one stream on one ingress and check the planned composition
+  task automatic stream_case(string name, station_c s, int tid, int lengths[$], int max_subframes, int kind = -1,
+                             int pipe = 0); /*verilator no_inline_task*/
     outcome_c plan[$];
     int first;
     first = trace_size(s, tid);
@@ -1186,7 +1206,7 @@ module hce_tb;
       frame_c f;
       f = frame_for(s, tid, lengths[i], kind);
       plan.push_back(model.evaluate_at(f.data, 0, cycle));
-      void'(send(0, f));
+      void'(send(pipe, f));
     end
     wait_drain();
     check_composition(name, s, tid, first, plan, max_subframes);
@@ -1472,6 +1492,17 @@ module hce_tb;
     for (int i = 0; i < 12; i++) lengths.push_back(rng.range(40, 300));
     stream_case("length limit 500", s, 0, lengths, 16);
 
+    // back-to-back frames on ingress 1 join before the frame ahead is written,
+    // with A-MSDU lengths across 256-byte steps
+    for (int k = 0; k < 3; k++) begin
+      int limit_value;
+      limit_value = (k == 0) ? 1000 : (k == 1) ? 1300 : 2400;
+      set_registers(limit_value, 200 + 40 * k, 16, 2000);
+      lengths.delete();
+      for (int i = 0; i < 30; i++) lengths.push_back(rng.range(40, 200));
+      stream_case($sformatf("length limit %0d on ingress 1", limit_value), s, 0, lengths, 16, -1, 1);
+    end
+
     // timeout
     set_registers(3839, 2304, 16, 150);
     first_id = send(0, frame_for(s, 0, 100));
@@ -1504,6 +1535,46 @@ module hce_tb;
       void'(send(0, make_frame(s.mac, 17, 16'h88B5)));
       wait_drain();
     end
+
+    // A larger MAX_MSDU is written while the second of three back-to-back frames of one stream
+    // passes on ingress 1. The third no longer fits, so the context must close once the second
+    // is written. Held one-subframe A-MSDUs keep the upper contexts, so that the stream lands
+    // in each of contexts 5 to 1 in turn. A missing frame on ingress 0 puts the write in effect.
+    for (int fillers = 0; fillers < NUM_CONTEXTS - 1; fillers++) begin
+      int second;
+      int next;
+      set_registers(3839, 1500, 1, 600);
+      egress_hold[0] = 1;
+      egress_hold[1] = 1;
+      for (int i = 0; i < fillers; i++) void'(send(1, make_frame(stations[1].mac, 600, 16'h88B5)));
+      wait_sent();
+      tick(WINDOW_AFTER + 8);
+      write_register(8'h02, 16);
+      wait_sent();
+      tick(WINDOW_BEFORE + 8);
+      void'(send(1, make_frame(s.mac, 400, 16'h88B5)));
+      second = send(1, make_frame(s.mac, 1500, 16'h88B5));
+      next = send(1, make_frame(s.mac, 100, 16'h88B5));
+      while (!header_cycle_of.exists(second)) tick();
+      tick(WINDOW_AFTER + 4);
+      write_register(8'h01, 2304);
+      void'(send(0, make_frame(random_mac(), 64, 16'h88B5)));
+      wait_sent();
+      tick(40);
+      egress_hold[0] = 0;
+      egress_hold[1] = 0;
+      wait_drain();
+      if (!result_of.exists(second) || !result_of.exists(next)) begin
+        fail("limits: frames missing");
+      end else begin
+        // a context left open would leave only at its timeout
+        if (result_of[second].context_index != NUM_CONTEXTS - 1 - fillers)
+          fail($sformatf("limits: the stream opened context %0d behind %0d held A-MSDUs", result_of[second].context_index, fillers));
+        if (result_of[second].amsdu == result_of[next].amsdu || result_of[second].start_cycle > header_cycle_of[next] + 300)
+          fail($sformatf("limits: the context of frame %0d did not close when frame %0d no longer fitted", second, next));
+      end
+    end
+
     set_registers(3839, 2304, 0, 0);
     lengths = '{100, 120, 140};
     stream_case("subframes 0 read as 1", s, 0, lengths, 1);
@@ -1758,6 +1829,20 @@ module hce_tb;
     egress_mode = DESCRIPTOR_AFTER_DATA;
     random_traffic(100, 400, 5);
     wait_drain(30000);
+
+    // one-subframe A-MSDUs on both ports while the descriptor port is held for long stretches
+    set_registers(2000, 1600, 1, 500);
+    egress_mode = READY_ALWAYS;
+    bubble_percent[0] = 0;
+    bubble_percent[1] = 0;
+    random_traffic(80, 200, 0);
+    while (!ingress_idle()) begin
+      descriptor_hold = 1;
+      tick(rng.range(100, 300));
+      descriptor_hold = 0;
+      tick(rng.range(1, 6));
+    end
+    wait_drain(30000);
   endtask
 
   // configuration in mid-traffic, station entries replaced, BSSID per radio
@@ -1857,6 +1942,7 @@ module hce_tb;
     int id0;
     int id1;
     byte_queue_t commands;
+    logic [47:0] stale [$];
 
     set_registers(3839, 2304, 4, 300);
     add_radio_stations(4);
@@ -1881,8 +1967,13 @@ module hce_tb;
       wait_drain();
     end
 
-    // first access after reset: a stale entry misses
+    // First access after reset: a stale entry misses. Entries are also written in the rows
+    // that a faulty clear would skip, the last command of the packet being one of them.
     early = stations[0];
+    add_stale_entries(commands, stale);
+    configure(commands);
+    wait_sent();
+    tick(40);
     apply_reset(4);
     shadow.delete();
     stations.delete();
@@ -1894,6 +1985,11 @@ module hce_tb;
     if (!header_cycle_of.exists(id0) || header_cycle_of[id0] != ready_cycle || !header_cycle_of.exists(id1)
         || header_cycle_of[id1] != ready_cycle)
       fail("the first beat after reset was not taken in the first cycle of tready");
+    wait_drain();
+    // a wrong hit would leave only at the default timeout
+    foreach (stale[i]) void'(send(i % 2, make_frame(stale[i], LOOKUP_FRAME_BYTES, 16'h88B5)));
+    wait_sent();
+    tick(timeout_of(model.regs) + 200);
     wait_drain();
 
     // first access after reset: a configuration packet, then its station hits
@@ -2113,6 +2209,66 @@ module hce_tb;
       end
       egress_mode = READY_ALWAYS;
     end
+
+    // Both ports finish reading in one cycle and free two contexts at once, context 5 from
+    // egress 0 and context 0 from egress 1. Each must be free again for the next frame.
+    set_registers(3839, 2304, 1, 6000);
+    begin
+      int accepted [2];
+      int ids [2];
+      int probe;
+      accepted = descriptors_accepted;
+      egress_hold[0] = 1;
+      egress_hold[1] = 1;
+      ids[0] = send(1, make_frame(stations[4].mac, 1200, 16'h88B5));
+      while (descriptors_accepted[0] == accepted[0]) tick();
+      ids[1] = send(0, make_frame(stations[5].mac, 1200, 16'h88B5));
+      while (descriptors_accepted[1] == accepted[1]) tick();
+      tick(40);
+      egress_hold[0] = 0;
+      egress_hold[1] = 0;
+      wait_drain();
+      for (int p = 0; p < 2; p++) begin
+        if (!result_of.exists(ids[p])) begin
+          fail("order: frames missing");
+        end else if (result_of[ids[p]].port != p || result_of[ids[p]].context_index != ((p == 0) ? NUM_CONTEXTS - 1 : 0)) begin
+          fail($sformatf("order: context %0d on egress %0d, not context %0d on egress %0d", result_of[ids[p]].context_index,
+                         result_of[ids[p]].port, (p == 0) ? NUM_CONTEXTS - 1 : 0, p));
+        end
+      end
+      if (result_of.exists(ids[0]) && result_of.exists(ids[1]))
+        $display("order: A-MSDUs on both ports ended at %0d and %0d", result_of[ids[0]].end_cycle, result_of[ids[1]].end_cycle);
+      for (int p = 0; p < 2; p++) begin
+        probe = send(p, make_frame(stations[6].mac, LOOKUP_FRAME_BYTES, 16'h88B5));
+        wait_drain();
+        if (result_of.exists(probe)) check_context(probe, p);
+        else fail("order: probe frame missing");
+      end
+    end
+
+    // Egress 1 sends slowly and takes an A-MSDU of x and one of the blocker while egress 0 is
+    // held. The second A-MSDU of the blocker waits for the last beat of the first, so it may not
+    // start on egress 0 once that port is free again. Three A-MSDUs a round on egress 1 over
+    // eight rounds put the two streams on every pair of neighbouring entries of the list that
+    // egress 1 keeps of its A-MSDUs in flight.
+    egress_mode = READY_RANDOM;
+    egress_percent[0] = 100;
+    egress_percent[1] = 25;
+    descriptor_percent = 100;
+    for (int round = 0; round < 8; round++) begin
+      int accepted [2];
+      accepted = descriptors_accepted;
+      egress_hold[0] = 1;
+      void'(send(1, make_frame(stations[6].mac, 600, 16'h88B5)));
+      while (descriptors_accepted[0] == accepted[0]) tick();
+      void'(send(0, make_frame(x.mac, 300, 16'h88B5)));
+      void'(send(0, make_frame(blocker.mac, 300, 16'h88B5)));
+      void'(send(0, make_frame(blocker.mac, 300, 16'h88B5)));
+      while (descriptors_accepted[1] < accepted[1] + 2) tick();
+      egress_hold[0] = 0;
+      wait_drain();
+    end
+    egress_mode = READY_ALWAYS;
   endtask
 
   // everything at once, at random
