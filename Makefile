@@ -46,9 +46,9 @@ place: flow-inputs
 $(FLOW_WORK)/hce_placed.def: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed.tcl
 	FLOW_WORK=$(FLOW_WORK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_placed
 
-$(FLOW_WORK)/hce_placed.png: $(FLOW_WORK)/hce_placed.def flow/picture.tcl
-	FLOW_WORK=$(FLOW_WORK) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl \
-	  > $(FLOW_WORK)/picture.log 2>&1
+$(FLOW_WORK)/%.png: $(FLOW_WORK)/%.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl \
+	  > $(FLOW_WORK)/$*_picture.log 2>&1
 
 flow-picture: $(FLOW_WORK)/hce_placed.png
 
@@ -69,6 +69,50 @@ test-check-floorplan:
 ci-flow: place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/hce_placed.def
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture
+
+# Layout from the netlist to GDS. The stock flow takes the design through
+# clock tree, global and detailed routing to its routed database. The ECO
+# stage repairs that database on extracted parasitics, and the flow's final
+# stages then write the report, DEF and merged GDS from the ECO's variant.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/hce/eco
+# The ECO's variant has no earlier stages, so the flow is told that the
+# inputs of its 5_route files are old. Marking 5_route.odb itself old would
+# also stop the final stages from following a new ECO result.
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco -o $(ECO_RESULTS)/5_3_fillcell.odb -o $(ECO_RESULTS)/5_1_grt.sdc
+
+.PHONY: cts global-route route eco layout layout-final layout-picture
+
+cts: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/4_cts.odb
+
+global-route: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS)
+	HCE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  > /dev/null
+	@grep "^eco:" $(FLOW_WORK)/logs/asap7/hce/base/5_4_eco.log
+
+eco: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) $@
+
+# The sign-off configuration reads the final DEF and GDS here.
+$(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds: $(FLOW_WORK)/final.%: $(ECO_RESULTS)/6_final.gds
+	cmp -s $(ECO_RESULTS)/6_final.$* $@ || cp $(ECO_RESULTS)/6_final.$* $@
+
+layout-final: $(FLOW_WORK)/final.def $(FLOW_WORK)/final.gds $(FLOW_WORK)/final.png
+
+layout-picture: $(FLOW_WORK)/final.png
+
+# Each stage is redone only when what it reads has changed.
+layout: route
+	$(MAKE) --no-print-directory layout-final
 
 # Continuous integration: the bench on the RTL beside the layout through global
 # placement, then equivalence and the early sign-off on the placed design.

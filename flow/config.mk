@@ -72,6 +72,28 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# placement repair: the scan enable tree
+export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export HCE_SCAN_ENABLE_FANOUT = 64
+
+# clock tree
+# Timing repair runs in our own hook after the tree, so that the SDC's port
+# budgets are read again against the built tree. The flow unsets SDC_FILE
+# before that step, so the hook finds the file under HCE_SDC.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HCE_SDC = $(FLOW_DIR)/hce.sdc
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx16f_ASAP7_75t_R \
+                  -max_skew 30 -sink_clustering_max_diameter 40
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export HCE_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+export HCE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
+
 # Stage inputs. The project Makefile copies each file here only when its
 # content changes, so these dates follow content and not checkouts.
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
@@ -81,4 +103,8 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/layers.tc
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
 $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/grid.tcl
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scan_enable.tcl
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_finish.tcl \
+    $(FLOW_DIR)/scan_restitch.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_DIR)/final_prepare.tcl
 .DEFAULT_GOAL :=

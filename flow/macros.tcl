@@ -63,7 +63,9 @@ proc place { inst x y orientation } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr { [[$inst getMaster] getWidth] / double($dbu) }]
   set x [snap_x $x]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  # Without -exact the macro moves onto the routing tracks, so that its M4
+  # pins have access points.
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set margin [expr { round($halo * $dbu) }]
   odb::dbBox_create $inst $margin $margin $margin $margin
@@ -132,7 +134,10 @@ puts [format "macros: %d pairs in the row, %d on the east edge, channels %.2f um
   $pairs $east_pairs $channel $gap]
 
 # Channels take only part of the cells that the placer would put there, to
-# leave room for the hold buffers of the macro inputs.
+# leave room for the hold buffers of the macro inputs. Each blockage stops a
+# quarter micron short of the row ends, because the end caps placed there
+# later fail the placement check under a blockage with a density limit.
+set end_cap_margin [expr { $halo + 0.25 }]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" || [$inst getOrient] ne "MY" } {
     continue
@@ -151,5 +156,6 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  create_blockage -region [list $left $bottom $right $channel_top] -max_density $::env(HCE_CHANNEL_DENSITY)
+  create_blockage -region [list [expr { $left + $end_cap_margin }] $bottom \
+    [expr { $right - $end_cap_margin }] $channel_top] -max_density $::env(HCE_CHANNEL_DENSITY)
 }

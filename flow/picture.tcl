@@ -1,4 +1,4 @@
-# Picture of the placed design
+# Picture of a placed or routed design
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -6,7 +6,7 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(FLOW_WORK)/hce_placed.def
+read_def $::env(PICTURE_DEF)
 
 # the supply wires would hide the cells
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_WORK)/hce_placed.png
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

@@ -49,3 +49,73 @@ beside this file give the cause and the fix of each run.
      - not run
      - 12,520
      - r01_trial_placement.rst
+   * - 4
+     - a850b29 (uncommitted flow edits)
+     - clock tree
+     - +0
+     - 0
+     - -207
+     - not run
+     - not run
+     - 
+     - r02_first_route.rst
+   * - 5
+     - a850b29 (uncommitted flow edits)
+     - clock tree
+     - +4
+     - 0
+     - +1
+     - not run
+     - not run
+     - 
+     - r02_first_route.rst
+   * - 6
+     - a850b29 (uncommitted flow edits)
+     - global route (stopped)
+     - +21 (tree)
+     - 0
+     - +10 (tree)
+     - not run
+     - not run
+     - 
+     - r02_first_route.rst
+   * - 7
+     - a850b29 (uncommitted flow edits)
+     - GDS (ECO found nothing to do)
+     - +32 (extracted)
+     - 0
+     - +4 (extracted)
+     - 0 (543 over the adjusted capacity)
+     - 0
+     - 14,198
+     - r02_first_route.rst
+   * - 8
+     - fe6d6c2 (uncommitted flow edits)
+     - GDS (ECO found nothing to do)
+     - +38 (extracted)
+     - 0
+     - +3.5 (extracted)
+     - 0 (1,253 over the adjusted capacity)
+     - 0
+     - 13,519
+     - r03_scan_order.rst
+   * - 9
+     - fe6d6c2 (uncommitted flow edits)
+     - GDS, trial of the strap offset in build/route-grid
+     - +47 (extracted)
+     - 0
+     - +8 (extracted)
+     - 0 (589 over the adjusted capacity)
+     - 0
+     - 13,658
+     - r04_grid_offset.rst
+   * - 10
+     - fe6d6c2 (uncommitted flow edits)
+     - GDS (ECO found nothing to do)
+     - +47 (extracted)
+     - 0
+     - +8 (extracted)
+     - 0 (589 over the adjusted capacity)
+     - 0
+     - 13,658
+     - r04_grid_offset.rst

@@ -1,0 +1,97 @@
+# Routed design: last repairs of setup and hold on extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set eco_results $::env(HCE_ECO_RESULTS)
+
+proc extract_corners { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(HCE_ECO_RESULTS)/5_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(HCE_ECO_RESULTS)/5_route.spef
+  }
+}
+
+proc report_slack { stage } {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $stage \
+    $setup $hold [sta::total_negative_slack -max]]
+  return [list $setup $hold]
+}
+
+extract_corners
+lassign [report_slack routed] setup hold
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+
+if { $setup < 0 || $hold < 0 } {
+  # cells as they stand, so that only new and resized ones move
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  unset_dont_use $::env(HCE_HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # Unchanged cells are locked around legalization and freed after it.
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif { ![[$inst getMaster] isFiller] } {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The router keeps wires that still reach their pins, so the wires of every
+  # net on a new or resized cell go.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  extract_corners
+  report_slack repaired
+  report_checks -path_delay max -format end -group_path_count 10
+  report_checks -path_delay min -format end -group_path_count 10
+}
+
+write_db $eco_results/5_route.odb
+write_sdc $eco_results/5_route.sdc
