@@ -140,7 +140,15 @@ Every pipe stage's data registers and each context's registers sit behind an
 shift. The SRAM clock pins are taken off the clock net before the tree is built
 and hung on the register tree afterwards, because the tree builder would
 otherwise put them on a macro tree of their own, clocked well ahead of the
-registers that feed them.
+registers that feed them. Each SRAM gets a BUFx8 of its own beside its clock
+pin, fed from the leaf of its nearest clock gate, which is mostly one of its
+own wrapper's. The SRAM is then clocked slightly ahead of its input registers,
+which suits its 50 ps input hold, and no long leaf wire runs up the macro edge.
+
+The scan chains are stitched by location after global placement and then put
+in order of their clock leaves once the tree exists. A chain keeps its cells
+and both ends. Neighbours on one leaf need no hold cells on their scan path,
+which cut the hold cells from about 14,900 to about 6,200.
 
 Floorplan
 ---------
