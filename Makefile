@@ -114,11 +114,28 @@ layout-picture: $(FLOW_WORK)/final.png
 layout: route
 	$(MAKE) --no-print-directory layout-final
 
+# Sign-off: everything from a clean checkout to GDS, the sign-off command on
+# the final layout, and the project's own checks on the final netlist. The
+# command's clock check gives skew and insertion delay itself.
+include signoff.mk
+
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FLOW_WORK)/final.def \
+	  || status=1; \
+	exit $$status
+
 # Continuous integration: the bench on the RTL beside the layout through global
 # placement, then equivalence and the early sign-off on the placed design.
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/hce.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
 

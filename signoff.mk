@@ -33,7 +33,7 @@ $(CELL_MODELS): $(wildcard $(CELL_DIR)/*.v)
 	   done; cat $(CELL_DIR)/empty.v; } > $@
 
 .PHONY: signoff-scripts scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
-  slvt-share test-slvt-share lookup-latency test-lookup-latency clock-skew
+  slvt-share test-slvt-share lookup-latency test-lookup-latency
 
 # Scan shift
 SCAN_CHAINS ?= 16
@@ -144,13 +144,6 @@ test-lookup-latency: $(CELL_MODELS)
 	  > $(BROKEN_LOOKUP_DIR)/slow.log || { echo "test-lookup-latency: a figure of 9 passed"; exit 1; }
 	@grep MISS $(BROKEN_LOOKUP_DIR)/slow.log
 	@echo "test-lookup-latency: the broken lookup and the slow figure were rejected"
-
-# Skew and insertion delay of the routed clock tree are measured by the
-# layout side's own timing script, which is not written yet.
-CLOCK_SKEW_SCRIPT ?= flow/clock_skew.tcl
-clock-skew:
-	@test -f $(CLOCK_SKEW_SCRIPT) || { echo "clock-skew: $(CLOCK_SKEW_SCRIPT) does not exist, so skew is unchecked"; exit 1; }
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/$(CLOCK_SKEW_SCRIPT) RUN_LOG_NAME_STEM=6_clock_skew
 
 # All own checks and their bad inputs, one after the other
 SIGNOFF_SCRIPTS = scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \

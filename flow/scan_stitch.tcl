@@ -116,9 +116,12 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set output_net [$port getNet]
   set driver_inst [[driver_of $output_net] getInst]
   if { [string match TIE* [[$driver_inst getMaster] getName]] } {
+    # The tie's net keeps the port's name, which a netlist would read as the
+    # port, so it is renamed before the port gets a net of its own.
     set tie_net $output_net
-    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    $tie_net rename "scan_out_tie_$chain"
     $port disconnect
+    set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     $port connect $port_net
     set buffer_master [[ord::get_db] findMaster $buffer_name]
     set driver_inst [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

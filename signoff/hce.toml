@@ -65,9 +65,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and reaches only the first stage of the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops are chain elements that load scan data, and a reset during shift is not used"
