@@ -16,8 +16,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hce/base
 FLOW_FILES = flow/config.mk flow/pin_order.txt $(wildcard flow/*.tcl)
 
 # The stock flow would rebuild its synthesis stage on every call, so its two
-# outputs are staged here and marked old for it.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# outputs are staged here and marked old for it. Its stages share files, so it
+# runs one job at a time even under make -j.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_INPUTS)/config.mk WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
