@@ -125,7 +125,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 
-signoff: layout
+signoff: layout $(FLOW_WORK)/hce_placed.def
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FLOW_WORK)/final.def \

@@ -51,11 +51,12 @@ scan-shift: $(CELL_MODELS)
 	@$(call scan_shift_run,$(CHECK_NETLIST),$(SIGNOFF_WORK)/scan/$(CHECK_NAME))
 
 # Chain 5 takes its first bit from scan_in[6], which both the trace and the
-# shift must catch.
+# shift must catch. The placed netlist serves, because there scan_in[5] still
+# reaches its first cell's SI pin directly, without a port buffer.
 BROKEN_CHAIN_DIR = $(SIGNOFF_WORK)/scan/broken_chain
 test-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(BROKEN_CHAIN_DIR)
-	@sed 's/\.SI(scan_in\[5\])/.SI(scan_in[6])/' $(CHECK_NETLIST) > $(BROKEN_CHAIN_DIR)/hce_broken_chain.v
+	@sed 's/\.SI(scan_in\[5\])/.SI(scan_in[6])/' $(PLACED_NETLIST) > $(BROKEN_CHAIN_DIR)/hce_broken_chain.v
 	@test $$(grep -c 'SI(scan_in\[6\])' $(BROKEN_CHAIN_DIR)/hce_broken_chain.v) -eq 2 \
 	  || { echo "test-scan-shift: no SI pin on scan_in[5] to reconnect"; exit 1; }
 	@! ( $(call scan_shift_run,$(BROKEN_CHAIN_DIR)/hce_broken_chain.v,$(BROKEN_CHAIN_DIR)) ) > $(BROKEN_CHAIN_DIR)/check.log 2>&1 \
