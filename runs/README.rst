@@ -119,3 +119,23 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,658
      - r04_grid_offset.rst
+   * - 11
+     - 455e93c
+     - GDS and the whole sign-off (``make signoff``)
+     - +58.6 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0
+     - 13,460
+     - r05_first_signoff.rst
+   * - 12
+     - 9a165e7
+     - GDS, sign-off of structure, crossings, equiv and rtl only
+     - +47 (extracted)
+     - 0
+     - +8 (extracted)
+     - 0
+     - 0
+     - not recorded
+     - r05_first_signoff.rst
