@@ -198,7 +198,13 @@ The macros take 8 x 16.72 x 42.0 = 5,618 um2 for the station banks and
 so 16,854 um2 together. Twelve macro columns of 16.72 um and six channels of
 8 um take 248.6 um of core width. The core is derived from the synthesized cell
 area A as (A + 16,854) / 0.52, and the die adds 2 um on each side at a ratio of
-1.4 to 1.
+1.4 to 1. With the six contexts chosen from the first cell counts, the buffers
+take 8,427 um2 and the macros 14,045 um2 together. The freeze netlist has
+12,125 um2 of cells with every flip-flop counted at its scan cell's area, which
+gives a die of 270.270 x 193.050 um and a core of 266.166 x 188.730 um at
+52.10%. The outline, the pin order, ``NUM_CONTEXTS`` and the RTL are fixed from
+the RTL freeze on, and the flow's outline script then only reports how far a
+new netlist would move the derived size.
 
 The SRAM views are typical-only, so sign-off derates them by 10%. Their
 clock-to-output is 218 ps (240 ps derated), and their setup and hold are

@@ -35,6 +35,10 @@ export DONT_USE_CELLS
 export HCE_DIE_RATIO = 1.4
 export HCE_CORE_MARGIN = 2.0
 export HCE_UTILIZATION = 0.52
+
+# outline fixed at RTL freeze, from 52% and 1.4:1 at the freeze netlist
+export HCE_DIE_WIDTH = 270.270
+export HCE_DIE_HEIGHT = 193.050
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = M2

@@ -53,6 +53,16 @@ set margin_y [expr { ceil($margin / $row_height - 1e-6) * $row_height }]
 set core_height [expr { round(($die_width / $ratio - 2.0 * $margin_y) / $row_height) * $row_height }]
 set die_height [expr { $core_height + 2.0 * $margin_y }]
 set die_width [expr { $die_height * $ratio }]
+
+# The outline is fixed at RTL freeze. The derivation above still runs, so the
+# log shows how far the netlist has moved from the frozen size.
+if { [info exists ::env(HCE_DIE_WIDTH)] && [info exists ::env(HCE_DIE_HEIGHT)] } {
+  puts [format "outline: derived die %.3f x %.3f um, frozen die %.3f x %.3f um" \
+    $die_width $die_height $::env(HCE_DIE_WIDTH) $::env(HCE_DIE_HEIGHT)]
+  set die_width $::env(HCE_DIE_WIDTH)
+  set die_height $::env(HCE_DIE_HEIGHT)
+  set core_height [expr { $die_height - 2.0 * $margin_y }]
+}
 set core_width [expr { floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6) * $site_width }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
