@@ -183,7 +183,8 @@ the south edge, egress and descriptor the rest.
      - M1 and M2 rails, M5 and M6 straps, M5 over the macros to their M4
        supply pins, M7 straps
    * - SoC grid
-     - M8 and M9 straps, supply pins on M9
+     - M8 and M9 straps 1.6 um wide, one of each rail every 20 um, supply
+       pins on M9
    * - Pins
      - South edge on M5 and M7, west edge on M4 and M6, placed from the pin
        order file flow/pin_order.txt

@@ -20,12 +20,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Cuts between M6 and M7 are spread, as the stock vias break the V6 spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# SoC grid: a strap of each rail every 40 um on M8 and M9
-# The first strap stands 4 um from the core's edge, so that both rails get
-# seven straps on M9 and reach the far edge. At an offset of 10 um VDD had six,
-# none in the last 36 um of the core, and the worst drop lay there.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 40.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 40.0 -offset 4.0
+# SoC grid: a strap of each rail every 20 um on M8 and M9
+# M8 and M9 are thin (about 0.4 ohm a square). At a pitch of 40 um the
+# current of the north-west station banks ran 16 um sideways to a VDD strap,
+# and the drop read 2.97%. The first strap stands 4 um from the core's edge,
+# so that both rails reach the far edge.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Cuts between M8 and M9 are spread, as the stock vias break the wire rules in GDS.
