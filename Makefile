@@ -115,6 +115,39 @@ layout-picture: $(FLOW_WORK)/final.png
 layout: route
 	$(MAKE) --no-print-directory layout-final
 
+# Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
+# corner, netlist, SPEF and the constraints of both modes
+HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_FILES = hce.gds hce.v hce.spef hce.lef $(HANDOFF_CORNERS:%=hce_%.lib) hce_func.sdc hce_shift.sdc
+ORFS_VIEWS = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF) \
+  HCE_VIEWS_SDC=$(CURDIR)/constraints/hce_views.sdc TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+	@ls -l $^
+
+$(HANDOFF)/hce.gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/hce.v $(HANDOFF)/hce.spef: $(HANDOFF)/hce.%: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.$* $@
+
+$(HANDOFF)/hce_%.sdc: constraints/hce_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/hce.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
+	@mkdir -p $(@D)
+	HCE_VIEW=lef $(ORFS_VIEWS) RUN_LOG_NAME_STEM=7_view_lef > /dev/null
+
+$(HANDOFF)/hce_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
+	@mkdir -p $(@D)
+	HCE_VIEW=liberty $(ORFS_VIEWS) CORNERS=$* RUN_LOG_NAME_STEM=7_view_$* > /dev/null
+
 # Sign-off: everything from a clean checkout to GDS, the sign-off command on
 # the final layout, and the project's own checks on the final netlist. The
 # command's clock check gives skew and insertion delay itself.
