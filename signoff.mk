@@ -147,8 +147,8 @@ test-lookup-latency: $(CELL_MODELS)
 	@echo "test-lookup-latency: the broken lookup and the slow figure were rejected"
 
 # All own checks and their bad inputs, one after the other
-SIGNOFF_SCRIPTS = scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
-  slvt-share test-slvt-share lookup-latency test-lookup-latency
+SIGNOFF_SCRIPTS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-x \
+  reset-x-netlist test-reset-x slvt-share test-slvt-share lookup-latency test-lookup-latency
 
 signoff-scripts: $(CELL_MODELS)
 	@passed=0; failed=0; \
