@@ -8,5 +8,6 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# the supply wires would hide the cells
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# Supply and signal wires would hide the macros and the clock tree.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $::env(PICTURE_PNG)
