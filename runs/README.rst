@@ -139,3 +139,33 @@ beside this file give the cause and the fix of each run.
      - 0
      - not recorded
      - r05_first_signoff.rst
+   * - 13
+     - 9173b58
+     - GDS and the whole sign-off from a clean clone (FAIL on a stale pending row only)
+     - +28.5 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,381
+     - r06_soc_straps.rst
+   * - 14
+     - acab1c8
+     - GDS and the whole sign-off from a clean clone (PASS)
+     - +28.5 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,381
+     - r06_soc_straps.rst
+   * - 15
+     - b87413c
+     - GDS, the whole sign-off (PASS) and every own check, from a clean clone
+     - +28.5 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 13,381
+     - r06_soc_straps.rst
