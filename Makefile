@@ -123,9 +123,12 @@ HANDOFF_FILES = hce.gds hce.v hce.spef hce.lef $(HANDOFF_CORNERS:%=hce_%.lib) hc
 ORFS_VIEWS = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF) \
   HCE_VIEWS_SDC=$(CURDIR)/constraints/hce_views.sdc TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-.PHONY: handoff
+.PHONY: handoff handoff-files
 
-handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+handoff: layout
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files: $(HANDOFF_FILES:%=$(HANDOFF)/%)
 	@ls -l $^
 
 $(HANDOFF)/hce.gds: $(ECO_RESULTS)/6_final.gds
