@@ -88,8 +88,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HCE_SDC = $(FLOW_DIR)/hce.sdc
+# The tree builder keeps about 63 ps of its skew limit back for what cells,
+# legalizing and routing add, so a limit of 30 ps left it no room (CTS-0911).
+# At 74 ps, its own estimate of a limit with room, the insertion delay fell by
+# about 25 ps, and the routed setup and hold slack rose by 14 and 6 ps.
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx16f_ASAP7_75t_R \
-                  -max_skew 30 -sink_clustering_max_diameter 40
+                  -max_skew 74 -sink_clustering_max_diameter 40
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export HCE_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
