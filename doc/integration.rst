@@ -4,7 +4,7 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds. The figures on this page come from the
-layout of run 15 (see the README for its commit).
+layout of run 16 (see the README for its commit).
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Clock and reset
 ``clk`` is the only clock, at 1.0 ns in operation and 10 ns in scan shift.
 The tree is built inside the block, and the timing views carry its insertion
 delay in their arcs. The sign-off gives the mean clock arrival at the registers
-as 417 ps after the pin at SS, 299 ps at TT and 232 ps at FF, and 136 ps of
+as 393 ps after the pin at SS, 283 ps at TT and 220 ps at FF, and 109 ps of
 clock skew at SS. ``rst_n`` is asynchronous at the pin and enters a
 two-flop synchronizer, so the top needs no timing on it beyond a bound on its
 wire. Its minimum length and the block's behaviour around it are given in the

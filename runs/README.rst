@@ -169,3 +169,13 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,381
      - r06_soc_straps.rst
+   * - 16
+     - bafd20c
+     - GDS, the whole sign-off (PASS) and every own check, from a clean clone
+     - +51.0 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 13,434
+     - r07_tree_skew_limit.rst
