@@ -65,3 +65,9 @@ max = 8
 [[goal]]
 figure = "bench_ingress_stall_excess"
 max = 0
+
+# Outline fixed at RTL freeze: 270.270 x 193.050 um, from 1.4:1 and 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 52175.0
+max = 52176.3
