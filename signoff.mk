@@ -114,23 +114,62 @@ test-slvt-share:
 	@grep MISS $(SIGNOFF_WORK)/vt/slvt_heavy.log
 	@echo "test-slvt-share: the SLVT-heavy case was rejected"
 
-# Lookup latency on a netlist
+# Lookup latency
 LOOKUP_MAX_CYCLES ?= 8
 LOOKUP_PLUSARGS = +test=lookup +seed=2
 BENCH_FILES = tb/hce_model_pkg.sv tb/hce_tb.sv
+PROBE_FILES = $(BENCH_FILES) tests/signoff/hce_lookup_probe.sv
 
-# netlist $(1), work folder $(2)
+.PHONY: lookup-latency-rtl
+
+# The bench's figure, derived from the latency to egress: netlist $(1), work folder $(2)
 lookup_run = mkdir -p $(2); \
   printf '%s\n' $(GATE_MODELS) $(1) $(BENCH_FILES) > $(2)/files.f; \
   $(SIM_RUN) gate hce_tb $(2)/files.f $(2)/lookup.log $(LOOKUP_PLUSARGS); \
   python3 scripts/bench_figure.py $(2)/lookup.log --figure lookup_cycles --max $(LOOKUP_MAX_CYCLES) --show "lookup ingress"
 
+# The probe's figures, from the header beat at ingress to the station and key registered at the
+# converter: design files $(1) as a list, --rtl or --netlist FILE for the taps $(2), work folder $(3),
+# rtl or gate $(4)
+probe_run = rm -rf $(3) && mkdir -p $(3) || exit 1; \
+  python3 scripts/lookup_probe_top.py $(2) --output $(3)/hce_lookup_probe_top.sv || exit 1; \
+  printf '%s\n' $(1) $(PROBE_FILES) $(3)/hce_lookup_probe_top.sv > $(3)/files.f; \
+  $(SIM_RUN) $(4) hce_lookup_probe_top $(3)/files.f $(3)/probe.log $(LOOKUP_PLUSARGS); \
+  python3 scripts/lookup_probe.py $(3)/probe.log --max $(LOOKUP_MAX_CYCLES)
+
+lookup-latency-rtl:
+	@echo "lookup probe on the RTL"
+	@$(call probe_run,$(RTL_FILES) $(MODEL_FILES),--rtl,$(SIGNOFF_WORK)/lookup/rtl_probe,rtl)
+
+# Every step runs, and the target fails if any of them did.
 lookup-latency: $(CELL_MODELS)
-	@$(call lookup_run,$(CHECK_NETLIST),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME))
+	@failed=0; \
+	$(SIGNOFF_MAKE) lookup-latency-rtl || failed=1; \
+	echo "bench figure on $(CHECK_NETLIST)"; \
+	( $(call lookup_run,$(CHECK_NETLIST),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME)) ) || failed=1; \
+	echo "lookup probe on $(CHECK_NETLIST)"; \
+	( $(call probe_run,$(GATE_MODELS) $(CHECK_NETLIST),--netlist $(CHECK_NETLIST),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME)_probe,gate) ) || failed=1; \
+	test $$failed -eq 0
 
 # Bank 3's macro never reads, so its lookups fail and the run gives no
-# figure. A small log with a figure over the bound must fail too.
+# figure, and the probe finds an unknown station at the converter. A small log
+# with a figure over the bound must fail too.
 BROKEN_LOOKUP_DIR = $(SIGNOFF_WORK)/lookup/broken_bank
+BROKEN_PROBE_MISS = MISS: pipe 0 candidate A bank 3 registered station x key x at the converter
+
+# Every lookup that reads bank 3 returns a cycle late, with the right entry. The
+# idle lookup takes exactly the bound, so each frame whose entry lies in bank 3
+# must go over it on both pipes. Frames whose other candidate lies in bank 3 are
+# late too. The short log lost one frame before the converter and registered a
+# wrong station for another, and an empty log has no result at all.
+LATE_BANK_DIR = $(SIGNOFF_WORK)/lookup/late_bank
+LATE_BANK_MISSES = $(foreach pipe,0 1,$(foreach candidate,A B,"MISS: pipe $(pipe) candidate $(candidate) bank 3 took 9 cycles, above $(LOOKUP_MAX_CYCLES)"))
+SHORT_PROBE_MISSES = "MISS: no figure for pipe 1 candidate B bank 5" \
+  "MISS: pipe 1 frame to d8c7e9b19dd4 from cycle 3103 never reached the converter" \
+  "MISS: pipe 0 candidate B bank 2 registered station 1026 key 2 at the converter, not station 1058 key 2"
+EMPTY_PROBE_MISSES = "MISS: no figure for pipe 0 candidate A bank 0" "MISS: the run printed no LOOKUP PROBE END line" \
+  "MISS: the run did not end in BENCH PASS (no verdict line)"
+
 test-lookup-latency: $(CELL_MODELS)
 	@mkdir -p $(BROKEN_LOOKUP_DIR)
 	@python3 scripts/reconnect_pin.py $(CHECK_NETLIST) $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v \
@@ -141,10 +180,37 @@ test-lookup-latency: $(CELL_MODELS)
 	  grep -q "$$miss" $(BROKEN_LOOKUP_DIR)/check.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \
 	done
 	@grep MISS $(BROKEN_LOOKUP_DIR)/check.log
+	@! ( $(call probe_run,$(GATE_MODELS) $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v,--netlist $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v,$(BROKEN_LOOKUP_DIR)/probe,gate) ) \
+	  > $(BROKEN_LOOKUP_DIR)/probe_check.log 2>&1 || { echo "test-lookup-latency: the probe passed the broken lookup"; exit 1; }
+	@grep -qF "$(BROKEN_PROBE_MISS)" $(BROKEN_LOOKUP_DIR)/probe_check.log \
+	  || { echo "test-lookup-latency: no '$(BROKEN_PROBE_MISS)'"; exit 1; }
+	@grep -F "$(BROKEN_PROBE_MISS)" $(BROKEN_LOOKUP_DIR)/probe_check.log
 	@! python3 scripts/bench_figure.py tests/cases/lookup_slow.log --figure lookup_cycles --max $(LOOKUP_MAX_CYCLES) \
 	  > $(BROKEN_LOOKUP_DIR)/slow.log || { echo "test-lookup-latency: a figure of 9 passed"; exit 1; }
 	@grep MISS $(BROKEN_LOOKUP_DIR)/slow.log
 	@echo "test-lookup-latency: the broken lookup and the slow figure were rejected"
+	@mkdir -p $(LATE_BANK_DIR)
+	@python3 scripts/late_bank.py $(CHECK_NETLIST) $(LATE_BANK_DIR)/hce_late_bank.v --bank 3 --cycles 1
+	@! ( $(call probe_run,$(GATE_MODELS) $(LATE_BANK_DIR)/hce_late_bank.v,--netlist $(LATE_BANK_DIR)/hce_late_bank.v,$(LATE_BANK_DIR)/probe,gate) ) \
+	  > $(LATE_BANK_DIR)/check.log 2>&1 || { echo "test-lookup-latency: the late bank passed"; exit 1; }
+	@for miss in $(LATE_BANK_MISSES); do \
+	  grep -qF "$$miss" $(LATE_BANK_DIR)/check.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \
+	done
+	@grep -E '^(lookup pipe|worst|MISS|LOOKUP LATENCY)' $(LATE_BANK_DIR)/check.log
+	@! python3 scripts/lookup_probe.py tests/cases/lookup_probe_short.log --max $(LOOKUP_MAX_CYCLES) > $(LATE_BANK_DIR)/short.log \
+	  || { echo "test-lookup-latency: the short probe log passed"; exit 1; }
+	@for miss in $(SHORT_PROBE_MISSES); do \
+	  grep -qF "$$miss" $(LATE_BANK_DIR)/short.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \
+	done
+	@grep MISS $(LATE_BANK_DIR)/short.log
+	@: > $(LATE_BANK_DIR)/empty.log
+	@! python3 scripts/lookup_probe.py $(LATE_BANK_DIR)/empty.log --max $(LOOKUP_MAX_CYCLES) > $(LATE_BANK_DIR)/empty_check.log \
+	  || { echo "test-lookup-latency: the empty probe log passed"; exit 1; }
+	@for miss in $(EMPTY_PROBE_MISSES); do \
+	  grep -qF "$$miss" $(LATE_BANK_DIR)/empty_check.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \
+	done
+	@grep -v "no figure for" $(LATE_BANK_DIR)/empty_check.log | grep MISS
+	@echo "test-lookup-latency: the late bank, the short probe log and the empty one were rejected"
 
 # All own checks and their bad inputs, one after the other
 SIGNOFF_SCRIPTS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-x \
