@@ -117,11 +117,14 @@ layout: route
 
 # Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
 # corner, netlist, SPEF and the constraints of both modes
-HANDOFF = $(CURDIR)/build/handoff
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_FILES = hce.gds hce.v hce.spef hce.lef $(HANDOFF_CORNERS:%=hce_%.lib) hce_func.sdc hce_shift.sdc
-ORFS_VIEWS = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF) \
-  HCE_VIEWS_SDC=$(CURDIR)/constraints/hce_views.sdc TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+HANDOFF_CLOCK = clk
+ORFS_HANDOFF = $(ORFS_ECO) run TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+ORFS_VIEWS = $(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF) \
+  HCE_VIEWS_SDC=$(CURDIR)/constraints/hce_views.sdc
 
 .PHONY: handoff handoff-files
 
@@ -139,10 +142,6 @@ $(HANDOFF)/hce.v $(HANDOFF)/hce.spef: $(HANDOFF)/hce.%: $(ECO_RESULTS)/6_final.g
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.$* $@
 
-$(HANDOFF)/hce_%.sdc: constraints/hce_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF)/hce.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
 	@mkdir -p $(@D)
 	HCE_VIEW=lef $(ORFS_VIEWS) RUN_LOG_NAME_STEM=7_view_lef > /dev/null
@@ -150,6 +149,99 @@ $(HANDOFF)/hce.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
 $(HANDOFF)/hce_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
 	@mkdir -p $(@D)
 	HCE_VIEW=liberty $(ORFS_VIEWS) CORNERS=$* RUN_LOG_NAME_STEM=7_view_$* > /dev/null
+
+# The block's constraints count the port budgets from the registers' mean
+# clock arrival, which only the built layout gives. The hand-off copies count
+# them from the clock port instead, with the arrival of each corner measured
+# on the final layout under the functional constraints. Scan shift has the
+# same tree and the same arrival.
+HANDOFF_ARRIVALS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_%.txt)
+
+$(HANDOFF_WORK)/clock_arrival_%.txt: $(ECO_RESULTS)/6_final.gds flow/handoff_sdc.tcl constraints/hce_func.sdc
+	@mkdir -p $(@D)
+	$(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl CORNERS=$* RUN_LOG_NAME_STEM=7_arrival_$* \
+	  HCE_BLOCK_SDC=$(CURDIR)/constraints/hce_func.sdc HCE_CLOCK=$(HANDOFF_CLOCK) HCE_ARRIVAL_REPORT=$@ > /dev/null
+	@grep "^clock arrival:" $(FLOW_WORK)/logs/asap7/hce/eco/7_arrival_$*.log
+
+$(HANDOFF)/hce_%.sdc: constraints/hce_%.sdc scripts/handoff_sdc.py $(HANDOFF_ARRIVALS)
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --sdc $< --arrival $(HANDOFF_ARRIVALS) \
+	  --layout $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef --out $@
+
+# Top-level read of the hand-off views: the ports and pins of the netlist,
+# views and abstract, then the block in an empty top with each corner's view
+# and the functional constraints. scan_en is held by case analysis and has no
+# arc in the views, and rst_n is bounded by set_max_delay alone.
+HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_CELL_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(HANDOFF_KIT_CORNER_$(1))_nldm_220122.lib.gz
+HANDOFF_KIT_CORNER_slow = SS
+HANDOFF_KIT_CORNER_typical = TT
+HANDOFF_KIT_CORNER_fast = FF
+HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/top
+HANDOFF_CHECK_LEF ?= $(HANDOFF)/hce.lef
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_SDC ?= $(HANDOFF)/hce_func.sdc
+
+.PHONY: handoff-check handoff-top-read test-handoff-check
+
+handoff-check: handoff-files
+	@$(MAKE) --no-print-directory handoff-top-read
+
+handoff-top-read:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/handoff_check.py --netlist $(HANDOFF)/hce.v --lef $(HANDOFF_CHECK_LEF) \
+	  --lib $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_VIEWS)/hce_%.lib) --pin-order flow/pin_order.txt \
+	  --config flow/config.mk --top-netlist $(HANDOFF_CHECK_DIR)/hce_top.v
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  HCE_CORNER=$(corner) HCE_TECH_LEF=$(HANDOFF_TECH_LEF) HCE_LEF=$(HANDOFF_CHECK_LEF) \
+	  HCE_CELL_LIB=$(call HANDOFF_CELL_LIB,$(corner)) HCE_LIB=$(HANDOFF_CHECK_VIEWS)/hce_$(corner).lib \
+	  HCE_TOP_NETLIST=$(HANDOFF_CHECK_DIR)/hce_top.v HCE_SDC=$(HANDOFF_CHECK_SDC) \
+	  HCE_CONSTANT_PORTS=scan_en HCE_BOUNDED_PORTS=rst_n HCE_TOP_REPORT=$(HANDOFF_CHECK_DIR)/slack_$(corner).txt \
+	  $(PNR_EXE) -exit -threads $(TOOL_THREADS) flow/handoff_top.tcl > $(HANDOFF_CHECK_DIR)/top_$(corner).log 2>&1 \
+	  || { grep -h "MISS\|rror" $(HANDOFF_CHECK_DIR)/top_$(corner).log; \
+	       echo "handoff top: $(corner) corner failed, see $(HANDOFF_CHECK_DIR)/top_$(corner).log"; exit 1; }; \
+	  grep -h "^handoff top:" $(HANDOFF_CHECK_DIR)/top_$(corner).log;)
+	@grep -hv "^#" $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/slack_%.txt)
+
+# Each kind of fault must fail the top-level read and be named: a pin taken
+# out of the abstract, a pin moved to another layer, a view that does not
+# load, and outputs left without a budget. The constraint writer must refuse a
+# budget line that it cannot convert.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+test-handoff-check: handoff-files
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
+	@sed '/^  PIN ig0_tdata\[5\]$$/,/^  END ig0_tdata\[5\]$$/d' $(HANDOFF)/hce.lef > $(HANDOFF_BAD)/no_pin.lef
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_LEF=$(HANDOFF_BAD)/no_pin.lef \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/no_pin > $(HANDOFF_BAD)/no_pin.log 2>&1
+	@grep -q "MISS: port ig0_tdata\[5\] of the netlist is missing from .*no_pin.lef" $(HANDOFF_BAD)/no_pin.log \
+	  || { echo "handoff check missed the pin taken out of the abstract"; exit 1; }
+	@sed '/^  PIN eg0_tdata\[3\]$$/,/^  END eg0_tdata\[3\]$$/s/LAYER M7 ;/LAYER M6 ;/' $(HANDOFF)/hce.lef \
+	  > $(HANDOFF_BAD)/layer.lef
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_LEF=$(HANDOFF_BAD)/layer.lef \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/layer > $(HANDOFF_BAD)/layer.log 2>&1
+	@grep -q "MISS: pin eg0_tdata\[3\] is on M6, not M7" $(HANDOFF_BAD)/layer.log \
+	  || { echo "handoff check missed the pin on the wrong layer"; exit 1; }
+	@ln -sf $(HANDOFF)/hce_typical.lib $(HANDOFF)/hce_fast.lib $(HANDOFF_BAD)/views/
+	@sed '0,/^  cell ("hce") {$$/s//  cell ("hce") {\n    area : ;/' $(HANDOFF)/hce_slow.lib > $(HANDOFF_BAD)/views/hce_slow.lib
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_VIEWS=$(HANDOFF_BAD)/views \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/view > $(HANDOFF_BAD)/view.log 2>&1
+	@grep -q "MISS: the slow view does not load" $(HANDOFF_BAD)/view.log \
+	  || { echo "handoff check missed the view that does not load"; exit 1; }
+	@grep -v "egress_out$$" $(HANDOFF)/hce_func.sdc > $(HANDOFF_BAD)/no_output_delay.sdc
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/no_output_delay.sdc \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.log 2>&1
+	@grep -q "MISS: eg0_tdata\[0\] has no setup path" $(HANDOFF_BAD)/sdc.log \
+	  || { echo "handoff check missed the outputs without a budget"; exit 1; }
+	@sed 's/-max 500 \[get_ports desc_ready\]/500 [get_ports desc_ready]/' constraints/hce_func.sdc \
+	  > $(HANDOFF_BAD)/unconverted.sdc
+	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/unconverted.sdc --source unconverted.sdc --arrival $(HANDOFF_ARRIVALS) \
+	    --layout $(HANDOFF)/hce.v --out $(HANDOFF_BAD)/unconverted_out.sdc > $(HANDOFF_BAD)/unconverted.log 2>&1
+	@grep -q "line 47 uses \$$outside in a form this script does not convert" $(HANDOFF_BAD)/unconverted.log \
+	  || { echo "handoff_sdc missed the budget line it cannot convert"; exit 1; }
+	@for case in no_pin layer view sdc; do grep -m1 "MISS" $(HANDOFF_BAD)/$$case.log; done
+	@grep -m1 "handoff_sdc:" $(HANDOFF_BAD)/unconverted.log
+	@echo "handoff check rejected the abstract without a pin, the pin on the wrong layer, the view that does not load and the outputs without a budget, and the writer refused the budget line it cannot convert"
 
 # Sign-off: everything from a clean checkout to GDS, the sign-off command on
 # the final layout, and the project's own checks on the final netlist. The
