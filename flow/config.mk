@@ -95,8 +95,28 @@ export HCE_SDC = $(FLOW_DIR)/hce.sdc
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx16f_ASAP7_75t_R \
                   -max_skew 74 -sink_clustering_max_diameter 40
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export HCE_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+# Repairs keep 20 ps of setup in hand. With none, the routed setup slack of
+# the same tree came out 14 ps lower (runs/r08_clock_tree_causes.rst).
+export SETUP_SLACK_MARGIN = 20
+
+# Clock gates with more than 8 registers get the stronger cell before the tree.
+export HCE_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
+export HCE_CLOCK_GATE_FANOUT = 8
+
+# SRAM clocks: a buffer at the foot of each macro's channel, on the tree net
+# that brings the SRAM 30 ps ahead of the registers that feed it (a first guess
+# of 110 ps for the buffer and its wire up the channel), then three rounds that
+# move the tap until the worst hold slack at the SRAM's inputs reaches 20 ps at
+# the fast corner, where the tree's cells take 0.55 of their slow delay. No SRAM
+# comes more than 120 ps ahead of its registers, and a tap lies within 100 um.
+export HCE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export HCE_SRAM_CLOCK_LEAD = 30
+export HCE_SRAM_CLOCK_DELAY = 110
+export HCE_SRAM_CLOCK_REACH = 100
+export HCE_SRAM_CLOCK_ROUNDS = 3
+export HCE_SRAM_HOLD_AIM = 20
+export HCE_SRAM_FAST_SHARE = 0.55
+export HCE_SRAM_CLOCK_MOST_LEAD = 120
 export HCE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # final report

@@ -2,81 +2,186 @@
 
 set block [ord::get_db_block]
 
-# Leaves of the register tree: nets behind the tree's buffers that reach
-# flip-flops or clock gates, with no gate and an even count of inverters on
-# the way. Their sinks are the places where an SRAM may join.
-set leaves {}
+# Nets of the register tree: behind the tree's buffers, with no gate and an
+# even count of inverters on the way. An SRAM may join any of them.
+set tree_nets {}
 set nets [list [list [[$block findBTerm clk] getNet] 0]]
 while { [llength $nets] > 0 } {
   set next {}
   foreach entry $nets {
     lassign $entry net inverted
-    set sinks {}
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if { [$master getType] eq "BLOCK" } {
-        continue
-      }
-      if { [$master isSequential] || [string match ICG* [$master getName]] } {
-        lappend sinks $inst
+      if { [$master getType] eq "BLOCK" || [$master isSequential] || [string match ICG* [$master getName]] } {
         continue
       }
       set inverting [string match INV* [$master getName]]
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
           lappend next [list [$output getNet] [expr { $inverted ^ $inverting }]]
+          if { !($inverted ^ $inverting) } {
+            lappend tree_nets [list [$output getNet] $inst]
+          }
         }
       }
-    }
-    if { [llength $sinks] > 0 && !$inverted && [llength [$net getBTerms]] == 0 } {
-      lappend leaves [list $net $sinks]
     }
   }
   set nets $next
 }
 
-# Each SRAM gets a clock buffer beside its pin, on the leaf with the nearest
-# sink. That sink is mostly a clock gate of its own wrapper, so the SRAM is
-# clocked a little ahead of the wrapper's registers, which the 50 ps hold of
-# its inputs wants anyway. The buffer keeps the long wire up the macro edge
-# off the leaf, which would else slow every register on it.
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [$db findMaster $::env(HCE_SRAM_CLOCK_BUFFER)]
-set index 0
-foreach iterm $::hce_sram_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf net sinks
-    foreach sink $sinks {
-      lassign [$sink getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $distance < $best_distance } {
-        set best $net
-        set best_distance $distance
+# Clock pins of the registers that start the early paths into an SRAM's inputs
+proc sram_launch_clocks { macro } {
+  set clocks {}
+  foreach iterm [$macro getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk" } {
+      continue
+    }
+    set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -unconstrained] {
+      set start [$path startpoint]
+      set clock_pin [[$start instance] find_pin CLK]
+      if { $clock_pin ne "NULL" && $clock_pin ne "" } {
+        lappend clocks $clock_pin
       }
     }
   }
+  return [lsort -unique $clocks]
+}
+
+# Each SRAM gets a clock buffer below the macro row, at the foot of the
+# channel that its clock pin faces. The pins lie near the top of the macros,
+# where the channels are full of the wrappers' registers, and a buffer put at
+# the pin was legalized up to 86 um away. The buffer joins the tree net whose
+# arrival brings the SRAM clock HCE_SRAM_CLOCK_LEAD ahead of the registers that
+# drive its inputs, so that their 50 ps of hold is met mostly by the skew, and
+# which lies within reach of the buffer.
+estimate_parasitics -placement
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $::env(HCE_SRAM_CLOCK_BUFFER)]
+set lead $::env(HCE_SRAM_CLOCK_LEAD)
+set buffer_delay $::env(HCE_SRAM_CLOCK_DELAY)
+set reach [expr { $::env(HCE_SRAM_CLOCK_REACH) * $dbu }]
+set row_bottom 1e30
+foreach iterm $::hce_sram_clocks {
+  set row_bottom [expr { min($row_bottom, [[[$iterm getInst] getBBox] yMin]) }]
+}
+proc tree_arrivals { tree_nets } {
+  set arrivals {}
+  foreach entry $tree_nets {
+    lassign $entry net driver
+    foreach output [$driver getITerms] {
+      if { [$output isOutputSignal] } {
+        set pin [sta::find_pin "[$driver getName]/[[$output getMTerm] getName]"]
+        lappend arrivals [list $net $driver [get_property $pin arrival_max_rise]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# The tree net within reach of a point whose arrival comes nearest to the aim
+proc nearest_arrival { arrivals x y aim reach } {
+  set best ""
+  set best_error 1e30
+  foreach entry $arrivals {
+    lassign $entry net driver arrival
+    lassign [$driver getLocation] driver_x driver_y
+    if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+      continue
+    }
+    if { abs($arrival - $aim) < $best_error } {
+      set best $entry
+      set best_error [expr { abs($arrival - $aim) }]
+    }
+  }
+  if { $best eq "" } {
+    error "clock: no tree net within reach of ($x, $y)"
+  }
+  return $best
+}
+
+set arrivals [tree_arrivals $tree_nets]
+set index 0
+set ::hce_sram_targets {}
+foreach iterm $::hce_sram_clocks {
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set side [expr { $pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1 }]
+  set buffer_x [expr { $pin_x + $side * 3 * $dbu }]
+  set buffer_y [expr { int($row_bottom - 2.0 * $dbu) }]
+
+  set launch [lmap clock_pin [sram_launch_clocks $macro] { get_property $clock_pin arrival_max_rise }]
+  if { [llength $launch] == 0 } {
+    error "clock: no register starts a path into [$macro getName]"
+  }
+  set launch_mean [expr { [tcl::mathop::+ {*}$launch] / double([llength $launch]) }]
+  set target [expr { $launch_mean - $lead }]
+
+  lassign [nearest_arrival $arrivals $buffer_x $buffer_y [expr { $target - $buffer_delay }] $reach] net driver arrival
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
+  set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock: %s/clk behind %s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] \
-    [$buffer getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+  lappend ::hce_sram_targets [list $macro $buffer $target $launch_mean]
+  puts [format "clock: %s/clk behind %s, %d launch registers at %.1f ps, aim %.1f ps" \
+    [$macro getName] [$buffer getName] [llength $launch] $launch_mean $target]
   incr index
 }
 global_connect
 detailed_placement
+
+# The buffer's long wire up the channel takes from 60 to 150 ps, and it
+# shrinks less at the fast corner than the tree's cells do, so an SRAM that is
+# ahead at the slow corner can still be late for hold at the fast one. Each
+# round reads the worst hold slack at the SRAM's inputs and moves the tap to
+# the net that brings that slack to HCE_SRAM_HOLD_AIM.
+proc sram_hold_slack { macro } {
+  set worst 1e30
+  foreach iterm [$macro getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk" } {
+      continue
+    }
+    set slack [get_property [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"] slack_min]
+    set worst [expr { min($worst, $slack) }]
+  }
+  return $worst
+}
+
+set hold_aim $::env(HCE_SRAM_HOLD_AIM)
+set fast_share $::env(HCE_SRAM_FAST_SHARE)
+set most_lead $::env(HCE_SRAM_CLOCK_MOST_LEAD)
+for { set round 1 } { $round <= $::env(HCE_SRAM_CLOCK_ROUNDS) } { incr round } {
+  estimate_parasitics -placement
+  set arrivals [tree_arrivals $tree_nets]
+  foreach entry $::hce_sram_targets {
+    lassign $entry macro buffer target launch_mean
+    set input [$buffer findITerm A]
+    set tap [$input getNet]
+    set tap_arrival [get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
+    set sram_arrival [get_property [sta::find_pin "[$macro getName]/clk"] arrival_max_rise]
+    set hold [sram_hold_slack $macro]
+    set aim [expr { max($sram_arrival - ($hold_aim - $hold) / $fast_share, $launch_mean - $most_lead) }]
+    lassign [$buffer getLocation] x y
+    lassign [nearest_arrival $arrivals $x $y [expr { $aim - ($sram_arrival - $tap_arrival) }] $reach] \
+      net driver arrival
+    puts [format "clock: round %d, %s/clk at %.1f ps, hold %.1f ps, aim %.1f ps, tap %s moves to %s (%.1f ps)" \
+      $round [$macro getName] $sram_arrival $hold $aim [$tap getName] [$net getName] $arrival]
+    if { $net ne $tap && abs($aim - $sram_arrival) > 5.0 } {
+      $input disconnect
+      $input connect $net
+    }
+  }
+}
 
 # scan chains by clock leaf
 source [file join [file dirname [info script]] scan_restitch.tcl]
@@ -86,6 +191,11 @@ set ::clock_tree_built 1
 read_sdc $::env(HCE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+foreach entry $::hce_sram_targets {
+  lassign $entry macro buffer target launch_mean
+  puts [format "clock: %s/clk arrives at %.1f ps, launch registers %.1f ps, hold %.1f ps" [$macro getName] \
+    [get_property [sta::find_pin "[$macro getName]/clk"] arrival_max_rise] $launch_mean [sram_hold_slack $macro]]
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
