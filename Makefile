@@ -115,6 +115,39 @@ layout-picture: $(FLOW_WORK)/final.png
 layout: route
 	$(MAKE) --no-print-directory layout-final
 
+# Clock arrivals by branch and hold cells by path class, from the final layout
+CLOCK_TABLES = $(FLOW_WORK)/clock
+
+.PHONY: clock-tables test-clock-tables
+
+$(CLOCK_TABLES)/clock_sinks.tsv: $(ECO_RESULTS)/6_final.gds flow/clock_report.tcl
+	@mkdir -p $(@D)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=7_clock_report \
+	  HCE_REPORT_DB=$(ECO_RESULTS)/6_final.odb HCE_REPORT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	  HCE_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef HCE_REPORT_DIR=$(@D) > /dev/null
+	@grep "^clock_report:" $(FLOW_WORK)/logs/asap7/hce/eco/7_clock_report.log
+
+clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv scripts/clock_tables.py
+	python3 scripts/clock_tables.py $(CLOCK_TABLES) > $(CLOCK_TABLES)/tables.rst
+	@tail -1 $(CLOCK_TABLES)/tables.rst
+
+# A table with a row that is no number, and hold cells on no early path, must fail.
+test-clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv
+	@rm -rf $(CLOCK_TABLES)/bad && mkdir -p $(CLOCK_TABLES)/bad
+	@sed '2s/\t[0-9.]*\t[0-9.]*$$/\tlate\tearly/' $(CLOCK_TABLES)/clock_sinks.tsv > $(CLOCK_TABLES)/bad/clock_sinks.tsv
+	@cp $(CLOCK_TABLES)/hold_cells.tsv $(CLOCK_TABLES)/bad/
+	@! python3 scripts/clock_tables.py $(CLOCK_TABLES)/bad > $(CLOCK_TABLES)/bad/number.log
+	@grep -q "MISS: .* has a row that is not a number" $(CLOCK_TABLES)/bad/number.log \
+	  || { echo "clock_tables missed the row that is no number"; exit 1; }
+	@cp $(CLOCK_TABLES)/clock_sinks.tsv $(CLOCK_TABLES)/bad/
+	@sed '2s/^\([^\t]*\t[^\t]*\t[^\t]*\t[^\t]*\t\)[^\t]*\t[^\t]*/\1-\t-/' $(CLOCK_TABLES)/hold_cells.tsv \
+	  > $(CLOCK_TABLES)/bad/hold_cells.tsv
+	@! python3 scripts/clock_tables.py $(CLOCK_TABLES)/bad > $(CLOCK_TABLES)/bad/path.log
+	@grep -q "MISS: 1 hold cells lie on no early path" $(CLOCK_TABLES)/bad/path.log \
+	  || { echo "clock_tables missed the hold cell on no path"; exit 1; }
+	@grep -h MISS $(CLOCK_TABLES)/bad/number.log $(CLOCK_TABLES)/bad/path.log
+	@echo "test-clock-tables: the bad tables were rejected"
+
 # Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
 # corner, netlist, SPEF and the constraints of both modes
 HANDOFF ?= $(CURDIR)/build/handoff
