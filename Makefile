@@ -148,6 +148,29 @@ test-clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv
 	@grep -h MISS $(CLOCK_TABLES)/bad/number.log $(CLOCK_TABLES)/bad/path.log
 	@echo "test-clock-tables: the bad tables were rejected"
 
+# Worst register paths of the last sign-off run, and the congestion after global route
+SIGNOFF_TIMING = build/signoff/hce/timing
+WORST_PATH_REPORTS = func-SS-setup=$(SIGNOFF_TIMING)/func/SS/setup.rpt shift-SS-setup=$(SIGNOFF_TIMING)/shift/SS/setup.rpt \
+  func-FF-hold=$(SIGNOFF_TIMING)/func/FF/hold.rpt shift-FF-hold=$(SIGNOFF_TIMING)/shift/FF/hold.rpt
+
+.PHONY: worst-paths test-worst-paths
+
+worst-paths:
+	@python3 scripts/worst_paths.py --route-log $(FLOW_WORK)/logs/asap7/hce/base/5_1_grt.log $(WORST_PATH_REPORTS) \
+	  | tee $(FLOW_WORK)/worst_paths.txt
+
+# A report cut off before its first register path, and a missing one, must fail.
+test-worst-paths:
+	@mkdir -p $(FLOW_WORK)/bad_paths
+	@sed '/^Path Group: clk/,$$d' $(SIGNOFF_TIMING)/func/SS/setup.rpt > $(FLOW_WORK)/bad_paths/setup.rpt
+	@! python3 scripts/worst_paths.py cut=$(FLOW_WORK)/bad_paths/setup.rpt > $(FLOW_WORK)/bad_paths/cut.log
+	@grep -q "MISS: .* has no path of group clk" $(FLOW_WORK)/bad_paths/cut.log \
+	  || { echo "worst_paths missed the cut report"; exit 1; }
+	@! python3 scripts/worst_paths.py missing=$(FLOW_WORK)/bad_paths/none.rpt > $(FLOW_WORK)/bad_paths/missing.log
+	@grep -q "MISS: cannot read" $(FLOW_WORK)/bad_paths/missing.log || { echo "worst_paths missed the missing report"; exit 1; }
+	@cat $(FLOW_WORK)/bad_paths/cut.log $(FLOW_WORK)/bad_paths/missing.log
+	@echo "test-worst-paths: the cut and the missing report were rejected"
+
 # Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
 # corner, netlist, SPEF and the constraints of both modes
 HANDOFF ?= $(CURDIR)/build/handoff
