@@ -299,6 +299,27 @@ test-handoff-check: handoff-files
 	@grep -m1 "handoff_sdc:" $(HANDOFF_BAD)/unconverted.log
 	@echo "handoff check rejected the abstract without a pin, the pin on the wrong layer, the view that does not load and the outputs without a budget, and the writer refused the budget line it cannot convert"
 
+# Boundary slack of the views at the top against the flat block's own port
+# paths in the last sign-off run
+.PHONY: handoff-compare test-handoff-compare
+
+handoff-compare:
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/boundary_compare.py --flat-ss $(SIGNOFF_TIMING)/func/SS/sta.tsv \
+	  --flat-ff $(SIGNOFF_TIMING)/func/FF/sta.tsv --view-slow $(HANDOFF_CHECK_DIR)/slack_slow.txt \
+	  --view-fast $(HANDOFF_CHECK_DIR)/slack_fast.txt > $(HANDOFF_WORK)/boundary.rst
+	@cat $(HANDOFF_WORK)/boundary.rst
+
+# A top-level report without the egress 1 row must fail.
+test-handoff-compare:
+	@grep -v "^egress_1 " $(HANDOFF_CHECK_DIR)/slack_fast.txt > $(HANDOFF_WORK)/bad_slack_fast.txt
+	@! python3 scripts/boundary_compare.py --flat-ss $(SIGNOFF_TIMING)/func/SS/sta.tsv \
+	  --flat-ff $(SIGNOFF_TIMING)/func/FF/sta.tsv --view-slow $(HANDOFF_CHECK_DIR)/slack_slow.txt \
+	  --view-fast $(HANDOFF_WORK)/bad_slack_fast.txt > $(HANDOFF_WORK)/bad_compare.log
+	@grep "MISS: no hold slack for the inputs of egress 1 (view)" $(HANDOFF_WORK)/bad_compare.log \
+	  || { echo "boundary_compare missed the interface without a row"; exit 1; }
+	@echo "test-handoff-compare: the report without egress 1 was rejected"
+
 # Sign-off: everything from a clean checkout to GDS, the sign-off command on
 # the final layout, and the project's own checks on the final netlist. The
 # command's clock check gives skew and insertion delay itself.
