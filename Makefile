@@ -320,6 +320,22 @@ test-handoff-compare:
 	  || { echo "boundary_compare missed the interface without a row"; exit 1; }
 	@echo "test-handoff-compare: the report without egress 1 was rejected"
 
+# After make signoff: the views read at the top and the tables for the records
+RELEASE_CHECKS = handoff-check test-handoff-check handoff-compare test-handoff-compare \
+  clock-tables test-clock-tables worst-paths test-worst-paths
+
+.PHONY: release-checks
+
+release-checks:
+	@passed=0; failed=0; \
+	for target in $(RELEASE_CHECKS); do \
+	  echo "== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$target FAILED"; fi; \
+	done; \
+	echo "release-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Sign-off: everything from a clean checkout to GDS, the sign-off command on
 # the final layout, and the project's own checks on the final netlist. The
 # command's clock check gives skew and insertion delay itself.
