@@ -59,9 +59,9 @@ def list_table(title, header, rows):
 
 
 def arrival_row(label, values):
+    cuts = statistics.quantiles(values, n=20, method="inclusive") if len(values) > 1 else values * 19
     return [label, f"{len(values):,}", f"{min(values):.1f}", f"{max(values):.1f}",
-            f"{max(values) - min(values):.1f}", f"{statistics.quantiles(values, n=20)[0]:.1f}",
-            f"{statistics.quantiles(values, n=20)[-1]:.1f}"]
+            f"{max(values) - min(values):.1f}", f"{cuts[0]:.1f}", f"{cuts[-1]:.1f}"]
 
 
 def clock_tables(path, late_above):
