@@ -127,9 +127,10 @@ $(CLOCK_TABLES)/clock_sinks.tsv: $(ECO_RESULTS)/6_final.gds flow/clock_report.tc
 	  HCE_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef HCE_REPORT_DIR=$(@D) > /dev/null
 	@grep "^clock_report:" $(FLOW_WORK)/logs/asap7/hce/eco/7_clock_report.log
 
+CLOCK_TABLES_SOURCE ?= the final layout in $(FLOW_WORK)
+
 clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv scripts/clock_tables.py
-	python3 scripts/clock_tables.py $(CLOCK_TABLES) > $(CLOCK_TABLES)/tables.rst
-	@tail -1 $(CLOCK_TABLES)/tables.rst
+	python3 scripts/clock_tables.py $(CLOCK_TABLES) --source "$(CLOCK_TABLES_SOURCE)" > $(CLOCK_TABLES)/tables.rst
 
 # A table with a row that is no number, and hold cells on no early path, must fail.
 test-clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv
@@ -359,7 +360,10 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/hce.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-layout
+# Formal proof that the contexts unit reads no tail row before it is written
+include tests/formal/formal.mk
+
+.PHONY: ci ci-function ci-layout ci-formal
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-function -j 4
@@ -368,6 +372,9 @@ ci-layout: ci-flow
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_WORK)/hce_placed.v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/hce_placed.def --out build/signoff-early -j 4
 
+ci-formal:
+	$(MAKE) --no-print-directory mutant-proof test-mutant-proof
+
 ci:
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout \
-	  && echo "ci: 2 passed, 0 failed" || { echo "ci: 0 passed, 1 failed"; exit 1; }
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target -k ci-function ci-layout ci-formal; \
+	status=$$?; test $$status -eq 0 && echo "ci: passed" || { echo "ci: failed"; exit 1; }
