@@ -179,3 +179,24 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,434
      - r07_tree_skew_limit.rst
+   * - Tree attempts
+     - uncommitted, on the netlist of run 16
+     - GDS through the ECO stage, eight variants of the clock tree steps
+     - +32.0 to +53.6 (ECO stage, SS)
+     - 0
+     - +0.5 to +12.0 (ECO stage, FF)
+     - 0
+     - 
+     - 
+     - r08_clock_tree_causes.rst
+   * - 17
+     - 349bc84
+     - GDS and the whole sign-off (PASS) from a clean clone, own checks 10 of 11
+       (scan trace fault in the check, fixed in faa38b3)
+     - +71.6 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 13,173
+     - r08_clock_tree_causes.rst
