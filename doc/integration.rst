@@ -4,8 +4,8 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. Figures on this page come from run 17 (commit 349bc84)
-unless a row says otherwise.
+a minimal top level. Figures on this page come from run 17 (commit 349bc84), which the release
+run 18 (commit 1db140e) repeated exactly, unless a row says otherwise.
 
 Views
 -----

@@ -4,9 +4,9 @@ Release 1.0
 Release 1.0 hands the frame header conversion and A-MSDU aggregation engine,
 ``hce``, to chip integration as one hardened ASAP7 block of 270.270 x
 193.050 um at 1.0 GHz, with six aggregation contexts and 14 SRAM macros. The
-figures below are from run 17 (commit 349bc84), whose layout the release
-commit rebuilds unchanged. runs/README.rst names the release commit and the
-runs made on it.
+release commit is 1db140e. Its release run, run 18, rebuilt everything from a
+clean clone and repeated every figure of run 17 (commit 349bc84), from which
+this note was first written (runs/r09_release_1.0.rst).
 
 Contents
 --------
@@ -54,10 +54,9 @@ Figures
    * - Figure
      - Value
    * - Sign-off verdict
-     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF PASS, 28 checks passed (run 18), release bars: SIGNOFF PASS with 29 checks (record included)
    * - Own checks
-     - 11 of 11 passed (the scan shift check after its trace fix, commit
-       faa38b3, on the same netlist)
+     - 11 of 11 passed, and 8 of 8 release checks (run 18)
    * - Setup slack, func at SS
      - +71.6 ps
    * - Hold slack at FF

@@ -200,3 +200,14 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,173
      - r08_clock_tree_causes.rst
+   * - 18
+     - 1db140e (release 1.0)
+     - GDS, the whole sign-off (PASS, 28 checks), every own check, hand-off and
+       release checks, and the release bars, from a clean clone
+     - +71.6 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 13,173
+     - r09_release_1.0.rst
