@@ -173,15 +173,22 @@ test-worst-paths:
 	@echo "test-worst-paths: the cut and the missing report were rejected"
 
 # Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
-# corner, netlist, SPEF and the constraints of both modes
+# corner and mode, netlist, SPEF and the constraints of both modes
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_FILES = hce.gds hce.v hce.spef hce.lef $(HANDOFF_CORNERS:%=hce_%.lib) hce_func.sdc hce_shift.sdc
+HANDOFF_MODES = func shift
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=hce_%.lib) $(HANDOFF_CORNERS:%=hce_shift_%.lib)
+HANDOFF_FILES = hce.gds hce.v hce.spef hce.lef $(HANDOFF_LIBS) hce_func.sdc hce_shift.sdc
 HANDOFF_CLOCK = clk
+HANDOFF_RESET = rst_n
 ORFS_HANDOFF = $(ORFS_ECO) run TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-ORFS_VIEWS = $(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF) \
-  HCE_VIEWS_SDC=$(CURDIR)/constraints/hce_views.sdc
+ORFS_VIEWS = $(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF)
+# The views of release 1.0 were written without the block's on-chip variation;
+# test-handoff-compare writes them so again, from a copy of these constraints
+# without the derates, and must see them fail.
+HANDOFF_VIEWS_SDC_func = $(CURDIR)/constraints/hce_views.sdc
+HANDOFF_VIEWS_SDC_shift = $(CURDIR)/constraints/hce_views_shift.sdc
 
 .PHONY: handoff handoff-files
 
@@ -203,32 +210,45 @@ $(HANDOFF)/hce.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
 	@mkdir -p $(@D)
 	HCE_VIEW=lef $(ORFS_VIEWS) RUN_LOG_NAME_STEM=7_view_lef > /dev/null
 
+$(HANDOFF)/hce_shift_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views_shift.sdc
+	@mkdir -p $(@D)
+	HCE_VIEW=liberty HCE_VIEW_MODE=shift HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_shift) $(ORFS_VIEWS) CORNERS=$* \
+	  RUN_LOG_NAME_STEM=7_view_shift_$* > /dev/null
+
 $(HANDOFF)/hce_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
 	@mkdir -p $(@D)
-	HCE_VIEW=liberty $(ORFS_VIEWS) CORNERS=$* RUN_LOG_NAME_STEM=7_view_$* > /dev/null
+	HCE_VIEW=liberty HCE_VIEW_MODE=func HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_func) $(ORFS_VIEWS) CORNERS=$* \
+	  RUN_LOG_NAME_STEM=7_view_$* > /dev/null
 
-# The block's constraints count the port budgets from the registers' mean
-# clock arrival, which only the built layout gives. The hand-off copies count
-# them from the clock port instead, with the arrival of each corner measured
-# on the final layout under the functional constraints. Scan shift has the
-# same tree and the same arrival.
-HANDOFF_ARRIVALS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_%.txt)
+# The block's constraints count the port budgets from the clock arrival at a
+# reference register, which only the built layout gives. The hand-off copies
+# count them from the clock port instead, with that register's early and late
+# arrival at each corner measured on the final layout under the constraints of
+# the same mode, and the reset's bound shortened by the tree's insertion.
+HANDOFF_ARRIVALS_func = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_func_%.txt)
+HANDOFF_ARRIVALS_shift = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_shift_%.txt)
 
-$(HANDOFF_WORK)/clock_arrival_%.txt: $(ECO_RESULTS)/6_final.gds flow/handoff_sdc.tcl constraints/hce_func.sdc
+define HANDOFF_ARRIVAL_RULE
+$$(HANDOFF_WORK)/clock_arrival_$(1)_%.txt: $$(ECO_RESULTS)/6_final.gds flow/handoff_sdc.tcl constraints/hce_$(1).sdc
+	@mkdir -p $$(@D)
+	$$(ORFS_HANDOFF) RUN_SCRIPT=$$(CURDIR)/flow/handoff_sdc.tcl CORNERS=$$* RUN_LOG_NAME_STEM=7_arrival_$(1)_$$* \
+	  HCE_BLOCK_SDC=$$(CURDIR)/constraints/hce_$(1).sdc HCE_MODE=$(1) HCE_CLOCK=$$(HANDOFF_CLOCK) \
+	  HCE_RESET=$$(HANDOFF_RESET) HCE_ARRIVAL_REPORT=$$@ > /dev/null
+	@grep "^clock arrival:" $$(FLOW_WORK)/logs/asap7/hce/eco/7_arrival_$(1)_$$*.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_ARRIVAL_RULE,$(mode))))
+
+$(HANDOFF)/hce_func.sdc $(HANDOFF)/hce_shift.sdc: $(HANDOFF)/hce_%.sdc: constraints/hce_%.sdc scripts/handoff_sdc.py \
+    $(HANDOFF_ARRIVALS_func) $(HANDOFF_ARRIVALS_shift)
 	@mkdir -p $(@D)
-	$(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl CORNERS=$* RUN_LOG_NAME_STEM=7_arrival_$* \
-	  HCE_BLOCK_SDC=$(CURDIR)/constraints/hce_func.sdc HCE_CLOCK=$(HANDOFF_CLOCK) HCE_ARRIVAL_REPORT=$@ > /dev/null
-	@grep "^clock arrival:" $(FLOW_WORK)/logs/asap7/hce/eco/7_arrival_$*.log
-
-$(HANDOFF)/hce_%.sdc: constraints/hce_%.sdc scripts/handoff_sdc.py $(HANDOFF_ARRIVALS)
-	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py --sdc $< --arrival $(HANDOFF_ARRIVALS) \
+	python3 scripts/handoff_sdc.py --sdc $< --arrival $(HANDOFF_ARRIVALS_$*) \
 	  --layout $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef --out $@
 
 # Top-level read of the hand-off views: the ports and pins of the netlist,
 # views and abstract, then the block in an empty top with each corner's view
-# and the functional constraints. scan_en is held by case analysis and has no
-# arc in the views, and rst_n is bounded by set_max_delay alone.
+# and the constraints of each mode. scan_en is held by case analysis and has no
+# arc in the views, and rst_n is bounded by set_max_delay alone. A boundary
+# path without a constraint, or with negative slack, fails.
 HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_CELL_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(HANDOFF_KIT_CORNER_$(1))_nldm_220122.lib.gz
 HANDOFF_KIT_CORNER_slow = SS
@@ -237,7 +257,12 @@ HANDOFF_KIT_CORNER_fast = FF
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/top
 HANDOFF_CHECK_LEF ?= $(HANDOFF)/hce.lef
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
-HANDOFF_CHECK_SDC ?= $(HANDOFF)/hce_func.sdc
+HANDOFF_CHECK_SDC_func ?= $(HANDOFF)/hce_func.sdc
+HANDOFF_CHECK_SDC_shift ?= $(HANDOFF)/hce_shift.sdc
+HANDOFF_VIEW_func = hce_$(1).lib
+HANDOFF_VIEW_shift = hce_shift_$(1).lib
+HANDOFF_SLACK_func = slack_$(1).txt
+HANDOFF_SLACK_shift = slack_shift_$(1).txt
 
 .PHONY: handoff-check handoff-top-read test-handoff-check
 
@@ -247,22 +272,24 @@ handoff-check: handoff-files
 handoff-top-read:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 scripts/handoff_check.py --netlist $(HANDOFF)/hce.v --lef $(HANDOFF_CHECK_LEF) \
-	  --lib $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_VIEWS)/hce_%.lib) --pin-order flow/pin_order.txt \
+	  --lib $(HANDOFF_LIBS:%=$(HANDOFF_CHECK_VIEWS)/%) --pin-order flow/pin_order.txt \
 	  --config flow/config.mk --top-netlist $(HANDOFF_CHECK_DIR)/hce_top.v
-	@$(foreach corner,$(HANDOFF_CORNERS), \
-	  HCE_CORNER=$(corner) HCE_TECH_LEF=$(HANDOFF_TECH_LEF) HCE_LEF=$(HANDOFF_CHECK_LEF) \
-	  HCE_CELL_LIB=$(call HANDOFF_CELL_LIB,$(corner)) HCE_LIB=$(HANDOFF_CHECK_VIEWS)/hce_$(corner).lib \
-	  HCE_TOP_NETLIST=$(HANDOFF_CHECK_DIR)/hce_top.v HCE_SDC=$(HANDOFF_CHECK_SDC) \
-	  HCE_CONSTANT_PORTS=scan_en HCE_BOUNDED_PORTS=rst_n HCE_TOP_REPORT=$(HANDOFF_CHECK_DIR)/slack_$(corner).txt \
-	  $(PNR_EXE) -exit -threads $(TOOL_THREADS) flow/handoff_top.tcl > $(HANDOFF_CHECK_DIR)/top_$(corner).log 2>&1 \
-	  || { grep -h "MISS\|rror" $(HANDOFF_CHECK_DIR)/top_$(corner).log; \
-	       echo "handoff top: $(corner) corner failed, see $(HANDOFF_CHECK_DIR)/top_$(corner).log"; exit 1; }; \
-	  grep -h "^handoff top:" $(HANDOFF_CHECK_DIR)/top_$(corner).log;)
-	@grep -hv "^#" $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/slack_%.txt)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  HCE_MODE=$(mode) HCE_CORNER=$(corner) HCE_TECH_LEF=$(HANDOFF_TECH_LEF) HCE_LEF=$(HANDOFF_CHECK_LEF) \
+	  HCE_CELL_LIB=$(call HANDOFF_CELL_LIB,$(corner)) HCE_LIB=$(HANDOFF_CHECK_VIEWS)/$(call HANDOFF_VIEW_$(mode),$(corner)) \
+	  HCE_TOP_NETLIST=$(HANDOFF_CHECK_DIR)/hce_top.v HCE_SDC=$(HANDOFF_CHECK_SDC_$(mode)) \
+	  HCE_CONSTANT_PORTS=scan_en HCE_BOUNDED_PORTS=$(HANDOFF_RESET) \
+	  HCE_TOP_REPORT=$(HANDOFF_CHECK_DIR)/$(call HANDOFF_SLACK_$(mode),$(corner)) \
+	  $(PNR_EXE) -exit -threads $(TOOL_THREADS) flow/handoff_top.tcl > $(HANDOFF_CHECK_DIR)/top_$(mode)_$(corner).log 2>&1 \
+	  || { grep -h "MISS\|rror" $(HANDOFF_CHECK_DIR)/top_$(mode)_$(corner).log; \
+	       echo "handoff top: $(mode) at the $(corner) corner failed, see $(HANDOFF_CHECK_DIR)/top_$(mode)_$(corner).log"; exit 1; }; \
+	  grep -h "^handoff top:" $(HANDOFF_CHECK_DIR)/top_$(mode)_$(corner).log;))
+	@grep -hv "^#" $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(call HANDOFF_SLACK_$(mode),$(corner))))
 
 # Each kind of fault must fail the top-level read and be named: a pin taken
 # out of the abstract, a pin moved to another layer, a view that does not
-# load, and outputs left without a budget. The constraint writer must refuse a
+# load, outputs left without a budget, a reset without its bound, and a shift
+# budget that leaves a negative slack. The constraint writer must refuse a
 # budget line that it cannot convert.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
@@ -279,47 +306,106 @@ test-handoff-check: handoff-files
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/layer > $(HANDOFF_BAD)/layer.log 2>&1
 	@grep -q "MISS: pin eg0_tdata\[3\] is on M6, not M7" $(HANDOFF_BAD)/layer.log \
 	  || { echo "handoff check missed the pin on the wrong layer"; exit 1; }
-	@ln -sf $(HANDOFF)/hce_typical.lib $(HANDOFF)/hce_fast.lib $(HANDOFF_BAD)/views/
+	@for lib in $(filter-out hce_slow.lib,$(HANDOFF_LIBS)); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_BAD)/views/; done
 	@sed '0,/^  cell ("hce") {$$/s//  cell ("hce") {\n    area : ;/' $(HANDOFF)/hce_slow.lib > $(HANDOFF_BAD)/views/hce_slow.lib
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_VIEWS=$(HANDOFF_BAD)/views \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/view > $(HANDOFF_BAD)/view.log 2>&1
-	@grep -q "MISS: the slow view does not load" $(HANDOFF_BAD)/view.log \
+	@grep -q "MISS: the func view at the slow corner does not load" $(HANDOFF_BAD)/view.log \
 	  || { echo "handoff check missed the view that does not load"; exit 1; }
 	@grep -v "egress_out$$" $(HANDOFF)/hce_func.sdc > $(HANDOFF_BAD)/no_output_delay.sdc
-	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/no_output_delay.sdc \
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_func=$(HANDOFF_BAD)/no_output_delay.sdc \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.log 2>&1
-	@grep -q "MISS: eg0_tdata\[0\] has no setup path" $(HANDOFF_BAD)/sdc.log \
+	@grep -q "MISS: eg0_tdata\[0\] has no setup path in func" $(HANDOFF_BAD)/sdc.log \
 	  || { echo "handoff check missed the outputs without a budget"; exit 1; }
+	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" $(HANDOFF)/hce_func.sdc > $(HANDOFF_BAD)/no_reset_bound.sdc
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_func=$(HANDOFF_BAD)/no_reset_bound.sdc \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/reset > $(HANDOFF_BAD)/reset.log 2>&1
+	@grep -q "MISS: $(HANDOFF_RESET) has no setup path in func" $(HANDOFF_BAD)/reset.log \
+	  || { echo "handoff check missed the reset without its bound"; exit 1; }
+	@sed 's/-max \[expr {2000 + $$clock_late}\] \[get_ports {scan_en scan_in\*}\]/-max [expr {9990 + $$clock_late}] [get_ports {scan_en scan_in*}]/' \
+	  $(HANDOFF)/hce_shift.sdc > $(HANDOFF_BAD)/late_scan_in.sdc
+	@! cmp -s $(HANDOFF)/hce_shift.sdc $(HANDOFF_BAD)/late_scan_in.sdc || { echo "the scan input budget was not found"; exit 1; }
+	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_shift=$(HANDOFF_BAD)/late_scan_in.sdc \
+	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/shift > $(HANDOFF_BAD)/shift.log 2>&1
+	@grep -q "MISS: scan_in\[[0-9]*\] has negative setup slack in shift at the slow corner" $(HANDOFF_BAD)/shift.log \
+	  || { echo "handoff check missed the negative shift slack"; exit 1; }
 	@sed 's/-max 500 \[get_ports desc_ready\]/500 [get_ports desc_ready]/' constraints/hce_func.sdc \
 	  > $(HANDOFF_BAD)/unconverted.sdc
-	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/unconverted.sdc --source unconverted.sdc --arrival $(HANDOFF_ARRIVALS) \
-	    --layout $(HANDOFF)/hce.v --out $(HANDOFF_BAD)/unconverted_out.sdc > $(HANDOFF_BAD)/unconverted.log 2>&1
+	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/unconverted.sdc --source unconverted.sdc \
+	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/hce.v --out $(HANDOFF_BAD)/unconverted_out.sdc \
+	    > $(HANDOFF_BAD)/unconverted.log 2>&1
 	@grep -q "line 47 uses \$$outside in a form this script does not convert" $(HANDOFF_BAD)/unconverted.log \
 	  || { echo "handoff_sdc missed the budget line it cannot convert"; exit 1; }
-	@for case in no_pin layer view sdc; do grep -m1 "MISS" $(HANDOFF_BAD)/$$case.log; done
-	@grep -m1 "handoff_sdc:" $(HANDOFF_BAD)/unconverted.log
-	@echo "handoff check rejected the abstract without a pin, the pin on the wrong layer, the view that does not load and the outputs without a budget, and the writer refused the budget line it cannot convert"
+	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" constraints/hce_func.sdc > $(HANDOFF_BAD)/no_reset.sdc
+	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/no_reset.sdc --source no_reset.sdc \
+	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/hce.v --out $(HANDOFF_BAD)/no_reset_out.sdc \
+	    > $(HANDOFF_BAD)/no_reset.log 2>&1
+	@grep -q "no 'set_max_delay N -ignore_clock_latency -from \[get_ports NAME\]' line for the reset" $(HANDOFF_BAD)/no_reset.log \
+	  || { echo "handoff_sdc missed the reset without its bound"; exit 1; }
+	@for case in no_pin layer view sdc reset shift; do grep -m1 "MISS" $(HANDOFF_BAD)/$$case.log; done
+	@grep -m1 "handoff_sdc:" $(HANDOFF_BAD)/unconverted.log $(HANDOFF_BAD)/no_reset.log
+	@echo "handoff check rejected the abstract without a pin, the pin on the wrong layer, the view that does not load, the outputs without a budget, the reset without its bound and the negative shift slack, and the writer refused the budget line it cannot convert and the constraints without a reset bound"
 
 # Boundary slack of the views at the top against the flat block's own port
-# paths in the last sign-off run
+# paths in the last sign-off run, setup at SS and hold at FF. A view that reads
+# better than the flat block by more than HANDOFF_TOLERANCE ps fails: the two
+# timers extract the parasitics separately.
+HANDOFF_TOLERANCE = 5
+HANDOFF_COMPARE = python3 scripts/boundary_compare.py --flat-ss $(SIGNOFF_TIMING)/func/SS/sta.tsv \
+  --flat-ff $(SIGNOFF_TIMING)/func/FF/sta.tsv --tolerance $(HANDOFF_TOLERANCE) --reset $(HANDOFF_RESET)
+
 .PHONY: handoff-compare test-handoff-compare
 
 handoff-compare:
 	@mkdir -p $(HANDOFF_WORK)
-	@python3 scripts/boundary_compare.py --flat-ss $(SIGNOFF_TIMING)/func/SS/sta.tsv \
-	  --flat-ff $(SIGNOFF_TIMING)/func/FF/sta.tsv --view-slow $(HANDOFF_CHECK_DIR)/slack_slow.txt \
-	  --view-fast $(HANDOFF_CHECK_DIR)/slack_fast.txt > $(HANDOFF_WORK)/boundary.rst
-	@cat $(HANDOFF_WORK)/boundary.rst
+	@$(HANDOFF_COMPARE) --view-slow $(HANDOFF_CHECK_DIR)/slack_slow.txt --view-fast $(HANDOFF_CHECK_DIR)/slack_fast.txt \
+	  --source "$(HANDOFF_COMPARE_SOURCE)" > $(HANDOFF_WORK)/boundary.rst; status=$$?; \
+	  cat $(HANDOFF_WORK)/boundary.rst; exit $$status
 
-# A top-level report without the egress 1 row must fail.
-test-handoff-compare:
-	@grep -v "^egress_1 " $(HANDOFF_CHECK_DIR)/slack_fast.txt > $(HANDOFF_WORK)/bad_slack_fast.txt
-	@! python3 scripts/boundary_compare.py --flat-ss $(SIGNOFF_TIMING)/func/SS/sta.tsv \
-	  --flat-ff $(SIGNOFF_TIMING)/func/FF/sta.tsv --view-slow $(HANDOFF_CHECK_DIR)/slack_slow.txt \
-	  --view-fast $(HANDOFF_WORK)/bad_slack_fast.txt > $(HANDOFF_WORK)/bad_compare.log
-	@grep "MISS: no hold slack for the inputs of egress 1 (view)" $(HANDOFF_WORK)/bad_compare.log \
+HANDOFF_COMPARE_SOURCE ?= the sign-off tables in $(SIGNOFF_TIMING) and the top-level read in $(HANDOFF_CHECK_DIR)
+
+# Three bad inputs must fail: a top-level report without the egress 1 row,
+# the functional views written as in release 1.0 without the block's on-chip
+# variation, and the reset bound of release 1.0, which kept the full 500 ps at
+# the top.
+HANDOFF_OLD = $(HANDOFF_WORK)/release_1.0
+
+test-handoff-compare: handoff-files
+	@rm -rf $(HANDOFF_OLD) && mkdir -p $(HANDOFF_OLD)/views
+	@grep -v "egress_1 " $(HANDOFF_CHECK_DIR)/slack_fast.txt > $(HANDOFF_OLD)/bad_slack_fast.txt
+	@! $(HANDOFF_COMPARE) --view-slow $(HANDOFF_CHECK_DIR)/slack_slow.txt \
+	  --view-fast $(HANDOFF_OLD)/bad_slack_fast.txt > $(HANDOFF_OLD)/no_row.log
+	@grep "MISS: no hold slack for the inputs of egress 1 (view)" $(HANDOFF_OLD)/no_row.log \
 	  || { echo "boundary_compare missed the interface without a row"; exit 1; }
-	@echo "test-handoff-compare: the report without egress 1 was rejected"
+	@grep -v "^set_timing_derate -\(early\|late\) [0-9.]* -\(cell\|net\)_delay$$" constraints/hce_views.sdc \
+	  > $(HANDOFF_OLD)/views_without_derates.sdc
+	@test $$(grep -c "^set_timing_derate" $(HANDOFF_OLD)/views_without_derates.sdc) -eq 2 \
+	  || { echo "the views' on-chip variation lines were not found"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HCE_VIEW=liberty HCE_VIEW_MODE=func HCE_VIEWS_SDC=$(HANDOFF_OLD)/views_without_derates.sdc \
+	    $(ORFS_VIEWS) HCE_HANDOFF=$(HANDOFF_OLD)/views CORNERS=$$corner RUN_LOG_NAME_STEM=7_old_view_$$corner \
+	    > /dev/null || exit 1; \
+	done
+	@for lib in $(HANDOFF_CORNERS:%=hce_shift_%.lib); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_OLD)/views/; done
+	@$(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_VIEWS=$(HANDOFF_OLD)/views \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_OLD)/top > $(HANDOFF_OLD)/top.log 2>&1 \
+	  || { tail -5 $(HANDOFF_OLD)/top.log; echo "the views without derates did not read at the top"; exit 1; }
+	@! $(HANDOFF_COMPARE) --view-slow $(HANDOFF_OLD)/top/slack_slow.txt \
+	  --view-fast $(HANDOFF_OLD)/top/slack_fast.txt > $(HANDOFF_OLD)/views.log
+	@grep -q "MISS: .* better than the flat block" $(HANDOFF_OLD)/views.log \
+	  || { echo "boundary_compare missed the views without derates"; exit 1; }
+	@sed 's/^set_max_delay \[expr {\([0-9]*\) - $$reset_insertion}\]/set_max_delay \1/' $(HANDOFF)/hce_func.sdc \
+	  > $(HANDOFF_OLD)/reset_bound.sdc
+	@! cmp -s $(HANDOFF)/hce_func.sdc $(HANDOFF_OLD)/reset_bound.sdc || { echo "the reset bound was not found"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_func=$(HANDOFF_OLD)/reset_bound.sdc \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_OLD)/reset > $(HANDOFF_OLD)/reset_top.log 2>&1 \
+	  || { tail -5 $(HANDOFF_OLD)/reset_top.log; echo "the old reset bound did not read at the top"; exit 1; }
+	@! $(HANDOFF_COMPARE) --view-slow $(HANDOFF_OLD)/reset/slack_slow.txt \
+	  --view-fast $(HANDOFF_OLD)/reset/slack_fast.txt > $(HANDOFF_OLD)/reset.log
+	@grep -q "MISS: reset: .* better than the flat block" $(HANDOFF_OLD)/reset.log \
+	  || { echo "boundary_compare missed the reset bound of release 1.0"; exit 1; }
+	@grep -h "MISS" $(HANDOFF_OLD)/no_row.log $(HANDOFF_OLD)/views.log $(HANDOFF_OLD)/reset.log
+	@echo "test-handoff-compare: the report without egress 1, the views without derates and the reset bound of release 1.0 were rejected"
 
 # After make signoff: the views read at the top and the tables for the records
 RELEASE_CHECKS = handoff-check test-handoff-check handoff-compare test-handoff-compare \

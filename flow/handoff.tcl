@@ -1,4 +1,5 @@
-# Hand-off views of the final layout: an abstract LEF, or one corner's Liberty view
+# Hand-off views of the final layout: an abstract LEF, or one corner's Liberty
+# view of one mode
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,9 +12,11 @@ if { $::env(HCE_VIEW) eq "lef" } {
 }
 
 # One corner a session, since with several loaded the fast view took the slow
-# corner's clock-to-output.
+# corner's clock-to-output. The functional views keep the names of release
+# 1.0; the shift views carry the mode in theirs. The cell is hce in both.
 read_sdc $::env(HCE_VIEWS_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set corner [lindex $::env(CORNERS) 0]
+set name [expr { $::env(HCE_VIEW_MODE) eq "func" ? "hce_$corner" : "hce_$::env(HCE_VIEW_MODE)_$corner" }]
 report_checks -path_delay min_max -format end
-write_timing_model -library_name hce_$corner -corner $corner $handoff/hce_$corner.lib
+write_timing_model -library_name $name -cell_name hce -corner $corner $handoff/$name.lib

@@ -1,4 +1,5 @@
-# The hand-off views read at a minimal top level, one corner a session
+# The hand-off views read at a minimal top level, one corner and one mode a
+# session
 
 proc miss { message } {
   puts "MISS: $message"
@@ -6,6 +7,7 @@ proc miss { message } {
 }
 set misses 0
 set corner $::env(HCE_CORNER)
+set mode $::env(HCE_MODE)
 
 # technology, abstract and timing view
 # The kit's buffers are read as well, because the SDC's drivers name them.
@@ -13,11 +15,11 @@ read_lef $::env(HCE_TECH_LEF)
 read_lef $::env(HCE_LEF)
 read_liberty $::env(HCE_CELL_LIB)
 if { [catch { read_liberty $::env(HCE_LIB) } message] } {
-  puts "MISS: the $corner view does not load: $message"
+  puts "MISS: the $mode view at the $corner corner does not load: $message"
   exit 1
 }
 if { [llength [get_lib_cells -quiet */hce]] != 1 } {
-  puts "MISS: the $corner view holds no cell hce"
+  puts "MISS: the $mode view at the $corner corner holds no cell hce"
   exit 1
 }
 
@@ -95,7 +97,7 @@ set interfaces {
   descriptor desc_* scan scan_* reset rst_n
 }
 set report [open $::env(HCE_TOP_REPORT) w]
-puts $report "# corner $corner, worst slack in ps at the top ports; - where no path is checked"
+puts $report "# mode $mode, corner $corner, worst slack in ps at the top ports; - where no path is checked"
 puts $report [format "%-11s %-10s %8s %8s %8s %8s" interface corner in_setup in_hold out_setup out_hold]
 set covered {}
 foreach {interface pattern} $interfaces {
@@ -113,8 +115,11 @@ foreach {interface pattern} $interfaces {
       }
       set slack [get_property $port $property]
       if { ![string is double -strict $slack] || abs($slack) > 1e20 } {
-        miss "$name has no $check path at the $corner corner"
+        miss "$name has no $check path in $mode at the $corner corner"
         continue
+      }
+      if { $slack < 0 } {
+        miss [format "%s has negative %s slack in %s at the %s corner: %.1f ps" $name $check $mode $corner $slack]
       }
       set key ${side}_$check
       set best [dict get $worst $key]
@@ -157,7 +162,7 @@ foreach {kind from to} {input ig* {} output {} eg*} {
 report_checks -path_delay max -from [get_ports rst_n] -format full_clock_expanded -digits 1
 
 if { $misses } {
-  puts "handoff top: $corner corner, $misses misses"
+  puts "handoff top: $mode at the $corner corner, $misses misses"
   exit 1
 }
-puts "handoff top: $corner corner, every boundary path constrained"
+puts "handoff top: $mode at the $corner corner, every boundary path constrained and met"
