@@ -407,9 +407,33 @@ test-handoff-compare: handoff-files
 	@grep -h "MISS" $(HANDOFF_OLD)/no_row.log $(HANDOFF_OLD)/views.log $(HANDOFF_OLD)/reset.log
 	@echo "test-handoff-compare: the report without egress 1, the views without derates and the reset bound of release 1.0 were rejected"
 
+# The merged GDS of a rebuild against an earlier run's: its digest without
+# the time stamps that each writing puts into the stream. Two streams of one
+# layout written at different times must agree, and a moved edge or a cut
+# stream must not.
+GDS_TEST = $(FLOW_WORK)/gds_digest
+
+.PHONY: test-gds-digest
+
+test-gds-digest:
+	@rm -rf $(GDS_TEST) && mkdir -p $(GDS_TEST)
+	@python3 tests/gds/small_gds.py $(GDS_TEST)/first.gds
+	@python3 tests/gds/small_gds.py $(GDS_TEST)/later.gds --date 2027 1 2 3 4 5
+	@python3 tests/gds/small_gds.py $(GDS_TEST)/moved.gds --x0 10
+	@python3 tests/gds/small_gds.py $(GDS_TEST)/cut.gds --truncate
+	@! cmp -s $(GDS_TEST)/first.gds $(GDS_TEST)/later.gds || { echo "the two dates gave one stream"; exit 1; }
+	@python3 scripts/gds_digest.py $(GDS_TEST)/first.gds $(GDS_TEST)/later.gds $(GDS_TEST)/moved.gds > $(GDS_TEST)/digests.txt
+	@test $$(cut -d' ' -f1 $(GDS_TEST)/digests.txt | sort -u | wc -l) -eq 2 || { cat $(GDS_TEST)/digests.txt; \
+	  echo "gds_digest: expected one digest for both dates and another for the moved edge"; exit 1; }
+	@test "$$(sed -n 1p $(GDS_TEST)/digests.txt | cut -d' ' -f1)" = "$$(sed -n 2p $(GDS_TEST)/digests.txt | cut -d' ' -f1)" \
+	  || { echo "gds_digest: the two dates gave two digests"; exit 1; }
+	@! python3 scripts/gds_digest.py $(GDS_TEST)/cut.gds > $(GDS_TEST)/cut.log
+	@grep "MISS:" $(GDS_TEST)/cut.log
+	@echo "test-gds-digest: one digest for two dates, another for the moved edge, and the cut stream rejected"
+
 # After make signoff: the views read at the top and the tables for the records
 RELEASE_CHECKS = handoff-check test-handoff-check handoff-compare test-handoff-compare \
-  clock-tables test-clock-tables worst-paths test-worst-paths
+  clock-tables test-clock-tables worst-paths test-worst-paths test-gds-digest
 
 .PHONY: release-checks
 
