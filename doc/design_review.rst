@@ -180,3 +180,54 @@ Second round
        only that many bytes are copied.
      - Bench run ``limits``: a 60-byte frame of length 38 with padding, and a
        length field larger than the frame.
+
+Hand-off views
+--------------
+
+Found after release 1.0 by reading its Liberty views at a top level against
+the flat block's own sign-off (doc/integration.rst, Timing at the top), and
+fixed in release 1.0.1. The layout did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - high
+     - The views read every input path better than the block's own sign-off,
+       setup at SS by 49 to 64 ps and hold at FF by 24 to 32 ps. A top that
+       closes input hold on them with less than about 30 ps in hand fails
+       where the flat block would not. The views carried no on-chip variation
+       on their check arcs, and the hand-off budgets counted from the plain
+       mean clock arrival, where the block counts from a reference register's
+       late arrival for ``-max`` and early arrival for ``-min``.
+     - The views are written with the block's derates, and the hand-off
+       budgets count from the reference register's late and early arrival at
+       each corner.
+     - ``make handoff-compare`` fails on any interface, direction and check
+       where a view reads more than 5 ps better than the flat block;
+       ``test-handoff-compare`` writes views as release 1.0 did and sees them
+       fail. Run 19.
+   * - H2
+     - medium
+     - The views' ``rst_n`` arc carries the clock tree's insertion, so the
+       500 ps bound at the top allowed 377 ps more at SS than the block's
+       constraints do (release 1.0 views: +755.4 ps at the top against
+       +378.1 ps in the block).
+     - The hand-off bound is 500 ps less the early insertion to the
+       synchronizer at each corner.
+     - The top-level read times ``rst_n`` against the bound at each corner;
+       ``handoff-compare`` has a reset row, and ``test-handoff-compare`` sees
+       the release 1.0 bound fail. Run 19.
+   * - H3
+     - medium
+     - Scan shift was read at the top once by hand, not by the check.
+     - Shift-mode views for each corner, read at the top under hce_shift.sdc.
+     - ``make handoff-check`` times every boundary path in shift at SS, TT and
+       FF and fails on a missing constraint or a negative slack;
+       ``test-handoff-check`` shows a negative shift budget failing. Run 19.

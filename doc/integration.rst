@@ -4,8 +4,11 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. Figures on this page come from run 17 (commit 349bc84), which the release
-run 18 (commit 1db140e) repeated exactly, unless a row says otherwise.
+a minimal top level. Release 1.0.1 changes the timing views and the hand-off
+constraints only; the layout is that of release 1.0. Layout figures on this
+page come from run 17 (commit 349bc84), which the release runs 18 (release
+1.0, commit 1db140e) and 19 (release 1.0.1, commit 37566c3) repeated exactly;
+the figures of the views and the hand-off constraints come from run 19.
 
 Views
 -----
@@ -23,9 +26,13 @@ Views
      - Abstract: outline, pins, and every used layer blocked over the die
      - The router's abstract writer on the final database
    * - hce_slow.lib, hce_typical.lib, hce_fast.lib
-     - Timing views at SS, TT and FF
+     - Timing views in operation at SS, TT and FF (``scan_en`` at 0)
      - The timer's model writer on the final database with its SPEF, one
        corner a session, under constraints/hce_views.sdc
+   * - hce_shift_slow.lib, hce_shift_typical.lib, hce_shift_fast.lib
+     - Timing views in scan shift at SS, TT and FF (``scan_en`` at 1, every
+       clock gate open); the cell is ``hce`` as in the others
+     - As above, under constraints/hce_views_shift.sdc
    * - hce.v
      - Final netlist, with scan and the clock tree
      - The flow's final stage
@@ -33,15 +40,23 @@ Views
      - Extracted parasitics of the final layout (ASAP7 has one set of rules)
      - The flow's final stage
    * - hce_func.sdc, hce_shift.sdc
-     - Port budgets for the top, in operation and in scan shift, written as
-       numbers from the clock port
-     - flow/handoff_sdc.tcl measures the mean clock arrival at each corner,
-       scripts/handoff_sdc.py writes the files
+     - Port budgets and the reset bound for the top, in operation and in scan
+       shift, written as numbers from the clock port for each corner
+     - flow/handoff_sdc.tcl measures the clock arrivals at each corner and
+       mode, scripts/handoff_sdc.py writes the files
 
 The timing views carry the block's own arcs: the clock with its propagated
-tree, ``scan_en`` at 0, and the 10% derate on the SRAMs that stands in for
-their missing slow and fast views. They hold no uncertainty, on-chip
-variation, drivers, loads or port budgets, which the top applies itself.
+tree, the mode's case analysis on ``scan_en``, and the block's on-chip
+variation, 5% on cells and nets and 10% on the SRAMs, whose 10% also stands in
+for their missing slow and fast views. Their setup and hold arcs take the late
+data and the early clock, or the reverse, as the block's sign-off does. Their
+delay arcs to the outputs are nominal, because the model writer does not
+derate them: the derates in hce_func.sdc and hce_shift.sdc (5%, as the
+block's) derate them at the top, and do not reach the check arcs, which a
+``-cell_delay`` derate leaves alone. A top with other derates must give the
+``hce`` cell 5% on its delay arcs. The views hold no uncertainty, drivers,
+loads or port budgets, which the top applies itself, and no driving cell on
+the clock pin, which the top drives.
 
 Pins
 ----
@@ -160,14 +175,24 @@ of slew and 9.5 fF of load at the pin in sign-off at SS.
      - 391.3 ps
      - 279.2 ps
      - 216.4 ps
-   * - Mean arrival used in the hand-off constraints
+   * - Mean arrival on the flow's extraction, midway between early and late
      - 385.8 ps
      - 274.6 ps
      - 212.5 ps
+   * - Reference register's early and late arrival in the hand-off
+       constraints (run 19)
+     - 353.9, 417.6 ps
+     - 251.6, 297.5 ps
+     - 196.7, 228.3 ps
+   * - Early insertion to the reset synchronizer from the clock pin (run 19)
+     - 353.1 ps
+     - 258.0 ps
+     - 203.6 ps
 
 The sign-off gives 86 ps of clock skew and 33.8 ps of slew at the
-registers at SS. The hand-off constraints measure the arrival on the flow's
-own extraction, a few picoseconds below the sign-off's.
+registers at SS. The hand-off constraints measure the arrivals on the flow's
+own extraction, which puts the clock a few picoseconds earlier than the
+sign-off's.
 
 Reset
 -----
@@ -175,8 +200,12 @@ Reset
 ``rst_n`` is asynchronous at the pin and active low. It enters a two-flop
 synchronizer and two distribution stages, and then resets the control state
 synchronously, so the top needs no timing on it beyond a bound on its wire
-(500 ps from the pin to the first stage). The interface specification,
-section Reset, gives the cycles.
+(500 ps from the pin to the first stage, with the clock's latency ignored).
+The interface specification, section Reset, gives the cycles. The views' arc
+from ``rst_n`` to the clock carries the tree's insertion to the first stage,
+so the hand-off constraints shorten the bound by that insertion at each corner
+(to 146.9 ps at SS, 242.0 ps at TT and 296.4 ps at FF), and at the top it then
+means what 500 ps means in the block.
 
 .. list-table::
    :header-rows: 1
@@ -218,39 +247,67 @@ Timing at the top
 
 The block's own constraints count the port budgets of the specification
 (ingress 400 ps, egress and descriptor 500 ps, scan 200 ps in operation and
-2,000 ps in shift) from the mean clock arrival at the registers, through a
-procedure of the sign-off command. The hand-off files hce_func.sdc and
-hce_shift.sdc write the same budgets as numbers from the clock port for each
-corner, selected by ``hce_corner`` (slow, typical or fast, slow by default),
-and source nothing. Inputs get the budget plus the arrival, outputs the budget
-less the arrival.
+2,000 ps in shift) from the clock arrival at a reference register, the one
+whose arrival lies nearest the mean, through a procedure of the sign-off
+command. In the sign-off's timer an input's and an output's ``-max`` budget
+both count from that register's late arrival and ``-min`` from its early
+arrival. The hand-off files hce_func.sdc and hce_shift.sdc write the same
+budgets as numbers from the clock port for each corner, selected by
+``hce_corner`` (slow, typical or fast, slow by default), and source nothing:
+an input gets the budget plus the reference arrival, an output the budget
+less it, late for ``-max`` and early for ``-min``. The reference register is
+chosen on the flow's extraction by the same rule; its arrivals lie within
+1.2 ps of those of the register that the sign-off chose, timed on the same
+extraction.
 
 ``make handoff-check`` places the abstract in an empty top, instantiates
 ``hce`` with every port brought out, and times the boundary paths with each
-Liberty view under hce_func.sdc. ``make handoff-compare`` sets the worst slack
-per interface beside the flat block's own port paths in the sign-off run:
+corner's view under the hand-off constraints, in operation and in scan shift,
+at SS, TT and FF. It fails on a port or endpoint without a constraint and on
+a negative slack, the ``rst_n`` path against its bound included.
+``make handoff-compare`` sets the worst slack per interface beside the flat
+block's own port paths in the sign-off run, view less flat, and fails where a
+view reads better than the flat block by more than 5 ps, the allowance for the
+two extractions:
 
 .. include:: integration_boundary.rst
 
-The view is optimistic on inputs by 24 to 64 ps and pessimistic on outputs by
-13 to 43 ps. The causes were taken apart on the layout of run 16, where the
-differences were of the same size, by timing the flat block in the router's
-timer with both sets of constraints. The block's own constraints launch inputs
-from the derated arrival of one reference register, late for setup and early
-for hold, where the hand-off files use the plain mean, and that accounts for
-about half of the input difference. The views carry no on-chip variation on
-their setup and hold arcs, because they are written without derates and a
-top's cell derate does not act on check arcs, which adds 15 to 35 ps. The rest,
-and the output difference, come from the sign-off's own extraction, its choice
-of reference register and its credit for the clock path shared with the
-launching register. Input hold at the top therefore reads about 30 ps better
-than the block's own sign-off, and a top that closes hold on the views should
-keep that much in hand.
+Every row reads within 2.7 ps better or up to 10.9 ps worse than the flat
+block. The release 1.0 views read inputs 24 to 64 ps better and outputs 13 to
+43 ps worse; test-handoff-compare writes views as release 1.0 did and sees
+them fail by up to 32.3 ps, and the reset bound of release 1.0 fail by
+354.9 ps. Three causes were found and removed:
 
-The ``rst_n`` arc of the views already has the clock insertion taken off, so a
-500 ps bound at the top allows about 390 ps more than it does in the block.
-The views hold functional arcs only, and scan shift was read at the top once
-by hand at SS, not by the check.
+- The views had no on-chip variation on their setup and hold arcs, so input
+  checks at the top lacked 13 to 33 ps. They are now written with the block's
+  derates.
+- The hand-off budgets counted from the plain mean arrival, 385.8 ps at SS,
+  where the block counts inputs and outputs alike from the reference
+  register's late arrival for setup (417.6 ps) and early arrival for hold
+  (196.7 ps at FF). The plain mean made inputs about 30 ps better at setup and
+  16 ps better at hold, and outputs about 32 ps worse at setup. For one
+  output, ``eg1_tdata[28]`` at SS, the router's timer on the sign-off's
+  parasitics and with the sign-off's reference register gives an arrival of
+  692.1 ps and a late reference arrival of 423.8 ps; counted from the late
+  arrival that is +201.7 ps, and the sign-off gives +201.6 ps. The router's
+  timer itself counts an output's setup budget from the early arrival with a
+  credit for the shared clock path (+165.9 ps), so the flow's own reports are
+  more cautious on outputs than the sign-off.
+- The reset bound allowed the tree's insertion again at the top.
+
+In scan shift the top read the views under hce_shift.sdc at all three
+corners with every boundary path constrained and met (run 19): the worst
+setup slack at SS is +7,571.6 ps (the scan outputs, against the 10 ns shift
+clock) and the worst hold slack at FF +18.3 ps (ingress 0 and descriptor
+inputs), equal to the hold slack in operation.
+
+The remaining 5 to 11 ps by which outputs read worse at setup, and up to 8 ps
+at input setup, come from the extractions, which is no modelling error: the
+sign-off's extraction puts the clock at its reference register 5.8 ps later
+at SS than the flow's (423.8 against 418.0 ps for the same register), and the
+paths to the outputs only about 2 ps longer. No driver or clock-port delay is
+counted twice: the views have no driving cell on the clock pin, and the top's
+own driver stands for the block's.
 
 Power
 -----

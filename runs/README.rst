@@ -211,3 +211,15 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,173
      - r09_release_1.0.rst
+   * - 19
+     - 37566c3 (release 1.0.1)
+     - GDS, the whole sign-off (PASS, 28 checks), every own check, the new
+       hand-off views and release checks, and the release bars, from a clean
+       clone; layout equal to run 18
+     - +71.6 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - 0
+     - 0
+     - 13,173
+     - r10_release_1.0.1.rst
