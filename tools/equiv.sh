@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of an hce netlist against the RTL, with eqcheck
+# Equivalence of an hce or hce_c8 netlist against the RTL, with eqcheck
 # usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR [RTL files]
 set -euo pipefail
 
@@ -25,6 +25,7 @@ for vt in RVT LVT SLVT; do
 done
 libs+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram_256x128.lib")
 
+top=${EQUIV_TOP:-hce}
 parameters=()
 if [ -n "${NUM_CONTEXTS:-}" ]; then
   parameters=(-G "NUM_CONTEXTS=$NUM_CONTEXTS")
@@ -36,7 +37,7 @@ mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
 # Scan outputs are rewired by the chains, so they leave both designs
-"${SYNTH_EXE:-gatesyn}" ref --top hce "${parameters[@]}" --threads "${TOOL_THREADS:-4}" \
+"${SYNTH_EXE:-gatesyn}" ref --top "$top" "${parameters[@]}" --threads "${TOOL_THREADS:-4}" \
   $(printf -- '--lib %s ' "${libs[@]}") \
   --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" "${rtl[@]}"
@@ -49,15 +50,15 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"
 fi
 
-perl -0pe 's/(module\s+hce\s*\([^;]*?),\s*scan_out\b/$1/s; s/\boutput\s+(\[15:0\]\s+)?scan_out;/wire $1scan_out;/' \
+TOP=$top perl -0pe 's/(module\s+$ENV{TOP}\s*\([^;]*?),\s*scan_out\b/$1/s; s/\boutput\s+(\[15:0\]\s+)?scan_out;/wire $1scan_out;/' \
   "$netlist" > "$work/in/net.v"
 
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'hce'"
-  echo "verilog_design2_top: 'hce'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
   echo "mode: replace"
   echo "golden_x: $golden_x"

@@ -1,4 +1,4 @@
-# gatesyn script for hce at the slow corner, run from the project root
+# gatesyn script for hce or hce_c8 at the slow corner, run from the project root
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -11,6 +11,7 @@ set out_dir [setting SYNTH_OUT build/synth]
 set sdc_file [setting SYNTH_SDC constraints/hce_func.sdc]
 set rtl_files [setting SYNTH_RTL [concat rtl/hce_pkg.sv [lsort [lsearch -all -inline -not [glob rtl/*.sv] rtl/hce_pkg.sv]]]]
 set contexts [setting NUM_CONTEXTS ""]
+set top [setting SYNTH_TOP hce]
 file mkdir $out_dir
 
 set_thread_count [setting SYNTH_THREADS 4]
@@ -68,17 +69,17 @@ set_design_rules -same_polarity
 # RTL
 # The SRAM macros come from their Liberty as black boxes, and the kit's ICG cells stay as instantiated.
 if {$contexts ne ""} {
-  read_rtl -top hce -parameter NUM_CONTEXTS=$contexts $rtl_files
+  read_rtl -top $top -parameter NUM_CONTEXTS=$contexts $rtl_files
 } else {
-  read_rtl -top hce $rtl_files
+  read_rtl -top $top $rtl_files
 }
-link_design hce
+link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
 synthesize -effort [setting SYNTH_EFFORT high] -stages $out_dir/stages
-write_netlist $out_dir/hce.v
+write_netlist $out_dir/$top.v
 
 # Reports
 report_results > $out_dir/results.txt
@@ -89,7 +90,7 @@ report_design_area > $out_dir/area.txt
 
 # Count by kind and Vt
 set counts [dict create]
-set channel [open $out_dir/hce.v r]
+set channel [open $out_dir/$top.v r]
 while {[gets $channel line] >= 0} {
   if {[regexp {^\s*(fakeram_\w+)\s} $line -> cell]} {
     dict incr counts macro,all
