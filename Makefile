@@ -2,24 +2,30 @@
 
 SHELL := /bin/bash
 
+# Product: hce (release 1.0, six contexts) or hce_c8 (eight contexts), each
+# with its own build folder
+DESIGN ?= hce
+BUILD ?= $(if $(filter hce,$(DESIGN)),build,build/$(DESIGN))
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
 NUM_CORES ?= 8
-FLOW_NETLIST ?= build/synth/hce.v
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 FLOW_SDC ?= $(firstword $(wildcard constraints/hce_flow.sdc) constraints/hce_func.sdc)
-FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
 PICTURE_EXE ?= openroad
 
 FLOW_INPUTS = $(FLOW_WORK)/inputs
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hce/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(DESIGN)
 FLOW_FILES = flow/config.mk flow/pin_order.txt $(wildcard flow/*.tcl)
 
 # The stock flow would rebuild its synthesis stage on every call, so its two
 # outputs are staged here and marked old for it. Its stages share files, so it
 # runs one job at a time even under make -j.
 ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_INPUTS)/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_INPUTS)/config.mk WORK_HOME=$(FLOW_WORK) HCE_DESIGN=$(DESIGN) \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -44,18 +50,18 @@ place: flow-inputs
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # placed design: checks, DEF and netlist for sign-off and equivalence
-$(FLOW_WORK)/hce_placed.def: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed.tcl
+$(FLOW_WORK)/$(DESIGN)_placed.def: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed.tcl
 	FLOW_WORK=$(FLOW_WORK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_placed
 
 $(FLOW_WORK)/%.png: $(FLOW_WORK)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init flow/picture.tcl \
 	  > $(FLOW_WORK)/$*_picture.log 2>&1
 
-flow-picture: $(FLOW_WORK)/hce_placed.png
+flow-picture: $(FLOW_WORK)/$(DESIGN)_placed.png
 
-check-floorplan: $(FLOW_WORK)/hce_placed.def
+check-floorplan: $(FLOW_WORK)/$(DESIGN)_placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --pin-order flow/pin_order.txt \
-	  --floorplan-log $(FLOW_WORK)/logs/asap7/hce/base/2_1_floorplan.log
+	  --floorplan-log $(FLOW_LOGS)/base/2_1_floorplan.log
 
 # The check must reject a floorplan that breaks its rules, and name each fault.
 test-check-floorplan:
@@ -68,14 +74,14 @@ test-check-floorplan:
 	@echo "check_floorplan rejected the bad floorplan"
 
 ci-flow: place
-	$(MAKE) --no-print-directory $(FLOW_WORK)/hce_placed.def
+	$(MAKE) --no-print-directory $(FLOW_WORK)/$(DESIGN)_placed.def
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture
 
 # Layout from the netlist to GDS. The stock flow takes the design through
 # clock tree, global and detailed routing to its routed database. The ECO
 # stage repairs that database on extracted parasitics, and the flow's final
 # stages then write the report, DEF and merged GDS from the ECO's variant.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/hce/eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 # The ECO's variant has no earlier stages, so the flow is told that the
 # inputs of its 5_route files are old. Marking 5_route.odb itself old would
 # also stop the final stages from following a new ECO result.
@@ -96,7 +102,7 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
 	@mkdir -p $(ECO_RESULTS)
 	HCE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  > /dev/null
-	@grep "^eco:" $(FLOW_WORK)/logs/asap7/hce/base/5_4_eco.log
+	@grep "^eco:" $(FLOW_LOGS)/base/5_4_eco.log
 
 eco: $(ECO_RESULTS)/5_route.odb
 
@@ -125,7 +131,7 @@ $(CLOCK_TABLES)/clock_sinks.tsv: $(ECO_RESULTS)/6_final.gds flow/clock_report.tc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=7_clock_report \
 	  HCE_REPORT_DB=$(ECO_RESULTS)/6_final.odb HCE_REPORT_SDC=$(ECO_RESULTS)/5_route.sdc \
 	  HCE_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef HCE_REPORT_DIR=$(@D) > /dev/null
-	@grep "^clock_report:" $(FLOW_WORK)/logs/asap7/hce/eco/7_clock_report.log
+	@grep "^clock_report:" $(FLOW_LOGS)/eco/7_clock_report.log
 
 CLOCK_TABLES_SOURCE ?= the final layout in $(FLOW_WORK)
 
@@ -150,14 +156,14 @@ test-clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv
 	@echo "test-clock-tables: the bad tables were rejected"
 
 # Worst register paths of the last sign-off run, and the congestion after global route
-SIGNOFF_TIMING = build/signoff/hce/timing
+SIGNOFF_TIMING = build/signoff/$(DESIGN)/timing
 WORST_PATH_REPORTS = func-SS-setup=$(SIGNOFF_TIMING)/func/SS/setup.rpt shift-SS-setup=$(SIGNOFF_TIMING)/shift/SS/setup.rpt \
   func-FF-hold=$(SIGNOFF_TIMING)/func/FF/hold.rpt shift-FF-hold=$(SIGNOFF_TIMING)/shift/FF/hold.rpt
 
 .PHONY: worst-paths test-worst-paths
 
 worst-paths:
-	@python3 scripts/worst_paths.py --route-log $(FLOW_WORK)/logs/asap7/hce/base/5_1_grt.log $(WORST_PATH_REPORTS) \
+	@python3 scripts/worst_paths.py --route-log $(FLOW_LOGS)/base/5_1_grt.log $(WORST_PATH_REPORTS) \
 	  | tee $(FLOW_WORK)/worst_paths.txt
 
 # A report cut off before its first register path, and a missing one, must fail.
@@ -174,12 +180,12 @@ test-worst-paths:
 
 # Hand-off views for integration: GDS, abstract LEF, a Liberty view for each
 # corner and mode, netlist, SPEF and the constraints of both modes
-HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF ?= $(CURDIR)/$(BUILD)/handoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_LIBS = $(HANDOFF_CORNERS:%=hce_%.lib) $(HANDOFF_CORNERS:%=hce_shift_%.lib)
-HANDOFF_FILES = hce.gds hce.v hce.spef hce.lef $(HANDOFF_LIBS) hce_func.sdc hce_shift.sdc
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(DESIGN)_%.lib) $(HANDOFF_CORNERS:%=$(DESIGN)_shift_%.lib)
+HANDOFF_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN).lef $(HANDOFF_LIBS) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
 HANDOFF_CLOCK = clk
 HANDOFF_RESET = rst_n
 ORFS_HANDOFF = $(ORFS_ECO) run TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
@@ -198,24 +204,24 @@ handoff: layout
 handoff-files: $(HANDOFF_FILES:%=$(HANDOFF)/%)
 	@ls -l $^
 
-$(HANDOFF)/hce.gds: $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/$(DESIGN).gds: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/hce.v $(HANDOFF)/hce.spef: $(HANDOFF)/hce.%: $(ECO_RESULTS)/6_final.gds
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN).%: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.$* $@
 
-$(HANDOFF)/hce.lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
+$(HANDOFF)/$(DESIGN).lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
 	@mkdir -p $(@D)
 	HCE_VIEW=lef $(ORFS_VIEWS) RUN_LOG_NAME_STEM=7_view_lef > /dev/null
 
-$(HANDOFF)/hce_shift_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views_shift.sdc
+$(HANDOFF)/$(DESIGN)_shift_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views_shift.sdc
 	@mkdir -p $(@D)
 	HCE_VIEW=liberty HCE_VIEW_MODE=shift HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_shift) $(ORFS_VIEWS) CORNERS=$* \
 	  RUN_LOG_NAME_STEM=7_view_shift_$* > /dev/null
 
-$(HANDOFF)/hce_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
+$(HANDOFF)/$(DESIGN)_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
 	@mkdir -p $(@D)
 	HCE_VIEW=liberty HCE_VIEW_MODE=func HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_func) $(ORFS_VIEWS) CORNERS=$* \
 	  RUN_LOG_NAME_STEM=7_view_$* > /dev/null
@@ -234,11 +240,11 @@ $$(HANDOFF_WORK)/clock_arrival_$(1)_%.txt: $$(ECO_RESULTS)/6_final.gds flow/hand
 	$$(ORFS_HANDOFF) RUN_SCRIPT=$$(CURDIR)/flow/handoff_sdc.tcl CORNERS=$$* RUN_LOG_NAME_STEM=7_arrival_$(1)_$$* \
 	  HCE_BLOCK_SDC=$$(CURDIR)/constraints/hce_$(1).sdc HCE_MODE=$(1) HCE_CLOCK=$$(HANDOFF_CLOCK) \
 	  HCE_RESET=$$(HANDOFF_RESET) HCE_ARRIVAL_REPORT=$$@ > /dev/null
-	@grep "^clock arrival:" $$(FLOW_WORK)/logs/asap7/hce/eco/7_arrival_$(1)_$$*.log
+	@grep "^clock arrival:" $$(FLOW_LOGS)/eco/7_arrival_$(1)_$$*.log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_ARRIVAL_RULE,$(mode))))
 
-$(HANDOFF)/hce_func.sdc $(HANDOFF)/hce_shift.sdc: $(HANDOFF)/hce_%.sdc: constraints/hce_%.sdc scripts/handoff_sdc.py \
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: constraints/hce_%.sdc scripts/handoff_sdc.py \
     $(HANDOFF_ARRIVALS_func) $(HANDOFF_ARRIVALS_shift)
 	@mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py --sdc $< --arrival $(HANDOFF_ARRIVALS_$*) \
@@ -255,12 +261,12 @@ HANDOFF_KIT_CORNER_slow = SS
 HANDOFF_KIT_CORNER_typical = TT
 HANDOFF_KIT_CORNER_fast = FF
 HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/top
-HANDOFF_CHECK_LEF ?= $(HANDOFF)/hce.lef
+HANDOFF_CHECK_LEF ?= $(HANDOFF)/$(DESIGN).lef
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
-HANDOFF_CHECK_SDC_func ?= $(HANDOFF)/hce_func.sdc
-HANDOFF_CHECK_SDC_shift ?= $(HANDOFF)/hce_shift.sdc
-HANDOFF_VIEW_func = hce_$(1).lib
-HANDOFF_VIEW_shift = hce_shift_$(1).lib
+HANDOFF_CHECK_SDC_func ?= $(HANDOFF)/$(DESIGN)_func.sdc
+HANDOFF_CHECK_SDC_shift ?= $(HANDOFF)/$(DESIGN)_shift.sdc
+HANDOFF_VIEW_func = $(DESIGN)_$(1).lib
+HANDOFF_VIEW_shift = $(DESIGN)_shift_$(1).lib
 HANDOFF_SLACK_func = slack_$(1).txt
 HANDOFF_SLACK_shift = slack_shift_$(1).txt
 
@@ -271,11 +277,11 @@ handoff-check: handoff-files
 
 handoff-top-read:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	python3 scripts/handoff_check.py --netlist $(HANDOFF)/hce.v --lef $(HANDOFF_CHECK_LEF) \
+	python3 scripts/handoff_check.py --netlist $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF_CHECK_LEF) --module $(DESIGN) \
 	  --lib $(HANDOFF_LIBS:%=$(HANDOFF_CHECK_VIEWS)/%) --pin-order flow/pin_order.txt \
 	  --config flow/config.mk --top-netlist $(HANDOFF_CHECK_DIR)/hce_top.v
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	  HCE_MODE=$(mode) HCE_CORNER=$(corner) HCE_TECH_LEF=$(HANDOFF_TECH_LEF) HCE_LEF=$(HANDOFF_CHECK_LEF) \
+	  HCE_MODE=$(mode) HCE_CORNER=$(corner) HCE_DESIGN=$(DESIGN) HCE_TECH_LEF=$(HANDOFF_TECH_LEF) HCE_LEF=$(HANDOFF_CHECK_LEF) \
 	  HCE_CELL_LIB=$(call HANDOFF_CELL_LIB,$(corner)) HCE_LIB=$(HANDOFF_CHECK_VIEWS)/$(call HANDOFF_VIEW_$(mode),$(corner)) \
 	  HCE_TOP_NETLIST=$(HANDOFF_CHECK_DIR)/hce_top.v HCE_SDC=$(HANDOFF_CHECK_SDC_$(mode)) \
 	  HCE_CONSTANT_PORTS=scan_en HCE_BOUNDED_PORTS=$(HANDOFF_RESET) \
@@ -295,36 +301,36 @@ HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 test-handoff-check: handoff-files
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views
-	@sed '/^  PIN ig0_tdata\[5\]$$/,/^  END ig0_tdata\[5\]$$/d' $(HANDOFF)/hce.lef > $(HANDOFF_BAD)/no_pin.lef
+	@sed '/^  PIN ig0_tdata\[5\]$$/,/^  END ig0_tdata\[5\]$$/d' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BAD)/no_pin.lef
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_LEF=$(HANDOFF_BAD)/no_pin.lef \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/no_pin > $(HANDOFF_BAD)/no_pin.log 2>&1
 	@grep -q "MISS: port ig0_tdata\[5\] of the netlist is missing from .*no_pin.lef" $(HANDOFF_BAD)/no_pin.log \
 	  || { echo "handoff check missed the pin taken out of the abstract"; exit 1; }
-	@sed '/^  PIN eg0_tdata\[3\]$$/,/^  END eg0_tdata\[3\]$$/s/LAYER M7 ;/LAYER M6 ;/' $(HANDOFF)/hce.lef \
+	@sed '/^  PIN eg0_tdata\[3\]$$/,/^  END eg0_tdata\[3\]$$/s/LAYER M7 ;/LAYER M6 ;/' $(HANDOFF)/$(DESIGN).lef \
 	  > $(HANDOFF_BAD)/layer.lef
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_LEF=$(HANDOFF_BAD)/layer.lef \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/layer > $(HANDOFF_BAD)/layer.log 2>&1
 	@grep -q "MISS: pin eg0_tdata\[3\] is on M6, not M7" $(HANDOFF_BAD)/layer.log \
 	  || { echo "handoff check missed the pin on the wrong layer"; exit 1; }
-	@for lib in $(filter-out hce_slow.lib,$(HANDOFF_LIBS)); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_BAD)/views/; done
-	@sed '0,/^  cell ("hce") {$$/s//  cell ("hce") {\n    area : ;/' $(HANDOFF)/hce_slow.lib > $(HANDOFF_BAD)/views/hce_slow.lib
+	@for lib in $(filter-out $(DESIGN)_slow.lib,$(HANDOFF_LIBS)); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_BAD)/views/; done
+	@sed '0,/^  cell ("$(DESIGN)") {$$/s//  cell ("$(DESIGN)") {\n    area : ;/' $(HANDOFF)/$(DESIGN)_slow.lib > $(HANDOFF_BAD)/views/$(DESIGN)_slow.lib
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_VIEWS=$(HANDOFF_BAD)/views \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/view > $(HANDOFF_BAD)/view.log 2>&1
 	@grep -q "MISS: the func view at the slow corner does not load" $(HANDOFF_BAD)/view.log \
 	  || { echo "handoff check missed the view that does not load"; exit 1; }
-	@grep -v "egress_out$$" $(HANDOFF)/hce_func.sdc > $(HANDOFF_BAD)/no_output_delay.sdc
+	@grep -v "egress_out$$" $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/no_output_delay.sdc
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_func=$(HANDOFF_BAD)/no_output_delay.sdc \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.log 2>&1
 	@grep -q "MISS: eg0_tdata\[0\] has no setup path in func" $(HANDOFF_BAD)/sdc.log \
 	  || { echo "handoff check missed the outputs without a budget"; exit 1; }
-	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" $(HANDOFF)/hce_func.sdc > $(HANDOFF_BAD)/no_reset_bound.sdc
+	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" $(HANDOFF)/$(DESIGN)_func.sdc > $(HANDOFF_BAD)/no_reset_bound.sdc
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_func=$(HANDOFF_BAD)/no_reset_bound.sdc \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/reset > $(HANDOFF_BAD)/reset.log 2>&1
 	@grep -q "MISS: $(HANDOFF_RESET) has no setup path in func" $(HANDOFF_BAD)/reset.log \
 	  || { echo "handoff check missed the reset without its bound"; exit 1; }
 	@sed 's/-max \[expr {2000 + $$clock_late}\] \[get_ports {scan_en scan_in\*}\]/-max [expr {9990 + $$clock_late}] [get_ports {scan_en scan_in*}]/' \
-	  $(HANDOFF)/hce_shift.sdc > $(HANDOFF_BAD)/late_scan_in.sdc
-	@! cmp -s $(HANDOFF)/hce_shift.sdc $(HANDOFF_BAD)/late_scan_in.sdc || { echo "the scan input budget was not found"; exit 1; }
+	  $(HANDOFF)/$(DESIGN)_shift.sdc > $(HANDOFF_BAD)/late_scan_in.sdc
+	@! cmp -s $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF_BAD)/late_scan_in.sdc || { echo "the scan input budget was not found"; exit 1; }
 	@! $(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_shift=$(HANDOFF_BAD)/late_scan_in.sdc \
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/shift > $(HANDOFF_BAD)/shift.log 2>&1
 	@grep -q "MISS: scan_in\[[0-9]*\] has negative setup slack in shift at the slow corner" $(HANDOFF_BAD)/shift.log \
@@ -332,13 +338,13 @@ test-handoff-check: handoff-files
 	@sed 's/-max 500 \[get_ports desc_ready\]/500 [get_ports desc_ready]/' constraints/hce_func.sdc \
 	  > $(HANDOFF_BAD)/unconverted.sdc
 	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/unconverted.sdc --source unconverted.sdc \
-	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/hce.v --out $(HANDOFF_BAD)/unconverted_out.sdc \
+	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/$(DESIGN).v --out $(HANDOFF_BAD)/unconverted_out.sdc \
 	    > $(HANDOFF_BAD)/unconverted.log 2>&1
 	@grep -q "line 47 uses \$$outside in a form this script does not convert" $(HANDOFF_BAD)/unconverted.log \
 	  || { echo "handoff_sdc missed the budget line it cannot convert"; exit 1; }
 	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" constraints/hce_func.sdc > $(HANDOFF_BAD)/no_reset.sdc
 	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/no_reset.sdc --source no_reset.sdc \
-	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/hce.v --out $(HANDOFF_BAD)/no_reset_out.sdc \
+	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/$(DESIGN).v --out $(HANDOFF_BAD)/no_reset_out.sdc \
 	    > $(HANDOFF_BAD)/no_reset.log 2>&1
 	@grep -q "no 'set_max_delay N -ignore_clock_latency -from \[get_ports NAME\]' line for the reset" $(HANDOFF_BAD)/no_reset.log \
 	  || { echo "handoff_sdc missed the reset without its bound"; exit 1; }
@@ -386,7 +392,7 @@ test-handoff-compare: handoff-files
 	    $(ORFS_VIEWS) HCE_HANDOFF=$(HANDOFF_OLD)/views CORNERS=$$corner RUN_LOG_NAME_STEM=7_old_view_$$corner \
 	    > /dev/null || exit 1; \
 	done
-	@for lib in $(HANDOFF_CORNERS:%=hce_shift_%.lib); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_OLD)/views/; done
+	@for lib in $(HANDOFF_CORNERS:%=$(DESIGN)_shift_%.lib); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_OLD)/views/; done
 	@$(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_VIEWS=$(HANDOFF_OLD)/views \
 	  HANDOFF_CHECK_DIR=$(HANDOFF_OLD)/top > $(HANDOFF_OLD)/top.log 2>&1 \
 	  || { tail -5 $(HANDOFF_OLD)/top.log; echo "the views without derates did not read at the top"; exit 1; }
@@ -394,9 +400,9 @@ test-handoff-compare: handoff-files
 	  --view-fast $(HANDOFF_OLD)/top/slack_fast.txt > $(HANDOFF_OLD)/views.log
 	@grep -q "MISS: .* better than the flat block" $(HANDOFF_OLD)/views.log \
 	  || { echo "boundary_compare missed the views without derates"; exit 1; }
-	@sed 's/^set_max_delay \[expr {\([0-9]*\) - $$reset_insertion}\]/set_max_delay \1/' $(HANDOFF)/hce_func.sdc \
+	@sed 's/^set_max_delay \[expr {\([0-9]*\) - $$reset_insertion}\]/set_max_delay \1/' $(HANDOFF)/$(DESIGN)_func.sdc \
 	  > $(HANDOFF_OLD)/reset_bound.sdc
-	@! cmp -s $(HANDOFF)/hce_func.sdc $(HANDOFF_OLD)/reset_bound.sdc || { echo "the reset bound was not found"; exit 1; }
+	@! cmp -s $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_OLD)/reset_bound.sdc || { echo "the reset bound was not found"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-top-read HANDOFF_CHECK_SDC_func=$(HANDOFF_OLD)/reset_bound.sdc \
 	  HANDOFF_CHECK_DIR=$(HANDOFF_OLD)/reset > $(HANDOFF_OLD)/reset_top.log 2>&1 \
 	  || { tail -5 $(HANDOFF_OLD)/reset_top.log; echo "the old reset bound did not read at the top"; exit 1; }
@@ -457,7 +463,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 
-signoff: layout $(FLOW_WORK)/hce_placed.def
+signoff: layout $(FLOW_WORK)/$(DESIGN)_placed.def
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts NETLIST=$(FINAL_NETLIST) VT_DESIGN=$(FLOW_WORK)/final.def \
@@ -467,7 +473,7 @@ signoff: layout $(FLOW_WORK)/hce_placed.def
 # Continuous integration: the bench on the RTL beside the layout through global
 # placement, then equivalence and the early sign-off on the placed design.
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/hce.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Formal proof that the contexts unit reads no tail row before it is written
@@ -476,11 +482,11 @@ include tests/formal/formal.mk
 .PHONY: ci ci-function ci-layout ci-formal
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-function -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-function -j 4
 
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_WORK)/hce_placed.v
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/hce_placed.def --out build/signoff-early -j 4
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_WORK)/$(DESIGN)_placed.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/$(DESIGN)_placed.def --out $(BUILD)/signoff-early -j 4
 
 ci-formal:
 	$(MAKE) --no-print-directory mutant-proof test-mutant-proof

@@ -1,7 +1,9 @@
 # Dresden-HCE layout settings for the ORFS flow
 
-export DESIGN_NAME = hce
-export DESIGN_NICKNAME = hce
+# hce, or its derivative hce_c8 at eight contexts, from the project Makefile
+HCE_DESIGN ?= hce
+export DESIGN_NAME = $(HCE_DESIGN)
+export DESIGN_NICKNAME = $(HCE_DESIGN)
 export PLATFORM = asap7
 
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
@@ -36,9 +38,11 @@ export HCE_DIE_RATIO = 1.4
 export HCE_CORE_MARGIN = 2.0
 export HCE_UTILIZATION = 0.52
 
-# outline fixed at RTL freeze, from 52% and 1.4:1 at the freeze netlist
+# outline fixed at each product's freeze, from 52% and 1.4:1 at its freeze netlist
+ifeq ($(HCE_DESIGN),hce)
 export HCE_DIE_WIDTH = 270.270
 export HCE_DIE_HEIGHT = 193.050
+endif
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = M2

@@ -18,8 +18,9 @@ if { [catch { read_liberty $::env(HCE_LIB) } message] } {
   puts "MISS: the $mode view at the $corner corner does not load: $message"
   exit 1
 }
-if { [llength [get_lib_cells -quiet */hce]] != 1 } {
-  puts "MISS: the $mode view at the $corner corner holds no cell hce"
+set design $::env(HCE_DESIGN)
+if { [llength [get_lib_cells -quiet */$design]] != 1 } {
+  puts "MISS: the $mode view at the $corner corner holds no cell $design"
   exit 1
 }
 
@@ -31,13 +32,13 @@ if { [catch { link_design hce_top } message] } {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set master [[$block findInst u_hce] getMaster]
+set master [[$block findInst u_$design] getMaster]
 set margin 20.0
 set width [expr { [$master getWidth] + 2 * $margin * $dbu }]
 set height [expr { [$master getHeight] + 2 * $margin * $dbu }]
 $block setDieArea [odb::Rect 0 0 [expr { int($width) }] [expr { int($height) }]]
-place_inst -name u_hce -location [list $margin $margin] -status FIXED
-set instance [$block findInst u_hce]
+place_inst -name u_$design -location [list $margin $margin] -status FIXED
+set instance [$block findInst u_$design]
 foreach bterm [$block getBTerms] {
   if { [$instance findITerm [$bterm getName]] eq "NULL" } {
     miss "port [$bterm getName] of the top meets no pin of the abstract"
@@ -55,8 +56,8 @@ foreach iterm [$instance getITerms] {
     miss "pin $name is not joined to a top port"
   }
 }
-puts [format "top: die %.3f x %.3f um, hce at %.1f %.1f, %d top ports" \
-  [expr { $width / $dbu }] [expr { $height / $dbu }] $margin $margin [llength [$block getBTerms]]]
+puts [format "top: die %.3f x %.3f um, %s at %.1f %.1f, %d top ports" \
+  [expr { $width / $dbu }] [expr { $height / $dbu }] $design $margin $margin [llength [$block getBTerms]]]
 
 # The hand-off SDC names the block's ports, which the top brings out under the same names.
 set hce_corner $corner
@@ -75,7 +76,7 @@ set constants [split $::env(HCE_CONSTANT_PORTS)]
 set bounded [split $::env(HCE_BOUNDED_PORTS)]
 set allowed {}
 foreach name $bounded {
-  lappend allowed $name u_hce/$name
+  lappend allowed $name u_$design/$name
 }
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock }
 set heading ""

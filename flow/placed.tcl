@@ -101,6 +101,7 @@ foreach net_name {VDD VSS} {
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 3 -format end
+source [file join [file dirname [info script]] lookup_stages.tcl]
 
 if { [llength $failures] > 0 } {
   foreach failure $failures {
@@ -109,6 +110,6 @@ if { [llength $failures] > 0 } {
   exit 1
 }
 
-write_def $::env(FLOW_WORK)/hce_placed.def
-write_verilog $::env(FLOW_WORK)/hce_placed.v
+write_def $::env(FLOW_WORK)/$::env(DESIGN_NAME)_placed.def
+write_verilog $::env(FLOW_WORK)/$::env(DESIGN_NAME)_placed.v
 puts "placed design written to $::env(FLOW_WORK)"
