@@ -6,7 +6,7 @@ requirements. Each finding below comes with a concrete failing case, and the
 plan was changed before the RTL was written. A second round worked further
 cases through the plan (S1 to S6). Each row names the testbench run or the
 flow check that covers it. Bench runs are the ``+test=`` names of the
-top-level testbench (tb/README.rst lists them).
+top-level testbench, listed in the testbench's notes under Runs.
 
 First round
 -----------
@@ -185,7 +185,7 @@ Hand-off views
 --------------
 
 Found after release 1.0 by reading its Liberty views at a top level against
-the flat block's own sign-off (doc/integration.rst, Timing at the top), and
+the flat block's own sign-off (integration notes, Timing at the top), and
 fixed in release 1.0.1. The layout did not change.
 
 .. list-table::
@@ -231,3 +231,68 @@ fixed in release 1.0.1. The layout did not change.
      - ``make handoff-check`` times every boundary path in shift at SS, TT and
        FF and fails on a missing constraint or a negative slack;
        ``test-handoff-check`` shows a negative shift budget failing. Run 19.
+
+Derivative hce_c8
+-----------------
+
+The plan for the eight-context derivative (design plan, Derivative hce_c8)
+was reviewed by reading it against the requirements and release 1.0's
+figures. The plan was changed for each row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - medium
+     - At 52% the core grows from 266.2 x 188.7 um to about 286 x 203 um,
+       and the ingress pins spread about 9 um further east. With the lookup
+       unit held against the south edge, the farthest station bank stands
+       about 167 um from it instead of about 150 um, while the lookup already
+       takes exactly its limit of 8 cycles.
+     - The lookup unit's hash, request and return registers stand at release
+       1.0's distance from the macro row. The stage from the port register to
+       the hash registers takes the extra distance of about 14 um.
+     - Placed slack of the farthest bank's request and return stages,
+       reported before the derivative's freeze. The lookup measured at the
+       converter for every bank, candidate and pipe on the derivative's final
+       netlist: ``make DESIGN=hce_c8 lookup-latency NETLIST=<final netlist>``.
+   * - D2
+     - medium
+     - Both products would be the module ``hce``, with two LEF macros,
+       Liberty cells and GDS top cells named ``hce`` of different size and
+       pins. A library that holds both mixes them up without an error. A
+       define in rtl/hce.sv would also change the frozen RTL of release 1.0.
+     - The top module ``hce_c8``, in a file of its own, instantiates ``hce``
+       with eight contexts, and the testbench selects it by a define of its
+       own. rtl/hce.sv stays byte for byte the same. Every view carries the
+       name of its own product.
+     - ``make synth`` for release 1.0, with its netlist equal by SHA-256 to
+       that of its release run. ``make DESIGN=hce_c8 handoff-check`` reads
+       views named ``hce_c8``.
+   * - D3
+     - low
+     - Six mirrored pairs of 41.6 um with 1 um gaps take about 255 um, not
+       240 um, which leaves about 30 um east of the row for the read chain's
+       turn, against 52 um in release 1.0. A die of 289 x 206 um is 52.6%
+       utilized, not 52%.
+     - A row of about 255 um and a die of about 290 x 207 um. The read
+       chain's turn is planned in the narrower strip.
+     - ``make DESIGN=hce_c8 check-floorplan`` (ratio, utilization, row
+       inside the core). Routing congestion east of the row after
+       ``make DESIGN=hce_c8 global-route``.
+
+These cases were not worked through in that round:
+
+* Setup of the write broadcast and of the read chain along a row 42.6 um
+  longer.
+* The drain buffers' clock gate branches, which reach up to about 172 um.
+* The egress FIFO depth against the longer credit loop.
+* Static drop and SLVT share at the new outline.
+* Whether contexts close and free fast enough for four open streams of
+  two-beat frames. The testbench's four-stream workload settles this one.

@@ -577,3 +577,54 @@ clock runs at 10 ns,
 every clock gate is open, and each of the 16 chains shifts one bit a cycle
 from ``scan_in[i]`` to ``scan_out[i]``. ASAP7 scan flip-flops have only an
 inverted output, so a chain inverts its data at each flip-flop.
+
+Derivative hce_c8
+-----------------
+
+``hce_c8`` is the engine with eight contexts (``NUM_CONTEXTS`` = 8) behind the
+same ports, in the same order on the south edge. Everything on this page holds
+for it as well, except the figures in this table. Release 1.0, ``hce`` with
+six contexts, does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``hce``
+     - ``hce_c8``
+   * - Contexts and aggregation buffers
+     - 6
+     - 8
+   * - SRAM macros (station banks and buffers)
+     - 14 (8 and 6)
+     - 16 (8 and 8)
+   * - Context that ingress 1 opens first on an idle engine
+     - 5
+     - 7
+   * - Read chain stages between the buffers and egress
+     - 3
+     - 4
+   * - Egress FIFO rows and read credits, each port
+     - 10
+     - 11
+   * - Open streams at the full ingress rate
+     - One on each pipe
+     - Four
+   * - Idle latency of a two-beat frame (see Latency)
+     - 34 cycles
+     - 35 cycles
+   * - Minimum reset length (see Reset)
+     - 265 cycles
+     - 265 cycles
+
+Contexts are numbered 0 to 7, and the context field of the descriptor (bits
+41:38) carries all eight. The read chain has one stage for each pair of
+buffers, so the fourth pair adds a stage and every A-MSDU reaches egress one
+cycle later than in ``hce``. The lookup's share of the latency is still 7
+cycles, the same for every bank and both candidates. Each egress port counts
+one more credit for the longer read loop and still sends one beat a cycle.
+With eight contexts the rate of the Throughput section holds for four open
+streams, while closed A-MSDUs leave about as fast as they close, and the
+egress condition applies as before. Reset takes as long as in ``hce``,
+because neither the synchronizer nor the table clear depends on the number of
+contexts.

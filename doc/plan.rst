@@ -5,10 +5,10 @@ Dresden-HCE converts Ethernet frames into A-MSDU subframes and aggregates them
 per station and TID for the four radio MACs of a Wi-Fi 7 access point. It is
 one flat block in ASAP7 with one 1.0 GHz clock, two 128-bit ingress pipes, an
 eight-bank station table, ``NUM_CONTEXTS`` aggregation buffers and two 128-bit
-egress ports. What the ports do is specified in the interface specification
-(doc/interface.rst). This page describes how the block is built: its units,
-the interfaces between them, the lookup pipeline, clocking and reset, the
-floorplan and the main sizes and margins.
+egress ports. What the ports do is specified in the interface specification.
+This page describes how the block is built: its units, the interfaces between
+them, the lookup pipeline, clocking and reset, the floorplan and the main sizes
+and margins.
 
 Units
 -----
@@ -91,8 +91,10 @@ Station lookup pipeline
 
 The lookup latency is counted from the edge that completes the header beat's
 handshake at the ingress port (edge ``t``, when it enters the port register)
-to the edge that loads station and key index at the converter side. It is 7
-cycles for every bank, with or without contention. The bound is 8.
+to the edge that loads station and key index at the converter side. The
+result is in the pipe's FIFO at t+7 for every bank, with or without contention,
+and the converter loads it at t+8. The latency is therefore 8 cycles, which is
+exactly the bound.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +122,8 @@ Runts are dropped before the lookup, so a pipe sends at most one lookup every
 two cycles, and because a frame's two candidates lie in different banks, a bank
 sees at most two requests in any two cycles. Each request is served by the
 macro in the first or second cycle after it reaches the bank wrapper, and its
-data is delayed accordingly, so the slot absorbs every conflict and the latency
-stays 7. Pipe 0 goes first when both pipes meet on one bank. A table write
+data is delayed accordingly, so the slot absorbs every conflict and the result
+is always registered at t+7. Pipe 0 goes first when both pipes meet on one bank. A table write
 takes a macro cycle that no request needs, so it never delays a lookup.
 
 Clock and reset
@@ -216,4 +218,131 @@ free of other logic.
 
 The farthest station bank stands about 150 um from the lookup unit. The
 request and return crossbars each take one full cycle for that distance, and
-the lookup keeps one cycle of its bound of 8 in reserve.
+the lookup has no cycle of its bound of 8 in reserve.
+
+Derivative hce_c8
+-----------------
+
+``hce_c8`` is a second product built from the same RTL. Its top module, in a
+file of its own, instantiates ``hce`` with ``NUM_CONTEXTS`` = 8 and has the
+same ports. It therefore has 16 SRAM macros (eight station banks and eight
+buffers) and keeps the full ingress rate with four open streams, where six
+contexts keep it for one stream on each pipe. Release 1.0 stays as it is and
+stays buildable, because rtl/hce.sv and the other RTL files of ``hce`` are not
+touched. The derivative is built from the same Makefile with
+``make DESIGN=hce_c8 <target>`` into build/hce_c8/, with its own sign-off
+configuration (signoff/hce_c8.toml) and design description
+(designs/hce_c8.json). Its testbench is compiled with the define ``HCE_C8``,
+which puts ``hce_c8`` and eight contexts into the bench. Every hand-off view
+carries the derivative's name: the LEF macro, the Liberty cell, the GDS top
+cell and the netlist module are all ``hce_c8``, so a library that holds both
+products cannot confuse them.
+
+Every target of the requirements holds as for release 1.0: 1.0 GHz with the
+same corners and uncertainty, both modes (``func`` and ``shift``) with 16 scan
+chains, the port budgets, the layers, a 1.4 to 1 outline at 52% utilization
+from the derivative's own netlist, every stream on the south edge in the fabric
+bridge's order, a static drop within 2.5% with 8 x 3 + 8 x 5 = 64 mW in the
+macros, at most 25% SLVT cells, the lookup within 8 cycles for every bank, and
+no excess ingress stall with four open streams. The outline is fixed at the
+derivative's own freeze, and its die area goal enters the derivative's locked
+limits at that point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``hce`` (release 1.0)
+     - ``hce_c8``
+   * - Contexts, buffers
+     - 6
+     - 8
+   * - SRAM macros
+     - 14
+     - 16
+   * - Read chain stages, one per buffer pair
+     - 3
+     - 4
+   * - Read, issue register to egress FIFO
+     - 8 cycles
+     - 9 cycles
+   * - Egress FIFO rows and credits, each port
+     - 10
+     - 11
+   * - Context free, after the issue register of its last read
+     - 5 cycles
+     - 6 cycles
+   * - Idle latency of a two-beat frame to egress
+     - 34 cycles
+     - 35 cycles
+   * - Minimum reset length
+     - 265 cycles
+     - 265 cycles
+   * - Synthesized cells
+     - 60,714 (release run)
+     - about 65,558 (trial synthesis)
+   * - Standard cell area
+     - 12,125 um2 (freeze netlist)
+     - about 13,400 um2
+   * - Macro area
+     - 14,045 um2
+     - 16,854 um2
+   * - Die
+     - 270.270 x 193.050 um
+     - about 290 x 207 um
+   * - Core
+     - 266.166 x 188.730 um
+     - about 286 x 203 um
+   * - Macro row
+     - Five mirrored pairs
+     - Six mirrored pairs, about 255 um
+   * - Core width east of the row
+     - about 52 um
+     - about 30 um
+   * - Pitch of the 658 stream pins
+     - about 0.41 um
+     - about 0.44 um
+
+The core is derived as in Sizes and margins, from about 13,400 um2 of cells
+and 16,854 um2 of macros at 52%, which gives about 58,250 um2. A die of 289 x
+206 um would leave the core 52.6% full, so the die is about 290 x 207 um. The
+twelve macro columns stand in six mirrored pairs of 41.6 um with 1 um between
+pairs, which takes about 255 um of core width rather than the 248.6 um of
+columns and channels alone.
+
+Read chain and egress. A read command passes one register for each buffer
+pair on its way east, and the read data of pair p joins the chain there and
+passes the remaining stages. Every buffer's row thus reaches the port's FIFO
+PAIRS + 5 cycles after the port's issue register, with PAIRS =
+(``NUM_CONTEXTS`` + 1) / 2. A pop returns its credit at once, the next read
+leaves one cycle later, and its row can be popped PAIRS + 6 cycles after that.
+A port that sends a beat every cycle therefore needs PAIRS + 7 credits, and
+its FIFO has as many rows. The flush scheduler frees a context PAIRS + 2
+cycles after the issue register of its last read, once that read has passed
+the macro of the farthest pair. With the fourth pair each of these grows by
+one cycle, and the first egress beat of an A-MSDU leaves one cycle later.
+Nothing in the reset path depends on ``NUM_CONTEXTS``. The synchronizer and
+the 256-cycle table clear are those of release 1.0, and every context, queue
+and credit counter takes its reset value in one cycle, so the reset length
+stays 265 cycles.
+
+Floorplan. The order of release 1.0 is kept. The station banks stand at the
+west end of the north row and the eight buffers east of them. The parsers,
+the lookup and the converters sit over the ingress pins, and egress and the
+descriptor over theirs. The read chain runs east under the row and turns down
+the east side to the egress units, in a strip about 30 um wide where release
+1.0 had about 52 um. The pins keep their order and spread over the wider south
+edge. The ingress pins still take its western 45%, which now ends about 9 um
+further east. The grid's straps over the macros and each SRAM's clock buffer
+are placed from the macro positions by query, so they follow the new row
+without a list of their own.
+
+Lookup. Release 1.0's lookup takes exactly its bound of 8 cycles, so the
+derivative may add no stage to it. The core is about 14 um taller and the
+ingress pins reach further east. With the lookup unit held against the south
+edge, the farthest station bank would stand about 167 um from it, against
+about 150 um in release 1.0. The lookup unit's hash, request and return
+registers are therefore placed at the same distance from the macro row as in
+release 1.0, and the stage from the port register to the hash registers (t to
+t+1) takes the extra distance. The placed slack of the farthest bank's request
+and return stages is reported before the derivative's freeze.
