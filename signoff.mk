@@ -5,17 +5,26 @@ SHELL := /bin/bash
 SIM_MK ?= tools/sim.mk
 include $(SIM_MK)
 
-SIGNOFF_WORK ?= build/scripts
+# Product names. The netlist of hce_c8 holds hce's units below u_hce, and
+# paths in the layout's folder are printed relative to the work tree.
+SIGNOFF_FLOW = $(patsubst $(CURDIR)/%,%,$(FLOW_WORK))
+SIGNOFF_TOP = $(DESIGN)
+SIGNOFF_HIERARCHY = $(if $(filter hce,$(DESIGN)),,u_hce.)
+SIGNOFF_DEFINES = $(if $(filter hce_c8,$(DESIGN)),+define+HCE_C8)
+
+SIGNOFF_WORK ?= $(BUILD)/scripts
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # NETLIST from the command line or the environment, else the placed netlist.
 # The synthesized netlist, which is NETLIST's default for equivalence, has no
 # chains yet.
-PLACED_NETLIST ?= build/flow/hce_placed.v
+PLACED_NETLIST ?= $(SIGNOFF_FLOW)/$(DESIGN)_placed.v
 CHECK_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(PLACED_NETLIST))
 CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
 
-RTL_FILES = rtl/hce_pkg.sv $(filter-out rtl/hce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The RTL leaves out the other products' top modules.
+PRODUCT_TOPS ?= rtl/hce_c8.sv
+RTL_FILES = rtl/hce_pkg.sv $(filter-out rtl/hce_pkg.sv $(filter-out rtl/$(DESIGN).sv,$(PRODUCT_TOPS)),$(sort $(wildcard rtl/*.sv)))
 MODEL_FILES = $(sort $(wildcard models/*.sv))
 
 # Gate-level models
@@ -40,9 +49,10 @@ SCAN_CHAINS ?= 16
 
 # netlist $(1), work folder $(2)
 scan_shift_run = mkdir -p $(2); \
-  python3 scripts/scan_chains.py --netlist $(1) --chains $(SCAN_CHAINS) --plusargs $(2)/chains.args > $(2)/chains.log; \
+  python3 scripts/scan_chains.py --netlist $(1) --top $(SIGNOFF_TOP) --chains $(SCAN_CHAINS) --plusargs $(2)/chains.args \
+    > $(2)/chains.log; \
   trace=$$?; cat $(2)/chains.log; \
-  printf '%s\n' $(GATE_MODELS) $(1) tests/scan/hce_scan_shift_tb.sv > $(2)/files.f; \
+  printf '%s\n' $(SIGNOFF_DEFINES) $(GATE_MODELS) $(1) tests/scan/hce_scan_shift_tb.sv > $(2)/files.f; \
   $(SIM_RUN) gate hce_scan_shift_tb $(2)/files.f $(2)/shift.log $$(cat $(2)/chains.args); \
   grep -E '^(MISS|chain|SCAN SHIFT)' $(2)/shift.log || tail -20 $(2)/shift.log; \
   grep -q '^SCAN SHIFT PASS' $(2)/shift.log && test $$trace -eq 0
@@ -56,10 +66,10 @@ scan-shift: $(CELL_MODELS)
 BROKEN_CHAIN_DIR = $(SIGNOFF_WORK)/scan/broken_chain
 test-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(BROKEN_CHAIN_DIR)
-	@sed 's/\.SI(scan_in\[5\])/.SI(scan_in[6])/' $(PLACED_NETLIST) > $(BROKEN_CHAIN_DIR)/hce_broken_chain.v
-	@test $$(grep -c 'SI(scan_in\[6\])' $(BROKEN_CHAIN_DIR)/hce_broken_chain.v) -eq 2 \
+	@sed 's/\.SI(scan_in\[5\])/.SI(scan_in[6])/' $(PLACED_NETLIST) > $(BROKEN_CHAIN_DIR)/$(DESIGN)_broken_chain.v
+	@test $$(grep -c 'SI(scan_in\[6\])' $(BROKEN_CHAIN_DIR)/$(DESIGN)_broken_chain.v) -eq 2 \
 	  || { echo "test-scan-shift: no SI pin on scan_in[5] to reconnect"; exit 1; }
-	@! ( $(call scan_shift_run,$(BROKEN_CHAIN_DIR)/hce_broken_chain.v,$(BROKEN_CHAIN_DIR)) ) > $(BROKEN_CHAIN_DIR)/check.log 2>&1 \
+	@! ( $(call scan_shift_run,$(BROKEN_CHAIN_DIR)/$(DESIGN)_broken_chain.v,$(BROKEN_CHAIN_DIR)) ) > $(BROKEN_CHAIN_DIR)/check.log 2>&1 \
 	  || { echo "test-scan-shift: the broken chain passed"; exit 1; }
 	@for miss in "MISS: chain 5 starts at scan_in\[6\]" "MISS: chain 5 cycle" "SCAN SHIFT FAIL: 1 of 16"; do \
 	  grep -q "$$miss" $(BROKEN_CHAIN_DIR)/check.log || { echo "test-scan-shift: no '$$miss'"; exit 1; }; \
@@ -70,7 +80,7 @@ test-scan-shift: $(CELL_MODELS)
 # Outputs after reset
 # design files $(1) as a list, work folder $(2), rtl or gate $(3)
 reset_x_run = mkdir -p $(2); \
-  printf '%s\n' $(1) tests/signoff/hce_reset_x_tb.sv > $(2)/files.f; \
+  printf '%s\n' $(SIGNOFF_DEFINES) $(1) tests/signoff/hce_reset_x_tb.sv > $(2)/files.f; \
   $(SIM_RUN) $(3) hce_reset_x_tb $(2)/files.f $(2)/reset_x.log; \
   grep -E '^(MISS|reset|scan_out|RESET X)' $(2)/reset_x.log || tail -20 $(2)/reset_x.log; \
   grep -q '^RESET X PASS' $(2)/reset_x.log
@@ -99,7 +109,7 @@ test-reset-x:
 	@echo "test-reset-x: the variant without the reset was rejected"
 
 # Threshold flavours
-VT_DESIGN ?= build/flow/hce_placed.def
+VT_DESIGN ?= $(SIGNOFF_FLOW)/$(DESIGN)_placed.def
 VT_MAX_SLVT_PCT ?= 25
 
 slvt-share:
@@ -124,7 +134,7 @@ PROBE_FILES = $(BENCH_FILES) tests/signoff/hce_lookup_probe.sv
 
 # The bench's figure, derived from the latency to egress: netlist $(1), work folder $(2)
 lookup_run = mkdir -p $(2); \
-  printf '%s\n' $(GATE_MODELS) $(1) $(BENCH_FILES) > $(2)/files.f; \
+  printf '%s\n' $(SIGNOFF_DEFINES) $(GATE_MODELS) $(1) $(BENCH_FILES) > $(2)/files.f; \
   $(SIM_RUN) gate hce_tb $(2)/files.f $(2)/lookup.log $(LOOKUP_PLUSARGS); \
   python3 scripts/bench_figure.py $(2)/lookup.log --figure lookup_cycles --max $(LOOKUP_MAX_CYCLES) --show "lookup ingress"
 
@@ -132,8 +142,9 @@ lookup_run = mkdir -p $(2); \
 # converter: design files $(1) as a list, --rtl or --netlist FILE for the taps $(2), work folder $(3),
 # rtl or gate $(4)
 probe_run = rm -rf $(3) && mkdir -p $(3) || exit 1; \
-  python3 scripts/lookup_probe_top.py $(2) --output $(3)/hce_lookup_probe_top.sv || exit 1; \
-  printf '%s\n' $(1) $(PROBE_FILES) $(3)/hce_lookup_probe_top.sv > $(3)/files.f; \
+  python3 scripts/lookup_probe_top.py $(2) --hierarchy '$(SIGNOFF_HIERARCHY)' \
+    --output $(3)/hce_lookup_probe_top.sv || exit 1; \
+  printf '%s\n' $(SIGNOFF_DEFINES) $(1) $(PROBE_FILES) $(3)/hce_lookup_probe_top.sv > $(3)/files.f; \
   $(SIM_RUN) $(4) hce_lookup_probe_top $(3)/files.f $(3)/probe.log $(LOOKUP_PLUSARGS); \
   python3 scripts/lookup_probe.py $(3)/probe.log --max $(LOOKUP_MAX_CYCLES)
 
@@ -148,13 +159,15 @@ lookup-latency: $(CELL_MODELS)
 	echo "bench figure on $(CHECK_NETLIST)"; \
 	( $(call lookup_run,$(CHECK_NETLIST),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME)) ) || failed=1; \
 	echo "lookup probe on $(CHECK_NETLIST)"; \
-	( $(call probe_run,$(GATE_MODELS) $(CHECK_NETLIST),--netlist $(CHECK_NETLIST),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME)_probe,gate) ) || failed=1; \
+	( $(call probe_run,$(GATE_MODELS) $(CHECK_NETLIST),--netlist $(CHECK_NETLIST) --top $(SIGNOFF_TOP),$(SIGNOFF_WORK)/lookup/$(CHECK_NAME)_probe,gate) ) \
+	  || failed=1; \
 	test $$failed -eq 0
 
 # Bank 3's macro never reads, so its lookups fail and the run gives no
 # figure, and the probe finds an unknown station at the converter. A small log
 # with a figure over the bound must fail too.
 BROKEN_LOOKUP_DIR = $(SIGNOFF_WORK)/lookup/broken_bank
+BROKEN_BANK_NETLIST = $(BROKEN_LOOKUP_DIR)/$(DESIGN)_broken_bank.v
 BROKEN_PROBE_MISS = MISS: pipe 0 candidate A bank 3 registered station x key x at the converter
 
 # Every lookup that reads bank 3 returns a cycle late, with the right entry. The
@@ -163,6 +176,7 @@ BROKEN_PROBE_MISS = MISS: pipe 0 candidate A bank 3 registered station x key x a
 # late too. The short log lost one frame before the converter and registered a
 # wrong station for another, and an empty log has no result at all.
 LATE_BANK_DIR = $(SIGNOFF_WORK)/lookup/late_bank
+LATE_BANK_NETLIST = $(LATE_BANK_DIR)/$(DESIGN)_late_bank.v
 LATE_BANK_MISSES = $(foreach pipe,0 1,$(foreach candidate,A B,"MISS: pipe $(pipe) candidate $(candidate) bank 3 took 9 cycles, above $(LOOKUP_MAX_CYCLES)"))
 SHORT_PROBE_MISSES = "MISS: no figure for pipe 1 candidate B bank 5" \
   "MISS: pipe 1 frame to d8c7e9b19dd4 from cycle 3103 never reached the converter" \
@@ -172,15 +186,15 @@ EMPTY_PROBE_MISSES = "MISS: no figure for pipe 0 candidate A bank 0" "MISS: the 
 
 test-lookup-latency: $(CELL_MODELS)
 	@mkdir -p $(BROKEN_LOOKUP_DIR)
-	@python3 scripts/reconnect_pin.py $(CHECK_NETLIST) $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v \
-	  --instance '\u_front.u_lookup.g_bank[3].u_bank.u_sram.u_macro' --pin ce_in --net "1'b0"
-	@! ( $(call lookup_run,$(BROKEN_LOOKUP_DIR)/hce_broken_bank.v,$(BROKEN_LOOKUP_DIR)) ) > $(BROKEN_LOOKUP_DIR)/check.log 2>&1 \
+	@python3 scripts/reconnect_pin.py $(CHECK_NETLIST) $(BROKEN_BANK_NETLIST) \
+	  --instance '\$(SIGNOFF_HIERARCHY)u_front.u_lookup.g_bank[3].u_bank.u_sram.u_macro' --pin ce_in --net "1'b0"
+	@! ( $(call lookup_run,$(BROKEN_BANK_NETLIST),$(BROKEN_LOOKUP_DIR)) ) > $(BROKEN_LOOKUP_DIR)/check.log 2>&1 \
 	  || { echo "test-lookup-latency: the broken lookup passed"; exit 1; }
 	@for miss in "MISS: the run printed no FIGURE" "MISS: the run did not end in BENCH PASS"; do \
 	  grep -q "$$miss" $(BROKEN_LOOKUP_DIR)/check.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \
 	done
 	@grep MISS $(BROKEN_LOOKUP_DIR)/check.log
-	@! ( $(call probe_run,$(GATE_MODELS) $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v,--netlist $(BROKEN_LOOKUP_DIR)/hce_broken_bank.v,$(BROKEN_LOOKUP_DIR)/probe,gate) ) \
+	@! ( $(call probe_run,$(GATE_MODELS) $(BROKEN_BANK_NETLIST),--netlist $(BROKEN_BANK_NETLIST) --top $(SIGNOFF_TOP),$(BROKEN_LOOKUP_DIR)/probe,gate) ) \
 	  > $(BROKEN_LOOKUP_DIR)/probe_check.log 2>&1 || { echo "test-lookup-latency: the probe passed the broken lookup"; exit 1; }
 	@grep -qF "$(BROKEN_PROBE_MISS)" $(BROKEN_LOOKUP_DIR)/probe_check.log \
 	  || { echo "test-lookup-latency: no '$(BROKEN_PROBE_MISS)'"; exit 1; }
@@ -190,8 +204,9 @@ test-lookup-latency: $(CELL_MODELS)
 	@grep MISS $(BROKEN_LOOKUP_DIR)/slow.log
 	@echo "test-lookup-latency: the broken lookup and the slow figure were rejected"
 	@mkdir -p $(LATE_BANK_DIR)
-	@python3 scripts/late_bank.py $(CHECK_NETLIST) $(LATE_BANK_DIR)/hce_late_bank.v --bank 3 --cycles 1
-	@! ( $(call probe_run,$(GATE_MODELS) $(LATE_BANK_DIR)/hce_late_bank.v,--netlist $(LATE_BANK_DIR)/hce_late_bank.v,$(LATE_BANK_DIR)/probe,gate) ) \
+	@python3 scripts/late_bank.py $(CHECK_NETLIST) $(LATE_BANK_NETLIST) --bank 3 --cycles 1 --top $(SIGNOFF_TOP) \
+	  --hierarchy '$(SIGNOFF_HIERARCHY)'
+	@! ( $(call probe_run,$(GATE_MODELS) $(LATE_BANK_NETLIST),--netlist $(LATE_BANK_NETLIST) --top $(SIGNOFF_TOP),$(LATE_BANK_DIR)/probe,gate) ) \
 	  > $(LATE_BANK_DIR)/check.log 2>&1 || { echo "test-lookup-latency: the late bank passed"; exit 1; }
 	@for miss in $(LATE_BANK_MISSES); do \
 	  grep -qF "$$miss" $(LATE_BANK_DIR)/check.log || { echo "test-lookup-latency: no '$$miss'"; exit 1; }; \

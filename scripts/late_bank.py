@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-LOOKUP = "u_front.u_lookup.g_pipe[{pipe}]"
+LOOKUP = "{hierarchy}u_front.u_lookup.g_pipe[{pipe}]"
 CELL = "_ASAP7_75t_R"
 
 
@@ -43,8 +43,8 @@ class Cells:
         return output
 
 
-def late_pipe(text, pipe, bank, cycles, cells):
-    lookup = LOOKUP.format(pipe=pipe)
+def late_pipe(text, hierarchy, pipe, bank, cycles, cells):
+    lookup = LOOKUP.format(hierarchy=hierarchy, pipe=pipe)
     stages = sorted({int(stage) for stage in re.findall(re.escape(lookup) + r"\.g_delay\[(\d+)\]", text)})
     if not stages:
         raise LookupError(f"no delay stages in {lookup}")
@@ -100,6 +100,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--bank", type=int, required=True)
     parser.add_argument("--cycles", type=int, default=1)
+    parser.add_argument("--hierarchy", default="", help="instances between the top and hce's own units, such as u_hce.")
+    parser.add_argument("--top", help="module that the netlist must hold")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -108,13 +110,17 @@ def main():
     if len(re.findall(r"^endmodule", text, re.MULTILINE)) != 1:
         print(f"{args.netlist} is not one flat module")
         return 1
+    module = re.search(r"^module\s+(\w+)", text, re.MULTILINE)
+    if args.top and (not module or module.group(1) != args.top):
+        print(f"{args.netlist} holds no module {args.top}")
+        return 1
 
     wires = []
     lines = []
     try:
         for pipe in range(2):
             cells = Cells(f"late_bank{args.bank}_pipe{pipe}")
-            text = late_pipe(text, pipe, args.bank, args.cycles, cells)
+            text = late_pipe(text, args.hierarchy, pipe, args.bank, args.cycles, cells)
             wires += cells.wires
             lines += cells.lines
     except LookupError as error:

@@ -10,8 +10,8 @@ KEY_BITS = 4
 CONVERTER = "u_aggregate.g_pipe[{pipe}].u_converter"
 
 
-def rtl_taps(pipe):
-    converter = "bench.dut." + CONVERTER.format(pipe=pipe)
+def rtl_taps(hierarchy, pipe):
+    converter = "bench.dut." + hierarchy + CONVERTER.format(pipe=pipe)
     return {
         "load": f"{converter}.u_gate_request.u_icg.ENA",
         "station": f"{converter}.hr_station",
@@ -39,8 +39,8 @@ def register_bits(text, converter, name, width, misses):
     return "{" + ", ".join(bits) + "}"
 
 
-def netlist_taps(text, pipe, misses):
-    converter = CONVERTER.format(pipe=pipe)
+def netlist_taps(text, hierarchy, pipe, misses):
+    converter = hierarchy + CONVERTER.format(pipe=pipe)
     gate = f"{converter}.u_gate_request.u_icg"
     found = re.findall(r"^\s*(\w+)\s+\\" + re.escape(gate) + r"\s*\(([^;]*);", text, re.MULTILINE)
     if len(found) != 1 or not re.search(r"\.ENA\s*\(", found[0][1]):
@@ -57,17 +57,22 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", action="store_true")
     source.add_argument("--netlist")
+    parser.add_argument("--hierarchy", default="", help="instances between the top and hce's own units, such as u_hce.")
+    parser.add_argument("--top", help="module that the netlist must hold")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     misses = []
     if args.rtl:
-        taps = [rtl_taps(pipe) for pipe in range(2)]
+        taps = [rtl_taps(args.hierarchy, pipe) for pipe in range(2)]
         origin = "the RTL"
     else:
         with open(args.netlist) as handle:
             text = handle.read()
-        taps = [netlist_taps(text, pipe, misses) for pipe in range(2)]
+        modules = re.findall(r"^\s*module\s+(\w+)", text, re.MULTILINE)
+        if args.top and args.top not in modules:
+            misses.append(f"no module {args.top}, only {', '.join(modules) or 'none'}")
+        taps = [netlist_taps(text, args.hierarchy, pipe, misses) for pipe in range(2)]
         origin = args.netlist
     for miss in misses:
         print(f"MISS: {miss} in {origin}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a flat hce netlist, traced from each scan_out back to its scan_in."""
+"""Scan chains of a flat hce or hce_c8 netlist, traced from each scan_out back to its scan_in."""
 
 import argparse
 import re
@@ -16,13 +16,16 @@ ASSIGN = re.compile(r"^assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)$")
 
 
 def read_netlist(path):
-    """Cells as name -> (master, {pin: net}), and net aliases from assign statements."""
+    """Cells as name -> (master, {pin: net}), net aliases from assign statements, and module names."""
     with open(path) as handle:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
     cells = {}
     aliases = {}
+    modules = []
     for statement in text.split(";"):
         statement = statement.strip()
+        if match := re.match(r"module\s+(\w+)", statement):
+            modules.append(match.group(1))
         if not statement or statement.split()[0] in ("module", "input", "output", "wire", "inout"):
             continue
         match = ASSIGN.match(statement)
@@ -34,7 +37,7 @@ def read_netlist(path):
             master, name, body = match.groups()
             pins = {pin: (net or "").strip() for pin, net in PIN.findall(body)}
             cells[name.strip()] = (master, pins)
-    return cells, aliases
+    return cells, aliases, modules
 
 
 def resolve(net, aliases):
@@ -95,14 +98,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--top", help="module that the netlist must hold")
     parser.add_argument("--plusargs", help="write each chain's length and inversions here for the shift run")
     args = parser.parse_args()
 
-    cells, aliases = read_netlist(args.netlist)
+    cells, aliases, modules = read_netlist(args.netlist)
     scan_cells = {name for name, (master, _) in cells.items() if SCAN_CELL.match(master)}
     results = trace(cells, aliases, args.chains)
 
     misses = []
+    if args.top and args.top not in modules:
+        misses.append(f"no module {args.top}, only {', '.join(modules) or 'none'}")
     owner = {}
     print(f"{'chain':>5} {'cells':>6} {'inversions':>10}  first cell")
     for result in results:

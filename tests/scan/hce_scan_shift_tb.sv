@@ -1,4 +1,4 @@
-// Scan shift through the 16 stitched chains of an hce netlist
+// Scan shift through the 16 stitched chains of a flat hce or hce_c8 netlist
 `timescale 1ns / 1ps
 
 module hce_scan_shift_tb;
@@ -16,7 +16,11 @@ module hce_scan_shift_tb;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
 
+`ifdef HCE_C8
+  hce_c8 dut (
+`else
   hce dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .ig0_tdata  ('0),

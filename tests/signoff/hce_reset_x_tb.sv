@@ -1,4 +1,4 @@
-// Control outputs of hce are known once the shortest reset has acted
+// Control outputs of hce and hce_c8 are known once the shortest reset has acted
 `timescale 1ns / 1ps
 
 module hce_reset_x_tb;
@@ -24,7 +24,11 @@ module hce_reset_x_tb;
   wire          desc_valid;
   wire  [15:0]  scan_out;
 
+`ifdef HCE_C8
+  hce_c8 dut (
+`else
   hce dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .ig0_tdata  ('0),
