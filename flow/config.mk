@@ -43,6 +43,10 @@ ifeq ($(HCE_DESIGN),hce)
 export HCE_DIE_WIDTH = 270.270
 export HCE_DIE_HEIGHT = 193.050
 endif
+ifeq ($(HCE_DESIGN),hce_c8)
+export HCE_DIE_WIDTH = 289.548
+export HCE_DIE_HEIGHT = 206.820
+endif
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = M2
