@@ -7,6 +7,12 @@ synth = "build/hce_c8/synth/hce_c8.v"
 def = "build/hce_c8/flow/final.def"
 gds = "build/hce_c8/flow/final.gds"
 
+# The workload's phase of unspaced two-beat streams stalls ingress at eight contexts (a listed
+# miss), and a failing run gives no activity. Power and drop take the same run with that phase
+# spaced like the rest.
+[power]
+workload = "test=workload,seed=1 +short_spaced"
+
 # Outline fixed at the freeze: 289.548 x 206.820 um, from 1.4:1 and 52% starting utilization
 [[goal]]
 figure = "die_area_um2"

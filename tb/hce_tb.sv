@@ -6,12 +6,21 @@ module hce_tb;
 
   import hce_model_pkg::*;
 
-  // contexts of hce with its default parameter
+  // contexts of the design under test
+`ifdef HCE_C8
+  localparam int NUM_CONTEXTS = 8;
+`else
   localparam int NUM_CONTEXTS = 6;
+`endif
+
+  // The read chain has one stage per buffer pair, so each pair beyond the three of six contexts
+  // adds a cycle to every egress latency.
+  localparam int READ_PAIRS = (NUM_CONTEXTS + 1) / 2;
 
   // Edges from the header beat's handshake to the first egress beat of a two-beat frame on an
-  // idle engine with one subframe per A-MSDU, of which the lookup takes 7
-  localparam int LOOKUP_REFERENCE_CYCLES = 34;
+  // idle engine with one subframe per A-MSDU, of which the lookup takes 7. The specification
+  // gives 34 with six contexts and 35 with eight.
+  localparam int LOOKUP_REFERENCE_CYCLES = 34 + READ_PAIRS - 3;
   localparam int LOOKUP_CYCLES = 7;
   localparam int LOOKUP_FRAME_BYTES = 30;
 
@@ -32,7 +41,11 @@ module hce_tb;
   localparam int BACK_TO_BACK_GAP = 1;
 
   // cycles from an A-MSDU's close to its first egress beat, with margin
-  localparam int WORKLOAD_SLACK = 16;
+  localparam int WORKLOAD_SLACK = 16 + READ_PAIRS - 3;
+
+  // Streams that each pipe keeps open at once in the workload. Full rate holds for one on each
+  // pipe with six contexts, and four open streams need eight.
+  localparam int OPEN_PER_PIPE = (NUM_CONTEXTS >= 8) ? 2 : 1;
 
   // cycles by which the order at the converters may differ from the port order
   localparam int ORDER_SLACK = 8;
@@ -68,7 +81,11 @@ module hce_tb;
   logic [15:0]  scan_in;
   wire  [15:0]  scan_out;
 
+`ifdef HCE_C8
+  hce_c8 dut (
+`else
   hce dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .ig0_tdata  (ig_tdata[0]),
@@ -1174,6 +1191,11 @@ module hce_tb;
     return int'(excess);
   endfunction
 
+  // stalls so far, without ending the count
+  function automatic void show_stalls(string name); /*verilator no_inline_task*/
+    for (int p = 0; p < 2; p++) $display("%s: ingress %0d, %0d frames, %0d stalled cycles", name, p, stall_frames[p], stall_cycles[p]);
+  endfunction
+
   // trace of a stream from a given point, compared with the plan
   task automatic check_composition(string name, station_c s, int tid, int first, outcome_c plan[$], int max_subframes); /*verilator no_inline_task*/
     int counts[$];
@@ -1221,10 +1243,18 @@ module hce_tb;
     return rng.range(1000, 1518);
   endfunction
 
+  // the same sizes with a share of two-beat frames
+  function automatic int stream_length(int short_percent); /*verilator no_inline_task*/
+    if (short_percent == 0) return workload_length();
+    if (short_percent < 100 && !rng.chance(short_percent)) return workload_length();
+    return rng.range(18, 32);
+  endfunction
+
   // Frames of one stream by the close rules: every A-MSDU meets the egress condition and closes
   // on its count or length, so that none waits for the timeout.
   function automatic void workload_stream(station_c s, int tid, int frames, ref frame_c list[$], ref int groups[$],
-                                          ref int ingress_cycles[$], ref int egress_beats[$]); /*verilator no_inline_task*/
+                                          ref int ingress_cycles[$], ref int egress_beats[$],
+                                          input int short_percent = 0); /*verilator no_inline_task*/
     int count;
     int bytes;
     int cycles;
@@ -1242,7 +1272,7 @@ module hce_tb;
       int beats;
       bit closes;
       for (int tries = 0; tries < 200; tries++) begin
-        f = frame_for(s, tid, workload_length());
+        f = frame_for(s, tid, stream_length(short_percent));
         o = model.evaluate_at(f.data, 0, cycle);
         beats = (f.data.size() + 15) / 16;
         joined = (count == 0) ? o.subframe.size() : bytes + pad_of(bytes) + o.subframe.size();
@@ -1265,6 +1295,62 @@ module hce_tb;
     end
   endfunction
 
+  // Gaps of the interleaved workload are added up here. Verilator returned a local sum of the
+  // function as zero after its loop, so the total is kept outside it.
+  int workload_spacing = 0;
+
+  // One pipe's two streams alternated frame by frame. When spaced, the frame that closes an
+  // A-MSDU waits until the pipe's previous A-MSDU has nearly left, as in the workload below.
+  function automatic void interleave(int p, ref frame_c frames0[$], ref frame_c frames1[$], ref int groups0[$],
+                                    ref int groups1[$], ref int beats0[$], ref int beats1[$],
+                                    input bit spaced); /*verilator no_inline_task*/
+    int left [2];
+    int beats [2];
+    int since;
+    int previous;
+    frame_c f;
+    int turn;
+    int cycles;
+    left = '{0, 0};
+    beats = '{0, 0};
+    since = 0;
+    previous = 0;
+    turn = 1;
+    while (frames0.size() > 0 || frames1.size() > 0) begin
+      turn = 1 - turn;
+      f = null;
+      if (turn == 0 && frames0.size() > 0) begin
+        if (left[0] == 0) begin
+          left[0] = groups0.pop_front();
+          beats[0] = beats0.pop_front();
+        end
+        f = frames0.pop_front();
+      end
+      if (turn == 1 && frames1.size() > 0) begin
+        if (left[1] == 0) begin
+          left[1] = groups1.pop_front();
+          beats[1] = beats1.pop_front();
+        end
+        f = frames1.pop_front();
+      end
+      if (f != null) begin
+        cycles = (f.data.size() + 15) / 16 + 1;
+        left[turn]--;
+        if (left[turn] == 0) begin
+          if (spaced && previous + WORKLOAD_SLACK > since + cycles) begin
+            f.gap = previous + WORKLOAD_SLACK - since - cycles;
+            workload_spacing += f.gap;
+          end
+          previous = beats[turn];
+          since = 0;
+        end else begin
+          since += cycles;
+        end
+        void'(send(p, f));
+      end
+    end
+  endfunction
+
   // workload: both pipes, two streams each, within the egress condition
   task automatic test_workload(); /*verilator no_inline_task*/
     int tids[4] = '{5, 0, 6, 3};
@@ -1272,6 +1358,10 @@ module hce_tb;
     int groups [4][$];
     int ingress_cycles [4][$];
     int egress_beats [4][$];
+    frame_c short_streams [4][$];
+    int short_groups [4][$];
+    int short_cycles [4][$];
+    int short_beats [4][$];
     int spacing;
     outcome_c plan [4][$];
     int first [4];
@@ -1281,42 +1371,72 @@ module hce_tb;
     add_radio_stations(4);
     tick(WINDOW_AFTER + 8);
     for (int k = 0; k < 4; k++) begin
-      workload_stream(stations[k], tids[k], 36, streams[k], groups[k], ingress_cycles[k], egress_beats[k]);
+      if (OPEN_PER_PIPE == 1) begin
+        workload_stream(stations[k], tids[k], 36, streams[k], groups[k], ingress_cycles[k], egress_beats[k]);
+      end else begin
+        workload_stream(stations[k], tids[k], 28, streams[k], groups[k], ingress_cycles[k], egress_beats[k], 25);
+        workload_stream(stations[k], tids[k], 64, short_streams[k], short_groups[k], short_cycles[k], short_beats[k], 100);
+      end
       for (int i = 0; i < streams[k].size(); i++) plan[k].push_back(model.evaluate_at(streams[k][i].data, 0, cycle));
+      for (int i = 0; i < short_streams[k].size(); i++) plan[k].push_back(model.evaluate_at(short_streams[k][i].data, 0, cycle));
       first[k] = trace_size(stations[k], tids[k]);
     end
 
-    // Each pipe sends its two streams in turn, one A-MSDU at a time, and a short A-MSDU after a
-    // long one waits until the long one has nearly left. Closed A-MSDUs that queue for a port
-    // keep their contexts, and with six contexts the next frame would wait for one.
     count_stalls = 1;
     strict_start_order = 1;
     amsdus_outside_condition = 0;
     spacing = 0;
-    for (int p = 0; p < 2; p++) begin
-      int stream;
-      int previous;
-      stream = 2 * p;
-      previous = 0;
-      while (groups[2 * p].size() > 0 || groups[2 * p + 1].size() > 0) begin
-        if (groups[stream].size() > 0) begin
-          int gap;
-          gap = previous + WORKLOAD_SLACK - ingress_cycles[stream][0];
-          if (gap > 0) begin
-            streams[stream][0].gap = gap;
-            spacing += gap;
+    if (OPEN_PER_PIPE == 1) begin
+      // Each pipe sends its two streams in turn, one A-MSDU at a time, and a short A-MSDU after a
+      // long one waits until the long one has nearly left. Closed A-MSDUs that queue for a port
+      // keep their contexts, and with six contexts the next frame would wait for one.
+      for (int p = 0; p < 2; p++) begin
+        int stream;
+        int previous;
+        stream = 2 * p;
+        previous = 0;
+        while (groups[2 * p].size() > 0 || groups[2 * p + 1].size() > 0) begin
+          if (groups[stream].size() > 0) begin
+            int gap;
+            gap = previous + WORKLOAD_SLACK - ingress_cycles[stream][0];
+            if (gap > 0) begin
+              streams[stream][0].gap = gap;
+              spacing += gap;
+            end
+            previous = egress_beats[stream].pop_front();
+            void'(ingress_cycles[stream].pop_front());
+            repeat (groups[stream].pop_front()) void'(send(p, streams[stream].pop_front()));
           end
-          previous = egress_beats[stream].pop_front();
-          void'(ingress_cycles[stream].pop_front());
-          repeat (groups[stream].pop_front()) void'(send(p, streams[stream].pop_front()));
+          stream = 4 * p + 1 - stream;
         end
-        stream = 4 * p + 1 - stream;
+      end
+    end else begin
+      // Four A-MSDUs are open at once, two on each pipe. Frames of all sizes are spaced as above.
+      // Two-beat frames follow on an idle engine without spacing, because their A-MSDUs are all
+      // alike and each meets the egress condition, so they leave as fast as they close.
+      for (int p = 0; p < 2; p++) begin
+        interleave(p, streams[2 * p], streams[2 * p + 1], groups[2 * p], groups[2 * p + 1],
+                   egress_beats[2 * p], egress_beats[2 * p + 1], 1);
+      end
+      spacing = workload_spacing;
+      wait_sent();
+      show_stalls("workload frames of all sizes");
+      wait_drain();
+      // +short_spaced spaces them as well. The sign-off's power run takes that form, since the
+      // unspaced run stalls with eight contexts.
+      for (int p = 0; p < 2; p++) begin
+        interleave(p, short_streams[2 * p], short_streams[2 * p + 1], short_groups[2 * p], short_groups[2 * p + 1],
+                   short_beats[2 * p], short_beats[2 * p + 1], $test$plusargs("short_spaced"));
       end
     end
     wait_sent();
     count_stalls = 0;
     excess = print_stalls("ingress_stall_excess");
     if (excess > 0) fail($sformatf("ingress stalled %0d cycles more than one a frame within the egress condition", excess));
+
+    // A context closed early for want of a free one leaves the rest of its stream open, so a
+    // short timeout lets those frames out and the composition check names the A-MSDU.
+    if (OPEN_PER_PIPE > 1) write_register(8'h03, 400);
     wait_drain();
     for (int k = 0; k < 4; k++) check_composition($sformatf("workload stream %0d", k), stations[k], tids[k], first[k], plan[k], 4);
     $display("workload: %0d cycles of spacing, %0d A-MSDUs outside the egress condition", spacing, amsdus_outside_condition);
@@ -1383,6 +1503,14 @@ module hce_tb;
         $display("lookup ingress %0d candidate %s, banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d cycles to egress", p, c ? "B" : "A",
                  measured[p][c][0], measured[p][c][1], measured[p][c][2], measured[p][c][3],
                  measured[p][c][4], measured[p][c][5], measured[p][c][6], measured[p][c][7]);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 2; c++) begin
+        int figure [8];
+        foreach (figure[b]) figure[b] = LOOKUP_CYCLES + measured[p][c][b] - LOOKUP_REFERENCE_CYCLES;
+        $display("lookup_cycles ingress %0d candidate %s, banks 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", p, c ? "B" : "A",
+                 figure[0], figure[1], figure[2], figure[3], figure[4], figure[5], figure[6], figure[7]);
       end
     end
     if (worst != best) fail($sformatf("lookup latency differs between banks: %0d to %0d cycles", best, worst));
@@ -1538,8 +1666,9 @@ module hce_tb;
 
     // A larger MAX_MSDU is written while the second of three back-to-back frames of one stream
     // passes on ingress 1. The third no longer fits, so the context must close once the second
-    // is written. Held one-subframe A-MSDUs keep the upper contexts, so that the stream lands
-    // in each of contexts 5 to 1 in turn. A missing frame on ingress 0 puts the write in effect.
+    // is written. Held one-subframe A-MSDUs keep the upper contexts, so that the stream lands in
+    // each context from the last one down to 1. A missing frame on ingress 0 puts the write in
+    // effect.
     for (int fillers = 0; fillers < NUM_CONTEXTS - 1; fillers++) begin
       int second;
       int next;
@@ -1745,6 +1874,19 @@ module hce_tb;
     void'(send(0, make_frame(late.mac, 17, 16'h88B5)));
     for (int i = 0; i < 10; i++) void'(send(0, make_frame(pool[i % 4].mac, 17, 16'h88B5)));
     wait_drain();
+
+    // One-subframe A-MSDUs of three- and four-beat frames on both pipes, one pipe a cycle behind
+    // the other. The close engine falls behind, so the later pipe's Length rows wait in its hold
+    // queue until a full queue holds back its merge stage.
+    for (int burst = 0; burst < 10; burst++) begin
+      for (int i = 0; i < 24; i++) begin
+        frame_c f;
+        f = make_frame(left[(i + burst) % 12].mac, rng.range(45, 56), 16'h88B5);
+        if (i < 2 && i % 2 == burst % 2) f.gap = 1;
+        void'(send(i % 2, f));
+      end
+      wait_drain();
+    end
 
     // one context from both pipes at once, either order
     set_registers(3839, 2304, 4, 300);
@@ -2012,6 +2154,56 @@ module hce_tb;
     $display("outputs low %0d cycles after rst_n fell", outputs_low_delay);
   endtask
 
+  // A frame that finds every context busy must close the oldest open one, and only that one.
+  // The oldest stream is opened in context oldest and the next one in context second, with
+  // fillers below them that close before the other contexts fill up.
+  task automatic eviction_round(int oldest, int second); /*verilator no_inline_task*/
+    int filler_ids [int];
+    int first_ids [$];
+    int oldest_id;
+    int second_id;
+    int newcomer;
+    for (int c = 0; c < oldest; c++) filler_ids[c] = send(0, make_frame(stations[3 + c].mac, 64, 16'h88B5));
+    oldest_id = send(0, make_frame(stations[0].mac, 64, 16'h88B5));
+    if (second > oldest) begin
+      for (int c = oldest + 1; c < second; c++) filler_ids[c] = send(0, make_frame(stations[3 + c].mac, 64, 16'h88B5));
+    end else begin
+      wait_frame(send(0, make_frame(stations[3 + second].mac, 64, 16'h88B5)));
+      filler_ids.delete(second);
+      tick(20);
+    end
+    second_id = send(0, make_frame(stations[1].mac, 64, 16'h88B5));
+    foreach (filler_ids[c]) wait_frame(send(0, make_frame(stations[3 + c].mac, 64, 16'h88B5)));
+    tick(20);
+
+    for (int i = 0; i < NUM_CONTEXTS - 2; i++) first_ids.push_back(send(0, make_frame(stations[3 + i].mac, 64, 16'h88B5)));
+    newcomer = send(0, make_frame(stations[2].mac, 64, 16'h88B5));
+    void'(send(0, make_frame(stations[1].mac, 64, 16'h88B5)));
+    for (int i = 0; i < NUM_CONTEXTS - 2; i++) void'(send(0, make_frame(stations[3 + i].mac, 64, 16'h88B5)));
+    void'(send(0, make_frame(stations[2].mac, 64, 16'h88B5)));
+    wait_drain();
+
+    first_ids.push_back(second_id);
+    first_ids.push_back(newcomer);
+    if (!result_of.exists(oldest_id) || !result_of.exists(newcomer)) begin
+      fail("eviction: frames missing");
+    end else begin
+      if (result_of[oldest_id].context_index != oldest || result_of[oldest_id].count != 1)
+        fail($sformatf("eviction: the oldest stream left context %0d with %0d subframes, not context %0d with 1",
+                       result_of[oldest_id].context_index, result_of[oldest_id].count, oldest));
+      if (result_of[oldest_id].start_cycle > header_cycle_of[newcomer] + 200)
+        fail($sformatf("eviction: context %0d left %0d cycles after the frame that found no free one", oldest,
+                       result_of[oldest_id].start_cycle - header_cycle_of[newcomer]));
+    end
+    if (result_of.exists(second_id) && result_of[second_id].context_index != second)
+      fail($sformatf("eviction: the second oldest stream opened context %0d, not %0d", result_of[second_id].context_index, second));
+    foreach (first_ids[i]) begin
+      if (result_of.exists(first_ids[i]) && result_of[first_ids[i]].count != 2)
+        fail($sformatf("eviction of context %0d: another stream left context %0d with %0d subframes", oldest,
+                       result_of[first_ids[i]].context_index, result_of[first_ids[i]].count));
+    end
+  endtask
+
   // design review findings not covered elsewhere
   task automatic test_review(); /*verilator no_inline_task*/
     station_c c;
@@ -2082,6 +2274,10 @@ module hce_tb;
       if (next_amsdu - amsdus_before != NUM_CONTEXTS) fail($sformatf("%0d A-MSDUs after dropped frames, %0d expected", next_amsdu - amsdus_before, NUM_CONTEXTS));
     end
 
+    // Evictions with the oldest open context in each place and another as the second oldest
+    set_registers(3839, 2304, 2, 4000);
+    for (int k = 0; k < NUM_CONTEXTS; k++) eviction_round(k, (k + NUM_CONTEXTS / 2) % NUM_CONTEXTS);
+
     // R7: register writes while ingress 1 streams into a nearly full context
     set_registers(3839, 1518, 16, 4000);
     void'(send(1, make_frame(stations[9].mac, 1500, 16'h88B5)));
@@ -2116,6 +2312,63 @@ module hce_tb;
             fail($sformatf("R11: A-MSDU of %0d bytes, %0d expected", result_of[second].length, expected_length));
         end
       end
+    end
+  endtask
+
+  // Three closed A-MSDUs wait while both ports are held: x in context 2, then p in context 0
+  // and q in the last context, so that p must not be mixed up with q. Egress 0 and egress 1 free
+  // in one cycle, or egress 1 a row earlier when ahead is set. The port that frees first takes
+  // x, and the other one takes p through the scheduler's second pick.
+  task automatic queued_round(bit ahead); /*verilator no_inline_task*/
+    int accepted [2];
+    int held [2];
+    int x_id;
+    int p_id;
+    int q_id;
+    int late;
+    set_registers(3839, 2304, 2, 6000);
+    accepted = descriptors_accepted;
+    egress_hold[0] = 1;
+    egress_hold[1] = 1;
+    p_id = send(0, make_frame(stations[2].mac, 100, 16'h88B5));
+    q_id = send(1, make_frame(stations[3].mac, 100, 16'h88B5));
+    wait_sent();
+    held[0] = send(0, make_frame(stations[4].mac, 600, 16'h88B5));
+    void'(send(0, make_frame(stations[4].mac, 600, 16'h88B5)));
+    while (descriptors_accepted[0] == accepted[0]) tick();
+    held[1] = send(1, make_frame(stations[5].mac, 600, 16'h88B5));
+    void'(send(1, make_frame(stations[5].mac, ahead ? 584 : 600, 16'h88B5)));
+    while (descriptors_accepted[1] == accepted[1]) tick();
+    x_id = send(0, make_frame(stations[7].mac, 100, 16'h88B5));
+    void'(send(0, make_frame(stations[7].mac, 100, 16'h88B5)));
+    void'(send(0, make_frame(stations[2].mac, 100, 16'h88B5)));
+    wait_sent();
+    tick(10);
+    void'(send(1, make_frame(stations[3].mac, 100, 16'h88B5)));
+    wait_sent();
+    tick(40);
+    egress_hold[0] = 0;
+    egress_hold[1] = 0;
+    wait_drain();
+    if (!result_of.exists(x_id) || !result_of.exists(p_id) || !result_of.exists(q_id)
+        || !result_of.exists(held[0]) || !result_of.exists(held[1])) begin
+      fail("order: queued frames missing");
+      return;
+    end
+    $display("order: queued contexts %0d, %0d and %0d started at %0d, %0d and %0d on egress %0d, %0d and %0d",
+             result_of[x_id].context_index, result_of[p_id].context_index, result_of[q_id].context_index,
+             result_of[x_id].start_cycle, result_of[p_id].start_cycle, result_of[q_id].start_cycle,
+             result_of[x_id].port, result_of[p_id].port, result_of[q_id].port);
+    late = ahead ? 0 : 1;
+    if (result_of[x_id].port != 1 - late || result_of[p_id].port != late)
+      fail($sformatf("order: the two oldest queued A-MSDUs left on egress %0d and %0d, not %0d and %0d",
+                     result_of[x_id].port, result_of[p_id].port, 1 - late, late));
+    for (int q = 0; q < 2; q++) begin
+      int next;
+      next = (result_of[x_id].port == q) ? x_id : p_id;
+      if (result_of[next].start_cycle - result_of[held[q]].end_cycle > BACK_TO_BACK_GAP)
+        fail($sformatf("order: egress %0d waited %0d cycles for its next A-MSDU", q,
+                       result_of[next].start_cycle - result_of[held[q]].end_cycle));
     end
   endtask
 
@@ -2210,7 +2463,7 @@ module hce_tb;
       egress_mode = READY_ALWAYS;
     end
 
-    // Both ports finish reading in one cycle and free two contexts at once, context 5 from
+    // Both ports finish reading in one cycle and free two contexts at once, the last one from
     // egress 0 and context 0 from egress 1. Each must be free again for the next frame.
     set_registers(3839, 2304, 1, 6000);
     begin
@@ -2245,6 +2498,12 @@ module hce_tb;
         else fail("order: probe frame missing");
       end
     end
+
+    // Both ports free with three closed A-MSDUs waiting, in one cycle and then egress 1 a cycle
+    // ahead of egress 0
+    queued_round(0);
+    queued_round(1);
+    set_registers(3839, 2304, 1, 6000);
 
     // Egress 1 sends slowly and takes an A-MSDU of x and one of the blocker while egress 0 is
     // held. The second A-MSDU of the blocker waits for the last beat of the first, so it may not
