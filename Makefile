@@ -73,6 +73,16 @@ test-check-floorplan:
 	done
 	@echo "check_floorplan rejected the bad floorplan"
 
+# Distance of the lookup unit's hash, request and return registers from the
+# station banks, on the placed design
+LOOKUP_PREFIX = $(if $(filter hce_c8,$(DESIGN)),u_hce.)
+
+.PHONY: lookup-place
+
+lookup-place: $(FLOW_WORK)/$(DESIGN)_placed.def
+	python3 scripts/lookup_place.py $< $(if $(LOOKUP_PREFIX),--prefix $(LOOKUP_PREFIX))
+	@grep -h "^lookup: bank" $(FLOW_LOGS)/base/3_placed.log
+
 ci-flow: place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/$(DESIGN)_placed.def
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture
@@ -479,7 +489,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Formal proof that the contexts unit reads no tail row before it is written
 include tests/formal/formal.mk
 
-.PHONY: ci ci-function ci-layout ci-formal
+.PHONY: ci ci-function ci-layout ci-formal ci-derivative ci-derivative-flow
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-function -j 4
@@ -491,6 +501,14 @@ ci-layout: ci-flow
 ci-formal:
 	$(MAKE) --no-print-directory mutant-proof test-mutant-proof
 
+# The derivative's function checks and its flow through placement run beside
+# those of hce, in its own build folder.
+ci-derivative:
+	@$(MAKE) --no-print-directory DESIGN=hce_c8 -j 2 --output-sync=target -k ci-function ci-derivative-flow
+
+ci-derivative-flow: ci-flow
+	$(MAKE) --no-print-directory lookup-place
+
 ci:
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target -k ci-function ci-layout ci-formal; \
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target -k ci-function ci-layout ci-formal ci-derivative; \
 	status=$$?; test $$status -eq 0 && echo "ci: passed" || { echo "ci: failed"; exit 1; }
