@@ -262,6 +262,10 @@ figures. The plan was changed for each row below.
        reported before the derivative's freeze. The lookup measured at the
        converter for every bank, candidate and pipe on the derivative's final
        netlist: ``make DESIGN=hce_c8 lookup-latency NETLIST=<final netlist>``.
+       Run 20: the placed stage gave +357.9 ps (request) and +483.6 ps
+       (return) at the worst banks, and the lookup took 8 cycles everywhere
+       on the RTL and the final netlist. The hash registers stand 6 um
+       further from the row than in release 1.0 (``make lookup-place``).
    * - D2
      - medium
      - Both products would be the module ``hce``, with two LEF macros,
@@ -274,7 +278,7 @@ figures. The plan was changed for each row below.
        name of its own product.
      - ``make synth`` for release 1.0, with its netlist equal by SHA-256 to
        that of its release run. ``make DESIGN=hce_c8 handoff-check`` reads
-       views named ``hce_c8``.
+       views named ``hce_c8``. Runs 20 and 21.
    * - D3
      - low
      - Six mirrored pairs of 41.6 um with 1 um gaps take about 255 um, not
@@ -285,7 +289,9 @@ figures. The plan was changed for each row below.
        chain's turn is planned in the narrower strip.
      - ``make DESIGN=hce_c8 check-floorplan`` (ratio, utilization, row
        inside the core). Routing congestion east of the row after
-       ``make DESIGN=hce_c8 global-route``.
+       ``make DESIGN=hce_c8 global-route``. Run 20: 52.05%, ratio 1.4000, row
+       ending about 28 um from the east edge, one overflowing gcell in the
+       strip and no router violation.
 
 These cases were not worked through in that round:
 
@@ -296,3 +302,7 @@ These cases were not worked through in that round:
 * Static drop and SLVT share at the new outline.
 * Whether contexts close and free fast enough for four open streams of
   two-beat frames. The testbench's four-stream workload settles this one.
+  In run 20 it fails: the frame header loop takes 4 cycles where 3 are
+  allowed, and contexts free too late for a round of four two-beat
+  A-MSDUs (run record "Derivative hce_c8: layout and first whole
+  sign-off").

@@ -223,3 +223,26 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,173
      - r10_release_1.0.1.rst
+   * - 20
+     - afd2fb1 (hce_c8)
+     - GDS of the derivative and its first whole sign-off (OPEN, 23 checks
+       passed), own checks 11 of 11, in the working tree
+     - +76.0 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 567 at global route (305 in the layout of run 19)
+     - 0
+     - 14,442
+     - r11_hce_c8_first_signoff.rst
+   * - 21
+     - afd2fb1 (hce)
+     - GDS and the whole sign-off of release 1.0 from a clean clone after the
+       derivative's changes (PASS, 29 checks with the record), own checks 11
+       of 11; layout equal to run 18
+     - +71.6 (sign-off, SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     - as run 19
+     - 0
+     - 13,173
+     - r11_hce_c8_first_signoff.rst
