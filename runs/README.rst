@@ -246,3 +246,15 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,173
      - r11_hce_c8_first_signoff.rst
+   * - 22
+     - fc0916b (hce_c8)
+     - the derivative's GDS and whole sign-off from a clean clone (OPEN, 23
+       checks passed, the same figures as run 20), own checks 11 of 11;
+       layout equal to run 20
+     - +76.0 (sign-off, SS)
+     - 0
+     - +9.2 (sign-off, FF)
+     - as run 20
+     - 0
+     - 14,442
+     - r11_hce_c8_first_signoff.rst

@@ -8,7 +8,8 @@ every view carries the name ``hce_c8``. Run 20 built it in the working tree
 at commit afd2fb1 on 8 threads and ran ``make DESIGN=hce_c8 signoff``: the
 sign-off command on the final layout in both modes at SS, TT and FF, then the
 11 own checks on the final netlist. Run 22 repeated it from a clean clone of
-the same commit (see the last section).
+commit fc0916b, which changes only a document after afd2fb1 (see the section
+Run 22).
 
 ::
 
@@ -306,3 +307,20 @@ locked files beside it and an empty build folder, and ran ``make signoff``
 The record check compares with runs/signoff.csv, so every main figure of
 release 1.0 came out within 2%, and the bench's figures of ``hce`` did not
 move with the new checks of the testbench.
+
+Run 22
+------
+
+Run 22 built ``hce_c8`` from a clean clone of fc0916b, with the locked files
+beside it and an empty build folder, and ran ``make DESIGN=hce_c8 signoff``
+(45 minutes on 8 threads, beside a CI run). Its synthesized netlist
+(8efa9cd1e2a3ca05...), final netlist (a965fa3d10ad7fb6...), final DEF
+(975547674e578da5...) and SPEF (3464069b9e620e60...) equal run 20's by
+SHA-256, and the merged GDS has the same digest without time stamps
+(83354cdc19fc9bb2...). The sign-off gave the same verdict, and every figure of
+its report equals run 20's but the RTL simulation time::
+
+   SIGNOFF OPEN hce_c8 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, goals, record;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-scripts: 11 passed, 0 failed
+
