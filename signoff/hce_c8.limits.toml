@@ -66,3 +66,9 @@ max = 8
 [[goal]]
 figure = "bench_ingress_stall_excess"
 max = 0
+
+# Outline fixed at the derivative's freeze: 289.548 x 206.820 um, from 1.4:1 and 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 59884.0
+max = 59884.7

@@ -13,8 +13,3 @@ gds = "build/hce_c8/flow/final.gds"
 [power]
 workload = "test=workload,seed=1 +short_spaced"
 
-# Outline fixed at the freeze: 289.548 x 206.820 um, from 1.4:1 and 52% starting utilization
-[[goal]]
-figure = "die_area_um2"
-min = 59884.0
-max = 59884.7
