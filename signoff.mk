@@ -152,6 +152,66 @@ lookup-latency-rtl:
 	@echo "lookup probe on the RTL"
 	@$(call probe_run,$(RTL_FILES) $(MODEL_FILES),--rtl,$(SIGNOFF_WORK)/lookup/rtl_probe,rtl)
 
+# Header loop and context return, on the RTL only. The tap table names the internal signals of one
+# RTL release.
+RETURN_PLUSARGS ?= +test=workload +seed=1
+RETURN_MAX_LOOP ?= 3
+RETURN_MAX_RETURN ?= 20
+RETURN_MAX_ROWS ?= 16
+RETURN_TAPS ?= 1.0
+RETURN_CONTEXTS = $(if $(filter hce_c8,$(DESIGN)),8,6)
+RETURN_DIR = $(SIGNOFF_WORK)/return/rtl_probe
+RETURN_CHECK = python3 scripts/return_probe.py --max-loop $(RETURN_MAX_LOOP) --max-return $(RETURN_MAX_RETURN) \
+  --max-rows $(RETURN_MAX_ROWS)
+
+.PHONY: return-probe test-return-probe
+
+return-probe:
+	@echo "return probe on the RTL of $(SIGNOFF_TOP), $(RETURN_PLUSARGS)"
+	@rm -rf $(RETURN_DIR) && mkdir -p $(RETURN_DIR)
+	@python3 scripts/return_probe_top.py --taps $(RETURN_TAPS) --hierarchy '$(SIGNOFF_HIERARCHY)' \
+	  --contexts $(RETURN_CONTEXTS) --product $(SIGNOFF_TOP) --output $(RETURN_DIR)/hce_return_probe_top.sv
+	@printf '%s\n' $(SIGNOFF_DEFINES) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) tests/signoff/hce_return_probe.sv \
+	  $(RETURN_DIR)/hce_return_probe_top.sv > $(RETURN_DIR)/files.f
+	@$(SIM_RUN) rtl hce_return_probe_top $(RETURN_DIR)/files.f $(RETURN_DIR)/probe.log $(RETURN_PLUSARGS); \
+	  $(RETURN_CHECK) $(RETURN_DIR)/probe.log
+
+# The short log holds header loops of 4 cycles and returns of 26 to 29 cycles at idle egress, from
+# release 1.0.1 at eight contexts. Its copy with one line cut short passes both bounds, so only the
+# cut line fails it. The empty log has no figure and no verdict.
+RETURN_TEST_DIR = $(SIGNOFF_WORK)/return/bad_logs
+SLOW_RETURN_MISSES = "MISS: pipe 0 header loop of 4 cycles, above 3" "MISS: pipe 1 header loop of 4 cycles, above 3" \
+  "MISS: pair 0 returned in 26 cycles at idle egress, above 20" "MISS: pair 1 returned in 27 cycles at idle egress, above 20" \
+  "MISS: pair 2 returned in 29 cycles at idle egress, above 20" "MISS: pair 3 returned in 28 cycles at idle egress, above 20"
+CUT_RETURN_MISS = MISS: unparsed probe line 'RETURN context=5 pair=2 pipe=1 cause=commit commit=2992'
+EMPTY_RETURN_MISSES = "MISS: no HEADER line" "MISS: no RETURN line" "MISS: the run printed no RETURN PROBE END line" \
+  "MISS: the run did not end in BENCH PASS or BENCH FAIL"
+
+test-return-probe:
+	@mkdir -p $(RETURN_TEST_DIR)
+	@! $(RETURN_CHECK) tests/cases/return_probe_slow.log > $(RETURN_TEST_DIR)/slow.log \
+	  || { echo "test-return-probe: the slow log passed"; exit 1; }
+	@for miss in $(SLOW_RETURN_MISSES); do \
+	  grep -qF "$$miss" $(RETURN_TEST_DIR)/slow.log || { echo "test-return-probe: no '$$miss'"; exit 1; }; \
+	done
+	@grep MISS $(RETURN_TEST_DIR)/slow.log
+	@python3 scripts/return_probe.py tests/cases/return_probe_slow.log --max-loop 4 --max-return 29 > /dev/null \
+	  || { echo "test-return-probe: the slow log failed bounds that it meets"; exit 1; }
+	@sed 's/ closing=2993 written=2998 .*//' tests/cases/return_probe_slow.log > $(RETURN_TEST_DIR)/cut.log
+	@! python3 scripts/return_probe.py $(RETURN_TEST_DIR)/cut.log --max-loop 4 --max-return 29 > $(RETURN_TEST_DIR)/cut_check.log \
+	  || { echo "test-return-probe: the log with a cut line passed"; exit 1; }
+	@grep -qxF "$(CUT_RETURN_MISS)" $(RETURN_TEST_DIR)/cut_check.log \
+	  || { echo "test-return-probe: no miss on the cut line"; exit 1; }
+	@grep MISS $(RETURN_TEST_DIR)/cut_check.log
+	@: > $(RETURN_TEST_DIR)/empty.log
+	@! $(RETURN_CHECK) $(RETURN_TEST_DIR)/empty.log > $(RETURN_TEST_DIR)/empty_check.log \
+	  || { echo "test-return-probe: the empty log passed"; exit 1; }
+	@for miss in $(EMPTY_RETURN_MISSES); do \
+	  grep -qF "$$miss" $(RETURN_TEST_DIR)/empty_check.log || { echo "test-return-probe: no '$$miss'"; exit 1; }; \
+	done
+	@grep MISS $(RETURN_TEST_DIR)/empty_check.log
+	@echo "test-return-probe: the slow log, the cut one and the empty one were rejected"
+
 # Every step runs, and the target fails if any of them did.
 lookup-latency: $(CELL_MODELS)
 	@failed=0; \
