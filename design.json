@@ -60,7 +60,8 @@
       "+test=reset +seed=9",
       "+test=review +seed=10",
       "+test=order +seed=11",
-      "+test=mixed +seed=12"
+      "+test=mixed +seed=12",
+      "+test=return +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,10 +169,14 @@ module hce_tb;
   int          monitor_beats [2];
   longint      header_cycle_of [int];
 
-  // stall counting
+  // stall counting, with the excess of each phase summed so that one phase's spare cycles
+  // never hide another phase's stalls
   bit     count_stalls = 0;
   longint stall_cycles [2];
   longint stall_frames [2];
+  longint phase_cycles [2];
+  longint phase_frames [2];
+  longint stall_excess = 0;
 
   // expected frames
   expect_c expected0 [$];
@@ -1082,6 +1086,8 @@ module hce_tb;
       drive_wait[p] = 0;
       stall_cycles[p] = 0;
       stall_frames[p] = 0;
+      phase_cycles[p] = 0;
+      phase_frames[p] = 0;
       egress_busy[p] = 0;
       egress_stalled[p] = 0;
       amsdus_started[p] = 0;
@@ -1134,6 +1140,7 @@ module hce_tb;
       "reset":        test_reset();
       "review":       test_review();
       "order":        test_order();
+      "return":       test_return();
       "mixed":        test_mixed();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1178,22 +1185,36 @@ module hce_tb;
     wait_sent();
   endtask
 
-  function automatic int print_stalls(string name); /*verilator no_inline_task*/
-    longint excess;
-    excess = 0;
+  function automatic void show_stalls(string name); /*verilator no_inline_task*/
     for (int p = 0; p < 2; p++) begin
-      $display("ingress %0d: %0d frames, %0d stalled cycles", p, stall_frames[p], stall_cycles[p]);
-      if (stall_cycles[p] > stall_frames[p]) excess += stall_cycles[p] - stall_frames[p];
-      stall_cycles[p] = 0;
-      stall_frames[p] = 0;
+      longint frames;
+      longint cycles;
+      frames = stall_frames[p] - phase_frames[p];
+      cycles = stall_cycles[p] - phase_cycles[p];
+      $display("%s: ingress %0d, %0d frames, %0d stalled cycles, %0d above one a frame", name, p, frames, cycles,
+               (cycles > frames) ? cycles - frames : 0);
+      if (cycles > frames) stall_excess += cycles - frames;
+      phase_frames[p] = stall_frames[p];
+      phase_cycles[p] = stall_cycles[p];
     end
-    $display("FIGURE %s %0d", name, excess);
-    return int'(excess);
   endfunction
 
-  // stalls so far, without ending the count
-  function automatic void show_stalls(string name); /*verilator no_inline_task*/
-    for (int p = 0; p < 2; p++) $display("%s: ingress %0d, %0d frames, %0d stalled cycles", name, p, stall_frames[p], stall_cycles[p]);
+  function automatic int print_stalls(string name); /*verilator no_inline_task*/
+    longint excess;
+    for (int p = 0; p < 2; p++) begin
+      if (stall_cycles[p] - phase_cycles[p] > stall_frames[p] - phase_frames[p]) begin
+        stall_excess += (stall_cycles[p] - phase_cycles[p]) - (stall_frames[p] - phase_frames[p]);
+      end
+      $display("ingress %0d: %0d frames, %0d stalled cycles", p, stall_frames[p], stall_cycles[p]);
+      stall_cycles[p] = 0;
+      stall_frames[p] = 0;
+      phase_cycles[p] = 0;
+      phase_frames[p] = 0;
+    end
+    excess = stall_excess;
+    stall_excess = 0;
+    $display("FIGURE %s %0d", name, excess);
+    return int'(excess);
   endfunction
 
   // trace of a stream from a given point, compared with the plan
@@ -1382,6 +1403,14 @@ module hce_tb;
       first[k] = trace_size(stations[k], tids[k]);
     end
 
+    // two-beat frames of streams 0 and 2, drawn last so that the frames above stay the same
+    if (OPEN_PER_PIPE == 1) begin
+      for (int k = 0; k < 4; k += 2) begin
+        workload_stream(stations[k], tids[k], 128, short_streams[k], short_groups[k], short_cycles[k], short_beats[k], 100);
+        for (int i = 0; i < short_streams[k].size(); i++) plan[k].push_back(model.evaluate_at(short_streams[k][i].data, 0, cycle));
+      end
+    end
+
     count_stalls = 1;
     strict_start_order = 1;
     amsdus_outside_condition = 0;
@@ -1410,6 +1439,19 @@ module hce_tb;
           stream = 4 * p + 1 - stream;
         end
       end
+      wait_sent();
+      show_stalls("workload frames of 64 to 1518 bytes");
+      wait_drain();
+
+      // Then one stream of two-beat frames on each pipe, without gaps, on an idle engine. Both
+      // pipes offer their first frames in the same cycle, so that their A-MSDUs close together.
+      // Every A-MSDU meets the egress condition, so three cycles a frame must hold.
+      for (int p = 0; p < 2; p++) begin
+        short_streams[2 * p][0].sync = 1;
+        foreach (short_streams[2 * p][i]) void'(send(p, short_streams[2 * p][i]));
+      end
+      wait_sent();
+      show_stalls("workload two-beat frames");
     end else begin
       // Four A-MSDUs are open at once, two on each pipe. Frames of all sizes are spaced as above.
       // Two-beat frames follow on an idle engine without spacing, because their A-MSDUs are all
@@ -1428,6 +1470,8 @@ module hce_tb;
         interleave(p, short_streams[2 * p], short_streams[2 * p + 1], short_groups[2 * p], short_groups[2 * p + 1],
                    short_beats[2 * p], short_beats[2 * p + 1], $test$plusargs("short_spaced"));
       end
+      wait_sent();
+      show_stalls("workload two-beat frames");
     end
     wait_sent();
     count_stalls = 0;
@@ -2528,6 +2572,299 @@ module hce_tb;
       wait_drain();
     end
     egress_mode = READY_ALWAYS;
+  endtask
+
+  // E1: two-beat frames of one stream on each pipe, four to an A-MSDU, so that both A-MSDUs close
+  // in one cycle in the neighbouring contexts low and low + 1. Streams of one frame hold every
+  // other context open until they time out after the pair has left. The pipes may take their
+  // headers a cycle apart, so the last frames start together once both pipes are idle.
+  task automatic return_pairs(); /*verilator no_inline_task*/
+    bit used [int];
+    int together;
+    set_registers(3839, 2304, 4, 60);
+    together = 0;
+    for (int low = 0; low < NUM_CONTEXTS - 1; low++) begin
+      int ids [2][$];
+      int expected [2];
+      expected = '{low, low + 1};
+      for (int c = 0; c < low; c++) void'(send(0, make_frame(stations[4 + c].mac, 30, 16'h88B5)));
+      for (int c = NUM_CONTEXTS - 1; c > low + 1; c--) void'(send(1, make_frame(stations[4 + c].mac, 30, 16'h88B5)));
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          frame_c f;
+          f = make_frame(stations[p].mac, rng.range(18, 32), 16'h88B5);
+          if (i == 0 || i == 3) f.sync = 200 + 4 * low + i;
+          if (i == 3) f.gap = 8;
+          ids[p].push_back(send(p, f));
+        end
+      end
+      wait_drain();
+
+      for (int p = 0; p < 2; p++) begin
+        if (!result_of.exists(ids[p][0]) || !result_of.exists(ids[p][3])) begin
+          fail($sformatf("E1: frames of ingress %0d missing", p));
+          continue;
+        end
+        used[result_of[ids[p][0]].context_index] = 1;
+        if (result_of[ids[p][0]].context_index != expected[p] || result_of[ids[p][0]].count != 4
+            || result_of[ids[p][3]].amsdu != result_of[ids[p][0]].amsdu)
+          fail($sformatf("E1: ingress %0d left context %0d with %0d subframes, not context %0d with 4", p,
+                         result_of[ids[p][0]].context_index, result_of[ids[p][0]].count, expected[p]));
+      end
+      if (header_cycle_of.exists(ids[0][3]) && header_cycle_of.exists(ids[1][3])
+          && header_cycle_of[ids[0][3]] == header_cycle_of[ids[1][3]]) together++;
+    end
+    for (int c = 0; c < NUM_CONTEXTS; c++) begin
+      if (!used.exists(c)) fail($sformatf("E1: no pair closed in context %0d", c));
+    end
+    $display("return E1: pairs of A-MSDUs in contexts 0 and 1 up to %0d and %0d, last frames of both pipes taken in one cycle in %0d of %0d",
+             NUM_CONTEXTS - 2, NUM_CONTEXTS - 1, together, NUM_CONTEXTS - 1);
+    if (together != NUM_CONTEXTS - 1) fail("E1: the pipes' last frames were not taken in one cycle, so their closes did not meet");
+  endtask
+
+  // E2: the first A-MSDU of a stream is held on egress stalled for 300 cycles while the second one
+  // closes. The other port must not take the second one before the first has left, and must take
+  // a later A-MSDU of another station meanwhile. With late_descriptor the first one's descriptor
+  // is taken only after its last beat, so the stalled port cannot take the second one when it
+  // frees and only the other port can. Its last beats then leave slowly, to keep them apart from
+  // its last row read.
+  task automatic return_held(int stalled, bit late_descriptor); /*verilator no_inline_task*/
+    station_c s;
+    int other;
+    int accepted [2];
+    int done;
+    int first_ids [$];
+    int second_ids [$];
+    int passing_id;
+    longint held_from;
+    longint released;
+    string taken;
+    other = 1 - stalled;
+    s = stations[2];
+    accepted = descriptors_accepted;
+    egress_hold[0] = 1;
+    egress_hold[1] = 1;
+
+    // egress 0 takes the oldest, so a long A-MSDU keeps it busy when egress 1 is to be stalled
+    if (stalled == 1) begin
+      void'(send(0, make_frame(stations[3].mac, 600, 16'h88B5)));
+      void'(send(0, make_frame(stations[3].mac, 600, 16'h88B5)));
+      while (descriptors_accepted[0] == accepted[0]) tick();
+    end
+    descriptor_hold = late_descriptor;
+    first_ids.push_back(send(0, make_frame(s.mac, 300, 16'h88B5)));
+    first_ids.push_back(send(0, make_frame(s.mac, 300, 16'h88B5)));
+    while (!(desc_valid === 1'b1 && desc_data[37] == 1'(stalled))) tick();
+    held_from = cycle;
+    egress_hold[other] = 0;
+
+    second_ids.push_back(send(0, make_frame(s.mac, 100, 16'h88B5)));
+    second_ids.push_back(send(0, make_frame(s.mac, 100, 16'h88B5)));
+    wait_sent();
+    passing_id = -1;
+    if (!late_descriptor) begin
+      passing_id = send(1, make_frame(stations[12].mac, 100, 16'h88B5));
+      void'(send(1, make_frame(stations[12].mac, 100, 16'h88B5)));
+      wait_sent();
+    end
+    while (cycle < held_from + 300) tick();
+    released = cycle;
+    done = amsdus_done[stalled];
+    egress_hold[stalled] = 0;
+    if (late_descriptor) begin
+      egress_mode = READY_RANDOM;
+      egress_percent[stalled] = 25;
+      egress_percent[other] = 100;
+      descriptor_percent = 100;
+      while (amsdus_done[stalled] == done) tick();
+      tick(8);
+      descriptor_hold = 0;
+      egress_mode = READY_ALWAYS;
+    end
+    wait_drain();
+
+    if (!result_of.exists(first_ids[0]) || !result_of.exists(second_ids[0]) || (!late_descriptor && !result_of.exists(passing_id))) begin
+      fail("E2: frames missing");
+      return;
+    end
+    taken = late_descriptor ? "after it" : "at once";
+    $display("return E2: egress %0d held %0d cycles with the first A-MSDU of station %0d (%0d..%0d, descriptor %s), second one's frames in by %0d, sent %0d..%0d on egress %0d",
+             stalled, released - held_from, s.station, result_of[first_ids[0]].start_cycle, result_of[first_ids[0]].end_cycle,
+             taken, header_cycle_of[second_ids[1]], result_of[second_ids[0]].start_cycle,
+             result_of[second_ids[0]].end_cycle, result_of[second_ids[0]].port);
+    if (result_of[first_ids[0]].port != stalled || result_of[first_ids[0]].start_cycle >= released
+        || result_of[first_ids[0]].end_cycle < released)
+      fail($sformatf("E2: the first A-MSDU was not held on egress %0d", stalled));
+    if (header_cycle_of[second_ids[1]] + 100 > released) fail("E2: the second A-MSDU did not close while the first was held");
+    if (result_of[second_ids[0]].start_cycle <= result_of[first_ids[0]].end_cycle)
+      fail($sformatf("E2: the second A-MSDU of station %0d started at %0d on egress %0d, before the first one ended at %0d",
+                     s.station, result_of[second_ids[0]].start_cycle, result_of[second_ids[0]].port, result_of[first_ids[0]].end_cycle));
+    if (late_descriptor && result_of[second_ids[0]].port != other)
+      fail($sformatf("E2: the second A-MSDU left on egress %0d, whose descriptor was still waiting", stalled));
+    if (!late_descriptor) begin
+      $display("return E2: another station's A-MSDU passed it from %0d on egress %0d", result_of[passing_id].start_cycle,
+               result_of[passing_id].port);
+      if (result_of[passing_id].port != other || result_of[passing_id].start_cycle >= released)
+        fail($sformatf("E2: an A-MSDU of another station waited behind the held stream, egress %0d from %0d",
+                       result_of[passing_id].port, result_of[passing_id].start_cycle));
+    end
+  endtask
+
+  // E2: both ports free in one cycle with three A-MSDUs queued. Egress 0 takes the oldest and its
+  // descriptor leaves first.
+  task automatic return_both_free(); /*verilator no_inline_task*/
+    int accepted [2];
+    int held [2];
+    int queued [3];
+    int first_port;
+    accepted = descriptors_accepted;
+    egress_hold[0] = 1;
+    egress_hold[1] = 1;
+    for (int p = 0; p < 2; p++) begin
+      held[p] = send(0, make_frame(stations[13 + p].mac, 600, 16'h88B5));
+      void'(send(0, make_frame(stations[13 + p].mac, 600, 16'h88B5)));
+      while (descriptors_accepted[p] == accepted[p]) tick();
+    end
+    for (int i = 0; i < 3; i++) begin
+      queued[i] = send(0, make_frame(stations[15 + i].mac, 100, 16'h88B5));
+      void'(send(0, make_frame(stations[15 + i].mac, 100, 16'h88B5)));
+    end
+    wait_sent();
+    tick(40);
+
+    accepted = descriptors_accepted;
+    egress_hold[0] = 0;
+    egress_hold[1] = 0;
+    first_port = -1;
+    while (descriptors_accepted[0] == accepted[0] || descriptors_accepted[1] == accepted[1]) begin
+      tick();
+      if (first_port < 0 && descriptors_accepted[0] != accepted[0]) first_port = 0;
+      if (first_port < 0 && descriptors_accepted[1] != accepted[1]) first_port = 1;
+    end
+    wait_drain();
+
+    if (!result_of.exists(held[0]) || !result_of.exists(held[1]) || !result_of.exists(queued[0]) || !result_of.exists(queued[1])) begin
+      fail("E2: queued frames missing");
+      return;
+    end
+    $display("return E2: both ports free at %0d and %0d, oldest queued A-MSDU on egress %0d, next on egress %0d, first descriptor for egress %0d",
+             result_of[held[0]].end_cycle, result_of[held[1]].end_cycle, result_of[queued[0]].port, result_of[queued[1]].port, first_port);
+    if (result_of[held[0]].end_cycle != result_of[held[1]].end_cycle) fail("E2: the held A-MSDUs did not end in one cycle");
+    if (result_of[queued[0]].port != 0 || result_of[queued[1]].port != 1)
+      fail($sformatf("E2: the two oldest queued A-MSDUs left on egress %0d and %0d, not 0 and 1", result_of[queued[0]].port,
+                     result_of[queued[1]].port));
+    if (first_port != 0) fail($sformatf("E2: the first descriptor after both ports freed was for egress %0d", first_port));
+  endtask
+
+  // E3: every context holds a closed A-MSDU and a frame waits for one. Egress 0 sends the A-MSDU of
+  // the context that the frame then takes, whose last row holds 1 to 16 bytes.
+  task automatic return_reuse(); /*verilator no_inline_task*/
+    set_registers(3839, 2304, 1, 4000);
+    for (int tail = 1; tail <= 16; tail++) begin
+      int pipe;
+      int accepted [2];
+      int freed_id;
+      int waiting_id;
+      int expected;
+      int done;
+      pipe = tail % 2;
+      expected = (pipe == 0) ? 0 : NUM_CONTEXTS - 1;
+      accepted = descriptors_accepted;
+      egress_hold[0] = 1;
+      egress_hold[1] = 1;
+
+      // A-MSDU of 210 + (tail + 14) % 16 bytes, longer than the egress FIFO, so that it keeps its
+      // context while egress 0 is held
+      freed_id = send(pipe, make_frame(stations[4].mac, 176 + (tail + 14) % 16, 16'h88B5));
+      void'(send(pipe, make_frame(stations[5].mac, 240, 16'h88B5)));
+      for (int c = 2; c < NUM_CONTEXTS; c++) void'(send(pipe, make_frame(stations[4 + c].mac, 40, 16'h88B5)));
+
+      // the waiting frame's A-MSDU ends 8 bytes off the other's in its last row
+      waiting_id = send(pipe, make_frame(stations[20].mac, 48 + (tail + 22) % 16, 16'h88B5));
+      while (descriptors_accepted[0] == accepted[0] || descriptors_accepted[1] == accepted[1]) tick();
+      tick(20);
+      if (tail % 2 == 0) begin
+        egress_mode = READY_RANDOM;
+        egress_percent[0] = 30;
+        egress_percent[1] = 100;
+        descriptor_percent = 100;
+      end
+      done = amsdus_done[0];
+      egress_hold[0] = 0;
+      while (amsdus_done[0] == done) tick();
+      egress_hold[1] = 0;
+      egress_mode = READY_ALWAYS;
+      wait_drain();
+
+      if (!result_of.exists(freed_id) || !result_of.exists(waiting_id)) begin
+        fail("E3: frames missing");
+        continue;
+      end
+      if (result_of[freed_id].context_index != expected || result_of[waiting_id].context_index != expected)
+        fail($sformatf("E3: the A-MSDU of %0d bytes left context %0d and the waiting frame took context %0d, not %0d",
+                       result_of[freed_id].length, result_of[freed_id].context_index, result_of[waiting_id].context_index, expected));
+    end
+    $display("return E3: 16 contexts freed under a waiting frame, last rows of 1 to 16 bytes, in contexts 0 and %0d",
+             NUM_CONTEXTS - 1);
+  endtask
+
+  // where the Length field of a last subframe lies: 0 in the partial tail row, 1 in a full row
+  // before it, 2 in the last row with no tail row, 3 before the last row with no tail row
+  function automatic int length_row_case(int offset, int size); /*verilator no_inline_task*/
+    int length;
+    length = offset + size;
+    return 2 * (length % 16 == 0) + ((offset + 12) / 16 < (length - 1) / 16);
+  endfunction
+
+  // E4: last subframes of 14 to 77 bytes, alone or after one of 24, 28, 32 or 36 bytes, from
+  // EtherType frames where they fit and from length-coded frames. Ingress 0 takes the first two
+  // leading sizes and ingress 1 the other two. From about 46 bytes on, the next frame often keeps
+  // the pipe's write bus busy, so that the close rather than the pipe writes the held Length row.
+  task automatic return_length_rows(); /*verilator no_inline_task*/
+    int cases [4];
+    cases = '{0, 0, 0, 0};
+    for (int subframes = 1; subframes <= 2; subframes++) begin
+      set_registers(3839, 2304, subframes, 4000);
+      for (int lead = 0; lead < 2; lead++) begin
+        for (int size = 77; size >= 14; size--) begin
+          for (int p = 0; p < 2; p++) begin
+            logic [47:0] mac;
+            int offset;
+            bit ethertype;
+            mac = stations[p].mac;
+            offset = HEADER_BYTES;
+            if (subframes == 2) begin
+              void'(send(p, length_frame(mac, 10 + 8 * p + 4 * lead, 24 + 8 * p + 4 * lead)));
+              offset += 24 + 8 * p + 4 * lead;
+              ethertype = size >= 25 && size % 2 == 1;
+            end else begin
+              ethertype = size >= 25 && p == lead;
+            end
+            if (ethertype) void'(send(p, make_frame(mac, size - 8, 16'h88B5)));
+            else void'(send(p, length_frame(mac, size - 14, (size < 17) ? 17 : size)));
+            cases[length_row_case(offset, size)]++;
+          end
+        end
+      end
+      wait_drain();
+    end
+    $display("return E4: last Length field in the tail row %0d times, before it %0d times, in a full last row %0d times, before a full last row %0d times",
+             cases[0], cases[1], cases[2], cases[3]);
+    foreach (cases[i]) if (cases[i] == 0) fail($sformatf("E4: no A-MSDU of case %0d", i));
+  endtask
+
+  // return of closed contexts: closes in one cycle, held egress, reuse and the last rows
+  task automatic test_return(); /*verilator no_inline_task*/
+    add_radio_stations(24);
+    strict_start_order = 1;
+    return_pairs();
+    set_registers(3839, 2304, 2, 4000);
+    return_held(1, 0);
+    return_held(0, 0);
+    return_held(1, 1);
+    return_both_free();
+    return_reuse();
+    return_length_rows();
   endtask
 
   // everything at once, at random
