@@ -60,8 +60,7 @@
       "+test=reset +seed=9",
       "+test=review +seed=10",
       "+test=order +seed=11",
-      "+test=mixed +seed=12",
-      "+test=return +seed=13"
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

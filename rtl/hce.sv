@@ -82,19 +82,19 @@ module hce #(
   logic [1:0][7:0]                  write_row;
   logic [1:0][127:0]                write_data;
   logic [NUM_CONTEXTS-1:0]          local_valid;
-  logic [7:0]                       local_row;
-  logic [127:0]                     local_data;
+  logic [NUM_CONTEXTS-1:0][7:0]     local_row;
+  logic [NUM_CONTEXTS-1:0][127:0]   local_data;
 
-  // closed and freed contexts
-  logic                             close_valid;
-  logic [hce_pkg::CONTEXT_BITS-1:0] close_context;
-  logic [10:0]                      close_station;
-  logic [3:0]                       close_key;
-  logic [3:0]                       close_tid;
-  logic [11:0]                      close_length;
-  logic [5:0]                       close_count;
-  logic                             free_valid;
-  logic [hce_pkg::CONTEXT_BITS-1:0] free_context;
+  // closing, queued and released contexts
+  logic [NUM_CONTEXTS-1:0]          close_enter;
+  logic [NUM_CONTEXTS-1:0]          close_slow;
+  logic [NUM_CONTEXTS-1:0]          context_held;
+  logic [NUM_CONTEXTS-1:0][10:0]    context_station;
+  logic [NUM_CONTEXTS-1:0][3:0]     context_key;
+  logic [NUM_CONTEXTS-1:0][3:0]     context_tid;
+  logic [NUM_CONTEXTS-1:0][11:0]    context_length;
+  logic [NUM_CONTEXTS-1:0][5:0]     context_count;
+  logic [NUM_CONTEXTS-1:0]          released;
 
   // parsers, lookup and configuration
   hce_front u_front (
@@ -171,15 +171,15 @@ module hce #(
     .local_valid       (local_valid),
     .local_row         (local_row),
     .local_data        (local_data),
-    .close_valid       (close_valid),
-    .close_context     (close_context),
-    .close_station     (close_station),
-    .close_key         (close_key),
-    .close_tid         (close_tid),
-    .close_length      (close_length),
-    .close_count       (close_count),
-    .free_valid        (free_valid),
-    .free_context      (free_context)
+    .close_enter       (close_enter),
+    .close_slow        (close_slow),
+    .context_held      (context_held),
+    .context_station   (context_station),
+    .context_key       (context_key),
+    .context_tid       (context_tid),
+    .context_length    (context_length),
+    .context_count     (context_count),
+    .released          (released)
   );
 
   // buffers, flush scheduler, read chain, egress and descriptor
@@ -196,15 +196,15 @@ module hce #(
     .local_valid       (local_valid),
     .local_row         (local_row),
     .local_data        (local_data),
-    .close_valid       (close_valid),
-    .close_context     (close_context),
-    .close_station     (close_station),
-    .close_key         (close_key),
-    .close_tid         (close_tid),
-    .close_length      (close_length),
-    .close_count       (close_count),
-    .free_valid        (free_valid),
-    .free_context      (free_context),
+    .close_enter       (close_enter),
+    .close_slow        (close_slow),
+    .context_held      (context_held),
+    .context_station   (context_station),
+    .context_key       (context_key),
+    .context_tid       (context_tid),
+    .context_length    (context_length),
+    .context_count     (context_count),
+    .released          (released),
     .eg0_tdata         (eg0_tdata),
     .eg0_tkeep         (eg0_tkeep),
     .eg0_tlast         (eg0_tlast),

@@ -35,18 +35,18 @@ module hce_aggregate #(
   output logic [1:0][7:0]                       write_row,
   output logic [1:0][127:0]                     write_data,
   output logic [NUM_CONTEXTS-1:0]               local_valid,
-  output logic [7:0]                            local_row,
-  output logic [127:0]                          local_data,
+  output logic [NUM_CONTEXTS-1:0][7:0]          local_row,
+  output logic [NUM_CONTEXTS-1:0][127:0]        local_data,
 
-  output logic                                  close_valid,
-  output logic [hce_pkg::CONTEXT_BITS-1:0]      close_context,
-  output logic [10:0]                           close_station,
-  output logic [3:0]                            close_key,
-  output logic [3:0]                            close_tid,
-  output logic [11:0]                           close_length,
-  output logic [5:0]                            close_count,
-  input  logic                                  free_valid,
-  input  logic [hce_pkg::CONTEXT_BITS-1:0]      free_context
+  output logic [NUM_CONTEXTS-1:0]               close_enter,
+  output logic [NUM_CONTEXTS-1:0]               close_slow,
+  output logic [NUM_CONTEXTS-1:0]               context_held,
+  output logic [NUM_CONTEXTS-1:0][10:0]         context_station,
+  output logic [NUM_CONTEXTS-1:0][3:0]          context_key,
+  output logic [NUM_CONTEXTS-1:0][3:0]          context_tid,
+  output logic [NUM_CONTEXTS-1:0][11:0]         context_length,
+  output logic [NUM_CONTEXTS-1:0][5:0]          context_count,
+  input  logic [NUM_CONTEXTS-1:0]               released
 );
 
   localparam int CB = hce_pkg::CONTEXT_BITS;
@@ -202,18 +202,20 @@ module hce_aggregate #(
     .closing              (closing),
     .timeout              (timeout),
     .bssid                (bssid),
+    .row_valid            (row_valid),
+    .row_context          (row_context),
     .local_valid          (local_valid),
     .local_row            (local_row),
     .local_data           (local_data),
-    .close_valid          (close_valid),
-    .close_context        (close_context),
-    .close_station        (close_station),
-    .close_key            (close_key),
-    .close_tid            (close_tid),
-    .close_length         (close_length),
-    .close_count          (close_count),
-    .free_valid           (free_valid),
-    .free_context         (free_context)
+    .close_enter          (close_enter),
+    .close_slow           (close_slow),
+    .context_held         (context_held),
+    .context_station      (context_station),
+    .context_key          (context_key),
+    .context_tid          (context_tid),
+    .context_length       (context_length),
+    .context_count        (context_count),
+    .released             (released)
   );
 
   // write crossbar

@@ -1,8 +1,9 @@
 // Aggregation buffer of one context with its input and read registers.
-// Writes from both pipe buses and the local write, and reads from either
-// egress port, share one input register that sits in the macro's channel.
-// Read data is registered under the macro row together with the port that
-// asked for it, for the read chain.
+// Writes from both pipe buses and the context's own local port, and reads
+// from either egress port, share one input register that sits in the macro's
+// channel. Read data is registered under the macro row together with the port
+// that asked for it, for the read chain. The cycle after the input register
+// holds an A-MSDU's last read, the context is released.
 module hce_buffer #(
   parameter int INDEX = 0
 ) (
@@ -21,9 +22,11 @@ module hce_buffer #(
   input  logic [1:0]                             read_valid,
   input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0]  read_context,
   input  logic [1:0][7:0]                        read_row,
+  input  logic [1:0]                             read_last,
 
   output logic [127:0]                           read_data,
-  output logic [1:0]                             read_port
+  output logic [1:0]                             read_port,
+  output logic                                   released
 );
 
   localparam logic [hce_pkg::CONTEXT_BITS-1:0] OWN = hce_pkg::CONTEXT_BITS'(INDEX);
@@ -71,10 +74,12 @@ module hce_buffer #(
       ce_q <= 1'b0;
       we_q <= 1'b0;
       port_q <= '0;
+      released <= 1'b0;
     end else begin
       ce_q <= access;
       we_q <= write;
       port_q <= read_hit;
+      released <= (read_hit & read_last) != '0;
     end
   end
 
@@ -128,9 +133,7 @@ module hce_buffer #(
   end
 
   // one access a cycle
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write && read));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pipe_hit[0] && pipe_hit[1]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(local_valid && (pipe_hit[0] || pipe_hit[1])));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_hit[0] && read_hit[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    32'(pipe_hit[0]) + 32'(pipe_hit[1]) + 32'(local_valid) + 32'(read_hit[0]) + 32'(read_hit[1]) <= 1);
 
 endmodule

@@ -1,8 +1,9 @@
 // Aggregation contexts: join, open and close decisions, tail rows and the closing writes.
 // A header's request is compared against every context in one cycle and decided in the next, from
-// the registered matches and the current state, so a request that meets a change of the last cycle
-// waits one cycle and is decided again. A closing context gets its held Length rows, row 0 and its
-// partial tail row through the local write port, one row a cycle, the last one with its close pulse.
+// the registered matches and the current state. A commit in the compare cycle enters the length
+// match, so a frame may join a context in the cycle after its previous frame committed. Each context has its own local write port into its buffer:
+// row 0 of the header goes out when the context opens, and a closing context sends its held Length
+// rows and its partial tail row, one row a cycle, so closes in different buffers overlap.
 module hce_contexts #(
   parameter int NUM_CONTEXTS = 8
 ) (
@@ -52,19 +53,22 @@ module hce_contexts #(
   input  logic [15:0]                           timeout,
   input  logic [3:0][47:0]                      bssid,
 
-  output logic [NUM_CONTEXTS-1:0]               local_valid,
-  output logic [7:0]                            local_row,
-  output logic [127:0]                          local_data,
+  input  logic [1:0]                            row_valid,
+  input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0] row_context,
 
-  output logic                                  close_valid,
-  output logic [hce_pkg::CONTEXT_BITS-1:0]      close_context,
-  output logic [10:0]                           close_station,
-  output logic [3:0]                            close_key,
-  output logic [3:0]                            close_tid,
-  output logic [11:0]                           close_length,
-  output logic [5:0]                            close_count,
-  input  logic                                  free_valid,
-  input  logic [hce_pkg::CONTEXT_BITS-1:0]      free_context
+  output logic [NUM_CONTEXTS-1:0]               local_valid,
+  output logic [NUM_CONTEXTS-1:0][7:0]          local_row,
+  output logic [NUM_CONTEXTS-1:0][127:0]        local_data,
+
+  output logic [NUM_CONTEXTS-1:0]               close_enter,
+  output logic [NUM_CONTEXTS-1:0]               close_slow,
+  output logic [NUM_CONTEXTS-1:0]               context_held,
+  output logic [NUM_CONTEXTS-1:0][10:0]         context_station,
+  output logic [NUM_CONTEXTS-1:0][3:0]          context_key,
+  output logic [NUM_CONTEXTS-1:0][3:0]          context_tid,
+  output logic [NUM_CONTEXTS-1:0][11:0]         context_length,
+  output logic [NUM_CONTEXTS-1:0][5:0]          context_count,
+  input  logic [NUM_CONTEXTS-1:0]               released
 );
 
   localparam int N = NUM_CONTEXTS;
@@ -81,7 +85,6 @@ module hce_contexts #(
   logic [N-1:0]       owner;
   logic [N-1:0]       close_pending;
   logic [N-1:0]       expired;
-  logic [N-1:0]       changed;
   logic [2:0]         inflight [N];
   logic [15:0]        age [N];
   logic [N-1:0]       older [N];
@@ -97,6 +100,7 @@ module hce_contexts #(
   logic [127:0]       tail [N];
 
   logic [N-1:0]       free;
+  logic [N-1:0]       closing_enter;
 
   assign free = ~(active | closing | queued);
 
@@ -104,6 +108,7 @@ module hce_contexts #(
   logic [1:0][N-1:0]  match_key;
   logic [1:0][N-1:0]  match_same;
   logic [1:0][N-1:0]  match_fit;
+  logic [11:0]        fit_length [N];
   logic [1:0]         crossing;
   logic [1:0]         crossing_now;
 
@@ -125,7 +130,7 @@ module hce_contexts #(
       for (int c = 0; c < N; c++) begin
         match_key[p][c]  <= active[c] && station[c] == request_station[p] && tid[c] == request_tid[p];
         match_same[p][c] <= address[c] == request_address[p] && key[c] == request_key[p];
-        match_fit[p][c]  <= length[c] <= request_threshold[p];
+        match_fit[p][c]  <= fit_length[c] <= request_threshold[p];
       end
     end
     crossing <= crossing_now;
@@ -213,7 +218,7 @@ module hce_contexts #(
         want_open = 1'b0;
       end else if (hit_any && owner_other) begin
         want_open = 1'b0;
-      end else if (hit_any && |(hit & (changed | held_other[p]))) begin
+      end else if (hit_any && |(hit & held_other[p])) begin
         want_open = 1'b0;
       end else if (hit_any && owner_self) begin
         if (!(|(hit & forward_onehot[p]))) begin
@@ -327,211 +332,73 @@ module hce_contexts #(
     end
   end
 
-  // close engine
-  typedef enum logic [1:0] {
-    ENGINE_IDLE,
-    ENGINE_HOLD,
-    ENGINE_TAIL,
-    ENGINE_DONE
-  } engine_state_t;
-
-  engine_state_t engine_state;
-  logic [N-1:0]  engine_onehot;
-  logic [CB-1:0] engine_context;
-  logic [N-1:0]  engine_pick;
-  logic          engine_done;
-  logic          local_load;
-  logic [7:0]    local_row_next;
-  logic [127:0]  local_data_next;
-  logic [10:0]   engine_station;
-  logic [3:0]    engine_key;
-  logic [3:0]    engine_tid;
-  logic [47:0]   engine_address;
-  logic [11:0]   engine_length;
-  logic [5:0]    engine_count;
-  logic [127:0]  engine_tail;
-  logic [47:0]   engine_bssid;
-  logic          hold_found;
-
-  // closes leave in the order they were decided, so A-MSDUs of one station and TID stay in order
-  logic [N-1:0] closing_before [N];
-  logic [N-1:0] closing_first;
-  logic [N-1:0] closing_enter;
-  logic [N-1:0] closing_live;
-
-  // the context that finishes this cycle no longer counts, so the next one starts at once
-  assign closing_live = closing & ~(engine_done ? engine_onehot : '0);
+  // row 0 of each pipe's request: frame control, duration, address 1 and the radio's BSSID
+  logic [1:0][127:0] open_row;
 
   always_comb begin
-    for (int c = 0; c < N; c++) begin
-      closing_first[c] = closing_live[c] && !(|(closing_before[c] & closing_live));
-    end
-    engine_pick = '0;
-    for (int c = N - 1; c >= 0; c--) begin
-      if (closing_first[c]) begin
-        engine_pick = '0;
-        engine_pick[c] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    engine_station = '0;
-    engine_key     = '0;
-    engine_tid     = '0;
-    engine_address = '0;
-    engine_length  = '0;
-    engine_count   = '0;
-    engine_tail    = '0;
-    for (int c = 0; c < N; c++) begin
-      if (engine_onehot[c]) begin
-        engine_station = station[c];
-        engine_key     = key[c];
-        engine_tid     = tid[c];
-        engine_address = address[c];
-        engine_length  = length[c];
-        engine_count   = count[c];
-        engine_tail    = tail[c];
-      end
-    end
-  end
-
-  assign engine_bssid = bssid[engine_station[10:9]];
-
-  always_comb begin
-    hold_take  = '0;
-    hold_found = 1'b0;
     for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 2; i++) begin
-        if (engine_state == ENGINE_HOLD && !hold_found && hold_valid[p][i] &&
-            hold_context[p][i] == engine_context) begin
-          hold_take[p][i] = 1'b1;
-          hold_found      = 1'b1;
+      logic [47:0] radio_bssid;
+      radio_bssid = bssid[request_station[p][10:9]];
+      open_row[p]         = '0;
+      open_row[p][15:0]   = 16'h0288;
+      open_row[p][79:32]  = request_address[p];
+      for (int i = 0; i < 6; i++) begin
+        open_row[p][80 + 8*i +: 8] = radio_bssid[47 - 8*i -: 8];
+      end
+    end
+  end
+
+  // closing writes: held Length rows first, then the tail row
+  logic [N-1:0]           pipe_busy;
+  logic [N-1:0][1:0][1:0] hold_mine;
+  logic [N-1:0][1:0][1:0] hold_pick;
+  logic [N-1:0]           load_hold;
+  logic [N-1:0]           close_done;
+  logic [N-1:0]           load_tail;
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      logic found;
+      pipe_busy[c] = (row_valid[0] && row_context[0] == CB'(c)) || (row_valid[1] && row_context[1] == CB'(c));
+      found = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 2; i++) begin
+          hold_mine[c][p][i] = hold_valid[p][i] && hold_context[p][i] == CB'(c);
+          hold_pick[c][p][i] = hold_mine[c][p][i] && !found;
+          found = found || hold_mine[c][p][i];
         end
       end
+      // a row that the pipe bus is about to write reaches the buffer in the same cycle as a local one
+      load_hold[c]  = closing[c] && !pipe_busy[c] && found;
+      close_done[c] = closing[c] && !pipe_busy[c] && !found;
+      load_tail[c]  = close_done[c] && length[c][3:0] != 4'd0;
+      close_slow[c] = 32'(hold_mine[c][0][0]) + 32'(hold_mine[c][0][1]) + 32'(hold_mine[c][1][0]) +
+                      32'(hold_mine[c][1][1]) >= 2;
     end
   end
 
   always_comb begin
-    local_load      = 1'b0;
-    local_row_next  = '0;
-    local_data_next = '0;
-    case (engine_state)
-      // held Length rows first, then row 0 in the cycle that finds none
-      ENGINE_HOLD: begin
-        local_load = 1'b1;
-        if (hold_found) begin
-          for (int p = 0; p < 2; p++) begin
-            for (int i = 0; i < 2; i++) begin
-              if (hold_take[p][i]) begin
-                local_row_next  = hold_row[p][i];
-                local_data_next = hold_data[p][i];
-              end
-            end
-          end
-        end else begin
-          local_row_next         = 8'd0;
-          local_data_next[15:0]  = 16'h0288;
-          local_data_next[79:32] = engine_address;
-          for (int i = 0; i < 6; i++) begin
-            local_data_next[80 + 8*i +: 8] = engine_bssid[47 - 8*i -: 8];
-          end
-        end
-      end
-      ENGINE_TAIL: begin
-        local_load      = 1'b1;
-        local_row_next  = engine_length[11:4];
-        local_data_next = engine_tail;
-      end
-      default: begin
-        local_load = 1'b0;
-      end
-    endcase
-  end
-
-  // The close pulse leaves with the last local write. The drain reads the buffer several cycles
-  // after the pulse, well behind that write.
-  assign engine_done = engine_state == ENGINE_TAIL || engine_state == ENGINE_DONE;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      engine_state <= ENGINE_IDLE;
-      local_valid  <= '0;
-      close_valid  <= 1'b0;
-    end else begin
-      case (engine_state)
-        ENGINE_IDLE:   engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
-        ENGINE_HOLD: begin
-          if (hold_found) begin
-            engine_state <= ENGINE_HOLD;
-          end else if (engine_length[3:0] != 4'd0) begin
-            engine_state <= ENGINE_TAIL;
-          end else begin
-            engine_state <= ENGINE_DONE;
-          end
-        end
-        default:     engine_state <= (|closing_first) ? ENGINE_HOLD : ENGINE_IDLE;
-      endcase
-      local_valid <= local_load ? engine_onehot : '0;
-      close_valid <= engine_done;
-    end
-  end
-
-  logic engine_gated_clk;
-
-  hce_clock_gate u_gate_engine (
-    .clk         (clk),
-    .enable      (engine_state == ENGINE_IDLE || engine_done),
-    .test_enable (scan_en),
-    .gated_clk   (engine_gated_clk)
-  );
-
-  always_ff @(posedge engine_gated_clk) begin
-    engine_onehot <= engine_pick;
+    hold_take = '0;
     for (int c = 0; c < N; c++) begin
-      if (engine_pick[c]) begin
-        engine_context <= CB'(c);
+      if (load_hold[c]) begin
+        hold_take = hold_take | hold_pick[c];
       end
     end
   end
 
-  logic local_gated_clk;
-  logic close_gated_clk;
-
-  hce_clock_gate u_gate_local (
-    .clk         (clk),
-    .enable      (local_load),
-    .test_enable (scan_en),
-    .gated_clk   (local_gated_clk)
-  );
-
-  always_ff @(posedge local_gated_clk) begin
-    local_row  <= local_row_next;
-    local_data <= local_data_next;
-  end
-
-  hce_clock_gate u_gate_close (
-    .clk         (clk),
-    .enable      (engine_done),
-    .test_enable (scan_en),
-    .gated_clk   (close_gated_clk)
-  );
-
-  always_ff @(posedge close_gated_clk) begin
-    close_context <= engine_context;
-    close_station <= engine_station;
-    close_key     <= engine_key;
-    close_tid     <= engine_tid;
-    close_length  <= engine_length;
-    close_count   <= engine_count;
-  end
-
-  // the close order never waits on itself
-  always_ff @(posedge clk) begin
-    if (reset === 1'b0) begin
-      assert (!(|closing_live && !(|closing_first)));
+  // figures that the flush reads when a port takes the A-MSDU
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      context_station[c] = station[c];
+      context_key[c]     = key[c];
+      context_tid[c]     = tid[c];
+      context_length[c]  = length[c];
+      context_count[c]   = count[c];
     end
   end
+
+  assign context_held = closing | queued;
+  assign close_enter  = closing_enter;
 
   // context updates
   for (genvar c = 0; c < N; c++) begin : g_context
@@ -549,6 +416,10 @@ module hce_contexts #(
     logic       release_free;
     logic       close_request;
     logic [N-1:0] other_opens;
+    logic         local_load;
+    logic [7:0]   local_row_next;
+    logic [127:0] local_data_next;
+    logic         local_gated_clk;
 
     always_comb begin
       open_event     = 1'b0;
@@ -584,6 +455,7 @@ module hce_contexts #(
     end
 
     assign commit_keep   = commit_event && !commit_drop[commit_pipe];
+    assign fit_length[c] = commit_keep ? commit_length[commit_pipe] : length[c];
     assign inflight_next = inflight[c] + 3'(open_event || join_event || continue_event) - 3'(commit_event);
     assign limit_reached = commit_keep && (commit_count[commit_pipe] >= commit_max_subframes[commit_pipe] ||
                                            commit_length[commit_pipe] > commit_threshold[commit_pipe]);
@@ -614,13 +486,10 @@ module hce_contexts #(
         owner[c]         <= 1'b0;
         close_pending[c] <= 1'b0;
         expired[c]       <= 1'b0;
-        changed[c]       <= 1'b0;
         inflight[c]      <= '0;
         age[c]           <= '0;
         older[c]         <= '0;
-        closing_before[c] <= '0;
       end else begin
-        changed[c]  <= commit_event;
         inflight[c] <= inflight_next;
         expired[c]  <= active[c] && age[c] >= timeout;
 
@@ -638,7 +507,6 @@ module hce_contexts #(
             age[c] <= age[c] + 16'd1;
           end
           older[c] <= older[c] & ~all_opens;
-          closing_before[c] <= closing_before[c] & ~closing_enter;
           if (join_event) begin
             owned[c] <= 1'b1;
             owner[c] <= join_pipe;
@@ -656,15 +524,14 @@ module hce_contexts #(
             active[c]      <= 1'b0;
             provisional[c] <= 1'b0;
           end else if (close_request && active[c]) begin
-            active[c]         <= 1'b0;
-            closing[c]        <= 1'b1;
-            closing_before[c] <= closing & ~closing_enter;
+            active[c]  <= 1'b0;
+            closing[c] <= 1'b1;
           end
-          if (engine_done && engine_onehot[c]) begin
+          if (close_done[c]) begin
             closing[c] <= 1'b0;
             queued[c]  <= 1'b1;
           end
-          if (free_valid && free_context == CB'(c)) begin
+          if (released[c]) begin
             queued[c] <= 1'b0;
           end
         end
@@ -694,10 +561,60 @@ module hce_contexts #(
       .tail              (tail[c])
     );
 
+    // local write port
+    always_comb begin
+      local_load      = open_event || load_hold[c] || load_tail[c];
+      local_row_next  = '0;
+      local_data_next = '0;
+      if (open_event) begin
+        local_data_next = open_row[open_pipe];
+      end else if (load_hold[c]) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < 2; i++) begin
+            if (hold_pick[c][p][i]) begin
+              local_row_next  = hold_row[p][i];
+              local_data_next = hold_data[p][i];
+            end
+          end
+        end
+      end else begin
+        local_row_next  = length[c][11:4];
+        local_data_next = tail[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        local_valid[c] <= 1'b0;
+      end else begin
+        local_valid[c] <= local_load;
+      end
+    end
+
+    hce_clock_gate u_gate_local (
+      .clk         (clk),
+      .enable      (local_load),
+      .test_enable (scan_en),
+      .gated_clk   (local_gated_clk)
+    );
+
+    logic [7:0]   local_row_q;
+    logic [127:0] local_data_q;
+
+    always_ff @(posedge local_gated_clk) begin
+      local_row_q  <= local_row_next;
+      local_data_q <= local_data_next;
+    end
+
+    assign local_row[c]  = local_row_q;
+    assign local_data[c] = local_data_q;
+
     // checks
     always_ff @(posedge clk) begin
       if (reset === 1'b0) begin
-        assert (!(local_valid[c] && !closing[c] && !(close_valid && close_context == CB'(c))));
+        assert (!(open_event && (closing[c] || queued[c] || pipe_busy[c])));
+        assert (!(released[c] && !queued[c]));
+        assert (!(closing[c] && (hold_mine[c][0] != '0) && (hold_mine[c][1] != '0)));
         assert (!(active[c] && length[c] > 12'd3865));
         assert (!(commit_event && !owned[c]));
         assert (!(active[c] && close_pending[c] && !owned[c]));

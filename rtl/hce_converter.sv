@@ -200,7 +200,9 @@ module hce_converter #(
   logic take_first;
   logic header_drop;
 
-  assign can_first  = result_valid && !hr_valid && (!grant_valid || grant_taken);
+  // The next header may enter in the cycle in which the current one's grant arrives and is taken,
+  // so a frame header loops through the contexts unit in three cycles.
+  assign can_first  = result_valid && (!hr_valid || grant_valid) && (!grant_valid || grant_taken);
   assign fifo_pop   = !flushing && a_free && head_valid && (!head_first || can_first);
   assign take_first = fifo_pop && head_first;
   assign result_ready = take_first;

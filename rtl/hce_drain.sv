@@ -11,18 +11,18 @@ module hce_drain #(
   input  logic [1:0][7:0]                        write_row,
   input  logic [1:0][127:0]                      write_data,
   input  logic [NUM_CONTEXTS-1:0]                local_valid,
-  input  logic [7:0]                             local_row,
-  input  logic [127:0]                           local_data,
+  input  logic [NUM_CONTEXTS-1:0][7:0]           local_row,
+  input  logic [NUM_CONTEXTS-1:0][127:0]         local_data,
 
-  input  logic                                   close_valid,
-  input  logic [hce_pkg::CONTEXT_BITS-1:0]       close_context,
-  input  logic [10:0]                            close_station,
-  input  logic [3:0]                             close_key,
-  input  logic [3:0]                             close_tid,
-  input  logic [11:0]                            close_length,
-  input  logic [5:0]                             close_count,
-  output logic                                   free_valid,
-  output logic [hce_pkg::CONTEXT_BITS-1:0]       free_context,
+  input  logic [NUM_CONTEXTS-1:0]                close_enter,
+  input  logic [NUM_CONTEXTS-1:0]                close_slow,
+  input  logic [NUM_CONTEXTS-1:0]                context_held,
+  input  logic [NUM_CONTEXTS-1:0][10:0]          context_station,
+  input  logic [NUM_CONTEXTS-1:0][3:0]           context_key,
+  input  logic [NUM_CONTEXTS-1:0][3:0]           context_tid,
+  input  logic [NUM_CONTEXTS-1:0][11:0]          context_length,
+  input  logic [NUM_CONTEXTS-1:0][5:0]           context_count,
+  output logic [NUM_CONTEXTS-1:0]                released,
 
   output logic [127:0]                           eg0_tdata,
   output logic [15:0]                            eg0_tkeep,
@@ -52,6 +52,7 @@ module hce_drain #(
   logic [PAIRS-1:0][1:0]         pair_valid;
   logic [PAIRS-1:0][1:0][CB-1:0] pair_context;
   logic [PAIRS-1:0][1:0][7:0]    pair_row;
+  logic [PAIRS-1:0][1:0]         pair_last;
   logic [NUM_CONTEXTS-1:0][127:0] buffer_data;
   logic [NUM_CONTEXTS-1:0][1:0]  buffer_port;
   logic [1:0]                    chain_valid;
@@ -70,13 +71,15 @@ module hce_drain #(
       .write_row     (write_row),
       .write_data    (write_data),
       .local_valid   (local_valid[i]),
-      .local_row     (local_row),
-      .local_data    (local_data),
+      .local_row     (local_row[i]),
+      .local_data    (local_data[i]),
       .read_valid    (pair_valid[i/2]),
       .read_context  (pair_context[i/2]),
       .read_row      (pair_row[i/2]),
+      .read_last     (pair_last[i/2]),
       .read_data     (buffer_data[i]),
-      .read_port     (buffer_port[i])
+      .read_port     (buffer_port[i]),
+      .released      (released[i])
     );
   end
 
@@ -90,9 +93,11 @@ module hce_drain #(
     .issue_valid   (issue_valid),
     .issue_context (issue_context),
     .issue_row     (issue_row),
+    .issue_last    (issue_last),
     .pair_valid    (pair_valid),
     .pair_context  (pair_context),
     .pair_row      (pair_row),
+    .pair_last     (pair_last),
     .buffer_data   (buffer_data),
     .buffer_port   (buffer_port),
     .chain_valid   (chain_valid),
@@ -117,28 +122,24 @@ module hce_drain #(
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
-    .close_valid    (close_valid),
-    .close_context  (close_context),
-    .close_station  (close_station),
-    .close_key      (close_key),
-    .close_tid      (close_tid),
-    .close_length   (close_length),
-    .close_count    (close_count),
+    .close_enter     (close_enter),
+    .close_slow      (close_slow),
+    .context_held    (context_held),
+    .context_station (context_station),
+    .context_key     (context_key),
+    .context_tid     (context_tid),
+    .context_length  (context_length),
+    .context_count   (context_count),
     .port_idle_next (port_idle_next),
     .port_pending   (port_pending),
     .port_accepted  (port_accepted),
-    .issue_valid    (issue_valid),
-    .issue_last     (issue_last),
-    .issue_context  (issue_context),
     .start          (start),
     .start_context  (start_context),
     .start_station  (start_station),
     .start_key      (start_key),
     .start_tid      (start_tid),
     .start_length   (start_length),
-    .start_count    (start_count),
-    .free_valid     (free_valid),
-    .free_context   (free_context)
+    .start_count    (start_count)
   );
 
   // egress ports
@@ -147,6 +148,14 @@ module hce_drain #(
   logic [1:0]        tlast;
   logic [1:0]        tvalid;
   logic [1:0]        tready;
+  logic [1:0]        port_busy;
+  logic [1:0]        port_first_due;
+  logic [1:0]        start_late;
+
+  // An idle port reads its new A-MSDU's first row at once, unless the other port took an A-MSDU
+  // earlier, or port 0 in the same cycle, whose first read is still due. It then waits a cycle,
+  // so that first beats leave in the order of the descriptors.
+  assign start_late = {port_first_due[0] || (start[0] && port_busy[0]), port_first_due[1]};
 
   for (genvar p = 0; p < 2; p++) begin : gen_egress
     hce_egress #(
@@ -158,7 +167,10 @@ module hce_drain #(
       .start         (start[p]),
       .start_context (start_context[p]),
       .start_length  (start_length[p]),
+      .start_late    (start_late[p]),
       .idle_next     (port_idle_next[p]),
+      .busy          (port_busy[p]),
+      .first_due     (port_first_due[p]),
       .issue_valid   (issue_valid[p]),
       .issue_context (issue_context[p]),
       .issue_row     (issue_row[p]),

@@ -1,6 +1,7 @@
 // One egress port: row reads, FIFO behind the read chain, output registers.
 // The port issues one row read a cycle for its current A-MSDU while it holds
-// a credit. Every read returns from the chain a fixed time later into the
+// a credit, from the cycle in which an idle port takes the A-MSDU. Length and
+// context are copied at that moment, so the port never reads the context again. Every read returns from the chain a fixed time later into the
 // FIFO, and the credits equal the FIFO depth, which covers the loop from a
 // pop through the next read to its data, so the port streams without gaps.
 // tready acts only on the output registers and the FIFO pop.
@@ -14,7 +15,10 @@ module hce_egress #(
   input  logic                             start,
   input  logic [hce_pkg::CONTEXT_BITS-1:0] start_context,
   input  logic [11:0]                      start_length,
+  input  logic                             start_late,
   output logic                             idle_next,
+  output logic                             busy,
+  output logic                             first_due,
 
   output logic                             issue_valid,
   output logic [hce_pkg::CONTEXT_BITS-1:0] issue_context,
@@ -50,20 +54,28 @@ module hce_egress #(
   logic [3:0]    last_bytes;
   logic [3:0]    credits;
   logic          issue;
+  logic          issue_current;
+  logic          issue_new;
   logic          issue_final;
+  logic          current_final;
   logic [7:0]    start_last_row;
 
-  assign issue = active && credits != 4'd0;
-  assign issue_final = issue && row == last_row;
-  assign idle_next = !active || issue_final;
+  assign issue_current = active && credits != 4'd0;
+  assign issue_new = start && !active && !start_late && credits != 4'd0;
+  assign issue = issue_current || issue_new;
+  assign current_final = issue_current && row == last_row;
+  assign issue_final = current_final || (issue_new && start_last_row == 8'd0);
+  assign idle_next = !active || current_final;
+  assign busy = active;
+  assign first_due = active && row == 8'd0;
   assign start_last_row = start_length[11:4] - 8'(start_length[3:0] == 4'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
     end else if (start) begin
-      active <= 1'b1;
-    end else if (issue_final) begin
+      active <= !(issue_new && start_last_row == 8'd0);
+    end else if (current_final) begin
       active <= 1'b0;
     end
   end
@@ -71,7 +83,7 @@ module hce_egress #(
   always_ff @(posedge clk) begin
     if (start) begin
       context_q <= start_context;
-      row <= '0;
+      row <= issue_new ? 8'd1 : 8'd0;
       last_row <= start_last_row;
       last_bytes <= start_length[3:0];
     end else if (issue) begin
@@ -91,8 +103,8 @@ module hce_egress #(
   end
 
   always_ff @(posedge clk) begin
-    issue_context <= context_q;
-    issue_row <= row;
+    issue_context <= issue_new ? start_context : context_q;
+    issue_row <= issue_new ? 8'd0 : row;
   end
 
   // credits and pointers
@@ -154,7 +166,7 @@ module hce_egress #(
     always_ff @(posedge clk) begin
       if (issue && issue_pointer == 4'(e)) begin
         entry_last[e] <= issue_final;
-        entry_bytes[e] <= last_bytes;
+        entry_bytes[e] <= issue_new ? start_length[3:0] : last_bytes;
       end
     end
   end

@@ -14,10 +14,12 @@ module hce_read_chain #(
   input  logic [1:0]                                           issue_valid,
   input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0]                issue_context,
   input  logic [1:0][7:0]                                      issue_row,
+  input  logic [1:0]                                           issue_last,
 
   output logic [(NUM_CONTEXTS+1)/2-1:0][1:0]                   pair_valid,
   output logic [(NUM_CONTEXTS+1)/2-1:0][1:0][hce_pkg::CONTEXT_BITS-1:0] pair_context,
   output logic [(NUM_CONTEXTS+1)/2-1:0][1:0][7:0]              pair_row,
+  output logic [(NUM_CONTEXTS+1)/2-1:0][1:0]                   pair_last,
 
   input  logic [NUM_CONTEXTS-1:0][127:0]                       buffer_data,
   input  logic [NUM_CONTEXTS-1:0][1:0]                         buffer_port,
@@ -44,6 +46,7 @@ module hce_read_chain #(
   logic [PAIRS-1:0][1:0]          command_valid;
   logic [PAIRS-1:0][1:0][CB-1:0]  command_context;
   logic [PAIRS-1:0][1:0][7:0]     command_row;
+  logic [PAIRS-1:0][1:0]          command_last;
   logic [PAIRS-1:0][1:0]          stage_valid;
   logic [PAIRS-1:0][1:0][127:0]   stage_data;
 
@@ -53,16 +56,19 @@ module hce_read_chain #(
     logic [1:0]         command_valid_in;
     logic [1:0][CB-1:0] command_context_in;
     logic [1:0][7:0]    command_row_in;
+    logic [1:0]         command_last_in;
     logic               command_clk;
 
     if (s == 0) begin : gen_first
       assign command_valid_in = issue_valid;
       assign command_context_in = issue_context;
       assign command_row_in = issue_row;
+      assign command_last_in = issue_last;
     end else begin : gen_next
       assign command_valid_in = command_valid[s-1];
       assign command_context_in = command_context[s-1];
       assign command_row_in = command_row[s-1];
+      assign command_last_in = command_last[s-1];
     end
 
     always_ff @(posedge clk) begin
@@ -82,14 +88,17 @@ module hce_read_chain #(
 
     logic [1:0][CB-1:0] context_q;
     logic [1:0][7:0]    row_q;
+    logic [1:0]         last_q;
 
     always_ff @(posedge command_clk) begin
       context_q <= command_context_in;
       row_q <= command_row_in;
+      last_q <= command_last_in;
     end
 
     assign command_context[s] = context_q;
     assign command_row[s] = row_q;
+    assign command_last[s] = last_q;
 
     // data stage, one per port
     for (genvar p = 0; p < 2; p++) begin : gen_port
@@ -148,6 +157,7 @@ module hce_read_chain #(
   assign pair_valid = command_valid;
   assign pair_context = command_context;
   assign pair_row = command_row;
+  assign pair_last = command_last;
 
   assign chain_valid = stage_valid[PAIRS-1];
   assign chain_data = stage_data[PAIRS-1];

@@ -84,9 +84,12 @@ def main():
             returns += 1
         if match := RETURN.match(line):
             amsdu = {name: (value if name == "cause" else int(value)) for name, value in match.groupdict().items()}
-            order = [amsdu[name] for name in ("commit", "closing", "written", "queued", "start", "last_issue",
-                                               "last_read", "free")]
-            if order != sorted(order) or amsdu["written"] >= amsdu["queued"]:
+            # A close without a write (no held row, no partial tail row) counts as written when it
+            # starts. The flush may queue and start an A-MSDU while its closing writes go on.
+            if amsdu["written"] < 0:
+                amsdu["written"] = amsdu["closing"]
+            order = [amsdu[name] for name in ("commit", "closing", "queued", "start", "last_issue", "last_read", "free")]
+            if order != sorted(order) or not amsdu["closing"] <= amsdu["written"] < amsdu["last_read"]:
                 misses.append(f"context {amsdu['context']} events out of order: '{line}'")
             elif (amsdu["total"] != amsdu["free"] - amsdu["commit"] or amsdu["pair"] != amsdu["context"] // 2
                   or amsdu["idle"] + amsdu["wait"] != amsdu["start"] - amsdu["queued"]):

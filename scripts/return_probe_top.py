@@ -18,6 +18,7 @@ PORTS = [
     ("queued", "context", "1"),
     ("free", "context", "1"),
     ("read", "context", "2"),
+    ("may_start", "context", "2"),
     ("port_free", "port", "1"),
     ("start", "port", "1"),
     ("start_context", "port", "hce_pkg::CONTEXT_BITS"),
@@ -58,6 +59,10 @@ TAPS = {
             "free": "{contexts}.free[{context}]",
             # the buffer's input register holds a read for port 0 or 1
             "read": "{drain}.gen_buffer[{context}].u_buffer.port_q",
+            # ports 1 and 0 on which the A-MSDU may start: no older one of its station and TID is
+            # queued or in flight on the other port
+            "may_start": "{{!{flush}.waiting[{context}] && {flush}.blocked[0][{context}] == '0, "
+                         "!{flush}.waiting[{context}] && {flush}.blocked[1][{context}] == '0}}",
             "port_free": "{flush}.port_ready[{port}]",
             "start": "{flush}.start[{port}]",
             "start_context": "{flush}.start_context[{port}]",

@@ -18,10 +18,10 @@ module hce_tb;
   localparam int READ_PAIRS = (NUM_CONTEXTS + 1) / 2;
 
   // Edges from the header beat's handshake to the first egress beat of a two-beat frame on an
-  // idle engine with one subframe per A-MSDU, of which the lookup takes 7. The specification
-  // gives 34 with six contexts and 35 with eight.
-  localparam int LOOKUP_REFERENCE_CYCLES = 34 + READ_PAIRS - 3;
-  localparam int LOOKUP_CYCLES = 7;
+  // idle engine with one subframe per A-MSDU, of which the lookup takes 8 up to the converter.
+  // The specification gives 27 with six contexts and 28 with eight.
+  localparam int LOOKUP_REFERENCE_CYCLES = 27 + READ_PAIRS - 3;
+  localparam int LOOKUP_CYCLES = 8;
   localparam int LOOKUP_FRAME_BYTES = 30;
 
   localparam longint WATCHDOG_CYCLES = 120000;
@@ -40,8 +40,9 @@ module hce_tb;
   // cycles from one A-MSDU's last beat to the next one's first beat on a port that always takes
   localparam int BACK_TO_BACK_GAP = 1;
 
-  // cycles from an A-MSDU's close to its first egress beat, with margin
-  localparam int WORKLOAD_SLACK = 16 + READ_PAIRS - 3;
+  // A pipe's k-th close after an A-MSDU of R rows comes no sooner than k (R - 1 + I) cycles after
+  // it, with k its open streams and I the idle cycles of a port, none while egress always takes.
+  localparam int PORT_IDLE_CYCLES = 0;
 
   // Streams that each pipe keeps open at once in the workload. Full rate holds for one on each
   // pipe with six contexts, and four open streams need eight.
@@ -548,7 +549,7 @@ module hce_tb;
       end
     end
     if (count != int'(d.count)) fail($sformatf("%s: %0d subframes, descriptor count %0d", where, count, d.count));
-    if (length > 16 * ingress_cycles) amsdus_outside_condition++;
+    if ((length + 15) / 16 + PORT_IDLE_CYCLES > ingress_cycles) amsdus_outside_condition++;
     foreach (positions[i]) begin
       positions[i].length = length;
       positions[i].count = count;
@@ -1138,9 +1139,17 @@ module hce_tb;
       "backpressure": test_backpressure();
       "config":       test_config();
       "reset":        test_reset();
-      "review":       test_review();
+      "review": begin
+        // The rows of release 1.1 run after a reset, on an empty station table.
+        test_review();
+        wait_drain();
+        apply_reset(8);
+        shadow.delete();
+        stations.delete();
+        wait_ready();
+        test_return();
+      end
       "order":        test_order();
-      "return":       test_return();
       "mixed":        test_mixed();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1298,7 +1307,7 @@ module hce_tb;
         beats = (f.data.size() + 15) / 16;
         joined = (count == 0) ? o.subframe.size() : bytes + pad_of(bytes) + o.subframe.size();
         closes = count + 1 >= subframes_of(model.regs) || joined + pad_of(joined) + 14 + o.effective_max > o.limit;
-        if (!closes || HEADER_BYTES + joined <= 16 * (cycles + beats + 1)) break;
+        if (!closes || (HEADER_BYTES + joined + 15) / 16 + PORT_IDLE_CYCLES <= cycles + beats + 1) break;
       end
       list.push_back(f);
       if (closes) begin
@@ -1320,22 +1329,22 @@ module hce_tb;
   // function as zero after its loop, so the total is kept outside it.
   int workload_spacing = 0;
 
-  // One pipe's two streams alternated frame by frame. When spaced, the frame that closes an
-  // A-MSDU waits until the pipe's previous A-MSDU has nearly left, as in the workload below.
+  // One pipe's two streams alternated frame by frame. The frame that closes an A-MSDU waits until
+  // the same stream's previous close lies 2 (R - 1 + I) cycles back, R being that A-MSDU's rows.
   function automatic void interleave(int p, ref frame_c frames0[$], ref frame_c frames1[$], ref int groups0[$],
-                                    ref int groups1[$], ref int beats0[$], ref int beats1[$],
-                                    input bit spaced); /*verilator no_inline_task*/
+                                    ref int groups1[$], ref int beats0[$], ref int beats1[$]); /*verilator no_inline_task*/
     int left [2];
     int beats [2];
-    int since;
-    int previous;
+    int since [2];
+    int previous [2];
     frame_c f;
     int turn;
     int cycles;
+    int need;
     left = '{0, 0};
     beats = '{0, 0};
-    since = 0;
-    previous = 0;
+    since = '{0, 0};
+    previous = '{0, 0};
     turn = 1;
     while (frames0.size() > 0 || frames1.size() > 0) begin
       turn = 1 - turn;
@@ -1358,14 +1367,18 @@ module hce_tb;
         cycles = (f.data.size() + 15) / 16 + 1;
         left[turn]--;
         if (left[turn] == 0) begin
-          if (spaced && previous + WORKLOAD_SLACK > since + cycles) begin
-            f.gap = previous + WORKLOAD_SLACK - since - cycles;
+          need = (previous[turn] > 0) ? 2 * (previous[turn] - 1 + PORT_IDLE_CYCLES) : 0;
+          if (need > since[turn] + cycles) begin
+            f.gap = need - since[turn] - cycles;
             workload_spacing += f.gap;
+            since[1 - turn] += f.gap;
           end
-          previous = beats[turn];
-          since = 0;
+          previous[turn] = beats[turn];
+          since[turn] = 0;
+          since[1 - turn] += cycles;
         end else begin
-          since += cycles;
+          since[0] += cycles;
+          since[1] += cycles;
         end
         void'(send(p, f));
       end
@@ -1416,9 +1429,9 @@ module hce_tb;
     amsdus_outside_condition = 0;
     spacing = 0;
     if (OPEN_PER_PIPE == 1) begin
-      // Each pipe sends its two streams in turn, one A-MSDU at a time, and a short A-MSDU after a
-      // long one waits until the long one has nearly left. Closed A-MSDUs that queue for a port
-      // keep their contexts, and with six contexts the next frame would wait for one.
+      // Each pipe sends its two streams in turn, one A-MSDU at a time. The pipe's next close comes
+      // no sooner than R - 1 + I cycles after an A-MSDU of R rows, so a short A-MSDU after a long
+      // one waits until the long one has been read.
       for (int p = 0; p < 2; p++) begin
         int stream;
         int previous;
@@ -1427,7 +1440,7 @@ module hce_tb;
         while (groups[2 * p].size() > 0 || groups[2 * p + 1].size() > 0) begin
           if (groups[stream].size() > 0) begin
             int gap;
-            gap = previous + WORKLOAD_SLACK - ingress_cycles[stream][0];
+            gap = (previous > 0) ? previous - 1 + PORT_IDLE_CYCLES - ingress_cycles[stream][0] : 0;
             if (gap > 0) begin
               streams[stream][0].gap = gap;
               spacing += gap;
@@ -1443,33 +1456,43 @@ module hce_tb;
       show_stalls("workload frames of 64 to 1518 bytes");
       wait_drain();
 
-      // Then one stream of two-beat frames on each pipe, without gaps, on an idle engine. Both
-      // pipes offer their first frames in the same cycle, so that their A-MSDUs close together.
-      // Every A-MSDU meets the egress condition, so three cycles a frame must hold.
+      // Then one stream of two-beat frames on each pipe, on an idle engine, by the same rule, which
+      // spaces none of them. Both pipes offer their first frames in the same cycle, so that their
+      // A-MSDUs close together. Three cycles a frame must hold.
       for (int p = 0; p < 2; p++) begin
+        int previous;
+        previous = 0;
         short_streams[2 * p][0].sync = 1;
-        foreach (short_streams[2 * p][i]) void'(send(p, short_streams[2 * p][i]));
+        while (short_groups[2 * p].size() > 0) begin
+          int gap;
+          gap = (previous > 0) ? previous - 1 + PORT_IDLE_CYCLES - short_cycles[2 * p][0] : 0;
+          if (gap > 0) begin
+            short_streams[2 * p][0].gap = gap;
+            spacing += gap;
+          end
+          previous = short_beats[2 * p].pop_front();
+          void'(short_cycles[2 * p].pop_front());
+          repeat (short_groups[2 * p].pop_front()) void'(send(p, short_streams[2 * p].pop_front()));
+        end
       end
       wait_sent();
       show_stalls("workload two-beat frames");
     end else begin
-      // Four A-MSDUs are open at once, two on each pipe. Frames of all sizes are spaced as above.
-      // Two-beat frames follow on an idle engine without spacing, because their A-MSDUs are all
-      // alike and each meets the egress condition, so they leave as fast as they close.
+      // Four A-MSDUs are open at once, two on each pipe, first with frames of all sizes, then with
+      // two-beat frames on an idle engine. Both follow the rule of interleave, which spaces none of
+      // the two-beat A-MSDUs, since they are alike and each meets the egress condition.
       for (int p = 0; p < 2; p++) begin
         interleave(p, streams[2 * p], streams[2 * p + 1], groups[2 * p], groups[2 * p + 1],
-                   egress_beats[2 * p], egress_beats[2 * p + 1], 1);
+                   egress_beats[2 * p], egress_beats[2 * p + 1]);
       end
-      spacing = workload_spacing;
       wait_sent();
       show_stalls("workload frames of all sizes");
       wait_drain();
-      // +short_spaced spaces them as well. The sign-off's power run takes that form, since the
-      // unspaced run stalls with eight contexts.
       for (int p = 0; p < 2; p++) begin
         interleave(p, short_streams[2 * p], short_streams[2 * p + 1], short_groups[2 * p], short_groups[2 * p + 1],
-                   short_beats[2 * p], short_beats[2 * p + 1], $test$plusargs("short_spaced"));
+                   short_beats[2 * p], short_beats[2 * p + 1]);
       end
+      spacing = workload_spacing;
       wait_sent();
       show_stalls("workload two-beat frames");
     end

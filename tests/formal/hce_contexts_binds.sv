@@ -1,7 +1,7 @@
 // Checks of the contexts proof, for six contexts
 bind hce_contexts hce_contexts_environment #(.N(NUM_CONTEXTS)) u_environment (
   .*,
-  .engine_state (engine_state),
+  .tail_read   (load_tail),
   .open_event  ({g_context[5].open_event, g_context[4].open_event, g_context[3].open_event,
                    g_context[2].open_event, g_context[1].open_event, g_context[0].open_event}),
   .commit_keep ({g_context[5].commit_keep, g_context[4].commit_keep, g_context[3].commit_keep,

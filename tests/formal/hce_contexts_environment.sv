@@ -22,8 +22,7 @@ module hce_contexts_environment #(
   input logic [1:0][3:0]   commit_context,
   input logic [N-1:0]      open_event,
   input logic [N-1:0]      commit_keep,
-  input logic [1:0]        engine_state,
-  input logic [N-1:0]      engine_onehot,
+  input logic [N-1:0]      tail_read,
   input logic [N-1:0]      active,
   input logic [N-1:0]      provisional,
   input logic [N-1:0]      owned,
@@ -39,7 +38,6 @@ module hce_contexts_environment #(
 );
 
   localparam logic [1:0] KIND_JOIN = 2'd1;
-  localparam logic [1:0] ENGINE_IDLE = 2'd0;
 
   logic            started = 1'b0;
   logic            was_reset;
@@ -102,8 +100,7 @@ module hce_contexts_environment #(
     .grant_taken   (grant_taken),
     .grant_kind    (grant_kind),
     .grant_onehot  (grant_onehot),
-    .engine_state  (engine_state),
-    .engine_onehot (engine_onehot),
+    .tail_read     (tail_read),
     .unwritten     (unwritten)
   );
 
@@ -154,9 +151,7 @@ module hce_contexts_environment #(
         assert (!(unwritten[c] && active[c] && !provisional[c]));
         assert (!(unwritten[c] && (closing[c] || queued[c])));
         assert (!(active[c] && (closing[c] || queued[c])));
-        assert (!(engine_state != ENGINE_IDLE && engine_onehot[c] && !closing[c]));
       end
-      assert (!(engine_state != ENGINE_IDLE && !one_hot(engine_onehot)));
       for (int c = 0; c < N; c++) begin
         for (int d = c + 1; d < N; d++) begin
           assert (!(active[c] && active[d] && !close_pending[c] && !close_pending[d] &&

@@ -9,14 +9,12 @@ module hce_contexts_tail_check #(
   input logic [1:0]        grant_taken,
   input logic [1:0][1:0]   grant_kind,
   input logic [1:0][N-1:0] grant_onehot,
-  input logic [1:0]        engine_state,
-  input logic [N-1:0]      engine_onehot,
+  input logic [N-1:0]      tail_read,
   output logic [N-1:0]     unwritten
 );
 
   localparam logic [1:0] KIND_OPEN = 2'd0;
   localparam logic [1:0] KIND_CONTINUE = 2'd2;
-  localparam logic [1:0] ENGINE_TAIL = 2'd2;
 
   logic         started = 1'b0;
   logic [N-1:0] grant_read [2];
@@ -36,13 +34,13 @@ module hce_contexts_tail_check #(
   end
 
   // A converter takes grant_tail into its frame only for a join, and only in the cycle it takes
-  // the grant. The close engine sends a tail row in its ENGINE_TAIL state alone.
+  // the grant. A closing context loads its tail row into its local port in one cycle alone.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       grant_read[p] = (grant_taken[p] && grant_kind[p] != KIND_OPEN && grant_kind[p] != KIND_CONTINUE) ?
                       grant_onehot[p] : '0;
     end
-    close_read = (engine_state == ENGINE_TAIL) ? engine_onehot : '0;
+    close_read = tail_read;
     stale_read = |((grant_read[0] | grant_read[1] | close_read) & unwritten);
   end
 

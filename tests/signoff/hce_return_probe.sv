@@ -22,6 +22,7 @@ module hce_return_probe #(
   input logic [CONTEXTS-1:0]                         queued,
   input logic [CONTEXTS-1:0]                         free,
   input logic [CONTEXTS-1:0][1:0]                    read,
+  input logic [CONTEXTS-1:0][1:0]                    may_start,
 
   input logic [1:0]                                  port_free,
   input logic [1:0]                                  start,
@@ -165,6 +166,7 @@ module hce_return_probe #(
         known($sformatf("queued[%0d]", c), queued[c]);
         known($sformatf("free[%0d]", c), free[c]);
         known($sformatf("read[%0d]", c), ^read[c]);
+        known($sformatf("may_start[%0d]", c), ^may_start[c]);
       end
 
       // Header loop: consecutive takes of one converter count only when, in the cycle before the
@@ -212,18 +214,23 @@ module hce_return_probe #(
           episode[c].stage = CLOSING;
           episode[c].closing = cycle;
         end
+        // A local write of a closing context is one of its closing writes, which may go on after
+        // the flush has queued it. One of an open context writes row 0 of its header.
         if (local_write[c] === 1'b1) begin
-          if (episode[c].stage != CLOSING) anomaly(c, "local write outside the close");
-          episode[c].written = cycle;
+          if (closing_before[c]) begin
+            episode[c].written = cycle;
+          end else if (episode[c].stage != OPEN) begin
+            anomaly(c, "local write outside the close");
+          end
         end
         if (queued[c] === 1'b1 && !queued_before[c]) begin
-          if (episode[c].stage != CLOSING || episode[c].written < 0) anomaly(c, "queued before its closing writes");
+          if (episode[c].stage != CLOSING) anomaly(c, "queued without a close");
           episode[c].stage = QUEUED;
           episode[c].queued = cycle;
         end
 
-        // Pick: every cycle from queued to the start either had a port that was free and took
-        // nothing (idle) or had none (wait).
+        // Pick: every cycle from queued to the start either had a port that was free, took
+        // nothing and could have taken this A-MSDU (idle), or had none (wait).
         if (episode[c].stage == QUEUED) begin
           int taken;
           bit idle;
@@ -231,7 +238,7 @@ module hce_return_probe #(
           idle = 1'b0;
           for (int q = 0; q < 2; q++) begin
             if (start[q] === 1'b1 && start_context[q] == c) taken = q;
-            if (port_free[q] === 1'b1 && start[q] !== 1'b1) idle = 1'b1;
+            if (port_free[q] === 1'b1 && start[q] !== 1'b1 && may_start[c][q] === 1'b1) idle = 1'b1;
           end
           if (taken >= 0) begin
             episode[c].stage = STARTED;
