@@ -306,3 +306,100 @@ These cases were not worked through in that round:
   allowed, and contexts free too late for a round of four two-beat
   A-MSDUs (run record "Derivative hce_c8: layout and first whole
   sign-off").
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (design plan, Release 1.1: header loop and context
+return) was reviewed by reading it against the interface specification, the
+macros' views and release 1.0.1's measured return. The plan was changed for
+each row below. Two of the fixes differ from the first proposal, as the last
+column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - An aim of 18 cycles from the last commit to the free cannot be met by
+       the proposed changes. At idle egress a 12-row A-MSDU has no earlier
+       read to overlap, the close still writes rows 0, 9 and 11 of one
+       single-port macro in 3 cycles, and the earliest free comes after the
+       last read: 3 + 4 + 12 + 1 = 20 cycles at the head of the chain and more
+       further down. With one close engine, the second of two closes in one
+       cycle waits 3 cycles more, past the bound of about 24 cycles, and the
+       frame that then finds no context evicts an open A-MSDU.
+     - Row 0 is written when the context opens, so a close writes at most
+       the held Length rows and the tail row. Every context has its own local
+       port, so closes in different buffers overlap. The pick runs during the
+       closing writes. The aim is 20 cycles for the farthest buffer, from its
+       parts.
+     - ``make return-probe`` on both products' workload, which has a phase of
+       two-beat frames with both pipes closing in one cycle: the return of
+       every context at idle egress, by buffer pair and by context. Bench run
+       ``review``, second part, section E1, uses every context with both
+       pipes closing in one cycle. The workload of both products at excess 0.
+   * - E2
+     - high
+     - A pick that ties a closed context to the port expected to free first
+       reorders A-MSDUs. Port 1 has 8 rows left and takes C (station S, TID
+       5), then ``eg1_tready`` stays low for 300 cycles. S's next A-MSDU D
+       closes, port 0 finishes and takes D, and D's MSDUs leave before C's.
+       Without D, port 0 idles while C waits.
+     - No A-MSDU is tied to a port before the port takes it. Each port takes
+       the oldest queued A-MSDU that may start on it, port 0 first when both
+       take in one cycle, from picks made one cycle ahead. An A-MSDU still may
+       not start while one of its station and TID is queued before it or in
+       flight on the other port. This keeps the specification's rule that
+       other A-MSDUs may pass, where the first proposal had one shared head
+       register in strict close order.
+     - Bench run ``review``, second part, section E2: 300 cycles of back-pressure on
+       one port while two A-MSDUs of one station and TID close in turn, order
+       checked against the model, and both ports taking in one cycle with
+       descriptors in port order.
+   * - E3
+     - medium
+     - A context freed one cycle after its last read address is granted to
+       a waiting frame at about m+3 and loads length 26, while the old
+       A-MSDU's last row leaves the chain at about m+5. An egress port that
+       formed ``tkeep`` and ``tlast`` from the context's length would send 10
+       bytes in place of 7 and never assert ``tlast``.
+     - The port copies the length when it takes the A-MSDU, and the flush
+       reads the descriptor's fields in that cycle. The read command carries
+       the last flag to the buffer. Nothing reads a context's registers after
+       the A-MSDU has started.
+     - Bench run ``review``, second part, section E3: a waiting frame granted the freed
+       context at the earliest cycle, for last rows of 1 to 16 bytes, with
+       ``tkeep``, ``tlast`` and the descriptor checked against the model. The
+       flush asserts that a port takes only a context that the contexts unit
+       still holds as closing or queued.
+   * - E4
+     - medium
+     - The fakeram has one address and no write mask, so overlapped closing
+       writes to rows 0, 9 and 11 of one buffer need three cycles, and two
+       writes issued in one cycle lose one, which sends row 0 or the tail
+       row out stale.
+     - One write a buffer a cycle, merged only within one row, and row 0 at
+       the open. A closing write waits a cycle while a pipe's last row for
+       the same buffer is in the write crossbar.
+     - The buffer wrapper asserts at most one access a cycle. Bench run
+       ``review``, second part, section E4: last subframes whose Length field lies in
+       the tail row, in an earlier full row, and an A-MSDU whose length is a
+       multiple of 16.
+   * - E5
+     - low
+     - The plan kept the lookup at 7 cycles, while release 1.0 measures 8 at
+       the converter. A specification or test that states 7 fails on the
+       released design, or leads to a delay line one stage short.
+     - The lookup keeps its released latency of 8 cycles at the converter,
+       and the delay line is unchanged. The specification and the bench's
+       figure state 8.
+     - ``make lookup-latency`` on both products' RTL and final netlists,
+       and the bench's ``lookup_cycles`` figure.
+

@@ -363,7 +363,8 @@ in bytes 0 to 25 and the first subframe from byte 26.
      - 0
 
 Software changes a ``BSSID`` register only while no context of that radio is
-open. Otherwise addresses 2 and 3 can differ.
+open. Addresses 2 and 3 are both taken when the context opens, a cycle apart,
+so a write in that cycle can make them differ.
 
 The A-MSDU length is 26 plus the bytes of all subframes and the pads between
 them. It is at most 26 + 3,839 = 3,865 bytes.
@@ -409,9 +410,12 @@ A context closes, always between frames:
   being written into it;
 * in steps 1 to 3 above.
 
-A closing context writes its header and its last partial row into its buffer,
-and is then queued for egress. It is free again once egress has read its last
-row.
+A context writes row 0 of its header (frame control, duration, addresses 1 and
+2) into its buffer when it opens. A closing context writes the rows that still
+wait for a Length field and its last partial row, one row a cycle, and is
+queued for egress in the cycle after its close is decided, while those writes
+are still on their way. Its first read waits for them. It is free again in the
+cycle after its buffer has taken its last read.
 
 Egress and descriptor
 ---------------------
@@ -465,31 +469,67 @@ Throughput
 ----------
 
 Each ingress pipe takes one beat a cycle while the two pipes feed different
-contexts, less at most one cycle for each frame (header growth). With the
-default six contexts this holds for one open stream (station and TID) on each
-pipe while closed A-MSDUs leave about as fast as they close, since a closed
-A-MSDU keeps its context until egress has read it. Four open streams need eight
-contexts or more. Egress keeps
-up with ingress only while every A-MSDU satisfies
+contexts, less at most one cycle for each frame (header growth). A frame's
+header takes three cycles through the converter and the contexts unit: the
+converter takes the first beat at T, the contexts unit registers its compares
+at T+1 and grants at T+2, and the converter takes the next first beat at T+3,
+in the cycle in which the grant arrives. A two-beat frame, the shortest that
+is kept, therefore keeps the rate.
+
+A closed A-MSDU keeps its context until its buffer has taken its last read.
+The close is decided in the cycle of the last commit, the A-MSDU is queued in
+the next cycle, and a free port starts it one cycle later. At idle egress the
+context is free again
 
 .. math::
 
-   26 + \sum S \le 16 \sum (N + 1)
+   R + 5 + P
 
-with ``S`` the bytes of a subframe (pad included) and ``N`` the number of
-beats of its frame. A-MSDUs of one to three subframes whose frames fill their
-last beat break it, because the 128-bit egress ports carry no more. Then the
-buffers fill and ingress stalls. Both egress ports together carry two beats a
-cycle.
+cycles after the last commit, with ``R`` the rows of the A-MSDU and ``P`` the
+pair of its buffer (0 for contexts 0 and 1, 1 for contexts 2 and 3, and so
+on). An A-MSDU of 12 rows returns in 17 to 19 cycles in ``hce`` and 17 to 20
+in ``hce_c8``. Closes of different contexts proceed in the same cycle. A close
+that still holds two Length rows waits one more cycle before its first read.
+
+The rate holds while every frame that needs a new context finds one free.
+Each pipe may keep ``k = (NUM_CONTEXTS - 4) / 2`` streams (station and TID)
+open at once, one in ``hce`` and two in ``hce_c8``, and the four contexts left
+hold closed A-MSDUs until egress has read them. Egress keeps up when both
+of these hold:
+
+* Every A-MSDU meets the egress condition. Its rows plus the cycles ``I``
+  that its port idles before taking it are at most the cycles that its frames
+  take at ingress:
+
+  .. math::
+
+     \lceil (26 + \sum S) / 16 \rceil + I \le \sum (N + 1)
+
+  with ``S`` the bytes of a subframe (pad included) and ``N`` the number of
+  beats of its frame. ``I`` is 0 while ``tready`` and ``desc_ready`` stay high
+  and no A-MSDU of the same station and TID holds the other port.
+* The pipe's ``k``-th close after an A-MSDU of ``R`` rows comes no sooner than
+  ``k (R - 1 + I)`` cycles after it. With one stream on a pipe that is the
+  pipe's next close, and with two streams that alternate frame by frame it is
+  the same stream's next close.
+
+A-MSDUs alike in size meet the second rule whenever they meet the first. A
+short A-MSDU right after a long one does not, and must wait until the long one
+has been read, or the ports fall behind and the buffers fill. A-MSDUs of one
+to three subframes whose frames fill their last beat break the first rule,
+because the 128-bit egress ports carry no more. Both egress ports together
+carry two beats a cycle, so four open streams of 32-byte frames, four to an
+A-MSDU, use every egress cycle.
 
 Latency
 -------
 
 On an idle engine with the default six contexts and ``MAX_SUBFRAMES`` at 1, the
-first beat of a two-beat frame's A-MSDU appears on egress 34 cycles after the
-edge that completes the frame's header beat at the ingress port. Seven of
-those cycles are the station lookup, and the figure is the same for every bank
-and both candidates. A lookup that took longer for one bank would show there as
+first beat of a two-beat frame's A-MSDU appears on egress 27 cycles after the
+edge that completes the frame's header beat at the ingress port. Eight of
+those cycles are the station lookup, up to the edge that loads the station and
+key at the converter, and the figure is the same for every bank and both
+candidates. A lookup that took longer for one bank would show there as
 a longer latency.
 
 Where requests meet
@@ -524,8 +564,10 @@ Where requests meet
      - The close waits for the end of the frame
    * - Buffer
      - Pipe write, contexts unit write and egress read
-     - Never at once: a pipe writes only an open context it owns, the
-       contexts unit writes only a closing one, egress reads only a closed one
+     - One access a cycle. A pipe writes only an open context that it owns,
+       and the contexts unit writes row 0 of a context that has just opened.
+       A closing context's own write waits a cycle while a pipe's last write
+       to it is on its way, and its first read waits for its closing writes
    * - Egress port
      - Two A-MSDUs may start
      - The older first, subject to the order rule above
@@ -611,8 +653,11 @@ six contexts, does not change.
      - One on each pipe
      - Four
    * - Idle latency of a two-beat frame (see Latency)
-     - 34 cycles
-     - 35 cycles
+     - 27 cycles
+     - 28 cycles
+   * - Return of a closed 12-row A-MSDU at idle egress (see Throughput)
+     - 17 to 19 cycles
+     - 17 to 20 cycles
    * - Minimum reset length (see Reset)
      - 265 cycles
      - 265 cycles
@@ -620,11 +665,10 @@ six contexts, does not change.
 Contexts are numbered 0 to 7, and the context field of the descriptor (bits
 41:38) carries all eight. The read chain has one stage for each pair of
 buffers, so the fourth pair adds a stage and every A-MSDU reaches egress one
-cycle later than in ``hce``. The lookup's share of the latency is still 7
+cycle later than in ``hce``. The lookup's share of the latency is still 8
 cycles, the same for every bank and both candidates. Each egress port counts
 one more credit for the longer read loop and still sends one beat a cycle.
-With eight contexts the rate of the Throughput section holds for four open
-streams, while closed A-MSDUs leave about as fast as they close, and the
-egress condition applies as before. Reset takes as long as in ``hce``,
+With eight contexts the rate of the Throughput section holds for two open
+streams on each pipe, under the same two rules. Reset takes as long as in ``hce``,
 because neither the synchronizer nor the table clear depends on the number of
 contexts.

@@ -74,17 +74,23 @@ aggregate side never sees a value out of range.
 
 Buffer writes (aggregate to drain). Each pipe has a broadcast row write
 (``write_valid``, ``write_context``, ``write_row``, ``write_data``). The two
-pipes never write one context in the same cycle. The contexts unit has a local
-write (``local_valid`` one-hot by context, ``local_row``, ``local_data``) for
-row 0, the last partial row and nothing else. It writes only a closing
-context, which no pipe writes any more.
+pipes never write one context in the same cycle. Each context has its own
+local write into its buffer (``local_valid``, ``local_row`` and ``local_data``,
+one set per context). It carries row 0 of the header when the context opens,
+and the held Length rows and the last partial row when it closes. A closing
+context's local write waits a cycle while a row that a pipe sent to it is in
+the write crossbar, so its buffer takes one access a cycle.
 
-Close and free (between aggregate and drain). ``close_valid`` is a pulse for a
-context whose closing writes have all been issued, with the figures of its
-descriptor. The drain starts no read of it earlier than its own write path
-needs to land those rows. ``free_valid`` is a pulse once the last row of a
-context has been read out of its macro, after which the aggregate side may
-open the context again and write its buffer in the next cycle.
+Close and free (between aggregate and drain). ``close_enter`` marks the
+contexts whose close is decided in the cycle, and the flush queues them in the
+next one, the lower context first when several close at once.
+``close_slow`` marks a close that still holds two Length rows, whose pick
+waits one more cycle. Its closing writes then end no later than its first read
+reaches the buffer. The flush reads station, key, TID, length and count
+(``context_*``) when a port takes the A-MSDU, and the port keeps its own copy
+of the length, so nothing reads the context after its last read. Each buffer
+pulses ``released`` in the cycle after its input register held the A-MSDU's
+last read, and the contexts unit may open the context in the next cycle.
 
 Station lookup pipeline
 -----------------------
@@ -346,3 +352,63 @@ registers are therefore placed at the same distance from the macro row as in
 release 1.0, and the stage from the port register to the hash registers (t to
 t+1) takes the extra distance. The placed slack of the farthest bank's request
 and return stages is reported before the derivative's freeze.
+
+
+Release 1.1: header loop and context return
+-------------------------------------------
+
+The first whole run of ``hce_c8`` showed that release 1.0's RTL misses the
+Throughput statement for two-beat frames, in both products. A frame header
+took 4 cycles through the converter and the contexts unit where a two-beat
+frame has 3, and a closed context came back 25 to 34 cycles after its last
+commit, against about 24 that four spare contexts allow when an A-MSDU of four
+two-beat frames closes every 6 cycles. Release 1.1 changes only the units
+between the converters, the contexts unit, the flush scheduler, the egress
+ports and the buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cycles saved
+   * - The converter takes the next first beat in the cycle in which its grant
+       arrives and is taken
+     - 1 a frame header (4 to 3)
+   * - A commit in the compare cycle enters the length match, so a frame may
+       join its context in the cycle after the previous frame committed, where
+       it waited a cycle before
+     - 1 where a frame's decision follows its predecessor's commit
+   * - Row 0 is written through the context's own local port when it opens,
+       so a close writes at most the held Length rows and the tail row
+     - 1 to 2 a close
+   * - Every context has its own local port, so closes in different buffers
+       overlap, and the first write goes out in the cycle after the close
+     - up to 3 for the second of two closes in one cycle
+   * - The flush queues a context when its close is decided and picks the
+       oldest entry that may start in one cycle, so a free port starts it two
+       cycles after the last commit, while its closing writes finish
+     - 6
+   * - An idle port issues its first read in the cycle in which it takes the
+       A-MSDU, unless the other port took one earlier (port 0 in the same
+       cycle) whose first read is still due, so that first beats keep the
+       descriptors' order
+     - 1
+   * - The read command carries a last flag, and the buffer releases the
+       context in the cycle after its input register holds that read
+     - 2 to 5, by the buffer's place in the chain
+
+The return at idle egress is R + 5 + P cycles from the last commit, with R
+the rows and P the buffer's pair: one cycle to decide the close, one to queue
+and pick, two for the read command to reach the first pair, P down the chain,
+R reads, and one to release. For 12 rows that is at most 19 cycles in ``hce``
+and 20 in ``hce_c8``. The idle latency of a two-beat frame falls by 7 cycles,
+to 27 in ``hce`` and 28 in ``hce_c8``. The lookup is not touched and still
+takes 8 cycles to the converter.
+
+Two points differ from the first proposal (design review, Release 1.1, rows
+E1 and E2). The flush does not keep one shared head register in strict close
+order, since the interface specification lets an A-MSDU pass an older one of
+another station and TID that may not start yet. Each port still takes the
+oldest A-MSDU that may start on it, from picks made one cycle ahead. And the
+aim of 18 cycles became 20, since the last read of a 12-row A-MSDU in the
+farthest buffer cannot reach the macro sooner.
