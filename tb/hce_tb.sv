@@ -2222,32 +2222,37 @@ module hce_tb;
   endtask
 
   // A frame that finds every context busy must close the oldest open one, and only that one.
-  // The oldest stream is opened in context oldest and the next one in context second, with
-  // fillers below them that close before the other contexts fill up.
-  task automatic eviction_round(int oldest, int second); /*verilator no_inline_task*/
+  // The oldest stream is opened in the context that the pipe takes as its oldest-th and the next
+  // one as its second-th, with fillers before them that close before the other contexts fill up.
+  // Ingress 1 takes contexts from the top.
+  task automatic eviction_round(int oldest, int second, int pipe = 0); /*verilator no_inline_task*/
     int filler_ids [int];
     int first_ids [$];
     int oldest_id;
     int second_id;
     int newcomer;
-    for (int c = 0; c < oldest; c++) filler_ids[c] = send(0, make_frame(stations[3 + c].mac, 64, 16'h88B5));
-    oldest_id = send(0, make_frame(stations[0].mac, 64, 16'h88B5));
+    int oldest_context;
+    int second_context;
+    oldest_context = pipe ? NUM_CONTEXTS - 1 - oldest : oldest;
+    second_context = pipe ? NUM_CONTEXTS - 1 - second : second;
+    for (int c = 0; c < oldest; c++) filler_ids[c] = send(pipe, make_frame(stations[3 + c].mac, 64, 16'h88B5));
+    oldest_id = send(pipe, make_frame(stations[0].mac, 64, 16'h88B5));
     if (second > oldest) begin
-      for (int c = oldest + 1; c < second; c++) filler_ids[c] = send(0, make_frame(stations[3 + c].mac, 64, 16'h88B5));
+      for (int c = oldest + 1; c < second; c++) filler_ids[c] = send(pipe, make_frame(stations[3 + c].mac, 64, 16'h88B5));
     end else begin
-      wait_frame(send(0, make_frame(stations[3 + second].mac, 64, 16'h88B5)));
+      wait_frame(send(pipe, make_frame(stations[3 + second].mac, 64, 16'h88B5)));
       filler_ids.delete(second);
       tick(20);
     end
-    second_id = send(0, make_frame(stations[1].mac, 64, 16'h88B5));
-    foreach (filler_ids[c]) wait_frame(send(0, make_frame(stations[3 + c].mac, 64, 16'h88B5)));
+    second_id = send(pipe, make_frame(stations[1].mac, 64, 16'h88B5));
+    foreach (filler_ids[c]) wait_frame(send(pipe, make_frame(stations[3 + c].mac, 64, 16'h88B5)));
     tick(20);
 
-    for (int i = 0; i < NUM_CONTEXTS - 2; i++) first_ids.push_back(send(0, make_frame(stations[3 + i].mac, 64, 16'h88B5)));
-    newcomer = send(0, make_frame(stations[2].mac, 64, 16'h88B5));
-    void'(send(0, make_frame(stations[1].mac, 64, 16'h88B5)));
-    for (int i = 0; i < NUM_CONTEXTS - 2; i++) void'(send(0, make_frame(stations[3 + i].mac, 64, 16'h88B5)));
-    void'(send(0, make_frame(stations[2].mac, 64, 16'h88B5)));
+    for (int i = 0; i < NUM_CONTEXTS - 2; i++) first_ids.push_back(send(pipe, make_frame(stations[3 + i].mac, 64, 16'h88B5)));
+    newcomer = send(pipe, make_frame(stations[2].mac, 64, 16'h88B5));
+    void'(send(pipe, make_frame(stations[1].mac, 64, 16'h88B5)));
+    for (int i = 0; i < NUM_CONTEXTS - 2; i++) void'(send(pipe, make_frame(stations[3 + i].mac, 64, 16'h88B5)));
+    void'(send(pipe, make_frame(stations[2].mac, 64, 16'h88B5)));
     wait_drain();
 
     first_ids.push_back(second_id);
@@ -2255,18 +2260,19 @@ module hce_tb;
     if (!result_of.exists(oldest_id) || !result_of.exists(newcomer)) begin
       fail("eviction: frames missing");
     end else begin
-      if (result_of[oldest_id].context_index != oldest || result_of[oldest_id].count != 1)
+      if (result_of[oldest_id].context_index != oldest_context || result_of[oldest_id].count != 1)
         fail($sformatf("eviction: the oldest stream left context %0d with %0d subframes, not context %0d with 1",
-                       result_of[oldest_id].context_index, result_of[oldest_id].count, oldest));
+                       result_of[oldest_id].context_index, result_of[oldest_id].count, oldest_context));
       if (result_of[oldest_id].start_cycle > header_cycle_of[newcomer] + 200)
-        fail($sformatf("eviction: context %0d left %0d cycles after the frame that found no free one", oldest,
+        fail($sformatf("eviction: context %0d left %0d cycles after the frame that found no free one", oldest_context,
                        result_of[oldest_id].start_cycle - header_cycle_of[newcomer]));
     end
-    if (result_of.exists(second_id) && result_of[second_id].context_index != second)
-      fail($sformatf("eviction: the second oldest stream opened context %0d, not %0d", result_of[second_id].context_index, second));
+    if (result_of.exists(second_id) && result_of[second_id].context_index != second_context)
+      fail($sformatf("eviction: the second oldest stream opened context %0d, not %0d", result_of[second_id].context_index,
+                     second_context));
     foreach (first_ids[i]) begin
       if (result_of.exists(first_ids[i]) && result_of[first_ids[i]].count != 2)
-        fail($sformatf("eviction of context %0d: another stream left context %0d with %0d subframes", oldest,
+        fail($sformatf("eviction of context %0d: another stream left context %0d with %0d subframes", oldest_context,
                        result_of[first_ids[i]].context_index, result_of[first_ids[i]].count));
     end
   endtask
@@ -2341,9 +2347,12 @@ module hce_tb;
       if (next_amsdu - amsdus_before != NUM_CONTEXTS) fail($sformatf("%0d A-MSDUs after dropped frames, %0d expected", next_amsdu - amsdus_before, NUM_CONTEXTS));
     end
 
-    // Evictions with the oldest open context in each place and another as the second oldest
+    // Evictions with the oldest open context in each place and another as the second oldest, from
+    // each ingress
     set_registers(3839, 2304, 2, 4000);
-    for (int k = 0; k < NUM_CONTEXTS; k++) eviction_round(k, (k + NUM_CONTEXTS / 2) % NUM_CONTEXTS);
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int k = 0; k < NUM_CONTEXTS; k++) eviction_round(k, (k + NUM_CONTEXTS / 2) % NUM_CONTEXTS, pipe);
+    end
 
     // R7: register writes while ingress 1 streams into a nearly full context
     set_registers(3839, 1518, 16, 4000);
