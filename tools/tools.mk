@@ -60,3 +60,55 @@ equiv: $(NETLIST)
 	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_WALL_S=$(EQUIV_WALL_S) TOOL_THREADS=$(TOOL_THREADS) \
 	NUM_CONTEXTS=$(NUM_CONTEXTS) EQUIV_TOP=$(DESIGN) \
 	tools/equiv.sh $(NETLIST) $(EQUIV_STAGES) $(EQUIV_DIR) $(SYNTH_RTL)
+
+# Comparison with an earlier release
+# The earlier release's RTL is taken from git and synthesized by the rule above in a folder of
+# its own, and eqcheck pairs the registers of the two netlists one to one.
+RELEASE_BASE ?= 37566c3
+RELEASE_DIR ?= $(BUILD)/release_compare
+RELEASE_FILES = $(filter %.sv,$(shell git ls-tree --name-only $(RELEASE_BASE) rtl/))
+RELEASE_RTL = $(addprefix $(RELEASE_DIR)/base/,rtl/hce_pkg.sv \
+  $(filter-out rtl/hce_pkg.sv $(filter-out rtl/$(DESIGN).sv,$(PRODUCT_TOPS)),$(sort $(RELEASE_FILES))))
+RELEASE_WALL_S ?= 1800
+
+# eqcheck's list of differing points depends on the thread count. At 8 threads it paired the
+# fewest points of hce with registers of other names (4 and 12 paired more, 2 gave no list).
+RELEASE_THREADS ?= 8
+
+RELEASE_SUMMARY = python3 tools/release_compare.py $(RELEASE_DIR)/eq $(RELEASE_DIR)/base/rtl rtl \
+  --top $(DESIGN) --inputs $(RELEASE_DIR)/base/synth/inputs.sha256 $(SYNTH_DIR)/inputs.sha256 \
+  --base "release $(RELEASE_BASE)" --new "the working tree"
+
+.PHONY: release-compare test-release-compare
+
+release-compare: $(SYNTH_DIR)/$(DESIGN).v
+	@test -n "$(RELEASE_FILES)" || { echo "MISS: no RTL at $(RELEASE_BASE)"; exit 1; }
+	rm -rf $(RELEASE_DIR)/base/rtl
+	mkdir -p $(RELEASE_DIR)/base
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(RELEASE_DIR)/base
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RELEASE_DIR)/base/synth SYNTH_RTL="$(RELEASE_RTL)"
+	EQUIV_EXE=$(EQUIV_EXE) EQUIV_TOP=$(DESIGN) COMPARE_THREADS=$(RELEASE_THREADS) COMPARE_WALL_S=$(RELEASE_WALL_S) \
+	tools/release_compare.sh $(RELEASE_DIR)/base/synth/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v $(RELEASE_DIR)/eq
+	@$(RELEASE_SUMMARY) > $(RELEASE_DIR)/summary.txt; status=$$?; cat $(RELEASE_DIR)/summary.txt; exit $$status
+
+# The summary must read the last run's report, and fail on a cut copy of it, on a copy without
+# its diagnosis and on a run without an exit status.
+RELEASE_TEST = $(RELEASE_DIR)/test
+RELEASE_REPORT = $(RELEASE_DIR)/eq/report.json
+
+test-release-compare:
+	@test -s $(RELEASE_REPORT) || { echo "MISS: no report of make release-compare at $(RELEASE_REPORT)"; exit 1; }
+	@rm -rf $(RELEASE_TEST) && mkdir -p $(RELEASE_TEST)
+	@$(RELEASE_SUMMARY) > $(RELEASE_TEST)/whole.log || { cat $(RELEASE_TEST)/whole.log; exit 1; }
+	@head -c $$(( $$(stat -c %s $(RELEASE_REPORT)) / 2 )) $(RELEASE_REPORT) > $(RELEASE_TEST)/cut.json
+	@! $(RELEASE_SUMMARY) --report $(RELEASE_TEST)/cut.json > $(RELEASE_TEST)/cut.log
+	@grep "^MISS: " $(RELEASE_TEST)/cut.log
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["diagnosis"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(RELEASE_REPORT) $(RELEASE_TEST)/no_diagnosis.json
+	@! $(RELEASE_SUMMARY) --report $(RELEASE_TEST)/no_diagnosis.json > $(RELEASE_TEST)/no_diagnosis.log
+	@grep "^MISS: " $(RELEASE_TEST)/no_diagnosis.log
+	@: > $(RELEASE_TEST)/empty.status
+	@! $(RELEASE_SUMMARY) --status $(RELEASE_TEST)/empty.status > $(RELEASE_TEST)/no_status.log
+	@grep "^MISS: " $(RELEASE_TEST)/no_status.log
+	@echo "test-release-compare: the report was read, and the cut report, the report without its diagnosis" \
+	  "and the run without an exit status were rejected"
