@@ -61,13 +61,13 @@ flow-picture: $(FLOW_WORK)/$(DESIGN)_placed.png
 
 check-floorplan: $(FLOW_WORK)/$(DESIGN)_placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --pin-order flow/pin_order.txt \
-	  --floorplan-log $(FLOW_LOGS)/base/2_1_floorplan.log
+	  --floorplan-log $(FLOW_LOGS)/base/2_1_floorplan.log --design $(DESIGN)
 
 # The check must reject a floorplan that breaks its rules, and name each fault.
 test-check-floorplan:
 	@! python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
 	    --config flow/config.mk --pin-order tests/cases/bad_pin_order.txt > $(FLOW_WORK)/bad_floorplan.log
-	@for miss in "die ratio" "bank_a has no halo" "orientation MX" "on the east edge" \
+	@for miss in "die ratio" "not the fixed outline" "bank_a has no halo" "orientation MX" "on the east edge" \
 	    "out of order" "ingress pin" "chain 0 does not run"; do \
 	  grep -q "MISS.*$$miss" $(FLOW_WORK)/bad_floorplan.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done

@@ -11,12 +11,21 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ORIENT_OK = {"N": "R0", "FN": "MY"}
 
 
-def read_settings(path):
+def read_settings(path, design):
+    # Settings inside "ifeq ($(HCE_DESIGN),NAME)" count for that product only.
     settings = {}
+    product = None
     with open(path) as handle:
         for line in handle:
+            block = re.match(r"^\s*ifeq\s*\(\$\(HCE_DESIGN\),\s*(\w+)\)", line)
+            if block:
+                product = block.group(1)
+                continue
+            if re.match(r"^\s*endif\b", line):
+                product = None
+                continue
             match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
+            if match and product in (None, design):
                 settings[match.group(1)] = match.group(2)
     return settings
 
@@ -137,9 +146,10 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--floorplan-log")
+    parser.add_argument("--design", default="hce", help="product whose fixed outline the configuration holds")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.config)
+    settings = read_settings(arguments.config, arguments.design)
     sizes = read_lef_sizes(arguments.lef_dir)
     design = read_def(arguments.def_path)
     order = read_pin_order(arguments.pin_order)
@@ -154,6 +164,15 @@ def main():
     figures.append("die %.3f x %.3f um, ratio %.4f" % (die_width, die_height, ratio))
     if abs(ratio / target_ratio - 1.0) > 0.005:
         misses.append("die ratio %.4f is not %.2f within 0.5%%" % (ratio, target_ratio))
+
+    # An outline fixed at the product's freeze met the utilization target with the freeze netlist.
+    # Later netlists keep that outline, and their utilization is reported, not held to the target.
+    fixed = None
+    if "HCE_DIE_WIDTH" in settings and "HCE_DIE_HEIGHT" in settings:
+        fixed = (float(settings["HCE_DIE_WIDTH"]), float(settings["HCE_DIE_HEIGHT"]))
+        if abs(die_width - fixed[0]) > 0.001 or abs(die_height - fixed[1]) > 0.001:
+            misses.append("die %.3f x %.3f um is not the fixed outline %.3f x %.3f um"
+                          % (die_width, die_height, fixed[0], fixed[1]))
 
     # core from the rows, and the margins
     rows = design["rows"]
@@ -201,7 +220,10 @@ def main():
         else:
             floorplan_utilization = found
             figures.append("utilization at the floorplan %.2f%%" % found)
-    if abs(floorplan_utilization - target) > 1.0:
+    if fixed:
+        figures.append("outline fixed at the freeze, where utilization was %.0f%% within 1 point; now %+.2f points"
+                       % (target, floorplan_utilization - target))
+    elif abs(floorplan_utilization - target) > 1.0:
         misses.append("utilization %.2f%% is not %.0f%% within 1 point" % (floorplan_utilization, target))
 
     # macros: placed, halos, orientation and facing channels
