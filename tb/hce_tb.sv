@@ -1877,6 +1877,86 @@ module hce_tb;
     return null;
   endfunction
 
+  // Streams of one pipe whose first subframe leaves 15 bytes in its last row. The second frame of
+  // each stream starts two bytes into the next row, so it writes that last row, pad byte included,
+  // in the cycle of its own Length row, and it ends on a row boundary. The pipe's write bus then
+  // has no free cycle, the held Length rows stay in the pipe's queue, and from the third stream
+  // on a Length row finds the queue full and stops the merge stage for a cycle while the next
+  // beat waits behind it.
+  task automatic pad_row_burst(int pipe, station_c streams[$]); /*verilator no_inline_task*/
+    int ids[$];
+    foreach (streams[k]) void'(send(pipe, make_frame(streams[k].mac, 45, 16'h88B5)));
+    foreach (streams[k]) ids.push_back(send(pipe, make_frame(streams[k].mac, 54, 16'h88B5)));
+    wait_drain();
+    foreach (ids[k]) begin
+      if (!result_of.exists(ids[k])) fail($sformatf("pad rows: frame %0d missing", ids[k]));
+      else if (result_of[ids[k]].count != 2 || result_of[ids[k]].length != 144)
+        fail($sformatf("pad rows: frame %0d left in an A-MSDU of %0d subframes and %0d bytes, not 2 and 144", ids[k],
+                       result_of[ids[k]].count, result_of[ids[k]].length));
+    end
+  endtask
+
+  // A stream alternates between the pipes. Its frame on the holding pipe leaves its Length row
+  // in that pipe's queue, because a frame of another stream follows at once and keeps the write
+  // bus busy from its first row on, as in pad_row_burst. The stream's next frame, on the joining
+  // pipe, is decided meanwhile. It must wait until the held row is written, since otherwise both
+  // pipes write the stream's buffer and may do so in one cycle. One-frame streams below the
+  // stream (from ingress 0) or above it (from ingress 1) place it in the given context. With
+  // behind set, the holding pipe first sends a frame of a third stream, so that the stream's row
+  // waits behind that one's.
+  task automatic held_row_round(int join_pipe, int place, bit behind, station_c fillers[$], station_c s,
+                                station_c t, station_c u); /*verilator no_inline_task*/
+    int hold_pipe;
+    int open_pipe;
+    int opener;
+    int held;
+    int joining;
+    int lead;
+    frame_c f;
+    hold_pipe = 1 - join_pipe;
+    open_pipe = (place <= NUM_CONTEXTS - 3) ? 0 : 1;
+
+    // the stream's context and the holding pipe's streams
+    if (open_pipe == 0) begin
+      for (int c = 0; c < place; c++) void'(send(0, make_frame(fillers[c].mac, 64, 16'h88B5)));
+    end else begin
+      for (int c = NUM_CONTEXTS - 1; c > place; c--) void'(send(1, make_frame(fillers[NUM_CONTEXTS - 1 - c].mac, 64, 16'h88B5)));
+    end
+    opener = send(open_pipe, make_frame(s.mac, 64, 16'h88B5));
+    void'(send(hold_pipe, make_frame(t.mac, 45, 16'h88B5)));
+    if (behind) void'(send(hold_pipe, make_frame(u.mac, 45, 16'h88B5)));
+    wait_sent();
+    tick(60);
+
+    // A frame that misses the table puts the joining frame's header beat two cycles behind the
+    // held frame's, so that the held frame is decided first.
+    lead = 0;
+    if (behind) begin
+      f = make_frame(u.mac, 54, 16'h88B5);
+      f.sync = 300 + 4 * place + 2 * join_pipe + behind;
+      void'(send(hold_pipe, f));
+      lead = 4;
+    end
+    f = make_frame(s.mac, 40, 16'h88B5);
+    if (!behind) f.sync = 300 + 4 * place + 2 * join_pipe;
+    held = send(hold_pipe, f);
+    void'(send(hold_pipe, make_frame(t.mac, 374, 16'h88B5)));
+    f = make_frame(random_mac(), 16 * (lead + 2), 16'h88B5);
+    f.sync = 300 + 4 * place + 2 * join_pipe + behind;
+    void'(send(join_pipe, f));
+    joining = send(join_pipe, make_frame(s.mac, 600, 16'h88B5));
+    wait_drain();
+
+    if (!result_of.exists(opener) || !result_of.exists(held) || !result_of.exists(joining)) begin
+      fail("held rows: frames missing");
+    end else begin
+      if (result_of[opener].context_index != place)
+        fail($sformatf("held rows: the stream opened context %0d, not %0d", result_of[opener].context_index, place));
+      if (result_of[held].amsdu != result_of[opener].amsdu || result_of[joining].amsdu != result_of[opener].amsdu)
+        fail($sformatf("held rows: the frames of ingress %0d and %0d did not join context %0d", hold_pipe, join_pipe, place));
+    end
+  endtask
+
   // contention on banks and contexts
   task automatic test_contention(); /*verilator no_inline_task*/
     station_c left [32];
@@ -1943,8 +2023,7 @@ module hce_tb;
     wait_drain();
 
     // One-subframe A-MSDUs of three- and four-beat frames on both pipes, one pipe a cycle behind
-    // the other. The close engine falls behind, so the later pipe's Length rows wait in its hold
-    // queue until a full queue holds back its merge stage.
+    // the other, so that the closes of both pipes overlap
     for (int burst = 0; burst < 10; burst++) begin
       for (int i = 0; i < 24; i++) begin
         frame_c f;
@@ -1974,6 +2053,30 @@ module hce_tb;
     end
     wait_drain();
     $display("contention: ingress 1 went first in %0d of 10 pairs on one context", pairs_reversed);
+
+    // Length rows held behind pad rows until a full queue stops the merge stage, on each pipe
+    set_registers(3839, 2304, 2, 300);
+    for (int p = 0; p < 2; p++) begin
+      for (int n = 2; n <= 4; n++) begin
+        station_c streams[$];
+        streams.delete();
+        for (int k = 0; k < n; k++) streams.push_back(right[16 + k]);
+        pad_row_burst(p, streams);
+      end
+    end
+
+    // a stream whose frames alternate between the pipes while the first pipe holds its Length row,
+    // in every context from either pipe
+    set_registers(3839, 2304, 3, 300);
+    begin
+      station_c fillers[$];
+      for (int k = 0; k < NUM_CONTEXTS - 3; k++) fillers.push_back(right[k]);
+      for (int p = 0; p < 2; p++) begin
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+          for (int behind = 0; behind < 2; behind++) held_row_round(p, c, 1'(behind), fillers, right[8], right[9], right[10]);
+        end
+      end
+    end
   endtask
 
   // a frame of any kind to a station; TIDs follow the maps in force
@@ -2448,6 +2551,58 @@ module hce_tb;
     end
   endtask
 
+  // Both ports are held inside long A-MSDUs from contexts 0 and 1. The first A-MSDU of a stream
+  // closes from first_pipe and waits in the queue, then its second one closes from second_pipe
+  // while the first still waits. The ports free in one cycle. Egress 0 takes the older one, and
+  // egress 1 must not start the second one before the first has ended.
+  task automatic queued_pair_round(int first_pipe, int second_pipe); /*verilator no_inline_task*/
+    int accepted [2];
+    int held [2];
+    int first;
+    int second;
+    int first_context;
+    int second_context;
+    set_registers(3839, 2304, 2, 6000);
+    first_context = (first_pipe == 0) ? 2 : NUM_CONTEXTS - 1;
+    second_context = (second_pipe == 0) ? 2 : (first_pipe == 1) ? NUM_CONTEXTS - 2 : NUM_CONTEXTS - 1;
+    accepted = descriptors_accepted;
+    egress_hold[0] = 1;
+    egress_hold[1] = 1;
+    for (int p = 0; p < 2; p++) begin
+      held[p] = send(0, make_frame(stations[4 + p].mac, 600, 16'h88B5));
+      void'(send(0, make_frame(stations[4 + p].mac, 600, 16'h88B5)));
+      while (descriptors_accepted[p] == accepted[p]) tick();
+    end
+    first = send(first_pipe, make_frame(stations[2].mac, 100, 16'h88B5));
+    void'(send(first_pipe, make_frame(stations[2].mac, 100, 16'h88B5)));
+    wait_sent();
+    tick(20);
+    second = send(second_pipe, make_frame(stations[2].mac, 100, 16'h88B5));
+    void'(send(second_pipe, make_frame(stations[2].mac, 100, 16'h88B5)));
+    wait_sent();
+    tick(40);
+    egress_hold[0] = 0;
+    egress_hold[1] = 0;
+    wait_drain();
+
+    if (!result_of.exists(held[0]) || !result_of.exists(held[1]) || !result_of.exists(first) || !result_of.exists(second)) begin
+      fail("order: queued pair missing");
+      return;
+    end
+    $display("order: queued A-MSDUs of one stream in contexts %0d and %0d, %0d..%0d on egress %0d and %0d..%0d on egress %0d",
+             result_of[first].context_index, result_of[second].context_index, result_of[first].start_cycle,
+             result_of[first].end_cycle, result_of[first].port, result_of[second].start_cycle, result_of[second].end_cycle,
+             result_of[second].port);
+    if (result_of[held[0]].end_cycle != result_of[held[1]].end_cycle) fail("order: the held A-MSDUs did not end in one cycle");
+    if (result_of[first].context_index != first_context || result_of[second].context_index != second_context)
+      fail($sformatf("order: the stream closed contexts %0d and %0d, not %0d and %0d", result_of[first].context_index,
+                     result_of[second].context_index, first_context, second_context));
+    if (result_of[first].port != 0) fail($sformatf("order: the older queued A-MSDU left on egress %0d", result_of[first].port));
+    if (result_of[second].start_cycle <= result_of[first].end_cycle)
+      fail($sformatf("order: the second A-MSDU of a stream started at %0d, before the first one ended at %0d",
+                     result_of[second].start_cycle, result_of[first].end_cycle));
+  endtask
+
   // close buffers 0 and last back to back on one egress port, and the order rule
   task automatic test_order(); /*verilator no_inline_task*/
     station_c x;
@@ -2604,6 +2759,11 @@ module hce_tb;
       wait_drain();
     end
     egress_mode = READY_ALWAYS;
+
+    // two queued A-MSDUs of one stream, from the last context and context 2 in either order
+    queued_pair_round(1, 0);
+    queued_pair_round(1, 1);
+    queued_pair_round(0, 1);
   endtask
 
   // E1: two-beat frames of one stream on each pipe, four to an A-MSDU, so that both A-MSDUs close
