@@ -205,6 +205,14 @@ ORFS_VIEWS = $(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$
 # without the derates, and must see them fail.
 HANDOFF_VIEWS_SDC_func = $(CURDIR)/constraints/hce_views.sdc
 HANDOFF_VIEWS_SDC_shift = $(CURDIR)/constraints/hce_views_shift.sdc
+# Views and arrivals are measured on the sign-off's extraction of each corner,
+# and the arrivals at the register that the sign-off chose as its reference
+# there, so that a view reads the boundary as the flat sign-off does.
+HANDOFF_SIGNOFF_CORNER_slow = SS
+HANDOFF_SIGNOFF_CORNER_typical = TT
+HANDOFF_SIGNOFF_CORNER_fast = FF
+HANDOFF_SPEF = $(CURDIR)/build/signoff/$(DESIGN)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(1)).spef
+HANDOFF_REFERENCE = grep -m1 -o -P 'reference_pin\tpins:\K[^\t]+' $(SIGNOFF_TIMING)/$(2)/$(HANDOFF_SIGNOFF_CORNER_$(1))/sta.tsv
 
 .PHONY: handoff handoff-files
 
@@ -228,13 +236,15 @@ $(HANDOFF)/$(DESIGN).lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
 
 $(HANDOFF)/$(DESIGN)_shift_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views_shift.sdc
 	@mkdir -p $(@D)
+	test -s $(call HANDOFF_SPEF,$*)
 	HCE_VIEW=liberty HCE_VIEW_MODE=shift HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_shift) $(ORFS_VIEWS) CORNERS=$* \
-	  RUN_LOG_NAME_STEM=7_view_shift_$* > /dev/null
+	  HCE_SPEF=$(call HANDOFF_SPEF,$*) RUN_LOG_NAME_STEM=7_view_shift_$* > /dev/null
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
 	@mkdir -p $(@D)
+	test -s $(call HANDOFF_SPEF,$*)
 	HCE_VIEW=liberty HCE_VIEW_MODE=func HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_func) $(ORFS_VIEWS) CORNERS=$* \
-	  RUN_LOG_NAME_STEM=7_view_$* > /dev/null
+	  HCE_SPEF=$(call HANDOFF_SPEF,$*) RUN_LOG_NAME_STEM=7_view_$* > /dev/null
 
 # The block's constraints count the port budgets from the clock arrival at a
 # reference register, which only the built layout gives. The hand-off copies
@@ -247,9 +257,13 @@ HANDOFF_ARRIVALS_shift = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_shift
 define HANDOFF_ARRIVAL_RULE
 $$(HANDOFF_WORK)/clock_arrival_$(1)_%.txt: $$(ECO_RESULTS)/6_final.gds flow/handoff_sdc.tcl constraints/hce_$(1).sdc
 	@mkdir -p $$(@D)
+	test -s $$(call HANDOFF_SPEF,$$*)
+	$$(call HANDOFF_REFERENCE,$$*,$(1)) > $$@.reference || \
+	  { echo "no reference register in the sign-off's $(1) table at $$*"; exit 1; }
 	$$(ORFS_HANDOFF) RUN_SCRIPT=$$(CURDIR)/flow/handoff_sdc.tcl CORNERS=$$* RUN_LOG_NAME_STEM=7_arrival_$(1)_$$* \
 	  HCE_BLOCK_SDC=$$(CURDIR)/constraints/hce_$(1).sdc HCE_MODE=$(1) HCE_CLOCK=$$(HANDOFF_CLOCK) \
-	  HCE_RESET=$$(HANDOFF_RESET) HCE_ARRIVAL_REPORT=$$@ > /dev/null
+	  HCE_RESET=$$(HANDOFF_RESET) HCE_ARRIVAL_REPORT=$$@ HCE_SPEF=$$(call HANDOFF_SPEF,$$*) \
+	  HCE_REFERENCE_FILE=$$@.reference > /dev/null
 	@grep "^clock arrival:" $$(FLOW_LOGS)/eco/7_arrival_$(1)_$$*.log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_ARRIVAL_RULE,$(mode))))
@@ -398,8 +412,9 @@ test-handoff-compare: handoff-files
 	@test $$(grep -c "^set_timing_derate" $(HANDOFF_OLD)/views_without_derates.sdc) -eq 2 \
 	  || { echo "the views' on-chip variation lines were not found"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(CURDIR)/build/signoff/$(DESIGN)/parasitics/$$(case $$corner in slow) echo SS;; typical) echo TT;; *) echo FF;; esac).spef; \
 	  HCE_VIEW=liberty HCE_VIEW_MODE=func HCE_VIEWS_SDC=$(HANDOFF_OLD)/views_without_derates.sdc \
-	    $(ORFS_VIEWS) HCE_HANDOFF=$(HANDOFF_OLD)/views CORNERS=$$corner RUN_LOG_NAME_STEM=7_old_view_$$corner \
+	    $(ORFS_VIEWS) HCE_HANDOFF=$(HANDOFF_OLD)/views CORNERS=$$corner HCE_SPEF=$$spef RUN_LOG_NAME_STEM=7_old_view_$$corner \
 	    > /dev/null || exit 1; \
 	done
 	@for lib in $(HANDOFF_CORNERS:%=$(DESIGN)_shift_%.lib); do ln -sf $(HANDOFF)/$$lib $(HANDOFF_OLD)/views/; done

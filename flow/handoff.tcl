@@ -16,7 +16,7 @@ if { $::env(HCE_VIEW) eq "lef" } {
 # 1.0; the shift views carry the mode in theirs. The cell is the product's
 # top module in both.
 read_sdc $::env(HCE_VIEWS_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(HCE_SPEF)
 set corner [lindex $::env(CORNERS) 0]
 set design $::env(DESIGN_NAME)
 set name [expr { $::env(HCE_VIEW_MODE) eq "func" ? "${design}_$corner" : "${design}_$::env(HCE_VIEW_MODE)_$corner" }]

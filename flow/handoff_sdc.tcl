@@ -10,7 +10,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # read here before the tree is marked built, so they count from the ideal
 # clock and change nothing that is measured below.
 read_sdc $::env(HCE_BLOCK_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(HCE_SPEF)
 set_propagated_clock [all_clocks]
 
 proc arrival { pin side } {
@@ -44,14 +44,18 @@ set mean [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 3 }]] / $co
 set mean_early [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / $count }]
 set mean_late [expr { [tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / $count }]
 
-# The block's constraints count each port budget from one reference register,
-# the one whose midway arrival lies nearest the mean, and take its derated
-# arrival: the late one for -max and the early one for -min. The same rule is
-# applied here on the extracted layout; names break ties.
-set ranked [lsort -real -index 0 [lsort -index 1 [lmap sink $sinks {
-  list [expr { abs([lindex $sink 3] - $mean) }] {*}$sink
-}]]]
-lassign [lindex $ranked 0] offset reference reference_early reference_late
+# The block's constraints count each port budget from one reference register
+# and take its derated arrival: the late one for -max and the early one for
+# -min. The sign-off chooses that register at each corner, and two choices made
+# on different extractions need not agree, so its choice is taken here.
+set reference_file [open $::env(HCE_REFERENCE_FILE)]
+set reference [string trim [read $reference_file]]
+close $reference_file
+set found [lsearch -exact -index 0 $sinks $reference]
+if { $found < 0 } {
+  error "the sign-off's reference register $reference is no rising-edge register of the clock"
+}
+lassign [lindex $sinks $found] reference reference_early reference_late
 
 # The reset's bound ignores the clock's latency in the block. A view's arc from
 # rst_n to the clock carries the tree's early insertion from the clock pin to
