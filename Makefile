@@ -272,7 +272,7 @@ $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIG
     $(HANDOFF_ARRIVALS_func) $(HANDOFF_ARRIVALS_shift)
 	@mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py --sdc $< --arrival $(HANDOFF_ARRIVALS_$*) \
-	  --layout $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef --out $@
+	  --layout $(ECO_RESULTS)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner))) --out $@
 
 # Top-level read of the hand-off views: the ports and pins of the netlist,
 # views and abstract, then the block in an empty top with each corner's view
