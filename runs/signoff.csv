@@ -1,18 +1,18 @@
 name,figure,value
 hce,bench_ingress_stall_excess,0
 hce,bench_ingress_stall_open,0
-hce,bench_ingress_stall_outside,228
-hce,bench_lookup_cycles,7
-hce,cell_area_um2,13173
+hce,bench_ingress_stall_outside,102
+hce,bench_lookup_cycles,8
+hce,cell_area_um2,13742.8
 hce,core_area_um2,50233.5
 hce,die_area_um2,52175.6
 hce,excepted_endpoints,4
 hce,exceptions,6
-hce,hold_slack_ns,0.011391
+hce,hold_slack_ns,0.009524
 hce,max_delays_ns,0.5
 hce,period_ns,1
-hce,power_mw,117.667
-hce,setup_slack_ns,0.071606
-hce,synth_cells,60714
-hce,timed_endpoints,92638
-hce,wire_length_um,862688
+hce,power_mw,118.146
+hce,setup_slack_ns,0.06447
+hce,synth_cells,63310
+hce,timed_endpoints,93754
+hce,wire_length_um,891979
