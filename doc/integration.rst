@@ -4,11 +4,44 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. Release 1.0.1 changes the timing views and the hand-off
-constraints only; the layout is that of release 1.0. Layout figures on this
-page come from run 17 (commit 349bc84), which the release runs 18 (release
-1.0, commit 1db140e) and 19 (release 1.0.1, commit 37566c3) repeated exactly;
-the figures of the views and the hand-off constraints come from run 19.
+a minimal top level. The figures on this page come from run 23, the release
+run of release 1.1 (runs/r12_release_1.1.rst).
+
+What changes at the ports in release 1.1
+----------------------------------------
+
+Release 1.1 changes the RTL between the converters, the contexts unit, the
+flush scheduler, the egress ports and the buffers, and keeps the ports, the
+pin order, the outline, the port budgets and the views' formats of release
+1.0.1. A top built for release 1.0.1 takes release 1.1 without a change of
+its netlist or constraints. What the radio MACs and the packet processor see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1
+     - Release 1.1
+   * - Two-beat frames (18 to 32 bytes) at ingress, one stream on each pipe
+     - 4 cycles a frame, one more than the specification's rate
+     - 3 cycles a frame, the specification's rate
+   * - Idle latency of a two-beat frame, header beat to first egress beat
+     - 34 cycles
+     - 27 cycles
+   * - A closed A-MSDU of 10 to 12 rows back to a free context at idle
+       egress, from its last commit (make return-probe, workload run)
+     - 26 to 28 cycles
+     - 15 to 19 cycles (R + 5 + P)
+   * - Order of first beats across the two egress ports
+     - that of the descriptors
+     - unchanged
+   * - BSSID in addresses 2 and 3 of the header
+     - address 2 read at the close, address 3 at the open
+     - both read at the open
+
+The last row matters only where software breaks the rule of the interface
+specification, section Aggregation buffer and A-MSDU, and writes a BSSID
+register while a context of that radio is open.
 
 Views
 -----
@@ -27,8 +60,9 @@ Views
      - The router's abstract writer on the final database
    * - hce_slow.lib, hce_typical.lib, hce_fast.lib
      - Timing views in operation at SS, TT and FF (``scan_en`` at 0)
-     - The timer's model writer on the final database with its SPEF, one
-       corner a session, under constraints/hce_views.sdc
+     - The timer's model writer on the final database with the sign-off's
+       extraction of the corner, one corner a session, under
+       constraints/hce_views.sdc
    * - hce_shift_slow.lib, hce_shift_typical.lib, hce_shift_fast.lib
      - Timing views in scan shift at SS, TT and FF (``scan_en`` at 1, every
        clock gate open); the cell is ``hce`` as in the others
@@ -43,7 +77,8 @@ Views
      - Port budgets and the reset bound for the top, in operation and in scan
        shift, written as numbers from the clock port for each corner
      - flow/handoff_sdc.tcl measures the clock arrivals at each corner and
-       mode, scripts/handoff_sdc.py writes the files
+       mode on the sign-off's extraction, scripts/handoff_sdc.py writes the
+       files
 
 The timing views carry the block's own arcs: the clock with its propagated
 tree, the mode's case analysis on ``scan_en``, and the block's on-chip
@@ -151,7 +186,7 @@ the straps at fewer points adds its own drop to the block's.
      - Offset 4 um from the core edge
      - Across the core
 
-The static drop of run 17 is 1.20% of VDD (8.4 mV) and 0.86% on
+The static drop of run 23 is 1.20% of VDD (8.4 mV) and 0.86% on
 VSS, against the specification's limit of 2.5%, which is the block's share of
 the SoC's budget.
 
@@ -162,7 +197,7 @@ Clock
 The tree is built inside the block, and the timing views carry its insertion
 delay in their arcs. The tree was built for a pin driven like a BUFx4f at SS
 (``set_driving_cell`` in the block's constraints), which gave 43.1 ps
-of slew and 9.5 fF of load at the pin in sign-off at SS.
+of slew and 9.5 fF of load at the pin in sign-off at SS (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -172,27 +207,25 @@ of slew and 9.5 fF of load at the pin in sign-off at SS.
      - TT
      - FF
    * - Mean clock arrival at the registers (sign-off)
-     - 391.3 ps
-     - 279.2 ps
-     - 216.4 ps
-   * - Mean arrival on the flow's extraction, midway between early and late
-     - 385.8 ps
-     - 274.6 ps
-     - 212.5 ps
+     - 399.4 ps
+     - 286.3 ps
+     - 222.7 ps
+   * - Mean arrival, midway between early and late (hand-off measurement)
+     - 399.4 ps
+     - 286.4 ps
+     - 222.8 ps
    * - Reference register's early and late arrival in the hand-off
-       constraints (run 19)
-     - 353.9, 417.6 ps
-     - 251.6, 297.5 ps
-     - 196.7, 228.3 ps
-   * - Early insertion to the reset synchronizer from the clock pin (run 19)
-     - 353.1 ps
-     - 258.0 ps
-     - 203.6 ps
+       constraints
+     - 366.6, 432.3 ps
+     - 263.7, 309.0 ps
+     - 206.6, 239.1 ps
+   * - Early insertion to the reset synchronizer from the clock pin
+     - 364.1 ps
+     - 265.2 ps
+     - 209.1 ps
 
-The sign-off gives 86 ps of clock skew and 33.8 ps of slew at the
-registers at SS. The hand-off constraints measure the arrivals on the flow's
-own extraction, which puts the clock a few picoseconds earlier than the
-sign-off's.
+The hand-off constraints measure the arrivals on the sign-off's extraction,
+at the register that the sign-off chose as its reference at each corner.
 
 Reset
 -----
@@ -204,7 +237,7 @@ synchronously, so the top needs no timing on it beyond a bound on its wire
 The interface specification, section Reset, gives the cycles. The views' arc
 from ``rst_n`` to the clock carries the tree's insertion to the first stage,
 so the hand-off constraints shorten the bound by that insertion at each corner
-(to 146.9 ps at SS, 242.0 ps at TT and 296.4 ps at FF), and at the top it then
+(to 135.9 ps at SS, 234.8 ps at TT and 290.9 ps at FF), and at the top it then
 means what 500 ps means in the block.
 
 .. list-table::
@@ -234,7 +267,7 @@ Scan
    * - Chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - Length
-     - 1,386 cells, two chains 1,387 (22,178 in all)
+     - 1,403 cells in five chains and 1,404 in eleven (22,459 in all)
    * - Shift clock
      - 10 ns, ``scan_en`` = 1 opens every clock gate
    * - Data
@@ -255,10 +288,10 @@ arrival. The hand-off files hce_func.sdc and hce_shift.sdc write the same
 budgets as numbers from the clock port for each corner, selected by
 ``hce_corner`` (slow, typical or fast, slow by default), and source nothing:
 an input gets the budget plus the reference arrival, an output the budget
-less it, late for ``-max`` and early for ``-min``. The reference register is
-chosen on the flow's extraction by the same rule; its arrivals lie within
-1.2 ps of those of the register that the sign-off chose, timed on the same
-extraction.
+less it, late for ``-max`` and early for ``-min``. The reference register
+is the one that the sign-off chose at that corner, read from its timing
+table, and its arrivals are measured on the sign-off's extraction, on which
+the views are written as well.
 
 ``make handoff-check`` places the abstract in an empty top, instantiates
 ``hce`` with every port brought out, and times the boundary paths with each
@@ -272,11 +305,16 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-Every row reads within 2.7 ps better or up to 10.9 ps worse than the flat
-block. The release 1.0 views read inputs 24 to 64 ps better and outputs 13 to
-43 ps worse; test-handoff-compare writes views as release 1.0 did and sees
-them fail by up to 32.3 ps, and the reset bound of release 1.0 fail by
-354.9 ps. Three causes were found and removed:
+Every row reads within 1.7 ps of the flat block. In release 1.0.1 the views
+were written on the flow's extraction and the reference register was chosen
+on it by the sign-off's rule, so outputs read 5 to 11 ps worse at setup; with
+release 1.1's layout that choice fell on another register than the
+sign-off's at every corner, and ingress 1's outputs read 6.1 ps better at FF
+hold, past the 5 ps allowed, until both moved to the sign-off's extraction
+and register. The release 1.0 views read inputs 24 to 64 ps better and
+outputs 13 to 43 ps worse; test-handoff-compare writes views as release 1.0
+did and sees them fail, and the reset bound of release 1.0 as well. Three
+causes were found and removed in release 1.0.1:
 
 - The views had no on-chip variation on their setup and hold arcs, so input
   checks at the top lacked 13 to 33 ps. They are now written with the block's
@@ -296,22 +334,13 @@ them fail by up to 32.3 ps, and the reset bound of release 1.0 fail by
 - The reset bound allowed the tree's insertion again at the top.
 
 In scan shift the top read the views under hce_shift.sdc at all three
-corners with every boundary path constrained and met (run 19): the worst
-setup slack at SS is +7,571.6 ps (the scan outputs, against the 10 ns shift
-clock) and the worst hold slack at FF +18.3 ps (ingress 0 and descriptor
-inputs), equal to the hold slack in operation.
-
-The remaining 5 to 11 ps by which outputs read worse at setup, and up to 8 ps
-at input setup, come from the extractions, which is no modelling error: the
-sign-off's extraction puts the clock at its reference register 5.8 ps later
-at SS than the flow's (423.8 against 418.0 ps for the same register), and the
-paths to the outputs only about 2 ps longer. No driver or clock-port delay is
-counted twice: the views have no driving cell on the clock pin, and the top's
-own driver stands for the block's.
+corners with every boundary path constrained and met (the worst setup slack at SS is +7,498.0 ps, at the scan outputs against the 10 ns shift clock, and the worst hold slack at FF +14.1 ps, at the scan inputs, equal to their hold slack in operation).
+No driver or clock-port delay is counted twice: the views have no driving
+cell on the clock pin, and the top's own driver stands for the block's.
 
 Power
 -----
 
-On the workload run at TT the sign-off gives 117.7 mW, of which 93.8 mW
-in the 14 SRAMs. The SRAM figures are estimates: the macros have typical
+On the workload run at TT the sign-off gives 118.1 mW, of which 93.8 mW
+in the 14 SRAMs (release 1.0.1: 117.7 mW on its shorter workload). The SRAM figures are estimates: the macros have typical
 views only, and their power comes from those views' tables.

@@ -402,7 +402,10 @@ the rows and P the buffer's pair: one cycle to decide the close, one to queue
 and pick, two for the read command to reach the first pair, P down the chain,
 R reads, and one to release. For 12 rows that is at most 19 cycles in ``hce``
 and 20 in ``hce_c8``. The idle latency of a two-beat frame falls by 7 cycles,
-to 27 in ``hce`` and 28 in ``hce_c8``. The lookup is not touched and still
+to 27 in ``hce`` and 28 in ``hce_c8``, and a context is free P + 3 cycles
+after the issue register of its last read, where release 1.0 freed it
+PAIRS + 2 cycles after (the figures of the section Derivative hce_c8 are
+release 1.0's). The lookup is not touched and still
 takes 8 cycles to the converter.
 
 Two points differ from the first proposal (design review, Release 1.1, rows

@@ -258,3 +258,15 @@ beside this file give the cause and the fix of each run.
      - 0
      - 14,442
      - r11_hce_c8_first_signoff.rst
+   * - 23
+     - c25812e, hand-off and release bars at d03b5be (hce)
+     - release 1.1: GDS and the whole sign-off from a clean clone (PASS, 28
+       checks; release bars at d03b5be PASS, 29 checks), own checks 13 of
+       13, release checks 9 of 9
+     - +64.5 (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 496 at global route (305 in run 19)
+     - 0
+     - 13,743
+     - r12_release_1.1.rst
