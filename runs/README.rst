@@ -270,3 +270,15 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,743
      - r12_release_1.1.rst
+   * - 24
+     - 2a1b25a (hce_c8)
+     - the derivative from release 1.1's RTL: GDS and the whole sign-off from
+       a clean clone (FAIL on one item, port skew 51.0 ps at SS against 50),
+       own checks 13 of 13
+     - +27.9 (sign-off, SS)
+     - 0
+     - +7.3 (sign-off, SS)
+     - see the record
+     - 0
+     - 15,553
+     - r13_hce_c8_release_1.1.rst
