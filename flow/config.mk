@@ -63,6 +63,15 @@ export HCE_SCAN_CHAINS = 16
 export HCE_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# After the tree, each chain of hce_c8 ends on a cell whose clock arrives
+# within 10 ps of the mean, chosen within 30 um of the port's buffer: the
+# stitched end of its chain 15 sat 51 ps after the mean at the slow corner,
+# over the port skew limit of 50 ps (runs/r13_hce_c8_release_1.1.rst). hce
+# keeps the chain ends of its release 1.1 layout (43.9 ps).
+ifeq ($(HCE_DESIGN),hce_c8)
+export HCE_SCAN_END_WINDOW = 10
+export HCE_SCAN_END_REACH = 30
+endif
 
 # macros
 export HCE_MACRO_DEPTH = 84.0
@@ -138,9 +147,9 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/layers.tc
     $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_order.txt $(FLOW_DIR)/scan_swap.tcl
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
 $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/grid.tcl
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_reset.tcl
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scan_enable.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_finish.tcl \
-    $(FLOW_DIR)/scan_restitch.tcl
+    $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_reset.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_DIR)/final_prepare.tcl
 .DEFAULT_GOAL :=

@@ -2,10 +2,18 @@
 
 # Neighbours in a chain stitched by location often hang on different leaves
 # of the tree, mostly behind different clock gates, and every such hop needs
-# hold cells. Each chain keeps its cells and its ends, and its cells are put
+# hold cells. Each chain keeps its cells and its first cell, and its cells are put
 # in order of their leaf, so that the chain changes leaf as seldom as it can.
+#
+# A chain's last cell starts the path to its scan_out port, and the port
+# budgets count from the mean clock arrival at the registers. Where
+# HCE_SCAN_END_WINDOW is set (in ps), a last cell whose clock arrives further
+# than that from the mean hands its place to the chain's cell within
+# HCE_SCAN_END_REACH (um) of the port's buffer whose arrival comes nearest to
+# the mean. The cell that gave up the end joins the order by its leaf.
 
 set block [ord::get_db_block]
+set end_window [expr { [info exists ::env(HCE_SCAN_END_WINDOW)] ? $::env(HCE_SCAN_END_WINDOW) : "" }]
 
 # the net that drives a pin, back through buffers and pairs of inverters
 proc scan_source { net } {
@@ -41,6 +49,61 @@ foreach inst [$block getInsts] {
   dict set after [$source getId] $inst
 }
 
+# the load on a net that leads to a port through buffers
+proc port_load { net port } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set load_net $net
+    for { set depth 0 } { $depth < 16 } { incr depth } {
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        break
+      }
+      set load_net [[$inst findITerm Y] getNet]
+      if { $load_net eq "NULL" } {
+        break
+      }
+      foreach bterm [$load_net getBTerms] {
+        if { $bterm eq $port } {
+          return $iterm
+        }
+      }
+      set next ""
+      foreach load [$load_net getITerms] {
+        if { [$load isInputSignal] } {
+          set next [$load getInst]
+        }
+      }
+      if { $next eq "" || [llength [$load_net getITerms]] != 2 } {
+        break
+      }
+      set inst $next
+    }
+  }
+  return NULL
+}
+
+if { $end_window ne "" } {
+  source [file join [file dirname [info script]] scan_reset.tcl]
+  set first_stages [reset_first_stages]
+  set dbu [$block getDbUnitsPerMicron]
+  set end_reach [expr { $::env(HCE_SCAN_END_REACH) * $dbu }]
+  estimate_parasitics -placement
+  set clock_arrival {}
+  foreach inst $cells {
+    set value [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if { ![string is double -strict $value] } {
+      utl::error FLW 752 "No clock arrival at [$inst getName]/CLK."
+    }
+    dict set clock_arrival $inst $value
+  }
+  set mean_arrival [expr { [tcl::mathop::+ {*}[dict values $clock_arrival]] / double([dict size $clock_arrival]) }]
+  puts [format "scan: mean clock arrival %.1f ps over %d scan cells, end window %s ps" \
+    $mean_arrival [dict size $clock_arrival] $end_window]
+}
+
 set moved 0
 for { set chain 0 } { $chain < $::env(HCE_SCAN_CHAINS) } { incr chain } {
   set head [scan_source [[$block findBTerm "scan_in\[$chain\]"] getNet]]
@@ -55,9 +118,44 @@ for { set chain 0 } { $chain < $::env(HCE_SCAN_CHAINS) } { incr chain } {
   }
   set tail_net $net
 
+  # the end near the mean clock arrival
+  set port_input NULL
+  if { $end_window ne "" } {
+    set last [lindex $members end]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_input [port_load $tail_net $port]
+    if { $port_input eq "NULL" } {
+      utl::error FLW 753 "Scan chain $chain: no buffer path from its last cell to its port."
+    }
+    lassign [[$port_input getInst] getLocation] port_x port_y
+    set best $last
+    set best_error [expr { abs([dict get $clock_arrival $last] - $mean_arrival) }]
+    set last_error $best_error
+    if { $last_error > $end_window } {
+      foreach inst [lrange $members 1 end-1] {
+        lassign [$inst getLocation] x y
+        if { abs($x - $port_x) + abs($y - $port_y) > $end_reach || [lsearch -exact $first_stages $inst] >= 0 } {
+          continue
+        }
+        set error [expr { abs([dict get $clock_arrival $inst] - $mean_arrival) }]
+        if { $error < $best_error } {
+          set best $inst
+          set best_error $error
+        }
+      }
+    }
+    if { $best ne $last } {
+      set members [concat [lsearch -all -inline -not -exact $members $best] [list $best]]
+    }
+    puts [format "scan: chain %d ends on %s at %+.1f ps from the mean (the stitched end %s at %+.1f ps)" \
+      $chain [$best getName] [expr { [dict get $clock_arrival $best] - $mean_arrival }] \
+      [$last getName] [expr { [dict get $clock_arrival $last] - $mean_arrival }]]
+  }
+
   # Cells sort by the position in the chain of their leaf's first cell, and
-  # keep their order within a leaf. The last cell stays last, since it may
-  # not be the reset synchronizer's first stage.
+  # keep their order within a leaf. The last cell stays last: the stitched
+  # one, which is not the reset synchronizer's first stage, or the one chosen
+  # above, which is not either.
   set last [lindex $members end]
   set order {}
   set first_seen {}
@@ -91,7 +189,13 @@ for { set chain 0 } { $chain < $::env(HCE_SCAN_CHAINS) } { incr chain } {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the port's buffer now follows the chain's last cell, which is unchanged
+  # The port's buffer follows the chain's last cell: the stitched one, or the
+  # one chosen above.
+  if { $port_input ne "NULL" && [$port_input getNet] ne $previous } {
+    $port_input disconnect
+    $port_input connect $previous
+    set tail_net $previous
+  }
   if { $previous ne $tail_net } {
     utl::error FLW 751 "Scan chain $chain lost its last cell while it was ordered."
   }
