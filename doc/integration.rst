@@ -5,7 +5,11 @@ The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
 a minimal top level. The figures on this page come from run 23, the release
-run of release 1.1 (runs/r12_release_1.1.rst).
+run of release 1.1 (runs/r12_release_1.1.rst), and were read again in run 25,
+which rebuilt the same layout (runs/r14_release_hce_c8.rst). The derivative
+``hce_c8``, with eight contexts, is a block of its own with the same ports;
+the last section, Derivative hce_c8, gives what differs, with the figures of
+run 25.
 
 What changes at the ports in release 1.1
 ----------------------------------------
@@ -344,3 +348,149 @@ Power
 On the workload run at TT the sign-off gives 118.1 mW, of which 93.8 mW
 in the 14 SRAMs (release 1.0.1: 117.7 mW on its shorter workload). The SRAM figures are estimates: the macros have typical
 views only, and their power comes from those views' tables.
+
+Derivative hce_c8
+-----------------
+
+``hce_c8`` is the engine with eight contexts and 16 SRAM macros (eight station
+banks and eight buffers), for a radio that keeps two open streams on each
+ingress pipe at the full rate (interface specification, Throughput, and
+Derivative hce_c8). It is delivered as a hardened block of its own. ``make
+DESIGN=hce_c8 handoff`` writes its views into build/hce_c8/handoff, each named
+``hce_c8`` where ``hce``'s are named ``hce`` (hce_c8.gds, hce_c8.lef,
+hce_c8_slow.lib to hce_c8_shift_fast.lib, hce_c8.v, hce_c8.spef,
+hce_c8_func.sdc and hce_c8_shift.sdc), and ``make DESIGN=hce_c8
+release-checks`` reads them at a minimal top level in both modes at SS, TT and
+FF. The views are made as ``hce``'s are (section Views). The cell in the
+views and the netlist is ``hce_c8``; its ports are ``hce``'s, name for name
+and bit for bit. The figures of this section come from run 25, the release
+run of ``hce_c8`` (runs/r14_release_hce_c8.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``hce``
+     - ``hce_c8``
+   * - Contexts, SRAM macros
+     - 6, 14 (eight banks, six buffers)
+     - 8, 16 (eight banks, eight buffers)
+   * - Open streams at the full rate
+     - one on each ingress pipe
+     - two on each ingress pipe
+   * - Die (fixed at each product's freeze)
+     - 270.270 x 193.050 um
+     - 289.548 x 206.820 um (59,884.3 um2)
+   * - Cells after synthesis; in the final layout without taps and fill
+     - 63,310; 75,692
+     - 72,339; 86,718
+   * - Registers, scan chains
+     - 22,459 in 16 chains of 1,403 or 1,404
+     - 24,479 in 16 chains of 1,529 or 1,530
+   * - Power on the workload at TT, in the macros
+     - 118.1 mW, 93.8 mW
+     - 132.4 mW, 109.4 mW
+   * - Static drop, VDD and VSS
+     - 1.20%, 0.86%
+     - 1.07%, 0.92%
+   * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
+     - 399.4, 286.3, 222.7 ps
+     - 394.9, 284.7, 222.4 ps
+   * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
+       synchronizer)
+     - 135.9, 234.8, 290.9 ps
+     - 152.3, 249.1, 304.7 ps
+
+The ports, their budgets, their order, edges and layers, the clock, the reset
+and scan rules and the views' formats are those of ``hce``: a top that takes
+``hce`` takes ``hce_c8`` with the cell's name, its abstract and the pin
+positions below changed. Each scan chain of ``hce_c8`` ends on a register
+whose clock arrives near the mean, which ``hce``'s chains do not; the scan
+ports and the shift budget are the same.
+
+Pins
+~~~~
+
+Every stream pin is on the south edge in the fabric bridge's order
+(flow/pin_order.txt), as in ``hce``, over the wider edge; the pin centres
+below are read from the abstract hce_c8.lef of run 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - From, to (um)
+   * - Ingress 0
+     - 149
+     - South
+     - M5, M7
+     - x = 0.204 to 64.908
+   * - Ingress 1
+     - 149
+     - South
+     - M5, M7
+     - x = 65.360 to 130.064
+   * - Egress 0
+     - 147
+     - South
+     - M5, M7
+     - x = 130.524 to 195.084
+   * - Egress 1
+     - 147
+     - South
+     - M5, M7
+     - x = 195.536 to 260.112
+   * - Descriptor
+     - 66
+     - South
+     - M5, M7
+     - x = 260.556 to 289.296
+   * - ``clk``
+     - 1
+     - West
+     - M4
+     - y = 3.660
+   * - ``rst_n``
+     - 1
+     - West
+     - M6
+     - y = 6.992
+   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - 33
+     - West
+     - M4, M6
+     - y = 10.332 to 117.132
+
+Power grid
+~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on M9, 14 straps of ``VDD`` and 15 of ``VSS``,
+1.6 um wide at a pitch of 20 um per rail, the first ``VDD`` at x = 15.252 um
+and the first ``VSS`` at x = 5.252 um, from y = 2.151 to 204.669 um; M8 runs
+across the core below them as in ``hce``. The SoC grid must land on every M9
+strap, since the drop of 1.07% on ``VDD`` (7.5 mV, at station bank 0) and
+0.92% on ``VSS`` (6.4 mV, at bank 6) is computed with each strap fed over its
+whole length. The drop run puts the macros' Liberty power on the workload
+and adds the specification's 3 mW for each station bank and 5 mW for each
+buffer (64 mW in all), 109.4 mW in the 16 macros.
+
+Timing at the top
+~~~~~~~~~~~~~~~~~
+
+The hand-off constraints count the same budgets as ``hce``'s from the clock
+port, with the reference register that the sign-off chose at each corner
+(early and late arrival 363.3 and 426.2 ps at SS, 261.1 and 308.4 ps at TT,
+204.5 and 240.5 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed every
+boundary path of both modes at the three corners with all constrained and met,
+and ``make DESIGN=hce_c8 handoff-compare`` gave every interface within 1.6 ps
+of the flat block:
+
+.. include:: integration_boundary_hce_c8.rst
+
+In scan shift the worst setup slack at the top at SS is +7,512.8 ps, at the
+scan outputs against the 10 ns shift clock (the reset's bound aside, +395.5
+ps), and the worst hold slack at FF +14.6 ps, at the scan inputs, equal to
+their hold slack in operation.
