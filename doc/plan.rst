@@ -156,7 +156,13 @@ which suits its 50 ps input hold, and no long leaf wire runs up the macro edge.
 The scan chains are stitched by location after global placement and then put
 in order of their clock leaves once the tree exists. A chain keeps its cells
 and both ends. Neighbours on one leaf need no hold cells on their scan path,
-which cut the hold cells from about 14,900 to about 6,200.
+which cut the hold cells from about 14,900 to about 6,200. In ``hce_c8`` a
+chain's last register, which starts the path to its ``scan_out`` port and so
+counts in the port skew, is chosen again once the tree exists: where the
+stitched end's clock lies more than 10 ps from the mean arrival, the chain's
+cell within 30 um of the port's buffer whose arrival is nearest the mean
+takes the end (run 24 missed the port skew at 51 ps on a stitched end). ``hce``
+keeps the stitched ends of its release 1.1 layout.
 
 Floorplan
 ---------
