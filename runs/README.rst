@@ -282,3 +282,15 @@ beside this file give the cause and the fix of each run.
      - 0
      - 15,553
      - r13_hce_c8_release_1.1.rst
+   * - 25
+     - 816d2b3, records committed as 572e2f3 in the clone (hce_c8 and hce)
+     - both products from one clean clone: GDS and the whole sign-off of
+       each (PASS, 28 checks each), own checks 13 of 13 and release checks 9
+       of 9 each, release bars PASS with 29 checks each; hce's layout equal to run 23's
+     - +43.4 (hce_c8), +64.5 (hce) (sign-off, SS)
+     - 0
+     - +10.3 (hce_c8), +9.5 (hce) (sign-off, FF)
+     - 730 (hce_c8), 496 (hce) at global route
+     - 0
+     - 15,432 (hce_c8), 13,743 (hce)
+     - r14_release_hce_c8.rst
