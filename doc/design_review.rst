@@ -307,6 +307,18 @@ These cases were not worked through in that round:
   A-MSDUs (run record "Derivative hce_c8: layout and first whole
   sign-off").
 
+Run 25, the release run of ``hce_c8`` on release 1.1's RTL, measured these
+on its layout as far as a run can (run record "Release of hce_c8 and hce from
+one checkout"): setup at SS is +43.4 ps, on a path from ``eg0_tready`` into
+egress port 0's count, so neither the write broadcast nor the read chain
+binds; the drain buffers' gated branches hold the latest registers at SS (up
+to 474.6 ps against a mean of 394.9 ps), and a scan chain that ended behind
+buffer 4's input gate missed the port skew in run 24, which the choice of
+chain ends near the mean answers; the drop is 1.07% and the SLVT share
+1.88%; the four-stream workload passes with no stall beyond one a frame. The
+egress FIFO depth against the longer credit loop was not worked through; the
+bench's egress runs pass.
+
 Release 1.1
 -----------
 

@@ -123,5 +123,5 @@ check cannot show the converter's change as confined, since every converter
 point it reaches rests on registers of one release only; and the Throughput
 conditions are sufficient ones, checked by the workloads, not proved
 necessary. The derivative ``hce_c8`` is built from this RTL and passes its
-bench, coverage and mutants, but its layout and sign-off from it are still to
-come.
+bench, coverage and mutants; its layout and sign-off from it came later, in
+its own release (hce_c8 release 1.1, run 25).
