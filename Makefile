@@ -482,6 +482,7 @@ release-checks:
 # the final layout, and the project's own checks on the final netlist. The
 # command's clock check gives skew and insertion delay itself.
 include signoff.mk
+include breakdown.mk
 
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 SIGNOFF_RECORD ?=
