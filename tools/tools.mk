@@ -7,6 +7,9 @@ EQUIV_EXE ?= eqcheck
 
 TOOL_THREADS ?= 4
 
+# Procedures with the router's own options, sourced by the layout's scripts
+export HCE_PNR_HOOKS ?= $(CURDIR)/tools/pnr_hooks.tcl
+
 .PHONY: tool-check
 
 tool-check:

@@ -1,0 +1,9 @@
+# Router hooks that the flow's scripts call where the router offers an option of its own
+
+# laypnr's hold repair keeps padding ends that already meet the margin, against
+# wires that may come out worse. After the tree of hce on global routes it met
+# a margin of 3 ps with 1,232 cells and then added 1,949 more (run 27). The
+# ECO stage repairs on the routed extraction, so that padding is left out.
+proc hce_repair_hold { margin } {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+}
