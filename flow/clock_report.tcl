@@ -21,10 +21,65 @@ set dbu [$block getDbUnitsPerMicron]
 set out_dir $::env(HCE_REPORT_DIR)
 file mkdir $out_dir
 
+# Port registers: those that capture from an input port or launch to an
+# output port, through logic alone. The clock, the reset and the scan enable
+# reach every register and are left out.
+proc port_cone { net direction } {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { $direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [dict exists $seen [$inst getId]] } {
+          continue
+        }
+        dict set seen [$inst getId] 1
+        set master [$inst getMaster]
+        if { [$master isSequential] } {
+          lappend found [string map {\\ {}} [$inst getName]]
+          continue
+        }
+        if { [$master getType] eq "BLOCK" || [string match ICG* [$master getName]] } {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set wanted [expr { $direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal] }]
+          if { $wanted && [$other getNet] ne "NULL" } {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if { [regexp {^(clk|rst_n|scan_en)$} [$bterm getName]] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  set direction [expr { [$bterm getIoType] eq "INPUT" ? "in" : "out" }]
+  foreach name [port_cone [$bterm getNet] $direction] {
+    if { [dict exists $port_registers $name] && [dict get $port_registers $name] ne $direction } {
+      dict set port_registers $name both
+    } else {
+      dict set port_registers $name $direction
+    }
+  }
+}
+
 # Clock network from the port: each sink with its depth in cells, the clock
 # gate above it and the cell that drives it
 set sinks [open $out_dir/clock_sinks.tsv w]
-puts $sinks "sink\tmaster\tx_um\ty_um\tdepth\tgate\tgate_x_um\tgate_y_um\tdriver\tdriver_x_um\tdriver_y_um\tlate_slow_ps\tearly_fast_ps"
+puts $sinks "sink\tmaster\tx_um\ty_um\tdepth\tgate\tgate_x_um\tgate_y_um\tdriver\tdriver_x_um\tdriver_y_um\tport\tlate_slow_ps\tearly_fast_ps"
 set nets [list [list [[$block findBTerm clk] getNet] 0 "-" "-"]]
 set seen [dict create]
 while { [llength $nets] > 0 } {
@@ -59,17 +114,21 @@ while { [llength $nets] > 0 } {
           set driver_x [format %.2f [expr { $driver_x / double($dbu) }]]
           set driver_y [format %.2f [expr { $driver_y / double($dbu) }]]
         }
-        puts $sinks [format "%s\t%s\t%.2f\t%.2f\t%d\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f" $name [$master getName] \
+        set plain [string map {\\ {}} $name]
+        set port [expr { [dict exists $port_registers $plain] ? [dict get $port_registers $plain] : "-" }]
+        puts $sinks [format "%s\t%s\t%.2f\t%.2f\t%d\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f" $name [$master getName] \
           [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $depth $gate $gate_x $gate_y \
-          $driver $driver_x $driver_y $late $early]
+          $driver $driver_x $driver_y $port $late $early]
         if { !$is_gate } {
           continue
         }
-        set gate $name
       }
+      # A gate heads the branch behind it, and the net's other loads keep the
+      # gate above the net.
+      set below [expr { $is_gate ? $name : $gate }]
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          lappend next [list [$output getNet] [expr { $depth + 1 }] $gate $name]
+          lappend next [list [$output getNet] [expr { $depth + 1 }] $below $name]
         }
       }
     }

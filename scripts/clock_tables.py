@@ -91,11 +91,24 @@ def clock_tables(path, late_above):
         chosen = [r for r in registers if r["sink"].startswith(top)]
         if chosen:
             groups.append((top, chosen))
+    if "port" in rows[0]:
+        groups.append(("Port registers", [r for r in registers if r["port"] != "-"]))
     groups.append(("Clock gates (their CLK pins)", [row for row in gates.values()]))
     groups.append(("SRAM clock pins", macros))
     list_table("Register clock arrivals at SS, late, in ps",
                ["Branch", "Sinks", "Earliest", "Latest", "Spread", "5%", "95%"],
                [arrival_row(label, [r["late"] for r in chosen]) for label, chosen in groups if chosen])
+
+    # Port registers against the mean of all registers, as the port budgets count
+    if "port" in rows[0]:
+        ports = [r for r in registers if r["port"] != "-"]
+        if not ports:
+            fail(f"{path} marks no port registers")
+        mean = statistics.mean(r["late"] for r in registers)
+        worst = max(ports, key=lambda r: abs(r["late"] - mean))
+        print(f"Port registers: {len(ports)}, the furthest from the mean of {mean:.1f} ps is "
+              f"{worst['sink'].replace(chr(92), '')} at {worst['late'] - mean:+.1f} ps (SS, late).")
+        print()
 
     # Gates whose registers arrive late
     by_gate = defaultdict(list)
