@@ -108,7 +108,7 @@ global-route: flow-inputs
 route: flow-inputs
 	$(ORFS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/hold_repair.tcl $(HCE_PNR_HOOKS)
 	@mkdir -p $(ECO_RESULTS)
 	HCE_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  > /dev/null

@@ -63,15 +63,11 @@ export HCE_SCAN_CHAINS = 16
 export HCE_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# After the tree, each chain of hce_c8 ends on a cell whose clock arrives
-# within 10 ps of the mean, chosen within 30 um of the port's buffer: the
-# stitched end of its chain 15 sat 51 ps after the mean at the slow corner,
-# over the port skew limit of 50 ps (runs/r13_hce_c8_release_1.1.rst). hce
-# keeps the chain ends of its release 1.1 layout (43.9 ps).
-ifeq ($(HCE_DESIGN),hce_c8)
+# After the tree, each chain ends on a cell whose clock arrives near the mean
+# on global routes, chosen within 30 um of the port's buffer, and its leaf
+# runs go from the latest arrival to the earliest.
 export HCE_SCAN_END_WINDOW = 10
 export HCE_SCAN_END_REACH = 30
-endif
 
 # macros
 export HCE_MACRO_DEPTH = 84.0
@@ -109,9 +105,24 @@ export HCE_SDC = $(FLOW_DIR)/hce.sdc
 # legalizing and routing add, so a limit of 30 ps left it no room (CTS-0911).
 # At 74 ps, its own estimate of a limit with room, the insertion delay fell by
 # about 25 ps, and the routed setup and hold slack rose by 14 and 6 ps.
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -root_buf BUFx16f_ASAP7_75t_R \
-                  -max_skew 74 -sink_clustering_max_diameter 40
-export HOLD_SLACK_MARGIN = 10
+# The builder sizes each cell to its load from the list. With BUFx8 at the
+# smallest and the fast BUFx12f and BUFx16f, the tree buffers took 5.1 of
+# hce_c8's 23.0 mW of standard-cell power. The list reaches down to BUFx4 and
+# leaves out the fast cells below the root, whose inputs load their drivers
+# twice as much. The leaves aim at a slew of 50 ps, against the sign-off's
+# 60 ps. A BUFx12 root and 55 ps (run 29) gave no better power estimate and a
+# wider spread in hce_c8.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+                  -root_buf BUFx16f_ASAP7_75t_R -max_skew 74 -sink_clustering_max_diameter 40 -max_slew 50
+# Hold repair keeps a guard band over the 8 ps uncertainty of the constraints.
+# From the global routes to the routed extraction, the hold slack of 95% of
+# hce_c8's endpoints fell by no more than 2.0 ps (run 25), so the repair after
+# the tree, which runs on global routes, keeps 3 ps. The flow's own repair
+# after global routing makes none, and the ECO stage repairs what is left on
+# the routed extraction to 2 ps.
+export HOLD_SLACK_MARGIN = 3
+export HCE_ECO_HOLD_MARGIN = 2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 # Repairs keep 20 ps of setup in hand. With none, the routed setup slack of
 # the same tree came out 14 ps lower (runs/r08_clock_tree_causes.rst).
 export SETUP_SLACK_MARGIN = 20
@@ -119,22 +130,33 @@ export SETUP_SLACK_MARGIN = 20
 # Clock gates with more than 8 registers get the stronger cell before the tree.
 export HCE_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
 export HCE_CLOCK_GATE_FANOUT = 8
+# Clock gates split where their registers spread wider than 60 um, which
+# leaves each part about one or two leaves of the tree
+export HCE_GATE_REACH = 60
+export HCE_GATE_LEAST = 8
 
 # SRAM clocks: a buffer at the foot of each macro's channel, on the tree net
 # that brings the SRAM 30 ps ahead of the registers that feed it (a first guess
-# of 110 ps for the buffer and its wire up the channel), then three rounds that
-# move the tap until the worst hold slack at the SRAM's inputs reaches 20 ps at
-# the fast corner, where the tree's cells take 0.55 of their slow delay. No SRAM
-# comes more than 120 ps ahead of its registers, and a tap lies within 100 um.
+# of 110 ps for the buffer and its wire up the channel), then three rounds on
+# global routes that move the tap until the worst hold slack at the SRAM's
+# inputs reaches 40 ps at the fast corner, where the tree's cells take 0.55 of
+# their slow delay. Where the registers behind the SRAM's outputs can't spare
+# that much at the slow corner, both sides are left the same slack. Detailed
+# routing moved an SRAM's input hold by up to 20 ps from its global route. No
+# SRAM comes more than 120 ps ahead of its registers, and a tap lies within 100 um.
 export HCE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export HCE_SRAM_CLOCK_LEAD = 30
 export HCE_SRAM_CLOCK_DELAY = 110
 export HCE_SRAM_CLOCK_REACH = 100
 export HCE_SRAM_CLOCK_ROUNDS = 3
-export HCE_SRAM_HOLD_AIM = 20
+export HCE_SRAM_HOLD_AIM = 40
 export HCE_SRAM_FAST_SHARE = 0.55
 export HCE_SRAM_CLOCK_MOST_LEAD = 120
-export HCE_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Hold cells are the RVT delay cells and buffers. LVT and SLVT buffers leak
+# far more, and release 1.1's 331 SLVT hold buffers leaked more than all its
+# RVT cells together.
+export HCE_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HCE_HOLD_DONT_USE = BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
@@ -150,6 +172,7 @@ $(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/grid.tcl
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_reset.tcl
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scan_enable.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_finish.tcl \
-    $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_reset.tcl
+    $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_reset.tcl $(FLOW_DIR)/hold_repair.tcl $(HCE_PNR_HOOKS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_prepare.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_DIR)/final_prepare.tcl
 .DEFAULT_GOAL :=

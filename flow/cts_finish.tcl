@@ -84,14 +84,27 @@ proc tree_arrivals { tree_nets } {
   return $arrivals
 }
 
-# The tree net within reach of a point whose arrival comes nearest to the aim
-proc nearest_arrival { arrivals x y aim reach } {
+# The tree net within reach of a point whose arrival comes nearest to the aim.
+# A net that already feeds another SRAM's buffer is passed over: with the
+# smaller tree cells, three SRAM buffers on one BUFx4 leaf doubled its load,
+# and the registers behind it came 28 ps later at the slow corner.
+proc nearest_arrival { arrivals x y aim reach { own "" } } {
   set best ""
   set best_error 1e30
   foreach entry $arrivals {
     lassign $entry net driver arrival
     lassign [$driver getLocation] driver_x driver_y
     if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+      continue
+    }
+    set taken 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match sram_clock_buffer_* [$inst getName]] && $inst ne $own } {
+        set taken 1
+      }
+    }
+    if { $taken } {
       continue
     }
     if { abs($arrival - $aim) < $best_error } {
@@ -140,6 +153,15 @@ foreach iterm $::hce_sram_clocks {
 global_connect
 detailed_placement
 
+# The SRAM taps, the scan chain ends and the timing repair below are judged on
+# global routes. Against the placement estimate after the tree, the routed
+# layout of run 25 had its SRAM clocks 39 ps earlier and the drain buffers'
+# registers 17 ps later, both against the mean arrival at the slow corner
+# (medians). On global routes the same figures were 6 and 1 ps.
+source [file join [file dirname [info script]] layers.tcl]
+global_route -congestion_iterations 30
+set ::hce_parasitics -global_routing
+
 # The buffer's long wire up the channel takes from 60 to 150 ps, and it
 # shrinks less at the fast corner than the tree's cells do, so an SRAM that is
 # ahead at the slow corner can still be late for hold at the fast one. Each
@@ -157,12 +179,31 @@ proc sram_hold_slack { macro } {
   return $worst
 }
 
+# The macro's read data comes a fixed 218 ps after its clock at every corner,
+# while the tree is nearly twice as slow at the slow corner as at the fast one.
+# A tap that gives the inputs their hold at the fast corner can so leave the
+# registers behind the outputs short of hold at the slow one.
+proc sram_output_hold_slack { macro } {
+  set worst 1e30
+  foreach iterm [$macro getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+      set worst [expr { min($worst, [sta::time_sta_ui [$path slack]]) }]
+    }
+  }
+  return $worst
+}
+
 set hold_aim $::env(HCE_SRAM_HOLD_AIM)
 set fast_share $::env(HCE_SRAM_FAST_SHARE)
 set most_lead $::env(HCE_SRAM_CLOCK_MOST_LEAD)
 for { set round 1 } { $round <= $::env(HCE_SRAM_CLOCK_ROUNDS) } { incr round } {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set arrivals [tree_arrivals $tree_nets]
+  global_route -start_incremental
   foreach entry $::hce_sram_targets {
     lassign $entry macro buffer target launch_mean
     set input [$buffer findITerm A]
@@ -170,31 +211,63 @@ for { set round 1 } { $round <= $::env(HCE_SRAM_CLOCK_ROUNDS) } { incr round } {
     set tap_arrival [get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
     set sram_arrival [get_property [sta::find_pin "[$macro getName]/clk"] arrival_max_rise]
     set hold [sram_hold_slack $macro]
-    set aim [expr { max($sram_arrival - ($hold_aim - $hold) / $fast_share, $launch_mean - $most_lead) }]
+    set output_hold [sram_output_hold_slack $macro]
+
+    # The move that brings the inputs to the aim, or, where the outputs can't
+    # spare it, the one that leaves both sides the same slack
+    set shift [expr { ($hold - $hold_aim) / $fast_share }]
+    if { $output_hold + $shift < $hold_aim } {
+      set shift [expr { ($hold - $output_hold) / (1.0 + $fast_share) }]
+    }
+    set aim [expr { max($sram_arrival + $shift, $launch_mean - $most_lead) }]
     lassign [$buffer getLocation] x y
-    lassign [nearest_arrival $arrivals $x $y [expr { $aim - ($sram_arrival - $tap_arrival) }] $reach] \
+    lassign [nearest_arrival $arrivals $x $y [expr { $aim - ($sram_arrival - $tap_arrival) }] $reach $buffer] \
       net driver arrival
-    puts [format "clock: round %d, %s/clk at %.1f ps, hold %.1f ps, aim %.1f ps, tap %s moves to %s (%.1f ps)" \
-      $round [$macro getName] $sram_arrival $hold $aim [$tap getName] [$net getName] $arrival]
+    puts [format "clock: round %d, %s/clk at %.1f ps, hold %.1f ps, output hold %.1f ps, aim %.1f ps, tap %s moves to %s (%.1f ps)" \
+      $round [$macro getName] $sram_arrival $hold $output_hold $aim [$tap getName] [$net getName] $arrival]
     if { $net ne $tap && abs($aim - $sram_arrival) > 5.0 } {
       $input disconnect
       $input connect $net
     }
   }
+  global_route -end_incremental
 }
 
+# The tree cell that drives an SRAM's tap now also drives the buffer and its
+# wire to the foot of the channel, so it is made one size stronger.
+set stronger { BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R }
+global_route -start_incremental
+foreach entry $::hce_sram_targets {
+  set buffer [lindex $entry 1]
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if { [dict exists $stronger $master] } {
+      $driver swapMaster [$db findMaster [dict get $stronger $master]]
+      puts "clock: [$driver getName] drives [$buffer getName], $master changed to [dict get $stronger $master]"
+    }
+  }
+}
+global_route -end_incremental
+
 # scan chains by clock leaf
+global_route -start_incremental
 source [file join [file dirname [info script]] scan_restitch.tcl]
+global_route -end_incremental
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(HCE_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 foreach entry $::hce_sram_targets {
   lassign $entry macro buffer target launch_mean
-  puts [format "clock: %s/clk arrives at %.1f ps, launch registers %.1f ps, hold %.1f ps" [$macro getName] \
-    [get_property [sta::find_pin "[$macro getName]/clk"] arrival_max_rise] $launch_mean [sram_hold_slack $macro]]
+  puts [format "clock: %s/clk arrives at %.1f ps, launch registers %.1f ps, hold %.1f ps, output hold %.1f ps" \
+    [$macro getName] [get_property [sta::find_pin "[$macro getName]/clk"] arrival_max_rise] $launch_mean \
+    [sram_hold_slack $macro] [sram_output_hold_slack $macro]]
 }
 report_clock_skew
 report_worst_slack -max
@@ -204,14 +277,33 @@ report_worst_slack -min
 repair_timing_helper -setup
 
 # The HB delay cells, barred with the other weak cells, give a macro input
-# its 50 ps of hold with fewer cells than buffers do, so hold repair may use them.
-unset_dont_use $::env(HCE_HOLD_CELLS)
-repair_timing_helper -hold
-set_dont_use $::env(DONT_USE_CELLS)
+# its 50 ps of hold with fewer cells than buffers do, so hold repair may use
+# them, and RVT buffers alone.
+source [file join [file dirname [info script]] hold_repair.tcl]
+hold_repair $::env(HOLD_SLACK_MARGIN)
 
+# Setup repair pads hold on its own too, with any buffer, and later setup
+# repairs would speed hold cells up by threshold voltage. Hold cells are
+# made RVT here and kept so.
+set swapped 0
+foreach inst [$block getInsts] {
+  if { ![string match hold* [$inst getName]] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem] } {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+    incr swapped
+  }
+  $inst setDoNotTouch 1
+}
+puts "clock: $swapped hold cells changed to RVT"
+
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -33,6 +33,77 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $gate_count clock gates with over $::env(HCE_CLOCK_GATE_FANOUT) registers changed to $::env(HCE_CLOCK_GATE_CELL)"
 
+# A gate whose registers spread wider than HCE_GATE_REACH (um, the longer side
+# of their box) drives them through a subtree of its own, and in release 1.1
+# these branches held the latest registers: the drain buffers' input gates
+# reach over 100 um of the macro row, and their registers came 80 ps after
+# the mean at the slow corner. Such a gate's registers are cut in halves along
+# the longer side of their box until each part fits, with no part under
+# HCE_GATE_LEAST registers, and each part gets a copy of the gate on the same
+# clock, enable and test enable, placed among its registers.
+proc gate_parts { sinks reach least } {
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { max($width, $height) <= $reach || [llength $sinks] < 2 * $least } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set keyed [lmap iterm $sinks { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [gate_parts [lrange $sorted 0 [expr { $half - 1 }]] $reach $least] \
+    [gate_parts [lrange $sorted $half end] $reach $least]]
+}
+
+proc place_among { inst sinks } {
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  $inst setLocation [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
+    [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+  $inst setPlacementStatus PLACED
+}
+
+set reach [expr { $::env(HCE_GATE_REACH) * [$block getDbUnitsPerMicron] }]
+set copies 0
+set split 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  set parts [gate_parts $sinks $reach $::env(HCE_GATE_LEAST)]
+  place_among $inst [lindex $parts 0]
+  if { [llength $parts] == 1 } {
+    continue
+  }
+  incr split
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$index"]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[[$output getNet] getName]_part$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_among $copy $part
+    incr copies
+  }
+}
+global_connect
+detailed_placement
+puts "clock: $split clock gates split into $copies more parts, none wider than $::env(HCE_GATE_REACH) um"
+
 # The platform estimates clock wires at the signal average, nearly three times
 # the resistance of M5, where the tree is routed.
 set_wire_rc -clock -layer M5

@@ -1,6 +1,7 @@
 # Routed design: last repairs of slew, capacitance, setup and hold on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] hold_repair.tcl]
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -37,7 +38,9 @@ report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 report_check_types -max_slew -max_capacitance -violators
 
-if { $setup < 0 || $hold < 0 || $limits > 0 } {
+# The last hold repair of the flow is this one, on the routed extraction.
+set hold_margin $::env(HCE_ECO_HOLD_MARGIN)
+if { $setup < 0 || $hold < $hold_margin || $limits > 0 } {
   # cells as they stand, so that only new and resized ones move
   set before {}
   foreach inst [$block getInsts] {
@@ -54,11 +57,17 @@ if { $setup < 0 || $hold < 0 || $limits > 0 } {
   if { $limits > 0 } {
     repair_design -slew_margin 25 -cap_margin 25 -verbose
   }
-  if { $setup < 0 || $hold < 0 } {
+  if { $setup < 0 } {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-    unset_dont_use $::env(HCE_HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  if { $setup < 0 || $hold < $hold_margin } {
+    hold_repair $hold_margin
+  }
+
+  # A delay cell put in on a long wire can break the slew limit, as 19 and 36
+  # did in the first layouts of release 1.2.
+  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
+    repair_design -slew_margin 25 -cap_margin 25 -verbose
   }
 
   # Unchanged cells are locked around legalization and freed after it.

@@ -2,18 +2,19 @@
 
 # Neighbours in a chain stitched by location often hang on different leaves
 # of the tree, mostly behind different clock gates, and every such hop needs
-# hold cells. Each chain keeps its cells and its first cell, and its cells are put
-# in order of their leaf, so that the chain changes leaf as seldom as it can.
+# hold cells. Each chain keeps its cells and its first cell. Its cells stay
+# together by leaf, and the leaf runs go from the latest clock arrival to the
+# earliest, so that a hop between leaves captures no later than it launches.
 #
 # A chain's last cell starts the path to its scan_out port, and the port
-# budgets count from the mean clock arrival at the registers. Where
-# HCE_SCAN_END_WINDOW is set (in ps), a last cell whose clock arrives further
-# than that from the mean hands its place to the chain's cell within
-# HCE_SCAN_END_REACH (um) of the port's buffer whose arrival comes nearest to
-# the mean. The cell that gave up the end joins the order by its leaf.
+# budgets count from the mean clock arrival at the registers. A last cell
+# whose clock arrives further than HCE_SCAN_END_WINDOW (ps) from the mean
+# hands its place to the chain's cell within HCE_SCAN_END_REACH (um) of the
+# port's buffer whose arrival comes nearest to the mean. Arrivals are taken
+# on the parasitics that ::hce_parasitics names, global routes in the flow.
 
 set block [ord::get_db_block]
-set end_window [expr { [info exists ::env(HCE_SCAN_END_WINDOW)] ? $::env(HCE_SCAN_END_WINDOW) : "" }]
+set end_window $::env(HCE_SCAN_END_WINDOW)
 
 # the net that drives a pin, back through buffers and pairs of inverters
 proc scan_source { net } {
@@ -85,24 +86,22 @@ proc port_load { net port } {
   return NULL
 }
 
-if { $end_window ne "" } {
-  source [file join [file dirname [info script]] scan_reset.tcl]
-  set first_stages [reset_first_stages]
-  set dbu [$block getDbUnitsPerMicron]
-  set end_reach [expr { $::env(HCE_SCAN_END_REACH) * $dbu }]
-  estimate_parasitics -placement
-  set clock_arrival {}
-  foreach inst $cells {
-    set value [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
-    if { ![string is double -strict $value] } {
-      utl::error FLW 752 "No clock arrival at [$inst getName]/CLK."
-    }
-    dict set clock_arrival $inst $value
+source [file join [file dirname [info script]] scan_reset.tcl]
+set first_stages [reset_first_stages]
+set dbu [$block getDbUnitsPerMicron]
+set end_reach [expr { $::env(HCE_SCAN_END_REACH) * $dbu }]
+estimate_parasitics $::hce_parasitics
+set clock_arrival {}
+foreach inst $cells {
+  set value [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+  if { ![string is double -strict $value] } {
+    utl::error FLW 752 "No clock arrival at [$inst getName]/CLK."
   }
-  set mean_arrival [expr { [tcl::mathop::+ {*}[dict values $clock_arrival]] / double([dict size $clock_arrival]) }]
-  puts [format "scan: mean clock arrival %.1f ps over %d scan cells, end window %s ps" \
-    $mean_arrival [dict size $clock_arrival] $end_window]
+  dict set clock_arrival $inst $value
 }
+set mean_arrival [expr { [tcl::mathop::+ {*}[dict values $clock_arrival]] / double([dict size $clock_arrival]) }]
+puts [format "scan: mean clock arrival %.1f ps over %d scan cells, end window %s ps" \
+  $mean_arrival [dict size $clock_arrival] $end_window]
 
 set moved 0
 for { set chain 0 } { $chain < $::env(HCE_SCAN_CHAINS) } { incr chain } {
@@ -120,61 +119,62 @@ for { set chain 0 } { $chain < $::env(HCE_SCAN_CHAINS) } { incr chain } {
 
   # the end near the mean clock arrival
   set port_input NULL
-  if { $end_window ne "" } {
-    set last [lindex $members end]
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set port_input [port_load $tail_net $port]
-    if { $port_input eq "NULL" } {
-      utl::error FLW 753 "Scan chain $chain: no buffer path from its last cell to its port."
-    }
-    lassign [[$port_input getInst] getLocation] port_x port_y
-    set best $last
-    set best_error [expr { abs([dict get $clock_arrival $last] - $mean_arrival) }]
-    set last_error $best_error
-    if { $last_error > $end_window } {
-      foreach inst [lrange $members 1 end-1] {
-        lassign [$inst getLocation] x y
-        if { abs($x - $port_x) + abs($y - $port_y) > $end_reach || [lsearch -exact $first_stages $inst] >= 0 } {
-          continue
-        }
-        set error [expr { abs([dict get $clock_arrival $inst] - $mean_arrival) }]
-        if { $error < $best_error } {
-          set best $inst
-          set best_error $error
-        }
+  set last [lindex $members end]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_input [port_load $tail_net $port]
+  if { $port_input eq "NULL" } {
+    utl::error FLW 753 "Scan chain $chain: no buffer path from its last cell to its port."
+  }
+  lassign [[$port_input getInst] getLocation] port_x port_y
+  set best $last
+  set best_error [expr { abs([dict get $clock_arrival $last] - $mean_arrival) }]
+  set last_error $best_error
+  if { $last_error > $end_window } {
+    foreach inst [lrange $members 1 end-1] {
+      lassign [$inst getLocation] x y
+      if { abs($x - $port_x) + abs($y - $port_y) > $end_reach || [lsearch -exact $first_stages $inst] >= 0 } {
+        continue
+      }
+      set error [expr { abs([dict get $clock_arrival $inst] - $mean_arrival) }]
+      if { $error < $best_error } {
+        set best $inst
+        set best_error $error
       }
     }
-    if { $best ne $last } {
-      set members [concat [lsearch -all -inline -not -exact $members $best] [list $best]]
-    }
-    puts [format "scan: chain %d ends on %s at %+.1f ps from the mean (the stitched end %s at %+.1f ps)" \
-      $chain [$best getName] [expr { [dict get $clock_arrival $best] - $mean_arrival }] \
-      [$last getName] [expr { [dict get $clock_arrival $last] - $mean_arrival }]]
   }
+  if { $best ne $last } {
+    set members [concat [lsearch -all -inline -not -exact $members $best] [list $best]]
+  }
+  puts [format "scan: chain %d ends on %s at %+.1f ps from the mean (the stitched end %s at %+.1f ps)" \
+    $chain [$best getName] [expr { [dict get $clock_arrival $best] - $mean_arrival }] \
+    [$last getName] [expr { [dict get $clock_arrival $last] - $mean_arrival }]]
 
-  # Cells sort by the position in the chain of their leaf's first cell, and
-  # keep their order within a leaf. The last cell stays last: the stitched
-  # one, which is not the reset synchronizer's first stage, or the one chosen
-  # above, which is not either.
+  # Leaf runs sort by their mean clock arrival, latest first, and cells keep
+  # their order within a run. The run of the chain's first cell stays first, so
+  # that the scan_in port drives the same register. The last cell stays last:
+  # the stitched one, which is not the reset synchronizer's first stage, or the
+  # one chosen above, which is not either.
   set last [lindex $members end]
-  set order {}
-  set first_seen {}
-  set index 0
+  set runs {}
   foreach inst [lrange $members 0 end-1] {
-    set leaf [[[$inst findITerm CLK] getNet] getId]
-    if { ![dict exists $first_seen $leaf] } {
-      dict set first_seen $leaf $index
-    }
-    lappend order [list [dict get $first_seen $leaf] $index $inst]
-    incr index
+    dict lappend runs [[[$inst findITerm CLK] getNet] getId] $inst
   }
-  set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+  set first_leaf [[[[lindex $members 0] findITerm CLK] getNet] getId]
+  set run_order {}
+  dict for {leaf insts} $runs {
+    set arrivals [lmap inst $insts { dict get $clock_arrival $inst }]
+    set key [expr { $leaf == $first_leaf ? 1e9 : [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
+    lappend run_order [list $key $insts]
+  }
+  set order {}
+  foreach run [lsort -real -decreasing -index 0 $run_order] {
+    lappend order {*}[lindex $run 1]
+  }
 
   set previous $head
   set hops 0
   set previous_leaf ""
-  foreach entry [concat $order [list [list 0 0 $last]]] {
-    set inst [lindex $entry 2]
+  foreach inst [concat $order [list $last]] {
     set input [$inst findITerm SI]
     if { [$input getNet] ne $previous } {
       $input disconnect
