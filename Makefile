@@ -505,6 +505,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Formal proof that the contexts unit reads no tail row before it is written
 include tests/formal/formal.mk
 
+# Egress credit loop of the drain group at both context counts
+include tests/egress/egress.mk
+
 .PHONY: ci ci-function ci-layout ci-formal ci-derivative ci-derivative-flow
 
 ci-function:
@@ -517,6 +520,7 @@ ci-layout: ci-flow
 
 ci-formal:
 	$(MAKE) --no-print-directory mutant-proof test-mutant-proof
+	$(MAKE) --no-print-directory egress-credit test-egress-credit
 
 # The derivative's function checks and its flow through placement run beside
 # those of hce, in its own build folder.
