@@ -148,6 +148,26 @@ CLOCK_TABLES_SOURCE ?= the final layout in $(FLOW_WORK)
 clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv scripts/clock_tables.py
 	python3 scripts/clock_tables.py $(CLOCK_TABLES) --source "$(CLOCK_TABLES_SOURCE)" > $(CLOCK_TABLES)/tables.rst
 
+# The same tables on the sign-off's own extraction of the slow and fast
+# corners, after make signoff
+CLOCK_TABLES_SIGNOFF = $(FLOW_WORK)/clock_signoff
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN)/parasitics
+
+.PHONY: clock-tables-signoff
+
+clock-tables-signoff: $(ECO_RESULTS)/6_final.gds flow/clock_report.tcl scripts/clock_tables.py
+	@test -s $(SIGNOFF_PARASITICS)/SS.spef && test -s $(SIGNOFF_PARASITICS)/FF.spef \
+	  || { echo "MISS: no sign-off extraction in $(SIGNOFF_PARASITICS)"; exit 1; }
+	@mkdir -p $(CLOCK_TABLES_SIGNOFF)
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=7_clock_report_signoff \
+	  HCE_REPORT_DB=$(ECO_RESULTS)/6_final.odb HCE_REPORT_SDC=$(ECO_RESULTS)/5_route.sdc \
+	  HCE_REPORT_SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/SS.spef HCE_REPORT_SPEF_FAST=$(CURDIR)/$(SIGNOFF_PARASITICS)/FF.spef \
+	  HCE_REPORT_DIR=$(CLOCK_TABLES_SIGNOFF) > /dev/null
+	@grep "^clock_report:" $(FLOW_LOGS)/eco/7_clock_report_signoff.log
+	python3 scripts/clock_tables.py $(CLOCK_TABLES_SIGNOFF) \
+	  --source "the final layout in $(FLOW_WORK) on the sign-off's extraction in $(SIGNOFF_PARASITICS)" \
+	  > $(CLOCK_TABLES_SIGNOFF)/tables.rst
+
 # A table with a row that is no number, and hold cells on no early path, must fail.
 test-clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv
 	@rm -rf $(CLOCK_TABLES)/bad && mkdir -p $(CLOCK_TABLES)/bad

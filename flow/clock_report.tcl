@@ -1,8 +1,10 @@
 # Clock sinks by branch and hold cells by path, as tables for scripts/clock_tables.py
 #
 # HCE_REPORT_DB names the database and HCE_REPORT_SPEF its parasitics (none:
-# estimates from placement). Clock arrivals are the latest of a rise over the
-# corners (slow) and the earliest (fast), hold paths are those of the fast corner.
+# estimates from placement), or those of the slow corner where
+# HCE_REPORT_SPEF_FAST names the fast corner's. Clock arrivals are the latest
+# of a rise over the corners (slow) and the earliest (fast), hold paths are
+# those of the fast corner.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,6 +14,9 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $::env(HCE_REPORT_SPEF) eq "none" } {
   estimate_parasitics -placement
+} elseif { [info exists ::env(HCE_REPORT_SPEF_FAST)] && $::env(HCE_REPORT_SPEF_FAST) ne "" } {
+  read_spef -corner slow $::env(HCE_REPORT_SPEF)
+  read_spef -corner fast $::env(HCE_REPORT_SPEF_FAST)
 } else {
   read_spef $::env(HCE_REPORT_SPEF)
 }
