@@ -168,6 +168,25 @@ clock-tables-signoff: $(ECO_RESULTS)/6_final.gds flow/clock_report.tcl scripts/c
 	  --source "the final layout in $(FLOW_WORK) on the sign-off's extraction in $(SIGNOFF_PARASITICS)" \
 	  > $(CLOCK_TABLES_SIGNOFF)/tables.rst
 
+# Each scan chain's end as chosen after the tree against the sign-off's
+# extraction; a log cut before the chain ends must fail.
+CHAIN_ENDS_SINKS ?= $(CLOCK_TABLES_SIGNOFF)/clock_sinks.tsv
+
+.PHONY: chain-ends test-chain-ends
+
+chain-ends:
+	python3 scripts/chain_ends.py $(FLOW_LOGS)/base/4_1_cts.log $(CHAIN_ENDS_SINKS) \
+	  --source "the clock tree stage's log and $(CHAIN_ENDS_SINKS)" > $(FLOW_WORK)/chain_ends.rst
+
+test-chain-ends:
+	@mkdir -p $(FLOW_WORK)/bad_chain_ends
+	@sed '/^scan: chain 9 ends/,$$d' $(FLOW_LOGS)/base/4_1_cts.log > $(FLOW_WORK)/bad_chain_ends/cut.log
+	@! python3 scripts/chain_ends.py $(FLOW_WORK)/bad_chain_ends/cut.log $(CHAIN_ENDS_SINKS) > $(FLOW_WORK)/bad_chain_ends/cut.txt
+	@grep -q "MISS: .* names no end for chains 9, 10" $(FLOW_WORK)/bad_chain_ends/cut.txt \
+	  || { echo "chain_ends missed the cut log"; exit 1; }
+	@cat $(FLOW_WORK)/bad_chain_ends/cut.txt
+	@echo "test-chain-ends: the cut log was rejected"
+
 # A table with a row that is no number, and hold cells on no early path, must fail.
 test-clock-tables: $(CLOCK_TABLES)/clock_sinks.tsv
 	@rm -rf $(CLOCK_TABLES)/bad && mkdir -p $(CLOCK_TABLES)/bad
