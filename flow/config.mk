@@ -118,10 +118,16 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75
 # From the global routes to the routed extraction, the hold slack of 95% of
 # hce_c8's endpoints fell by no more than 2.0 ps (run 25), so the repair after
 # the tree, which runs on global routes, keeps 3 ps. The flow's own repair
-# after global routing makes none, and the ECO stage repairs what is left on
-# the routed extraction to 2 ps.
+# after global routing makes none. The ECO stage repairs what is left on the
+# routed extraction to 5 ps, since the power recovery before it has thousands
+# of nets routed again, which moved the hold slack by up to 3 ps.
 export HOLD_SLACK_MARGIN = 3
-export HCE_ECO_HOLD_MARGIN = 2
+export HCE_ECO_HOLD_MARGIN = 5
+# Setup slack kept by the power recovery on the routed layout, above the 30 ps
+# of uncertainty: release 1.1 signed off at +43.4 ps (hce_c8) and +64.5 ps
+# (hce), about 6 ps above the ECO stage's own figure. A recovery that ends under
+# its margin is taken back whole and tried again at the next one.
+export HCE_RECOVER_MARGINS = 50 55
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 # Repairs keep 20 ps of setup in hand. With none, the routed setup slack of
 # the same tree came out 14 ps lower (runs/r08_clock_tree_causes.rst).

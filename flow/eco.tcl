@@ -39,8 +39,12 @@ report_checks -path_delay min -format end -group_path_count 10
 report_check_types -max_slew -max_capacitance -violators
 
 # The last hold repair of the flow is this one, on the routed extraction.
+# Every layout first gives back the setup slack above the first of
+# HCE_RECOVER_MARGINS for power. The setup repairs before routing swap
+# thousands of cells to faster threshold voltages, and in the first layouts
+# of release 1.2 that left more SLVT cells than release 1.1 had.
 set hold_margin $::env(HCE_ECO_HOLD_MARGIN)
-if { $setup < 0 || $hold < $hold_margin || $limits > 0 } {
+if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::env(HCE_RECOVER_MARGINS) 0] } {
   # cells as they stand, so that only new and resized ones move
   set before {}
   foreach inst [$block getInsts] {
@@ -60,7 +64,24 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 } {
   if { $setup < 0 } {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   }
-  if { $setup < 0 || $hold < $hold_margin } {
+  # The recovery is taken back whole where it ends even slightly under its
+  # margin, as hce_c8's did at 49.2 ps against 50, so a taken-back recovery is
+  # tried again at the next margin of the list.
+  foreach margin $::env(HCE_RECOVER_MARGINS) {
+    repair_timing -recover_power 100 -setup_margin $margin -verbose
+    set recovered 0
+    foreach inst [$block getInsts] {
+      if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName] } {
+        incr recovered
+      }
+    }
+    if { $recovered > 0 } {
+      puts "eco: power recovered with a setup margin of $margin ps, $recovered cells changed"
+      break
+    }
+  }
+  lassign [report_slack recovered] setup hold
+  if { $hold < $hold_margin } {
     hold_repair $hold_margin
   }
 
@@ -73,9 +94,18 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 } {
   # Unchanged cells are locked around legalization and freed after it.
   set locked {}
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] } {
+    set master [[$inst getMaster] getName]
+    # A cell swapped for another threshold voltage keeps its size and pins,
+    # and so its place and wires.
+    if { [dict exists $before $name] && [dict get $before $name] ne $master
+         && [regsub {_(R|L|SL)$} [dict get $before $name] {}] eq [regsub {_(R|L|SL)$} $master {}] } {
+      incr swapped
+      set master [dict get $before $name]
+    }
+    if { [dict exists $before $name] && [dict get $before $name] eq $master } {
       if { [$inst getPlacementStatus] eq "PLACED" } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -106,7 +136,7 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 } {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  puts "eco: $swapped cells of another threshold voltage, [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
