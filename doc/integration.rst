@@ -4,12 +4,11 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. The figures on this page come from run 23, the release
-run of release 1.1 (runs/r12_release_1.1.rst), and were read again in run 25,
-which rebuilt the same layout (runs/r14_release_hce_c8.rst). The derivative
-``hce_c8``, with eight contexts, is a block of its own with the same ports;
-the last section, Derivative hce_c8, gives what differs, with the figures of
-run 25.
+a minimal top level. The figures on this page come from run 31, the release
+run of release 1.2 (runs/r15_release_1.2.rst), unless they name another run.
+Release 1.2 changed the layout of both products and kept their pins. The
+derivative ``hce_c8``, with eight contexts, is a block of its own with the
+same ports; the last section, Derivative hce_c8, gives what differs.
 
 What changes at the ports in release 1.1
 ----------------------------------------
@@ -190,8 +189,8 @@ the straps at fewer points adds its own drop to the block's.
      - Offset 4 um from the core edge
      - Across the core
 
-The static drop of run 23 is 1.20% of VDD (8.4 mV) and 0.86% on
-VSS, against the specification's limit of 2.5%, which is the block's share of
+The static drop of run 31 (release 1.2) is 1.20% of VDD (8.4 mV) and 1.18%
+on VSS, against the specification's limit of 2.5%, which is the block's share of
 the SoC's budget.
 
 Clock
@@ -210,23 +209,23 @@ of slew and 9.5 fF of load at the pin in sign-off at SS (run 17).
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the registers (sign-off)
-     - 399.4 ps
-     - 286.3 ps
-     - 222.7 ps
+   * - Mean clock arrival at the registers (sign-off, run 31)
+     - 394.9 ps
+     - 277.1 ps
+     - 211.6 ps
    * - Mean arrival, midway between early and late (hand-off measurement)
-     - 399.4 ps
-     - 286.4 ps
-     - 222.8 ps
+     - 394.8 ps
+     - 277.1 ps
+     - 211.7 ps
    * - Reference register's early and late arrival in the hand-off
        constraints
-     - 366.6, 432.3 ps
-     - 263.7, 309.0 ps
-     - 206.6, 239.1 ps
+     - 365.6, 424.1 ps
+     - 256.2, 298.2 ps
+     - 196.4, 227.1 ps
    * - Early insertion to the reset synchronizer from the clock pin
-     - 364.1 ps
-     - 265.2 ps
-     - 209.1 ps
+     - 340.0 ps
+     - 238.9 ps
+     - 181.5 ps
 
 The hand-off constraints measure the arrivals on the sign-off's extraction,
 at the register that the sign-off chose as its reference at each corner.
@@ -241,8 +240,12 @@ synchronously, so the top needs no timing on it beyond a bound on its wire
 The interface specification, section Reset, gives the cycles. The views' arc
 from ``rst_n`` to the clock carries the tree's insertion to the first stage,
 so the hand-off constraints shorten the bound by that insertion at each corner
-(to 135.9 ps at SS, 234.8 ps at TT and 290.9 ps at FF), and at the top it then
-means what 500 ps means in the block.
+(to 160.0 ps at SS, 261.1 ps at TT and 318.5 ps at FF). At the top it is
+meant to stand for what 500 ps means in the block, and in release 1.1 it did
+to 0.4 ps. With release 1.2's tree the views read it 8.7 ps better than the
+flat block (5.5 ps in ``hce_c8``), more than the 5 ps that
+``make handoff-compare`` allows, for a cause not yet found. The path keeps
+about 400 ps of slack.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +312,10 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-Every row reads within 1.7 ps of the flat block. In release 1.0.1 the views
+Every row but the reset reads within 5 ps of the flat block or worse than it
+(the outputs of the descriptor and ingress 0 read 5.2 and 5.1 ps worse at
+setup), and the reset reads 8.7 ps better (run 31). In release 1.1 every row
+read within 1.7 ps. In release 1.0.1 the views
 were written on the flow's extraction and the reference register was chosen
 on it by the sign-off's rule, so outputs read 5 to 11 ps worse at setup; with
 release 1.1's layout that choice fell on another register than the
@@ -338,15 +344,18 @@ causes were found and removed in release 1.0.1:
 - The reset bound allowed the tree's insertion again at the top.
 
 In scan shift the top read the views under hce_shift.sdc at all three
-corners with every boundary path constrained and met (the worst setup slack at SS is +7,498.0 ps, at the scan outputs against the 10 ns shift clock, and the worst hold slack at FF +14.1 ps, at the scan inputs, equal to their hold slack in operation).
+corners with every boundary path constrained and met (run 31: the worst setup
+slack at SS is +7,481.1 ps, at the scan inputs against the 10 ns shift clock,
+and the worst hold slack at FF +5.3 ps, at egress 0's inputs).
 No driver or clock-port delay is counted twice: the views have no driving
 cell on the clock pin, and the top's own driver stands for the block's.
 
 Power
 -----
 
-On the workload run at TT the sign-off gives 118.1 mW, of which 93.8 mW
-in the 14 SRAMs (release 1.0.1: 117.7 mW on its shorter workload). The SRAM figures are estimates: the macros have typical
+On the workload run at TT the sign-off gives 117.7 mW (run 31), of which
+93.8 mW in the 14 SRAMs and 5.2 mW in the clock network (release 1.1:
+118.1 mW). The SRAM figures are estimates: the macros have typical
 views only, and their power comes from those views' tables.
 
 Derivative hce_c8
@@ -363,8 +372,8 @@ hce_c8_func.sdc and hce_c8_shift.sdc), and ``make DESIGN=hce_c8
 release-checks`` reads them at a minimal top level in both modes at SS, TT and
 FF. The views are made as ``hce``'s are (section Views). The cell in the
 views and the netlist is ``hce_c8``; its ports are ``hce``'s, name for name
-and bit for bit. The figures of this section come from run 25, the release
-run of ``hce_c8`` (runs/r14_release_hce_c8.rst).
+and bit for bit. The figures of this section come from run 31, the release
+run of release 1.2 (runs/r15_release_1.2.rst), unless they name another run.
 
 .. list-table::
    :header-rows: 1
@@ -382,38 +391,37 @@ run of ``hce_c8`` (runs/r14_release_hce_c8.rst).
      - 270.270 x 193.050 um
      - 289.548 x 206.820 um (59,884.3 um2)
    * - Cells after synthesis; in the final layout without taps and fill
-     - 63,310; 75,692
-     - 72,339; 86,718
+     - 63,310; 72,211
+     - 72,339; 84,657
    * - Registers, scan chains
      - 22,459 in 16 chains of 1,403 or 1,404
      - 24,479 in 16 chains of 1,529 or 1,530
    * - Power on the workload at TT, in the macros
-     - 118.1 mW, 93.8 mW
-     - 132.4 mW, 109.4 mW
+     - 117.7 mW, 93.8 mW
+     - 132.0 mW, 109.4 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 0.86%
-     - 1.07%, 0.92%
-   * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
-     - 399.4, 286.3, 222.7 ps
-     - 394.9, 284.7, 222.4 ps
+     - 1.20%, 1.18%
+     - 1.07%, 1.33%
+   * - Mean clock arrival at the registers, SS, TT, FF (sign-off, run 31)
+     - 394.9, 277.1, 211.6 ps
+     - 394.6, 282.0, 218.7 ps
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
-     - 135.9, 234.8, 290.9 ps
-     - 152.3, 249.1, 304.7 ps
+     - 160.0, 261.1, 318.5 ps
+     - 151.4, 248.8, 304.7 ps
 
 The ports, their budgets, their order, edges and layers, the clock, the reset
 and scan rules and the views' formats are those of ``hce``: a top that takes
 ``hce`` takes ``hce_c8`` with the cell's name, its abstract and the pin
-positions below changed. Each scan chain of ``hce_c8`` ends on a register
-whose clock arrives near the mean, which ``hce``'s chains do not; the scan
-ports and the shift budget are the same.
+positions below changed. The scan ports and the shift budget are the same.
 
 Pins
 ~~~~
 
 Every stream pin is on the south edge in the fabric bridge's order
 (flow/pin_order.txt), as in ``hce``, over the wider edge; the pin centres
-below are read from the abstract hce_c8.lef of run 25.
+below are read from the abstract hce_c8.lef of run 25, and run 31's has the
+same pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +480,7 @@ Power grid
 and the first ``VSS`` at x = 5.252 um, from y = 2.151 to 204.669 um; M8 runs
 across the core below them as in ``hce``. The SoC grid must land on every M9
 strap, since the drop of 1.07% on ``VDD`` (7.5 mV, at station bank 0) and
-0.92% on ``VSS`` (6.4 mV, at bank 6) is computed with each strap fed over its
+1.33% on ``VSS`` (9.3 mV, at a clock buffer below the row) is computed with each strap fed over its
 whole length. The drop run puts the macros' Liberty power on the workload
 and adds the specification's 3 mW for each station bank and 5 mW for each
 buffer (64 mW in all), 109.4 mW in the 16 macros.
@@ -482,15 +490,15 @@ Timing at the top
 
 The hand-off constraints count the same budgets as ``hce``'s from the clock
 port, with the reference register that the sign-off chose at each corner
-(early and late arrival 363.3 and 426.2 ps at SS, 261.1 and 308.4 ps at TT,
-204.5 and 240.5 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed every
-boundary path of both modes at the three corners with all constrained and met,
-and ``make DESIGN=hce_c8 handoff-compare`` gave every interface within 1.6 ps
-of the flat block:
+(early and late arrival 365.7 and 423.7 ps at SS, 261.5 and 302.7 ps at TT,
+202.5 and 235.1 ps at FF, run 31). ``make DESIGN=hce_c8 handoff-check`` timed
+every boundary path of both modes at the three corners with all constrained
+and met, and ``make DESIGN=hce_c8 handoff-compare`` gave every interface
+within 5 ps of the flat block or worse than it but the reset, which reads
+5.5 ps better (release 1.1: every interface within 1.6 ps):
 
 .. include:: integration_boundary_hce_c8.rst
 
-In scan shift the worst setup slack at the top at SS is +7,512.8 ps, at the
-scan outputs against the 10 ns shift clock (the reset's bound aside, +395.5
-ps), and the worst hold slack at FF +14.6 ps, at the scan inputs, equal to
-their hold slack in operation.
+In scan shift the worst setup slack at the top at SS is +7,500.6 ps, at the
+scan outputs against the 10 ns shift clock (the reset's bound aside), and the
+worst hold slack at FF +6.7 ps, at egress 0's inputs (run 31).
