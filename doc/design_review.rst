@@ -315,9 +315,64 @@ binds; the drain buffers' gated branches hold the latest registers at SS (up
 to 474.6 ps against a mean of 394.9 ps), and a scan chain that ended behind
 buffer 4's input gate missed the port skew in run 24, which the choice of
 chain ends near the mean answers; the drop is 1.07% and the SLVT share
-1.88%; the four-stream workload passes with no stall beyond one a frame. The
-egress FIFO depth against the longer credit loop was not worked through; the
-bench's egress runs pass.
+1.88%; the four-stream workload passes with no stall beyond one a frame.
+
+The egress FIFO depth against the longer credit loop was worked through
+during release 1.2, by reading the drain's RTL and with a bench of the drain
+group. No back-pressure pattern idles a port while data waits, and the RTL
+does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D4
+     - low
+     - The read chain of ``hce_c8`` has four buffer pairs, one more than
+       ``hce``, so a read holds its credit for 11 cycles where ``hce`` holds
+       it for 10. The loop is the issue register, one command stage for each
+       pair up to the buffer's own, the buffer's input register, the macro,
+       its read register, one data stage for each pair from its own to the
+       last, the FIFO entry and the pop, which returns the credit for the next
+       cycle. The pairs cancel, so the loop is the same for the nearest and
+       the farthest buffer. Had the FIFO kept one credit fewer than the loop,
+       a port with ``tready`` always high would idle one cycle in 11 (one in
+       10 in ``hce``), and a 12-row A-MSDU would take 13 cycles.
+     - No idle pattern exists, and the RTL does not change. The FIFO depth
+       and the credits are the number of pairs plus 7, which is 10 in ``hce``
+       and 11 in ``hce_c8`` and equals the loop. A credit returned by a pop
+       issues the next read one cycle later, and that row can be popped
+       exactly one FIFO depth after the pop, when the rows held before it have
+       left. After ``tready`` has been low for any number of cycles, the full
+       FIFO and the output register cover the loop, and the next A-MSDU,
+       picked a cycle ahead, is read in the cycle after the last read of the
+       one before. No credit is spare, so a register added to the loop needs
+       one more entry.
+     - ``make egress-credit`` runs a bench of the drain group at 6 and 8
+       contexts, with every buffer refilled and closed again as soon as it
+       is free. Its 24 runs of 20,000 cycles have ``tready`` always high, low
+       and high in turn (1 and 1, 4 and 12, 12 and 4, 14 and 2, 48 and 16,
+       32 and 48 cycles) or random at 30%, 60% and 90%, with A-MSDUs of 12,
+       3 to 40 and 200 to 240 rows, and take about 6 seconds. Every read took
+       8 cycles (``hce``) and 9 (``hce_c8``) from the issue to the FIFO, and
+       no cycle with ``tready`` high and ``tvalid`` low followed a read held
+       for a credit. ``make test-egress-credit`` runs the same set on a copy
+       of the egress with one FIFO entry fewer and must see it fail. The copy
+       idled one cycle in 10 (``hce``) and one in 11 (``hce_c8``) with
+       ``tready`` high, and 16 of its 24 runs failed. The same bench was run
+       once over 2,504 runs with A-MSDUs of 3 to 240 rows, with ``tready``
+       low for 1 to 48 cycles and high for 1 to 48, or random at 10% to 90%,
+       and no such cycle followed a read held for a credit. With 12 rows or
+       more no idle cycle occurred at all, about 1,480 gapless moves between
+       buffers per port at constant ``tready``. The idle cycles between
+       shorter A-MSDUs came from A-MSDUs not yet closed or picked, or from
+       the one cycle that an idle port waits behind the other port's start.
+       Bench runs ``backpressure`` and ``order`` pass on both products.
 
 Release 1.1
 -----------
@@ -415,3 +470,109 @@ column says.
      - ``make lookup-latency`` on both products' RTL and final netlists,
        and the bench's ``lookup_cycles`` figure.
 
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (design plan, Release 1.2: clock power and hold
+recovery) was reviewed by reading it against the requirements, the whole
+plan, the recorded clock tree attempts, release 1.1's figures, the flow's
+settings and the constraints, with a breakdown of ``hce_c8``'s release power
+run by instance. The plan was changed for each row below. Figures of the
+release layouts are from run 30 (runs/r15_release_1.2.rst), those of the
+attempts from runs 26 to 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - high
+     - A tree builder limit of 60 ps leaves the builder no room, since it
+       keeps 63 ps of any limit for legalizing and routing (run 15: skew
+       136 ps), and a looser limit added hold cells (run 16). The spread comes
+       from the clock gates' branches, not from the limit.
+     - The limit stays at 74 ps. A gate whose registers spread wider than
+       60 um is split by cluster, each part placed among its registers.
+     - Clock tables after each attempt (runs 26 to 29) and on the sign-off's
+       extraction of run 30: spread 48.5 ps in ``hce_c8`` (release 1.1: 75.4 ps) and 73.7 ps in
+       ``hce`` (78.8 ps), so ``hce`` misses the aim. By attempt, on the
+       flow's extraction: ``hce_c8`` 91.4, 77.8, 50.2 and 65.8 ps, ``hce``
+       63.4, 101.9, 77.4 and 78.0 ps; the split gates gave ``hce_c8`` its
+       50 ps.
+   * - G2
+     - high
+     - Clocking input port registers at the mean misjudges the input hold,
+       which counts from the reference's early arrival at FF against the
+       capture register's late one. A lead taken off the successors' hold
+       moves cells between classes, an earlier output register loses hold,
+       and the ``eg*_tready`` capture holds ``hce_c8``'s worst setup path.
+     - Input port registers may lead by a figure computed at FF with their
+       plain shift successors, output registers stay at the mean or later, the
+       tready capture keeps its setup, and hold cells are counted over all
+       classes. Release 1.2 takes no lead: the hold target was met without
+       it, and every port register stays where the tree puts it.
+     - Hold cells by class before and after, output hold at FF and the tready
+       paths' setup at SS, run 30: port-path hold cells 597 in ``hce_c8`` (release 1.1: 525) and 559 in
+       ``hce`` (645), now most of the 703 and 672; hold at FF +0.8 and
+       +2.5 ps, not on a port path; ``hce``'s worst setup path is the
+       ``eg1_tready`` capture at +51.9 ps, since the ECO stage gives back slack
+       above 50 ps.
+   * - G3
+     - medium
+     - Run 25's chain ends moved by up to 31 ps from the estimate after the
+       tree to the sign-off (chain 13 from -6.6 to +24.0 ps), so an end
+       accepted at +10 ps could read about +41 ps. The estimate also used the
+       scan cells' mean at SS on placement parasitics.
+     - Chain ends are chosen on global routes after the tree, where run 25's
+       drain buffer registers lay within 1 ps (median) of their routed
+       arrival, against 17 ps on the placement estimate. One flow serves both
+       products. The target is claimed from the sign-off's port skew at every
+       corner.
+     - The sign-off's port skew at SS, TT and FF, and the table of each chain
+       end's estimate against its figure on the sign-off's extraction
+       (``make chain-ends``), run 30: port skew 17.1, 11.6, 10.5 ps (``hce_c8``) and 17.1, 12.6, 11.6 ps
+       (``hce``) at SS, TT, FF; at SS on the sign-off's extraction every chain
+       end lies within 6.4 ps (``hce_c8``) and 13.6 ps (``hce``) of the
+       mean, and within 4.3 and 9.1 ps of its estimate after the tree (run
+       record, Chain ends).
+   * - G4
+     - medium
+     - A target of 10% less standard-cell power did not follow from the
+       causes: runs 16 and 17 removed 3,000 hold cells and the power stayed.
+       The power lies in the registers and the tree buffers.
+     - A lever on the tree's cells and clusters and a target of 20% less
+       clock network power, the standard-cell power given by class with
+       leakage by threshold voltage, and hold cells of the RVT delay cells
+       and buffers only.
+     - ``make power-breakdown`` on the sign-off's power run of release 1.1
+       (run 25) and of run 30, and ``make power-estimate`` after the tree and
+       after global routing for each attempt: clock network 5.252 mW (``hce_c8``, -7.3%) and 5.225 mW (``hce``,
+       -3.6%), so the 20% target is missed. Standard cells 22.633 and
+       23.978 mW (-1.6% each), SLVT leakage 10.0 and 11.2 uW (17.5 and
+       22.2), hold cells all RVT.
+   * - G5
+     - medium
+     - Ordering scan cells by clock arrival alone interleaves leaves, so
+       nearly every hop crosses leaves, captures 1 to 2 ps after it launches,
+       and loses the common clock path.
+     - Each leaf's cells stay together, the leaf runs go from the latest
+       arrival to the earliest, and the chosen end stays last.
+     - Scan-path hold cells before and after, and the own scan shift check on
+       both final netlists, run 30: scan-path hold cells 37 in ``hce_c8`` (release 1.1: 1,204) and 31 in
+       ``hce`` (1,362); the own scan shift check passes on both final
+       netlists, 16 chains of 1,529 or 1,530 and of 1,403 or 1,404 cells.
+
+Not checked in this round: the effect of smaller leaf buffers on the clock
+slew at the SRAM clock pins, and whether splitting the drain gates changes the
+SRAM taps' lead over their input registers. Both are measured in run 30:
+the clock slew at TT is 36.7 and 36.8 ps at its worst register pin
+(60 ps allowed), and the drain buffers' SRAMs keep a lead over their input
+registers, with the worst hold at FF into buffer 3's SRAM at +0.8 ps in
+``hce_c8``. The slew at the SRAM clock pins themselves was not read
+separately.

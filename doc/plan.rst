@@ -421,3 +421,55 @@ another station and TID that may not start yet. Each port still takes the
 oldest A-MSDU that may start on it, from picks made one cycle ahead. And the
 aim of 18 cycles became 20, since the last read of a 12-row A-MSDU in the
 farthest buffer cannot reach the macro sooner.
+
+Release 1.2: clock power and hold recovery
+------------------------------------------
+
+Release 1.2 changes the physical implementation of both products and nothing
+else. The RTL, the testbench, the outline, the pin order, the port budgets,
+the macro placement and the grid stay those of release 1.1, and every
+sign-off bar stays as it is. One flow serves both products, with no setting
+made for one of them alone.
+
+The clock tree is built from BUFx4, BUFx8 and BUFx12, which the builder sizes
+to their loads, with BUFx16f at the root of each tree and a leaf slew aim of
+50 ps against the sign-off's 60 ps. The skew limit stays at 74 ps. A clock
+gate whose registers spread wider than 60 um is split before the tree: its
+registers are cut in halves along the longer side of their box until each
+part fits (no part under 8 registers), and each part gets a copy of the gate
+on the same clock, enable and test enable, placed among its registers. The
+copies keep the function, which the equivalence of the final netlist with
+the synthesized one covers.
+
+After the tree, the design is globally routed, and the SRAM taps, the scan
+chain ends and the timing repair are judged on those routes. The placement
+estimate had put the routed SRAM clocks about 39 ps later and the drain
+buffers' registers 17 ps earlier than they came out (run record "Release 1.2:
+clock power and hold recovery"). An SRAM's tap moves until its inputs keep
+40 ps of hold at FF, unless the registers behind its read data, which comes a
+fixed 218 ps after the SRAM clock at every corner, can't spare that much at
+SS. Then both sides are left the same slack. No tree net feeds more than one
+SRAM buffer, and its driver is made one size stronger.
+
+Each scan chain keeps its cells and its first register. The cells of one
+leaf stay together, the leaf runs go from the latest clock arrival to the
+earliest, so that a hop between leaves captures no later than it launches,
+and the chain's last register is chosen near the mean arrival on global
+routes. Input port registers are not given an early clock in this release,
+and output port registers stay where the tree puts them.
+
+Hold is repaired twice. After the tree it is repaired to 3 ps over the 8 ps
+uncertainty, since from global routes to the routed extraction the hold slack
+of 95% of the endpoints fell by no more than 2 ps. The flow's own repair after
+global routing is skipped. Hold cells are the RVT HB delay cells and RVT
+buffers. A hold cell that a setup repair made faster is set back to RVT, and
+hold cells are kept from later resizing.
+
+The ECO stage on the routed layout first gives back setup slack above 50 ps
+for power: cells on paths with slack to spare get a higher threshold voltage
+or a smaller size. The setup repairs before routing swap thousands of cells to
+faster threshold voltages, and without this step the first layouts of release
+1.2 had more SLVT cells than release 1.1. A cell that changed only its
+threshold voltage keeps its place and its wires. The stage then repairs hold
+on the routed extraction to 5 ps, since the nets of the resized cells are
+routed again, and mends any slew that a delay cell broke.
