@@ -294,3 +294,68 @@ beside this file give the cause and the fix of each run.
      - 0
      - 15,432 (hce_c8), 13,743 (hce)
      - r14_release_hce_c8.rst
+   * - 26
+     - 7806e98 (uncommitted flow edits)
+     - both products to GDS, first attempt of release 1.2 (smaller tree
+       cells, hold guard band of 3 ps, scan leaf runs by arrival)
+     - +47.2 (hce_c8), +47.3 (hce) (ECO stage, SS)
+     - 0
+     - +9.2, +2.1 (ECO stage)
+     - 2,141 (hce_c8), 843 (hce) at global route
+     - not run
+     - 15,216 (hce_c8), 13,624 (hce) (estimate at global route)
+     - r15_release_1.2.rst
+   * - 27
+     - 7806e98 (uncommitted flow edits)
+     - both products to GDS, judged on global routes after the tree, no hold
+       padding
+     - +37.7 (hce_c8), +41.6 (hce) (ECO stage, SS)
+     - 0
+     - +2.5, +2.4 (ECO stage)
+     - 2,175 (hce_c8), 1,186 (hce)
+     - not run
+     - 15,110 (hce_c8), 13,513 (hce) (estimate at global route)
+     - r15_release_1.2.rst
+   * - 28
+     - the flow files of 3a20559, before the commit
+     - both products to GDS, clock gates split by cluster
+     - +52.4 (hce_c8), +70.5 (hce) (ECO stage, SS)
+     - 0
+     - +2.6, +2.8 (ECO stage)
+     - 2,459 (hce_c8), 854 (hce)
+     - not run
+     - 15,302 (hce_c8), 13,530 (hce) (estimate at global route)
+     - r15_release_1.2.rst
+   * - 29
+     - the flow files of 3a20559 with another tree cell list
+     - both products to GDS, BUFx12 root and 55 ps leaf slew
+     - +44.0 (hce_c8), +47.3 (hce) (ECO stage, SS)
+     - 0
+     - +2.3, +2.1 (ECO stage)
+     - 2,322 (hce_c8), 569 (hce)
+     - not run
+     - 15,163 (hce_c8), 13,452 (hce) (estimate at global route)
+     - r15_release_1.2.rst
+   * - 30
+     - c9f14f6 (clean clone)
+     - hce_c8's whole sign-off (PASS, 28 checks), stopped: SLVT share 2.21%
+       above release 1.1's, reset row of the views 5.7 ps off
+     - +65.2 (hce_c8) (sign-off, SS)
+     - 0
+     - +0.9 (sign-off, FF)
+     - 2,459 (hce_c8)
+     - 0
+     - 15,302 (hce_c8)
+     - r15_release_1.2.rst
+   * - 31
+     - 816a1de (clean clone), records committed as 8d307fe in the clone
+     - both products from one clean clone: the whole sign-off of each (PASS,
+       28 checks each), release checks 8 of 9 each (the views' reset row),
+       release bars PASS with 29 checks each
+     - +57.9 (hce_c8), +51.9 (hce) (sign-off, SS)
+     - 0
+     - +0.8 (hce_c8), +2.5 (hce) (sign-off, FF)
+     - 2,459 (hce_c8), 854 (hce) at global route
+     - 0
+     - 15,176 (hce_c8), 13,446 (hce)
+     - r15_release_1.2.rst
