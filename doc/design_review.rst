@@ -426,10 +426,10 @@ column says.
        flight on the other port. This keeps the specification's rule that
        other A-MSDUs may pass, where the first proposal had one shared head
        register in strict close order.
-     - Bench run ``review``, second part, section E2: 300 cycles of back-pressure on
-       one port while two A-MSDUs of one station and TID close in turn, order
-       checked against the model, and both ports taking in one cycle with
-       descriptors in port order.
+     - Bench run ``review``, second part, section E2: 300 cycles of
+       back-pressure on one port while two A-MSDUs of one station and TID
+       close in turn, order checked against the model, and both ports taking
+       in one cycle with descriptors in port order.
    * - E3
      - medium
      - A context freed one cycle after its last read address is granted to
@@ -441,11 +441,11 @@ column says.
        reads the descriptor's fields in that cycle. The read command carries
        the last flag to the buffer. Nothing reads a context's registers after
        the A-MSDU has started.
-     - Bench run ``review``, second part, section E3: a waiting frame granted the freed
-       context at the earliest cycle, for last rows of 1 to 16 bytes, with
-       ``tkeep``, ``tlast`` and the descriptor checked against the model. The
-       flush asserts that a port takes only a context that the contexts unit
-       still holds as closing or queued.
+     - Bench run ``review``, second part, section E3: a waiting frame granted
+       the freed context at the earliest cycle, for last rows of 1 to 16 bytes,
+       with ``tkeep``, ``tlast`` and the descriptor checked against the model.
+       The flush asserts that a port takes only a context that the contexts
+       unit still holds as closing or queued.
    * - E4
      - medium
      - The fakeram has one address and no write mask, so overlapped closing
@@ -456,9 +456,9 @@ column says.
        the open. A closing write waits a cycle while a pipe's last row for
        the same buffer is in the write crossbar.
      - The buffer wrapper asserts at most one access a cycle. Bench run
-       ``review``, second part, section E4: last subframes whose Length field lies in
-       the tail row, in an earlier full row, and an A-MSDU whose length is a
-       multiple of 16.
+       ``review``, second part, section E4: last subframes whose Length field
+       lies in the tail row, in an earlier full row, and an A-MSDU whose length
+       is a multiple of 16.
    * - E5
      - low
      - The plan kept the lookup at 7 cycles, while release 1.0 measures 8 at
@@ -479,7 +479,7 @@ recovery) was reviewed by reading it against the requirements, the whole
 plan, the recorded clock tree attempts, release 1.1's figures, the flow's
 settings and the constraints, with a breakdown of ``hce_c8``'s release power
 run by instance. The plan was changed for each row below. Figures of the
-release layouts are from run 30 (runs/r15_release_1.2.rst), those of the
+release layouts are from run 31 (runs/r15_release_1.2.rst), those of the
 attempts from runs 26 to 29.
 
 .. list-table::
@@ -500,11 +500,11 @@ attempts from runs 26 to 29.
      - The limit stays at 74 ps. A gate whose registers spread wider than
        60 um is split by cluster, each part placed among its registers.
      - Clock tables after each attempt (runs 26 to 29) and on the sign-off's
-       extraction of run 30: spread 48.5 ps in ``hce_c8`` (release 1.1: 75.4 ps) and 73.7 ps in
-       ``hce`` (78.8 ps), so ``hce`` misses the aim. By attempt, on the
-       flow's extraction: ``hce_c8`` 91.4, 77.8, 50.2 and 65.8 ps, ``hce``
-       63.4, 101.9, 77.4 and 78.0 ps; the split gates gave ``hce_c8`` its
-       50 ps.
+       extraction of run 31: spread 48.5 ps in ``hce_c8`` (release 1.1: 75.4
+       ps) and 73.7 ps in ``hce`` (78.8 ps), so ``hce`` misses the aim. By
+       attempt, on the flow's extraction: ``hce_c8`` 91.4, 77.8, 50.2 and 65.8
+       ps, ``hce`` 63.4, 101.9, 77.4 and 78.0 ps; the split gates gave
+       ``hce_c8`` its 50 ps.
    * - G2
      - high
      - Clocking input port registers at the mean misjudges the input hold,
@@ -518,11 +518,11 @@ attempts from runs 26 to 29.
        classes. Release 1.2 takes no lead: the hold target was met without
        it, and every port register stays where the tree puts it.
      - Hold cells by class before and after, output hold at FF and the tready
-       paths' setup at SS, run 30: port-path hold cells 597 in ``hce_c8`` (release 1.1: 525) and 559 in
-       ``hce`` (645), now most of the 703 and 672; hold at FF +0.8 and
-       +2.5 ps, not on a port path; ``hce``'s worst setup path is the
-       ``eg1_tready`` capture at +51.9 ps, since the ECO stage gives back slack
-       above 50 ps.
+       paths' setup at SS, run 31: port-path hold cells 597 in ``hce_c8``
+       (release 1.1: 525) and 559 in ``hce`` (645), now most of the 703 and
+       672; hold at FF +0.8 and +2.5 ps, not on a port path; ``hce``'s worst
+       setup path is the ``eg1_tready`` capture at +51.9 ps, since the ECO
+       stage gives back slack above 50 ps.
    * - G3
      - medium
      - Run 25's chain ends moved by up to 31 ps from the estimate after the
@@ -536,11 +536,11 @@ attempts from runs 26 to 29.
        corner.
      - The sign-off's port skew at SS, TT and FF, and the table of each chain
        end's estimate against its figure on the sign-off's extraction
-       (``make chain-ends``), run 30: port skew 17.1, 11.6, 10.5 ps (``hce_c8``) and 17.1, 12.6, 11.6 ps
-       (``hce``) at SS, TT, FF; at SS on the sign-off's extraction every chain
-       end lies within 6.4 ps (``hce_c8``) and 13.6 ps (``hce``) of the
-       mean, and within 4.3 and 9.1 ps of its estimate after the tree (run
-       record, Chain ends).
+       (``make chain-ends``), run 31: port skew 17.1, 11.6, 10.5 ps
+       (``hce_c8``) and 17.1, 12.6, 11.6 ps (``hce``) at SS, TT, FF; at SS on
+       the sign-off's extraction every chain end lies within 6.4 ps
+       (``hce_c8``) and 13.6 ps (``hce``) of the mean, and within 4.3 and 9.1
+       ps of its estimate after the tree (run record, Chain ends).
    * - G4
      - medium
      - A target of 10% less standard-cell power did not follow from the
@@ -551,11 +551,11 @@ attempts from runs 26 to 29.
        leakage by threshold voltage, and hold cells of the RVT delay cells
        and buffers only.
      - ``make power-breakdown`` on the sign-off's power run of release 1.1
-       (run 25) and of run 30, and ``make power-estimate`` after the tree and
-       after global routing for each attempt: clock network 5.252 mW (``hce_c8``, -7.3%) and 5.225 mW (``hce``,
-       -3.6%), so the 20% target is missed. Standard cells 22.633 and
-       23.978 mW (-1.6% each), SLVT leakage 10.0 and 11.2 uW (17.5 and
-       22.2), hold cells all RVT.
+       (run 25) and of run 31, and ``make power-estimate`` after the tree and
+       after global routing for each attempt: clock network 5.252 mW
+       (``hce_c8``, -7.3%) and 5.225 mW (``hce``, -3.6%), so the 20% target is
+       missed. Standard cells 22.633 and 23.978 mW (-1.6% each), SLVT leakage
+       10.0 and 11.2 uW (17.5 and 22.2), hold cells all RVT.
    * - G5
      - medium
      - Ordering scan cells by clock arrival alone interleaves leaves, so
@@ -564,13 +564,14 @@ attempts from runs 26 to 29.
      - Each leaf's cells stay together, the leaf runs go from the latest
        arrival to the earliest, and the chosen end stays last.
      - Scan-path hold cells before and after, and the own scan shift check on
-       both final netlists, run 30: scan-path hold cells 37 in ``hce_c8`` (release 1.1: 1,204) and 31 in
-       ``hce`` (1,362); the own scan shift check passes on both final
-       netlists, 16 chains of 1,529 or 1,530 and of 1,403 or 1,404 cells.
+       both final netlists, run 31: scan-path hold cells 37 in ``hce_c8``
+       (release 1.1: 1,204) and 31 in ``hce`` (1,362); the own scan shift check
+       passes on both final netlists, 16 chains of 1,529 or 1,530 and of 1,403
+       or 1,404 cells.
 
 Not checked in this round: the effect of smaller leaf buffers on the clock
 slew at the SRAM clock pins, and whether splitting the drain gates changes the
-SRAM taps' lead over their input registers. Both are measured in run 30:
+SRAM taps' lead over their input registers. Both are measured in run 31:
 the clock slew at TT is 36.7 and 36.8 ps at its worst register pin
 (60 ps allowed), and the drain buffers' SRAMs keep a lead over their input
 registers, with the worst hold at FF into buffer 3's SRAM at +0.8 ps in

@@ -244,8 +244,12 @@ so the hand-off constraints shorten the bound by that insertion at each corner
 meant to stand for what 500 ps means in the block, and in release 1.1 it did
 to 0.4 ps. With release 1.2's tree the views read it 8.7 ps better than the
 flat block (5.5 ps in ``hce_c8``), more than the 5 ps that
-``make handoff-compare`` allows, for a cause not yet found. The path keeps
-about 400 ps of slack.
+``make handoff-compare`` allows. The tree's root buffer stands 92 um from the
+clock pin (78 um in ``hce_c8``), where release 1.1's stood next to it, so the
+pin drives 13.6 fF (10.0 fF) of wire and input instead of 2.9 fF (2.3 fF), and
+the views' arc, tabulated over the pin's transition, no longer matches the
+insertion measured on the flat block. The path keeps about 400 ps of slack,
+and the views' clock pin capacitance gives the top the larger load.
 
 .. list-table::
    :header-rows: 1

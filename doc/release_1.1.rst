@@ -125,3 +125,6 @@ conditions are sufficient ones, checked by the workloads, not proved
 necessary. The derivative ``hce_c8`` is built from this RTL and passes its
 bench, coverage and mutants; its layout and sign-off from it came later, in
 its own release (hce_c8 release 1.1, run 25).
+
+Release 1.2 (doc/release_1.2.rst) keeps this RTL and changes the layout of
+both products.

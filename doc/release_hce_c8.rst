@@ -103,3 +103,7 @@ about 60 ps; and the chain ends' distance from the mean moved by up to 31 ps
 between the estimate after the tree, on which the layout chooses them, and
 the sign-off at SS (chain 13's end from -6.6 to +24.0 ps, chain 15's new end
 from +4.4 to +27.1 ps), which the window of 10 ps does not allow for.
+
+Release 1.2 (doc/release_1.2.rst) keeps this RTL and changes the layout of
+both products; among other things it chooses the chain ends on global routes,
+where they lie within 4.3 ps of their sign-off figure in ``hce_c8``.
