@@ -2380,6 +2380,31 @@ module hce_tb;
     end
   endtask
 
+  // A frame dropped at its last beat after it opened a context must leave that context free. Open
+  // streams hold the contexts that the pipe takes before the place-th one, so the dropped frame
+  // opens that one and the next new stream of the pipe must open it again. The next frame waits
+  // until the drop has reached the contexts unit, since its header beat is otherwise decided while
+  // the context is still taken.
+  task automatic dropped_open_round(int place, int pipe); /*verilator no_inline_task*/
+    int place_context;
+    int probe;
+    frame_c f;
+    place_context = pipe ? NUM_CONTEXTS - 1 - place : place;
+    for (int k = 0; k < place; k++) void'(send(pipe, make_frame(stations[3 + k].mac, 64, 16'h88B5)));
+    f = make_frame(stations[1].mac, 200, 16'h88B5);
+    f.user_drop = 1;
+    void'(send(pipe, f));
+    wait_sent();
+    tick(40);
+    probe = send(pipe, make_frame(stations[2].mac, 64, 16'h88B5));
+    wait_drain();
+    if (!result_of.exists(probe))
+      fail("R6: frame after a dropped open missing");
+    else if (result_of[probe].context_index != place_context)
+      fail($sformatf("R6: ingress %0d opened context %0d after a frame dropped in context %0d", pipe,
+                     result_of[probe].context_index, place_context));
+  endtask
+
   // design review findings not covered elsewhere
   task automatic test_review(); /*verilator no_inline_task*/
     station_c c;
@@ -2448,6 +2473,12 @@ module hce_tb;
       void'(send(1, make_frame(stations[11].mac, 1100, 16'h88B5)));
       wait_drain();
       if (next_amsdu - amsdus_before != NUM_CONTEXTS) fail($sformatf("%0d A-MSDUs after dropped frames, %0d expected", next_amsdu - amsdus_before, NUM_CONTEXTS));
+    end
+
+    // R6 in every place: each context freed by a dropped opening frame, from each ingress
+    set_registers(3839, 2304, 16, 300);
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int k = 0; k < NUM_CONTEXTS; k++) dropped_open_round(k, pipe);
     end
 
     // Evictions with the oldest open context in each place and another as the second oldest, from
