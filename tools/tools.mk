@@ -27,9 +27,10 @@ tool-check:
 DESIGN ?= hce
 BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
-SYNTH_SDC ?= constraints/hce_func.sdc
+# The speed grade hce_1g2 has functional constraints of its own at 833 ps; hce_c8 takes hce's.
+SYNTH_SDC ?= constraints/$(if $(filter hce_1g2,$(DESIGN)),hce_1g2,hce)_func.sdc
 # A product's RTL is every file but the other products' top modules, with the package first.
-PRODUCT_TOPS ?= rtl/hce_c8.sv
+PRODUCT_TOPS ?= rtl/hce_c8.sv rtl/hce_1g2.sv
 SYNTH_RTL ?= rtl/hce_pkg.sv $(filter-out rtl/hce_pkg.sv $(filter-out rtl/$(DESIGN).sv,$(PRODUCT_TOPS)),$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 NUM_CONTEXTS ?=
