@@ -83,6 +83,41 @@ lookup-place: $(FLOW_WORK)/$(DESIGN)_placed.def
 	python3 scripts/lookup_place.py $< $(if $(LOOKUP_PREFIX),--prefix $(LOOKUP_PREFIX))
 	@grep -h "^lookup: bank" $(FLOW_LOGS)/base/3_placed.log
 
+# Constraints of the speed grade hce_1g2: hce's functional, layout and view
+# constraints at 833 ps, with the scan ports at 20% of the period and every
+# other budget in picoseconds as in hce. The files are committed with this
+# generator; the test writes them again and must find them unchanged, and must
+# see a source that it cannot convert refused.
+SPEED_GRADE_PERIOD = 833
+SPEED_GRADE_SDC = func flow views
+SPEED_GRADE_TEST = build/hce_1g2/sdc
+period_sdc = python3 scripts/period_sdc.py constraints/hce_$(1).sdc $(2) --period $(SPEED_GRADE_PERIOD) \
+  --product hce_1g2 $(if $(filter views,$(1)),--scan-lines 0)
+
+.PHONY: speed-grade-sdc test-speed-grade-sdc
+
+speed-grade-sdc:
+	@$(foreach mode,$(SPEED_GRADE_SDC),$(call period_sdc,$(mode),constraints/hce_1g2_$(mode).sdc) || exit 1;)
+
+test-speed-grade-sdc:
+	@rm -rf $(SPEED_GRADE_TEST) && mkdir -p $(SPEED_GRADE_TEST)
+	@$(foreach mode,$(SPEED_GRADE_SDC),$(call period_sdc,$(mode),$(SPEED_GRADE_TEST)/hce_1g2_$(mode).sdc) || exit 1; \
+	  cmp constraints/hce_1g2_$(mode).sdc $(SPEED_GRADE_TEST)/hce_1g2_$(mode).sdc \
+	  || { echo "MISS: constraints/hce_1g2_$(mode).sdc differs from its generator's output"; exit 1; };)
+	@sed 's/-max 200 \[get_ports scan_out\*\]/-max 150 [get_ports scan_out*]/' constraints/hce_func.sdc \
+	  > $(SPEED_GRADE_TEST)/scan_budget.sdc
+	@! python3 scripts/period_sdc.py $(SPEED_GRADE_TEST)/scan_budget.sdc $(SPEED_GRADE_TEST)/scan_budget_out.sdc \
+	  --period $(SPEED_GRADE_PERIOD) --product hce_1g2 > $(SPEED_GRADE_TEST)/scan_budget.log
+	@grep -q "MISS: .*scan budget 150 is not 20% of the source's period" $(SPEED_GRADE_TEST)/scan_budget.log \
+	  || { echo "period_sdc missed the scan budget that is not 20% of the period"; exit 1; }
+	@sed 's/-period 1000/-period 1000 -waveform {0 500}/' constraints/hce_func.sdc > $(SPEED_GRADE_TEST)/waveform.sdc
+	@! python3 scripts/period_sdc.py $(SPEED_GRADE_TEST)/waveform.sdc $(SPEED_GRADE_TEST)/waveform_out.sdc \
+	  --period $(SPEED_GRADE_PERIOD) --product hce_1g2 > $(SPEED_GRADE_TEST)/waveform.log
+	@grep -q "MISS: .*sets a period in a form this script does not convert" $(SPEED_GRADE_TEST)/waveform.log \
+	  || { echo "period_sdc missed the clock it cannot convert"; exit 1; }
+	@grep -h MISS $(SPEED_GRADE_TEST)/scan_budget.log $(SPEED_GRADE_TEST)/waveform.log
+	@echo "test-speed-grade-sdc: the speed grade's constraints match their generator, and the sources it cannot convert were refused"
+
 ci-flow: place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/$(DESIGN)_placed.def
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture
