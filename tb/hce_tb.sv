@@ -84,6 +84,8 @@ module hce_tb;
 
 `ifdef HCE_C8
   hce_c8 dut (
+`elsif HCE_1G2
+  hce_1g2 dut (
 `else
   hce dut (
 `endif
