@@ -2,8 +2,8 @@
 
 SHELL := /bin/bash
 
-# Product: hce (release 1.0, six contexts) or hce_c8 (eight contexts), each
-# with its own build folder
+# Product: hce (release 1.0, six contexts), hce_c8 (eight contexts) or the
+# speed grade hce_1g2 (hce at 833 ps), each with its own build folder
 DESIGN ?= hce
 BUILD ?= $(if $(filter hce,$(DESIGN)),build,build/$(DESIGN))
 
@@ -12,7 +12,15 @@ include $(TOOLS_MK)
 
 NUM_CORES ?= 8
 FLOW_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
-FLOW_SDC ?= $(firstword $(wildcard constraints/hce_flow.sdc) constraints/hce_func.sdc)
+# The speed grade's constraints are hce's at 833 ps, written by make speed-grade-sdc;
+# hce_c8 takes hce's.
+SDC_PREFIX = constraints/$(if $(filter hce_1g2,$(DESIGN)),hce_1g2,hce)
+FLOW_SDC ?= $(firstword $(wildcard $(SDC_PREFIX)_flow.sdc) $(SDC_PREFIX)_func.sdc)
+# The product whose settings the layout reads (outline, pins, macros, grid):
+# the speed grade is laid out as hce, under its own name and top module, so
+# the flow's settings and stage inputs stay as they are for hce and hce_c8.
+FLOW_PRODUCT = $(if $(filter hce_1g2,$(DESIGN)),hce,$(DESIGN))
+FLOW_NAME = $(if $(filter-out $(FLOW_PRODUCT),$(DESIGN)),DESIGN_NAME=$(DESIGN) DESIGN_NICKNAME=$(DESIGN))
 FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
 PICTURE_EXE ?= openroad
 
@@ -25,11 +33,11 @@ FLOW_FILES = flow/config.mk flow/pin_order.txt $(wildcard flow/*.tcl)
 # outputs are staged here and marked old for it. Its stages share files, so it
 # runs one job at a time even under make -j.
 ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_INPUTS)/config.mk WORK_HOME=$(FLOW_WORK) HCE_DESIGN=$(DESIGN) \
+  DESIGN_CONFIG=$(FLOW_INPUTS)/config.mk WORK_HOME=$(FLOW_WORK) HCE_DESIGN=$(FLOW_PRODUCT) $(FLOW_NAME) \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-inputs floorplan place ci-flow flow-picture check-floorplan test-check-floorplan
+.PHONY: flow-inputs floorplan place place-detail ci-flow flow-picture check-floorplan test-check-floorplan
 
 # Inputs are copied only when their content differs, so a stage is redone
 # only when what it reads has changed.
@@ -49,6 +57,11 @@ floorplan: flow-inputs
 place: flow-inputs
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# The flow's placed database after resizing and detailed placement, which the
+# clock tree stage reads
+place-detail: flow-inputs
+	$(ORFS) $(FLOW_RESULTS)/3_place.odb
+
 # placed design: checks, DEF and netlist for sign-off and equivalence
 $(FLOW_WORK)/$(DESIGN)_placed.def: $(FLOW_RESULTS)/3_3_place_gp.odb flow/placed.tcl
 	FLOW_WORK=$(FLOW_WORK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed.tcl RUN_LOG_NAME_STEM=3_placed
@@ -61,7 +74,7 @@ flow-picture: $(FLOW_WORK)/$(DESIGN)_placed.png
 
 check-floorplan: $(FLOW_WORK)/$(DESIGN)_placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --pin-order flow/pin_order.txt \
-	  --floorplan-log $(FLOW_LOGS)/base/2_1_floorplan.log --design $(DESIGN)
+	  --floorplan-log $(FLOW_LOGS)/base/2_1_floorplan.log --design $(FLOW_PRODUCT)
 
 # The check must reject a floorplan that breaks its rules, and name each fault.
 test-check-floorplan:
@@ -75,7 +88,7 @@ test-check-floorplan:
 
 # Distance of the lookup unit's hash, request and return registers from the
 # station banks, on the placed design
-LOOKUP_PREFIX = $(if $(filter hce_c8,$(DESIGN)),u_hce.)
+LOOKUP_PREFIX = $(if $(filter-out hce,$(DESIGN)),u_hce.)
 
 .PHONY: lookup-place
 

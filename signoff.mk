@@ -5,12 +5,12 @@ SHELL := /bin/bash
 SIM_MK ?= tools/sim.mk
 include $(SIM_MK)
 
-# Product names. The netlist of hce_c8 holds hce's units below u_hce, and
+# Product names. The netlists of hce_c8 and hce_1g2 hold hce's units below u_hce, and
 # paths in the layout's folder are printed relative to the work tree.
 SIGNOFF_FLOW = $(patsubst $(CURDIR)/%,%,$(FLOW_WORK))
 SIGNOFF_TOP = $(DESIGN)
 SIGNOFF_HIERARCHY = $(if $(filter hce,$(DESIGN)),,u_hce.)
-SIGNOFF_DEFINES = $(if $(filter hce_c8,$(DESIGN)),+define+HCE_C8)
+SIGNOFF_DEFINES = $(if $(filter hce_c8,$(DESIGN)),+define+HCE_C8)$(if $(filter hce_1g2,$(DESIGN)),+define+HCE_1G2)
 
 SIGNOFF_WORK ?= $(BUILD)/scripts
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -23,7 +23,7 @@ CHECK_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETL
 CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
 
 # The RTL leaves out the other products' top modules.
-PRODUCT_TOPS ?= rtl/hce_c8.sv
+PRODUCT_TOPS ?= rtl/hce_c8.sv rtl/hce_1g2.sv
 RTL_FILES = rtl/hce_pkg.sv $(filter-out rtl/hce_pkg.sv $(filter-out rtl/$(DESIGN).sv,$(PRODUCT_TOPS)),$(sort $(wildcard rtl/*.sv)))
 MODEL_FILES = $(sort $(wildcard models/*.sv))
 
