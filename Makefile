@@ -595,7 +595,7 @@ include tests/formal/formal.mk
 # Egress credit loop of the drain group at both context counts
 include tests/egress/egress.mk
 
-.PHONY: ci ci-function ci-layout ci-formal ci-derivative ci-derivative-flow
+.PHONY: ci ci-function ci-layout ci-formal ci-derivative ci-derivative-flow ci-speed-grade
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-function -j 4
@@ -617,6 +617,17 @@ ci-derivative:
 ci-derivative-flow: ci-flow
 	$(MAKE) --no-print-directory lookup-place
 
+# The speed grade's function checks, the test of its constraints' generator and
+# its flow through placement, in its own build folder. Its RTL below the top
+# module and its bench runs are hce's at six contexts, whose coverage and
+# mutants the checks of hce judge in the same run, so it runs the checks that
+# its own top, bench define and clock bring: lock, design and bench.
+CI_SPEED_GRADE_CHECKS ?= lock,design,bench
+
+ci-speed-grade:
+	@$(MAKE) --no-print-directory DESIGN=hce_1g2 CI_FUNCTION_CHECKS=$(CI_SPEED_GRADE_CHECKS) -j 2 --output-sync=target -k \
+	  ci-function ci-derivative-flow test-speed-grade-sdc
+
 ci:
-	@$(MAKE) --no-print-directory -j 4 --output-sync=target -k ci-function ci-layout ci-formal ci-derivative; \
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target -k ci-function ci-layout ci-formal ci-derivative ci-speed-grade; \
 	status=$$?; test $$status -eq 0 && echo "ci: passed" || { echo "ci: failed"; exit 1; }
