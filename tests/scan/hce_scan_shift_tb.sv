@@ -1,4 +1,4 @@
-// Scan shift through the 16 stitched chains of a flat hce or hce_c8 netlist
+// Scan shift through the 16 stitched chains of a flat hce, hce_c8 or hce_1g2 netlist
 `timescale 1ns / 1ps
 
 module hce_scan_shift_tb;
@@ -18,6 +18,8 @@ module hce_scan_shift_tb;
 
 `ifdef HCE_C8
   hce_c8 dut (
+`elsif HCE_1G2
+  hce_1g2 dut (
 `else
   hce dut (
 `endif

@@ -1,4 +1,4 @@
-// Control outputs of hce and hce_c8 are known once the shortest reset has acted
+// Control outputs of hce, hce_c8 and hce_1g2 are known once the shortest reset has acted
 `timescale 1ns / 1ps
 
 module hce_reset_x_tb;
@@ -26,6 +26,8 @@ module hce_reset_x_tb;
 
 `ifdef HCE_C8
   hce_c8 dut (
+`elsif HCE_1G2
+  hce_1g2 dut (
 `else
   hce dut (
 `endif
