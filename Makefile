@@ -287,11 +287,17 @@ HANDOFF_CLOCK = clk
 HANDOFF_RESET = rst_n
 ORFS_HANDOFF = $(ORFS_ECO) run TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 ORFS_VIEWS = $(ORFS_HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF=$(HANDOFF)
+# The block's constraints of each mode and those of its views: the speed
+# grade's functional ones at 833 ps, the shift ones those of every product
+BLOCK_SDC_func = $(SDC_PREFIX)_func.sdc
+BLOCK_SDC_shift = constraints/hce_shift.sdc
+VIEWS_SDC_func = $(SDC_PREFIX)_views.sdc
+VIEWS_SDC_shift = constraints/hce_views_shift.sdc
 # The views of release 1.0 were written without the block's on-chip variation;
 # test-handoff-compare writes them so again, from a copy of these constraints
 # without the derates, and must see them fail.
-HANDOFF_VIEWS_SDC_func = $(CURDIR)/constraints/hce_views.sdc
-HANDOFF_VIEWS_SDC_shift = $(CURDIR)/constraints/hce_views_shift.sdc
+HANDOFF_VIEWS_SDC_func = $(CURDIR)/$(VIEWS_SDC_func)
+HANDOFF_VIEWS_SDC_shift = $(CURDIR)/$(VIEWS_SDC_shift)
 # Views and arrivals are measured on the sign-off's extraction of each corner,
 # and the arrivals at the register that the sign-off chose as its reference
 # there, so that a view reads the boundary as the flat sign-off does.
@@ -321,13 +327,13 @@ $(HANDOFF)/$(DESIGN).lef: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl
 	@mkdir -p $(@D)
 	HCE_VIEW=lef $(ORFS_VIEWS) RUN_LOG_NAME_STEM=7_view_lef > /dev/null
 
-$(HANDOFF)/$(DESIGN)_shift_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views_shift.sdc
+$(HANDOFF)/$(DESIGN)_shift_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl $(VIEWS_SDC_shift)
 	@mkdir -p $(@D)
 	test -s $(call HANDOFF_SPEF,$*)
 	HCE_VIEW=liberty HCE_VIEW_MODE=shift HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_shift) $(ORFS_VIEWS) CORNERS=$* \
 	  HCE_SPEF=$(call HANDOFF_SPEF,$*) RUN_LOG_NAME_STEM=7_view_shift_$* > /dev/null
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/hce_views.sdc
+$(HANDOFF)/$(DESIGN)_%.lib: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl $(VIEWS_SDC_func)
 	@mkdir -p $(@D)
 	test -s $(call HANDOFF_SPEF,$*)
 	HCE_VIEW=liberty HCE_VIEW_MODE=func HCE_VIEWS_SDC=$(HANDOFF_VIEWS_SDC_func) $(ORFS_VIEWS) CORNERS=$* \
@@ -342,23 +348,25 @@ HANDOFF_ARRIVALS_func = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_func_%
 HANDOFF_ARRIVALS_shift = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/clock_arrival_shift_%.txt)
 
 define HANDOFF_ARRIVAL_RULE
-$$(HANDOFF_WORK)/clock_arrival_$(1)_%.txt: $$(ECO_RESULTS)/6_final.gds flow/handoff_sdc.tcl constraints/hce_$(1).sdc
+$$(HANDOFF_WORK)/clock_arrival_$(1)_%.txt: $$(ECO_RESULTS)/6_final.gds flow/handoff_sdc.tcl $(BLOCK_SDC_$(1))
 	@mkdir -p $$(@D)
 	test -s $$(call HANDOFF_SPEF,$$*)
 	$$(call HANDOFF_REFERENCE,$$*,$(1)) > $$@.reference || \
 	  { echo "no reference register in the sign-off's $(1) table at $$*"; exit 1; }
 	$$(ORFS_HANDOFF) RUN_SCRIPT=$$(CURDIR)/flow/handoff_sdc.tcl CORNERS=$$* RUN_LOG_NAME_STEM=7_arrival_$(1)_$$* \
-	  HCE_BLOCK_SDC=$$(CURDIR)/constraints/hce_$(1).sdc HCE_MODE=$(1) HCE_CLOCK=$$(HANDOFF_CLOCK) \
+	  HCE_BLOCK_SDC=$$(CURDIR)/$(BLOCK_SDC_$(1)) HCE_MODE=$(1) HCE_CLOCK=$$(HANDOFF_CLOCK) \
 	  HCE_RESET=$$(HANDOFF_RESET) HCE_ARRIVAL_REPORT=$$@ HCE_SPEF=$$(call HANDOFF_SPEF,$$*) \
 	  HCE_REFERENCE_FILE=$$@.reference > /dev/null
 	@grep "^clock arrival:" $$(FLOW_LOGS)/eco/7_arrival_$(1)_$$*.log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_ARRIVAL_RULE,$(mode))))
 
-$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: constraints/hce_%.sdc scripts/handoff_sdc.py \
+$(HANDOFF)/$(DESIGN)_func.sdc: $(BLOCK_SDC_func)
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(BLOCK_SDC_shift)
+$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/$(DESIGN)_%.sdc: scripts/handoff_sdc.py \
     $(HANDOFF_ARRIVALS_func) $(HANDOFF_ARRIVALS_shift)
 	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py --sdc $< --arrival $(HANDOFF_ARRIVALS_$*) \
+	python3 scripts/handoff_sdc.py --sdc $(BLOCK_SDC_$*) --arrival $(HANDOFF_ARRIVALS_$*) \
 	  --layout $(ECO_RESULTS)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_SPEF,$(corner))) --out $@
 
 # Top-level read of the hand-off views: the ports and pins of the netlist,
@@ -446,14 +454,14 @@ test-handoff-check: handoff-files
 	    HANDOFF_CHECK_DIR=$(HANDOFF_BAD)/shift > $(HANDOFF_BAD)/shift.log 2>&1
 	@grep -q "MISS: scan_in\[[0-9]*\] has negative setup slack in shift at the slow corner" $(HANDOFF_BAD)/shift.log \
 	  || { echo "handoff check missed the negative shift slack"; exit 1; }
-	@sed 's/-max 500 \[get_ports desc_ready\]/500 [get_ports desc_ready]/' constraints/hce_func.sdc \
+	@sed 's/-max 500 \[get_ports desc_ready\]/500 [get_ports desc_ready]/' $(BLOCK_SDC_func) \
 	  > $(HANDOFF_BAD)/unconverted.sdc
 	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/unconverted.sdc --source unconverted.sdc \
 	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/$(DESIGN).v --out $(HANDOFF_BAD)/unconverted_out.sdc \
 	    > $(HANDOFF_BAD)/unconverted.log 2>&1
 	@grep -q "line 47 uses \$$outside in a form this script does not convert" $(HANDOFF_BAD)/unconverted.log \
 	  || { echo "handoff_sdc missed the budget line it cannot convert"; exit 1; }
-	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" constraints/hce_func.sdc > $(HANDOFF_BAD)/no_reset.sdc
+	@grep -v "^set_max_delay .* -from \[get_ports $(HANDOFF_RESET)\]$$" $(BLOCK_SDC_func) > $(HANDOFF_BAD)/no_reset.sdc
 	@! python3 scripts/handoff_sdc.py --sdc $(HANDOFF_BAD)/no_reset.sdc --source no_reset.sdc \
 	    --arrival $(HANDOFF_ARRIVALS_func) --layout $(HANDOFF)/$(DESIGN).v --out $(HANDOFF_BAD)/no_reset_out.sdc \
 	    > $(HANDOFF_BAD)/no_reset.log 2>&1
@@ -494,7 +502,7 @@ test-handoff-compare: handoff-files
 	  --view-fast $(HANDOFF_OLD)/bad_slack_fast.txt > $(HANDOFF_OLD)/no_row.log
 	@grep "MISS: no hold slack for the inputs of egress 1 (view)" $(HANDOFF_OLD)/no_row.log \
 	  || { echo "boundary_compare missed the interface without a row"; exit 1; }
-	@grep -v "^set_timing_derate -\(early\|late\) [0-9.]* -\(cell\|net\)_delay$$" constraints/hce_views.sdc \
+	@grep -v "^set_timing_derate -\(early\|late\) [0-9.]* -\(cell\|net\)_delay$$" $(VIEWS_SDC_func) \
 	  > $(HANDOFF_OLD)/views_without_derates.sdc
 	@test $$(grep -c "^set_timing_derate" $(HANDOFF_OLD)/views_without_derates.sdc) -eq 2 \
 	  || { echo "the views' on-chip variation lines were not found"; exit 1; }
