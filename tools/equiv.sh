@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of an hce or hce_c8 netlist against the RTL, with eqcheck
+# Equivalence of an hce, hce_c8 or hce_1g2 netlist against the RTL, with eqcheck
 # usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR [RTL files]
 set -euo pipefail
 
