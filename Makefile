@@ -578,6 +578,7 @@ release-checks:
 # command's clock check gives skew and insertion delay itself.
 include signoff.mk
 include breakdown.mk
+include speed_scale.mk
 
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 SIGNOFF_RECORD ?=
