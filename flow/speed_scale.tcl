@@ -65,7 +65,7 @@ proc scale_kind { pin } {
     return port
   }
   set cell [$pin instance]
-  if { [get_property $cell is_macro] } {
+  if { [[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK" } {
     return sram
   }
   if { [string match ICG* [get_property $cell ref_name]] } {
