@@ -170,8 +170,22 @@ proc scale_endpoints { tag } {
   return $failing
 }
 
+# Standard-cell area, taps, fill and decaps aside
+proc scale_cell_area { tag } {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] eq "BLOCK" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      continue
+    }
+    set area [expr { $area + [$master getWidth] * [$master getHeight] }]
+  }
+  puts [format "speed_scale: %s standard-cell area %.1f um2" $tag [expr { $area / double($::dbu * $::dbu) }]]
+}
+
 # placed slack at the period
 set failing [scale_endpoints placed]
+scale_cell_area placed
 set counted [sta::endpoint_violation_count max]
 if { $counted != $failing } {
   lappend failures "the timer counts $counted failing endpoints and the table $failing"
@@ -195,6 +209,7 @@ if { $::env(HCE_SCALE_REPAIR) } {
   repair_timing -setup
   puts [format "speed_scale: repair took %d s" [expr { [clock seconds] - $start_time }]]
   scale_endpoints repaired
+  scale_cell_area repaired
   write_def $out_dir/repaired.def
 }
 puts "speed_scale: done"

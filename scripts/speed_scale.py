@@ -15,6 +15,7 @@ COLUMNS = ["slack_ps", "class", "unit", "startpoint", "endpoint"]
 SUMMARY = re.compile(r"^speed_scale: (\w+) endpoints (\d+), failing (\d+), worst (-?[\d.]+) ps, total (-?[\d.]+) ps$")
 BANK = re.compile(r"^lookup: bank (\d) at ([\d.]+) ([\d.]+) um, request slack (-?[\d.]+) ps, return slack (-?[\d.]+) ps$")
 REPAIR_TIME = re.compile(r"^speed_scale: repair took (\d+) s$")
+AREA = re.compile(r"^speed_scale: (\w+) standard-cell area ([\d.]+) um2$")
 
 
 class Miss(Exception):
@@ -46,7 +47,7 @@ def read_endpoints(path):
 def read_log(path):
     if not os.path.isfile(path):
         raise Miss(f"cannot read {path}")
-    summaries, banks, repair_seconds, done = {}, {}, None, False
+    summaries, banks, areas, repair_seconds, done = {}, {}, {}, None, False
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -56,6 +57,8 @@ def read_log(path):
             elif match := BANK.match(line):
                 bank, x, y, request, back = match.groups()
                 banks[int(bank)] = (float(x), float(y), float(request), float(back))
+            elif match := AREA.match(line):
+                areas[match.group(1)] = float(match.group(2))
             elif match := REPAIR_TIME.match(line):
                 repair_seconds = int(match.group(1))
             elif line.startswith("FAIL "):
@@ -66,12 +69,12 @@ def read_log(path):
         raise Miss(f"{path} does not end with 'speed_scale: done'")
     if sorted(banks) != list(range(8)):
         raise Miss(f"{path} reports the lookup banks {sorted(banks)}, not 0 to 7")
-    return summaries, banks, repair_seconds
+    return summaries, banks, areas, repair_seconds
 
 
-def check_summary(tag, rows, summaries):
-    if tag not in summaries:
-        raise Miss(f"the log has no summary of the {tag} endpoints")
+def check_summary(tag, rows, summaries, areas):
+    if tag not in summaries or tag not in areas:
+        raise Miss(f"the log has no endpoint summary or no area of the {tag} database")
     count, failing, worst, _ = summaries[tag]
     table_failing = sum(1 for row in rows if row[0] < 0)
     if count != len(rows) or failing != table_failing:
@@ -183,13 +186,13 @@ def main():
     args = parser.parse_args()
 
     try:
-        summaries, banks, repair_seconds = read_log(args.log)
+        summaries, banks, areas, repair_seconds = read_log(args.log)
         placed = read_endpoints(os.path.join(args.folder, "endpoints_placed.tsv"))
-        check_summary("placed", placed, summaries)
+        check_summary("placed", placed, summaries, areas)
         repaired = None
         if args.repair:
             repaired = read_endpoints(os.path.join(args.folder, "endpoints_repaired.tsv"))
-            check_summary("repaired", repaired, summaries)
+            check_summary("repaired", repaired, summaries, areas)
             before = vt_counts(os.path.join(args.folder, "placed.def"))
             after = vt_counts(os.path.join(args.folder, "repaired.def"))
     except Miss as miss:
@@ -200,7 +203,8 @@ def main():
     count, failing, worst, total = summaries["placed"]
     print(f"Setup at {args.period:g} ps{source}")
     print()
-    print(f"{count:,} endpoints, {failing:,} failing, worst slack {worst:+.1f} ps, total negative slack {total:,.1f} ps.")
+    print(f"{count:,} endpoints, {failing:,} failing, worst slack {worst:+.1f} ps, total negative slack {total:,.1f} ps, "
+          f"standard-cell area {areas['placed']:,.1f} um2.")
     print()
     print(group_table("Endpoints by class", "Class", placed, 1, args.near, repaired))
     print(group_table("Endpoints by unit", "Unit", placed, 2, args.near, repaired))
@@ -213,7 +217,7 @@ def main():
     if repaired:
         count, failing, worst, total = summaries["repaired"]
         print(f"After the plain setup repair ({repair_seconds} s): {failing:,} failing, worst slack {worst:+.1f} ps, "
-              f"total negative slack {total:,.1f} ps.")
+              f"total negative slack {total:,.1f} ps, standard-cell area {areas['repaired']:,.1f} um2.")
         print()
         body = []
         for suffix, flavour in FLAVOURS.items():
