@@ -165,7 +165,7 @@ proc scale_endpoints { tag } {
       -fields {capacitance slew fanout} -digits 1 -no_line_splits
     sta::redirect_file_end
   }
-  puts [format "speed_scale: %s endpoints %d, failing %d, worst %.1f ps, total %.1f ps" $tag [llength $ends] \
+  puts [format "speed_scale: %s endpoints %d, failing %d, worst %.2f ps, total %.2f ps" $tag [llength $ends] \
     $failing [sta::worst_slack -max] [sta::total_negative_slack -max]]
   return $failing
 }

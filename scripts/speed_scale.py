@@ -80,7 +80,7 @@ def check_summary(tag, rows, summaries, areas):
     if count != len(rows) or failing != table_failing:
         raise Miss(f"the {tag} table has {len(rows)} endpoints and {table_failing} failing, "
                    f"the log {count} and {failing}")
-    if abs(min(row[0] for row in rows) - worst) > 0.05:
+    if abs(min(row[0] for row in rows) - worst) > 0.011:
         raise Miss(f"the {tag} table's worst slack is not the log's {worst} ps")
 
 
