@@ -211,9 +211,17 @@ def main():
     print(pair_table(placed, repaired))
     print(worst_table(placed, args.near))
     print(histogram(placed, args.near, args.bin))
-    body = [[f"{bank}", f"{x:.1f}, {y:.1f}", f"{request:+.1f}", f"{back:+.1f}"]
+    macro_inputs = {}
+    for row in placed:
+        match = re.search(r"u_lookup\.g_bank\[(\d)\]\.", row[4])
+        if row[1] == "SRAM inputs" and match:
+            bank = int(match.group(1))
+            macro_inputs[bank] = min(macro_inputs.get(bank, row[0]), row[0])
+    body = [[f"{bank}", f"{x:.1f}, {y:.1f}", f"{request:+.1f}",
+             f"{macro_inputs[bank]:+.1f}" if bank in macro_inputs else "none", f"{back:+.1f}"]
             for bank, (x, y, request, back) in sorted(banks.items())]
-    print(table("Lookup stages by bank", ["Bank", "Macro at (um)", "Request t+2 (ps)", "Return t+6 (ps)"], body))
+    print(table("Lookup stages by bank", ["Bank", "Macro at (um)", "Request t+2 (ps)", "Macro inputs (ps)",
+                                          "Return t+6 (ps)"], body))
     if repaired:
         count, failing, worst, total = summaries["repaired"]
         print(f"After the plain setup repair ({repair_seconds} s): {failing:,} failing, worst slack {worst:+.1f} ps, "
