@@ -210,6 +210,11 @@ if { $::env(HCE_SCALE_REPAIR) } {
   puts [format "speed_scale: repair took %d s" [expr { [clock seconds] - $start_time }]]
   scale_endpoints repaired
   scale_cell_area repaired
+  if { [catch { check_placement } message] } {
+    puts "speed_scale: repaired placement not legal: [string map {"\n" " "} $message]"
+  } else {
+    puts "speed_scale: repaired placement legal"
+  }
   write_def $out_dir/repaired.def
 }
 puts "speed_scale: done"

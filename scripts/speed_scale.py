@@ -15,6 +15,7 @@ COLUMNS = ["slack_ps", "class", "unit", "startpoint", "endpoint"]
 SUMMARY = re.compile(r"^speed_scale: (\w+) endpoints (\d+), failing (\d+), worst (-?[\d.]+) ps, total (-?[\d.]+) ps$")
 BANK = re.compile(r"^lookup: bank (\d) at ([\d.]+) ([\d.]+) um, request slack (-?[\d.]+) ps, return slack (-?[\d.]+) ps$")
 REPAIR_TIME = re.compile(r"^speed_scale: repair took (\d+) s$")
+LEGAL = re.compile(r"^speed_scale: repaired placement (legal|not legal: .*)$")
 AREA = re.compile(r"^speed_scale: (\w+) standard-cell area ([\d.]+) um2$")
 
 
@@ -47,7 +48,7 @@ def read_endpoints(path):
 def read_log(path):
     if not os.path.isfile(path):
         raise Miss(f"cannot read {path}")
-    summaries, banks, areas, repair_seconds, done = {}, {}, {}, None, False
+    summaries, banks, areas, repair_seconds, legal, done = {}, {}, {}, None, None, False
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -57,6 +58,8 @@ def read_log(path):
             elif match := BANK.match(line):
                 bank, x, y, request, back = match.groups()
                 banks[int(bank)] = (float(x), float(y), float(request), float(back))
+            elif match := LEGAL.match(line):
+                legal = match.group(1)
             elif match := AREA.match(line):
                 areas[match.group(1)] = float(match.group(2))
             elif match := REPAIR_TIME.match(line):
@@ -69,7 +72,7 @@ def read_log(path):
         raise Miss(f"{path} does not end with 'speed_scale: done'")
     if sorted(banks) != list(range(8)):
         raise Miss(f"{path} reports the lookup banks {sorted(banks)}, not 0 to 7")
-    return summaries, banks, areas, repair_seconds
+    return summaries, banks, areas, repair_seconds, legal
 
 
 def check_summary(tag, rows, summaries, areas):
@@ -186,13 +189,15 @@ def main():
     args = parser.parse_args()
 
     try:
-        summaries, banks, areas, repair_seconds = read_log(args.log)
+        summaries, banks, areas, repair_seconds, legal = read_log(args.log)
         placed = read_endpoints(os.path.join(args.folder, "endpoints_placed.tsv"))
         check_summary("placed", placed, summaries, areas)
         repaired = None
         if args.repair:
             repaired = read_endpoints(os.path.join(args.folder, "endpoints_repaired.tsv"))
             check_summary("repaired", repaired, summaries, areas)
+            if legal is None:
+                raise Miss(f"{args.log} does not say whether the repaired placement is legal")
             before = vt_counts(os.path.join(args.folder, "placed.def"))
             after = vt_counts(os.path.join(args.folder, "repaired.def"))
     except Miss as miss:
@@ -225,7 +230,8 @@ def main():
     if repaired:
         count, failing, worst, total = summaries["repaired"]
         print(f"After the plain setup repair ({repair_seconds} s): {failing:,} failing, worst slack {worst:+.1f} ps, "
-              f"total negative slack {total:,.1f} ps, standard-cell area {areas['repaired']:,.1f} um2.")
+              f"total negative slack {total:,.1f} ps, standard-cell area {areas['repaired']:,.1f} um2, "
+              f"placement {legal}.")
         print()
         body = []
         for suffix, flavour in FLAVOURS.items():
