@@ -1,4 +1,4 @@
-# Setup timing of a placed database at another clock period, by unit and class of path, and what a plain repair makes of it
+# Setup timing of a placed database at another clock period, and a plain repair of a copy
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -205,6 +205,8 @@ if { [llength $failures] > 0 } {
 # A plain repair of setup on this copy, then the threshold voltages it used
 write_def $out_dir/placed.def
 if { $::env(HCE_SCALE_REPAIR) } {
+  # The flow bars these cells at every stage that sizes, so the repair does too.
+  set_dont_use $::env(DONT_USE_CELLS)
   set start_time [clock seconds]
   repair_timing -setup
   puts [format "speed_scale: repair took %d s" [expr { [clock seconds] - $start_time }]]
