@@ -360,24 +360,24 @@ beside this file give the cause and the fix of each run.
      - 15,176 (hce_c8), 13,446 (hce)
      - r15_release_1.2.rst
    * - 32
-     - bb81cc9 on run 31's placed database
+     - 8955cdb on run 31's placed database
      - placement of ``hce`` timed at 833 ps (and at 1,000 ps), then a plain
        setup repair of a copy
-     - -112.2 (placement, 833 ps), +35.0 after the repair
+     - -112.2 (placement, 833 ps), -0.5 after the repair
      - -2,841.8
      - not run
      - not run
      - not run
-     - 13,067 (placement), 12,860 after the repair
+     - 13,067 (placement), 13,041 after the repair
      - r16_speed_grade_scale.rst
    * - 33
-     - bb81cc9 on ``hce_1g2``'s own placed database (sha256 a0bcff2b...)
+     - 8955cdb on ``hce_1g2``'s own placed database (sha256 a0bcff2b...)
      - placement of ``hce_1g2``, synthesized and placed at 833 ps, timed at
        833 ps, then a plain setup repair of a copy
-     - -13.6 (placement, 833 ps), +30.8 after the repair
+     - -13.6 (placement, 833 ps), +14.4 after the repair
      - -39.8
      - not run
      - not run
      - not run
-     - 13,066 (placement), 12,910 after the repair
+     - 13,066 (placement), 13,076 after the repair
      - r16_speed_grade_scale.rst

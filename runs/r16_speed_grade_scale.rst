@@ -30,7 +30,9 @@ target, then scripts/speed_scale.py for the tables in
 The script writes each endpoint's worst path with its class and unit, reports
 the worst path of each class in full, runs flow/lookup_stages.tcl for the
 lookup's stages at each bank, and then repairs a copy in memory with a plain
-``repair_timing -setup`` and times it again. The unit is the endpoint
+``repair_timing -setup`` and times it again. The repair keeps to the flow's
+``DONT_USE_CELLS``, as every sizing stage of the flow does, and to nothing
+else of the flow's own. The unit is the endpoint
 register's block (``u_aggregate.g_pipe[0].u_converter`` is converter 0), or
 the interface of an output port. The class is the first of these that fits a
 path:
@@ -123,21 +125,21 @@ Results
      - 2,846
      - 804
    * - After the plain repair: worst slack (ps), failing
-     - +49.0, 0
-     - +35.0, 0
-     - +30.8, 0
+     - +59.7, 0
+     - -0.5, 1
+     - +14.4, 0
    * - SLVT share, placed and repaired
-     - 2.59%, 2.01%
-     - 2.59%, 4.50%
-     - 5.62%, 4.40%
+     - 2.59%, 1.99%
+     - 2.59%, 3.94%
+     - 5.62%, 3.76%
    * - LVT share, placed and repaired
-     - 5.21%, 5.49%
-     - 5.21%, 10.22%
-     - 12.67%, 10.13%
+     - 5.21%, 3.20%
+     - 5.21%, 7.86%
+     - 12.67%, 8.19%
    * - Standard-cell area (um2), placed and repaired
-     - 13,067.4, 12,819.9
-     - 13,067.4, 12,860.2
-     - 13,066.3, 12,910.0
+     - 13,067.4, 13,143.1
+     - 13,067.4, 13,041.4
+     - 13,066.3, 13,076.4
 
 At 1,000 ps every endpoint of run 32 reads 167.0 ps better than at 833 ps,
 because the port budgets, the uncertainty and the setup times do not move with
@@ -150,10 +152,15 @@ cells with taps, fill and decaps aside, as ``make slvt-share`` does.
 -112.2 to -13.6 ps and the failing endpoints from 98 to 6, at the same area
 and with 5.62% SLVT cells at placement where ``hce`` has 2.59%. (Release 1.2's
 signed-off layout has 1.26%, after the power recovery of its ECO stage.) The
-plain repair then closes both at placement with 4.4 to 4.5% SLVT cells, far
-within the 25% cap, and leaves a legal placement. Those figures are on an
-ideal clock and placement wires, so they only say that no path is out of reach
-of sizing and threshold voltage at placement.
+plain repair then brings ``hce`` to one failing endpoint (-0.5 ps, converter
+0's ``spare_room[10]``) and ``hce_1g2`` to +14.4 ps, with 3.94% and 3.76% SLVT
+cells, far within the 25% cap, and leaves a legal placement. Where nothing
+fails it still swaps cells: at 1,000 ps it ends at +59.7 ps with 1.99% SLVT
+cells and 76 um2 more area.
+These figures are on an ideal clock and placement wires, so they only say that
+no path is out of reach of sizing and threshold voltage at placement. The
+repair's own account, which takes the wires a little worse, ended ``hce`` at
+-6.9 ps on the enable of egress 0's output gate.
 
 .. list-table:: Endpoints by class at 833 ps (failing, 0 to +100 ps, worst slack in ps)
    :header-rows: 1
@@ -162,70 +169,87 @@ of sizing and threshold voltage at placement.
      - Run 32
      - Run 33
      - Run 32 repaired
+     - Run 33 repaired
    * - write crossbar
      - 37, 45, -112.2
      - 0, 21, +29.9
-     - 0, 1, +93.2
+     - 0, 1, +77.6
+     - 0, 0, +133.9
    * - converter
      - 29, 850, -82.9
      - 0, 272, +23.7
-     - 0, 161, +51.3
+     - 1, 329, -0.5
+     - 0, 293, +23.9
    * - ready inputs
      - 5, 120, -65.3
      - 5, 99, -13.6
-     - 0, 101, +51.6
+     - 0, 107, +16.7
+     - 0, 100, +20.1
    * - scan outputs
      - 1, 0, -30.2
      - 0, 0, +238.6
-     - 0, 0, +202.2
+     - 0, 0, +203.8
+     - 0, 0, +190.1
    * - other registers
      - 16, 1,478, -17.8
      - 1, 249, -7.0
-     - 0, 302, +35.0
+     - 0, 442, +19.9
+     - 0, 158, +41.0
    * - lookup
      - 10, 38, -11.0
      - 0, 21, +53.9
-     - 0, 22, +55.0
+     - 0, 38, +18.6
+     - 0, 37, +14.4
    * - SRAM inputs
      - 0, 31, +8.8
      - 0, 0, +102.4
-     - 0, 0, +142.0
+     - 0, 0, +131.7
+     - 0, 0, +153.7
    * - reset
      - 0, 7, +10.6
      - 0, 0, +111.2
-     - 0, 0, +237.1
+     - 0, 0, +145.9
+     - 0, 0, +162.1
    * - egress and descriptor outputs
      - 0, 272, +16.4
      - 0, 142, +22.8
-     - 0, 117, +72.8
+     - 0, 229, +37.6
+     - 0, 143, +46.5
    * - read chain
      - 0, 3, +93.1
      - 0, 0, +167.6
-     - 0, 0, +141.9
+     - 0, 0, +138.1
+     - 0, 0, +165.6
    * - clock gate enables
      - 0, 2, +97.6
      - 0, 0, +153.2
-     - 0, 0, +130.8
+     - 0, 0, +146.9
+     - 0, 0, +144.7
    * - ingress ready outputs
      - 0, 0, +158.3
      - 0, 0, +170.5
-     - 0, 0, +158.3
+     - 0, 0, +157.7
+     - 0, 0, +170.5
    * - other inputs
      - 0, 0, +230.1
      - 0, 0, +260.4
-     - 0, 0, +225.3
+     - 0, 0, +311.0
+     - 0, 0, +266.8
    * - ingress inputs
      - 0, 0, +276.6
      - 0, 0, +277.8
-     - 0, 0, +239.3
+     - 0, 0, +276.6
+     - 0, 0, +277.8
    * - scan chains
      - 0, 0, +365.2
      - 0, 0, +347.7
-     - 0, 0, +372.7
+     - 0, 0, +280.3
+     - 0, 0, +367.1
    * - SRAM reads
      - 0, 0, +486.1
      - 0, 0, +485.8
      - 0, 0, +486.1
+     - 0, 0, +485.8
 
 .. list-table:: Endpoints by unit at 833 ps (failing, 0 to +100 ps, worst slack in ps)
    :header-rows: 1
@@ -346,7 +370,7 @@ The write crossbar's worst path decodes pipe 0's context select and drives
 the row multiplexer of buffer 2. The last inverter drives 27 fF of wire to the
 buffer's input register, which takes 266 ps with its slew and raises the
 register's setup time to 106 ps. This is a wire along the buffer row. After
-the plain repair the class reads +93.2 ps.
+the plain repair the class reads +77.6 ps.
 
 ::
 
@@ -590,6 +614,11 @@ Not measured
   the shift mode, and the typical and fast corners.
 * A repair in the flow's own place. The plain repair ran on a copy at
   placement with an ideal clock, and the copy was not taken through the tree.
+  The placed databases already hold 4,661 (``hce``) and 5,204 (``hce_1g2``)
+  cells of the fractional sizes that ``DONT_USE_CELLS`` bars, because the
+  flow's floorplan stage runs a setup repair before any stage sets that list
+  (6,938 such cells in ``hce``'s ``2_1_floorplan.odb``, none in
+  ``1_synth.odb``). The study left them in place.
   The flow's repair hooks, its 20 ps setup margin and the power recovery were
   not used, and the hold cells that faster cells would call for were not
   counted.
