@@ -546,9 +546,10 @@ row) and 111 um from the centre of the return registers.
      - +429.3
 
 Both far-bank stages keep at least 157 ps (request) and 337 ps (return) at
-833 ps, so at placement they need no spare cycle. The tight part of the bank
-path is the wire from the request registers up to the macro, at +66.1 ps for
-bank 0 in run 32, and bank 2's table clear.
+833 ps, so at placement they need no spare cycle. The tightest step of the
+bank path is the one from the request registers, about 34 um below the row,
+into the macro (+66.1 ps at bank 0 in run 32), besides bank 2's table clear
+(+8.8 ps).
 
 Against the sign-off's estimate
 -------------------------------
@@ -614,14 +615,15 @@ Not measured
   the shift mode, and the typical and fast corners.
 * A repair in the flow's own place. The plain repair ran on a copy at
   placement with an ideal clock, and the copy was not taken through the tree.
-  The placed databases already hold 4,661 (``hce``) and 5,204 (``hce_1g2``)
-  cells of the fractional sizes that ``DONT_USE_CELLS`` bars, because the
-  flow's floorplan stage runs a setup repair before any stage sets that list
-  (6,938 such cells in ``hce``'s ``2_1_floorplan.odb``, none in
-  ``1_synth.odb``). The study left them in place.
   The flow's repair hooks, its 20 ps setup margin and the power recovery were
   not used, and the hold cells that faster cells would call for were not
   counted.
+* The effect of the barred cells already in both placements. The placed
+  databases hold 4,661 (``hce``) and 5,204 (``hce_1g2``) cells of the
+  fractional sizes that ``DONT_USE_CELLS`` bars, because the flow's floorplan
+  stage runs a setup repair before any stage sets that list (6,938 such cells
+  in ``hce``'s ``2_1_floorplan.odb``, none in ``1_synth.odb``). The study left
+  them in place.
 * Any later build of the speed grade's placed database. Run 33 timed the
   ``3_place.odb`` written at 21:35 UTC (sha256 a0bcff2b...), and run 32 the
   one of run 31 (sha256 88df39fa...).
