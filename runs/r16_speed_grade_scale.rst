@@ -96,7 +96,7 @@ verdict on the repaired copy comes from ``check_placement``, which failed on
 two registers placed on top of each other by hand in a separate try.
 
 Each study took about half a minute on 4 threads: 4 s to load and time, and
-15 to 28 s for the repair, depending on the load of the machine.
+9 to 28 s for the repair, depending on the load of the machine.
 
 Results
 -------
