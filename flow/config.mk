@@ -119,10 +119,12 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75
 # hce_c8's endpoints fell by no more than 2.0 ps (run 25), so the repair after
 # the tree, which runs on global routes, keeps 3 ps. The flow's own repair
 # after global routing makes none. The ECO stage repairs what is left on the
-# routed extraction to 5 ps, since the power recovery before it has thousands
-# of nets routed again, which moved the hold slack by up to 3 ps.
+# routed extraction to 8 ps, since the power recovery before it has thousands
+# of nets routed again, which moved the hold slack by up to 3 ps, and the
+# sign-off's extraction read hold into buffer 7's SRAM in hce_c8 6.5 ps worse
+# than the stage's own (run 34: +4.6 against -1.9 ps).
 export HOLD_SLACK_MARGIN = 3
-export HCE_ECO_HOLD_MARGIN = 5
+export HCE_ECO_HOLD_MARGIN = 8
 # Setup slack kept by the power recovery on the routed layout, above the 30 ps
 # of uncertainty: release 1.1 signed off at +43.4 ps (hce_c8) and +64.5 ps
 # (hce), about 6 ps above the ECO stage's own figure. A recovery that ends under

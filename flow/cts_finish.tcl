@@ -282,21 +282,9 @@ repair_timing_helper -setup
 source [file join [file dirname [info script]] hold_repair.tcl]
 hold_repair $::env(HOLD_SLACK_MARGIN)
 
-# Setup repair pads hold on its own too, with any buffer, and later setup
-# repairs would speed hold cells up by threshold voltage. Hold cells are
-# made RVT here and kept so.
-set swapped 0
-foreach inst [$block getInsts] {
-  if { ![string match hold* [$inst getName]] } {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if { [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem] } {
-    $inst swapMaster [[ord::get_db] findMaster ${stem}R]
-    incr swapped
-  }
-  $inst setDoNotTouch 1
-}
+# Setup repair pads hold on its own too, with any buffer, so every hold cell
+# is made RVT and kept so.
+set swapped [keep_hold_cells]
 puts "clock: $swapped hold cells changed to RVT"
 
 global_route -start_incremental

@@ -31,66 +31,10 @@ proc report_limits { stage } {
   return [expr { $slews + $capacitances }]
 }
 
-extract_corners
-lassign [report_slack routed] setup hold
-set limits [report_limits routed]
-report_checks -path_delay max -format end -group_path_count 10
-report_checks -path_delay min -format end -group_path_count 10
-report_check_types -max_slew -max_capacitance -violators
-
-# The last hold repair of the flow is this one, on the routed extraction.
-# Every layout first gives back the setup slack above the first of
-# HCE_RECOVER_MARGINS for power. The setup repairs before routing swap
-# thousands of cells to faster threshold voltages, and in the first layouts
-# of release 1.2 that left more SLVT cells than release 1.1 had.
-set hold_margin $::env(HCE_ECO_HOLD_MARGIN)
-if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::env(HCE_RECOVER_MARGINS) 0] } {
-  # cells as they stand, so that only new and resized ones move
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  # Each repair runs only where its own figure fails: hold repair to its margin
-  # on a routed block that meets hold added 1,425 cells and new slew misses.
-  # The repair sees the global route's wires. With no margin, the 89 um net
-  # that it buffered still came out 42 ps over the slew limit once routed.
-  if { $limits > 0 } {
-    repair_design -slew_margin 25 -cap_margin 25 -verbose
-  }
-  if { $setup < 0 } {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-  }
-  # The recovery is taken back whole where it ends even slightly under its
-  # margin, as hce_c8's did at 49.2 ps against 50, so a taken-back recovery is
-  # tried again at the next margin of the list.
-  foreach margin $::env(HCE_RECOVER_MARGINS) {
-    repair_timing -recover_power 100 -setup_margin $margin -verbose
-    set recovered 0
-    foreach inst [$block getInsts] {
-      if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName] } {
-        incr recovered
-      }
-    }
-    if { $recovered > 0 } {
-      puts "eco: power recovered with a setup margin of $margin ps, $recovered cells changed"
-      break
-    }
-  }
-  lassign [report_slack recovered] setup hold
-  if { $hold < $hold_margin } {
-    hold_repair $hold_margin
-  }
-
-  # A delay cell put in on a long wire can break the slew limit, as 19 and 36
-  # did in the first layouts of release 1.2.
-  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
-    repair_design -slew_margin 25 -cap_margin 25 -verbose
-  }
-
+# New and resized cells are legalized and their nets routed again; the rest
+# stay in place and keep their wires.
+proc route_changes { before } {
+  set block [ord::get_db_block]
   # Unchanged cells are locked around legalization and freed after it.
   set locked {}
   set changed {}
@@ -143,13 +87,109 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::en
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+extract_corners
+lassign [report_slack routed] setup hold
+set limits [report_limits routed]
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_check_types -max_slew -max_capacitance -violators
+
+# The last hold repair of the flow is this one, on the routed extraction.
+# Every layout first gives back the setup slack above the first of
+# HCE_RECOVER_MARGINS for power. The setup repairs before routing swap
+# thousands of cells to faster threshold voltages, and in the first layouts
+# of release 1.2 that left more SLVT cells than release 1.1 had.
+set hold_margin $::env(HCE_ECO_HOLD_MARGIN)
+if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::env(HCE_RECOVER_MARGINS) 0] } {
+  # cells as they stand, so that only new and resized ones move
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  # Each repair runs only where its own figure fails: hold repair to its margin
+  # on a routed block that meets hold added 1,425 cells and new slew misses.
+  # The repair sees the global route's wires. With no margin, the 89 um net
+  # that it buffered still came out 42 ps over the slew limit once routed.
+  if { $limits > 0 } {
+    repair_design -slew_margin 25 -cap_margin 25 -verbose
+  }
+  if { $setup < 0 } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  }
+  # The recovery is taken back whole where it ends even slightly under its
+  # margin, as hce_c8's did at 49.2 ps against 50, so a taken-back recovery is
+  # tried again at the next margin of the list.
+  foreach margin $::env(HCE_RECOVER_MARGINS) {
+    repair_timing -recover_power 100 -setup_margin $margin -verbose
+    set recovered 0
+    foreach inst [$block getInsts] {
+      if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName] } {
+        incr recovered
+      }
+    }
+    if { $recovered > 0 } {
+      puts "eco: power recovered with a setup margin of $margin ps, $recovered cells changed"
+      break
+    }
+  }
+  lassign [report_slack recovered] setup hold
+
+  # Downsized drivers can break the slew limit. Mended only after the hold
+  # repair, the resized drivers can speed up paths that it has just padded,
+  # so slew is mended first as well.
+  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
+    repair_design -slew_margin 25 -cap_margin 25 -verbose
+  }
+  lassign [report_slack mended] setup hold
+  if { $hold < $hold_margin } {
+    hold_repair $hold_margin
+    puts "eco: [keep_hold_cells] hold cells changed to RVT"
+  }
+
+  # A delay cell put in on a long wire can break the slew limit, as 19 and 36
+  # did in the first layouts of release 1.2.
+  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
+    repair_design -slew_margin 25 -cap_margin 25 -verbose
+  }
+
+  route_changes $before
 
   extract_corners
-  report_slack repaired
+  lassign [report_slack repaired] setup hold
   report_limits repaired
   report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay max -format end -group_path_count 10
   report_checks -path_delay min -format end -group_path_count 10
+
+  # A hold miss can come back once the repaired nets are routed: hold into
+  # bank 4's SRAM in hce stood at +5.2 ps after the repair and at -6.0 ps on
+  # the routed extraction (run 34), where the slew repair had made a new hold
+  # cell an SLVT buffer. One more round repairs what falls under half the
+  # margin.
+  if { $hold < $hold_margin / 2.0 } {
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    hold_repair $hold_margin
+    puts "eco: [keep_hold_cells] hold cells changed to RVT"
+    if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
+      repair_design -slew_margin 25 -cap_margin 25 -verbose
+    }
+    route_changes $before
+    extract_corners
+    report_slack "repaired again"
+    report_limits "repaired again"
+    report_checks -path_delay min -format end -group_path_count 10
+  }
 }
 
 write_db $eco_results/5_route.odb

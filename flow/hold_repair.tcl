@@ -15,3 +15,21 @@ proc hold_repair { margin } {
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use $::env(HCE_HOLD_DONT_USE)
 }
+
+# Later setup and slew repairs would speed hold cells up by threshold voltage
+# or size, so hold cells are made RVT and kept from resizing.
+proc keep_hold_cells { } {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match hold* [$inst getName]] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem] } {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+      incr swapped
+    }
+    $inst setDoNotTouch 1
+  }
+  return $swapped
+}
