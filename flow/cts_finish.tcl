@@ -2,6 +2,30 @@
 
 set block [ord::get_db_block]
 
+# The tree builder puts a root buffer of its own on the clock port's net,
+# next to the pin buffer that is its only load. The two stand side by side,
+# so the builder's one goes and the port drives the pin buffer again.
+set clock_net [[$block findBTerm clk] getNet]
+set pin_buffer [$block findInst "[$clock_net getName]_pin_buffer"]
+set port_loads [lmap iterm [$clock_net getITerms] { $iterm getInst }]
+if { $pin_buffer eq "NULL" || [llength $port_loads] != 1 } {
+  error "the clock port drives [llength $port_loads] cells, and the pin buffer is [expr { $pin_buffer eq "NULL" ? "missing" : "there" }]"
+}
+set root [lindex $port_loads 0]
+if { $root ne $pin_buffer } {
+  set root_net [[$root findITerm Y] getNet]
+  if { [llength [$root_net getITerms]] != 2 || [[$pin_buffer findITerm A] getNet] ne $root_net } {
+    error "[$root getName] on the clock port drives more than the pin buffer"
+  }
+  $pin_buffer setDoNotTouch 0
+  [$pin_buffer findITerm A] disconnect
+  [$pin_buffer findITerm A] connect $clock_net
+  $pin_buffer setDoNotTouch 1
+  puts "clock: [$root getName] ([[$root getMaster] getName]) taken out between the clock port and [$pin_buffer getName]"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+}
+
 # Nets of the register tree: behind the tree's buffers, with no gate and an
 # even count of inverters on the way. An SRAM may join any of them.
 set tree_nets {}
@@ -297,3 +321,41 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
+
+# Clock pin load and the tree's root, on global routes
+set clock_net [[$block findBTerm clk] getNet]
+sta::redirect_string_begin
+report_net -digits 2 [$clock_net getName]
+set net_report [sta::redirect_string_end]
+if { ![regexp {Total capacitance: ([0-9.]+)} $net_report -> pin_load] } {
+  error "no capacitance in the report of the clock net: $net_report"
+}
+set loads [lmap iterm [$clock_net getITerms] { $iterm getInst }]
+if { [llength $loads] != 1 } {
+  error "the clock port drives [llength $loads] cells, not the one pin buffer"
+}
+set pin_buffer [lindex $loads 0]
+set dbu [$block getDbUnitsPerMicron]
+lassign [$pin_buffer getLocation] pin_x pin_y
+foreach iterm [[[$pin_buffer findITerm Y] getNet] getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set root [$iterm getInst]
+  lassign [$root getLocation] root_x root_y
+  puts [format "clock: pin load %s fF, %s at %.2f %.2f um drives %s (%s) at %.2f %.2f um, %.1f um away" \
+    $pin_load [$pin_buffer getName] [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }] \
+    [$root getName] [[$root getMaster] getName] [expr { $root_x / double($dbu) }] [expr { $root_y / double($dbu) }] \
+    [expr { (abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($dbu) }]]
+}
+
+# Early insertion from the pin buffer to the reset synchronizer, which the
+# hand-off constraints take off the reset's bound
+set port_arrival [get_property [get_pins [$pin_buffer getName]/A] arrival_min_rise]
+foreach path [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+  set clock_pin [[[get_property $path endpoint] instance] find_pin CLK]
+  if { $clock_pin ne "NULL" && $clock_pin ne "" } {
+    puts [format "clock: reset register %s, early insertion %.1f ps" [get_full_name $clock_pin] \
+      [expr { [get_property $clock_pin arrival_min_rise] - $port_arrival }]]
+  }
+}

@@ -15,6 +15,34 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $::hce_sram_clocks] SRAM clock pins taken off the clock net"
 
+# The clock port drives one buffer of the tree's root cell, fixed next to the
+# pin, and the tree is built from its output. Left to itself the tree builder
+# put its root buffer up to 92 um inland, so the pin drove that wire and the
+# hand-off views read its load in the clock pin's arc.
+set root_cell [lindex $::env(CTS_ARGS) [expr { [lsearch -exact $::env(CTS_ARGS) -root_buf] + 1 }]]
+set clock_port [lindex [get_property [get_clocks clk] sources] 0]
+set clock_bterm [$block findBTerm [get_full_name $clock_port]]
+set clock_net [$clock_bterm getNet]
+set port_net [odb::dbNet_create $block "[$clock_net getName]_pin"]
+$port_net setSigType CLOCK
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_cell] "[$clock_net getName]_pin_buffer"]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+[$pin_buffer findITerm A] connect $clock_net
+[$pin_buffer findITerm Y] connect $port_net
+set pin_box [$clock_bterm getBBox]
+set core [$block getCoreArea]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set width [[$pin_buffer getMaster] getWidth]
+set height [[$pin_buffer getMaster] getHeight]
+$pin_buffer setLocation \
+  [expr { min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width) }] \
+  [expr { min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height) }]
+$pin_buffer setPlacementStatus PLACED
+
 # Synthesis leaves every clock gate at the smallest size, and the repairs may
 # not resize them. A gate whose registers need a tree of their own drives
 # that tree's long first wire, where the smallest gate took 80 ps with a slew
@@ -102,6 +130,13 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
+$pin_buffer setPlacementStatus FIRM
+set_dont_touch [get_cells [$pin_buffer getName]]
+lassign [$pin_buffer getLocation] buffer_x buffer_y
+set dbu [$block getDbUnitsPerMicron]
+puts [format "clock: %s (%s) at %.2f %.2f um, %.2f um from the pin" [$pin_buffer getName] $root_cell \
+  [expr { $buffer_x / double($dbu) }] [expr { $buffer_y / double($dbu) }] \
+  [expr { (abs($buffer_x + $width / 2 - $pin_x) + abs($buffer_y + $height / 2 - $pin_y)) / double($dbu) }]]
 puts "clock: $split clock gates split into $copies more parts, none wider than $::env(HCE_GATE_REACH) um"
 
 # The platform estimates clock wires at the signal average, nearly three times
