@@ -129,7 +129,8 @@ def classify(name, entry, clock_drivers):
         return "decaps"
     if name.startswith("sram_clock_buffer_"):
         return "SRAM clock buffers"
-    if name.startswith("clkbuf_"):
+    # the tree's own buffers and the one that the clock port drives
+    if name.startswith("clkbuf_") or name.endswith("_pin_buffer"):
         return "tree buffers"
     if cell.startswith("ICG"):
         return "clock gates"
@@ -247,7 +248,7 @@ def main():
     parser.add_argument("--json", help="write a summary here")
     parser.add_argument("--source", help="the inputs, for the comment at the top")
     parser.add_argument("--target", default="power-breakdown", help="the make target, for the comment at the top")
-    parser.add_argument("--tolerance", type=float, default=0.5,
+    parser.add_argument("--tolerance", type=float, default=0.05,
                         help="largest difference in percent from the sign-off's clock power and cell area")
     arguments = parser.parse_args()
 
