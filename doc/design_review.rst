@@ -577,3 +577,90 @@ the clock slew at TT is 36.7 and 36.8 ps at its worst register pin
 registers, with the worst hold at FF into buffer 3's SRAM at +0.8 ps in
 ``hce_c8``. The slew at the SRAM clock pins themselves was not read
 separately.
+
+
+Release 1.2.1 and the speed grade
+---------------------------------
+
+The plan for release 1.2.1 and the speed grade (design plan, Release 1.2.1:
+the clock pin of the hand-off views, and Speed grade at 1.2 GHz) was reviewed
+by reading it against the requirements, the whole plan, the speed grade's
+limits and release 1.2's records and RTL, with cases worked through at the
+limits, at mode changes and against the budgets at 833 ps. The plan was
+changed for each row below. Figures of the release layouts are from run 36
+(runs/r17_release_1.2.1.rst), those of the speed grade from runs 32 and 33
+(runs/r16_speed_grade_scale.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - The bench instantiates ``hce_c8`` under its define and ``hce``
+       otherwise, so with the top ``hce_1g2`` the sign-off's bench, gate
+       simulation and power run would find no device under test.
+     - The bench gains the define ``HCE_1G2``, which selects ``hce_1g2`` at
+       six contexts, before the closure starts.
+     - ``signoff run signoff/hce_1g2.toml --only lock,design,bench`` in
+       ``make ci``: design 14 of 14, bench 15 of 15, lookup 8 cycles and
+       ingress stall excess 0, as ``hce``.
+   * - P2
+     - high
+     - A registered ``eg0_tready`` alone loses a beat when the ready falls
+       while ``eg0_tvalid`` shows it, and repeats one when it rises. At
+       833 ps the ready inputs read about -106 ps and the egress data
+       outputs -13.9 and -2.5 ps.
+     - The egress output stage becomes a skid stage (the pin's ready drives
+       only the output registers' load enable and the choice among held
+       beats, a registered copy drives pop, count, credits and the last-beat
+       flag), the same for ``desc_ready``, and the pin-to-enable path gets
+       its own budget. The egress outputs are closed by layout.
+     - Planned for the closure, not built in release 1.2.1. At placement
+       (run 33) the ready inputs already fail on SLVT cells: five endpoints
+       from ``eg0_tready`` into egress 0's count and credits, worst
+       -13.6 ps.
+   * - P3
+     - medium
+     - The bench derives its lookup figure from the idle latency from a
+       header beat to the first egress beat. A register added on that path
+       makes the figure 9 in every product while the converter still reads
+       8.
+     - RTL changes keep the idle latency (27 cycles in ``hce``, 28 in
+       ``hce_c8``), a beat that finds the output registers empty goes
+       straight into them, and the converter is closed by layout or by
+       moving logic between its existing stages.
+     - No RTL changes in release 1.2.1. The bench's lookup figure is 8 in
+       all three products and ``make lookup-latency`` 8 on both released
+       final netlists (run 36).
+   * - P4
+     - medium
+     - Before the tree, ``clk`` drives the clock gates and registers
+       directly and the builder adds the root buffer itself, so a query for
+       the buffer that the clock port drives finds nothing, and the reset row
+       stays 8.7 and 5.5 ps better than the flat block.
+     - A buffer of the root cell is inserted on ``clk`` next to the pin and
+       fixed, and the tree is built from its output. The builder's own root
+       buffer on the port's net goes after the tree.
+     - ``make handoff-compare`` in both products (run 36): the reset row
+       reads 0.1 ps better than the flat block in both, and no interface
+       more than 0.8 ps (``hce``) or 2.8 ps (``hce_c8``) better. The views'
+       clock pin capacitance at SS is 2.34 fF (``hce``) and 2.33 fF
+       (``hce_c8``), against release 1.1's 2.9 and 2.3 fF and release 1.2's
+       13.6 and 10.0 fF.
+   * - P5
+     - low
+     - The port skew bar at 833 ps is the larger of 5% of the period and
+       30 ps, 41.65 ps, not 41.7 ps.
+     - 41.65 ps in both tables.
+     - The sign-off's port skew at SS, TT and FF, once ``hce_1g2`` is routed.
+       Not run in release 1.2.1.
+
+Not checked in this round: reset and scan shift slack at 833 ps, the drop
+with the scaled macro power, and whether a registered ``desc_ready`` adds
+idle cycles for very short A-MSDUs.
