@@ -4,9 +4,11 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. The figures on this page come from run 31, the release
-run of release 1.2 (runs/r15_release_1.2.rst), unless they name another run.
-Release 1.2 changed the layout of both products and kept their pins. The
+a minimal top level. The figures on this page come from run 36, the release
+run of release 1.2.1 (runs/r17_release_1.2.1.rst), unless they name another
+run. Releases 1.2 and 1.2.1 changed the layout of both products and kept
+their pins. Release 1.2.1 drives the clock pin into one buffer next to it,
+so the views' clock pin load is that buffer's input and a short wire again. The
 derivative ``hce_c8``, with eight contexts, is a block of its own with the
 same ports; the last section, Derivative hce_c8, gives what differs.
 
@@ -189,7 +191,7 @@ the straps at fewer points adds its own drop to the block's.
      - Offset 4 um from the core edge
      - Across the core
 
-The static drop of run 31 (release 1.2) is 1.20% of VDD (8.4 mV) and 1.18%
+The static drop of run 36 (release 1.2.1) is 1.20% of VDD (8.4 mV) and 0.97%
 on VSS, against the specification's limit of 2.5%, which is the block's share of
 the SoC's budget.
 
@@ -198,9 +200,11 @@ Clock
 
 ``clk`` is the only clock, at 1.0 ns in operation and 10 ns in scan shift.
 The tree is built inside the block, and the timing views carry its insertion
-delay in their arcs. The tree was built for a pin driven like a BUFx4f at SS
-(``set_driving_cell`` in the block's constraints), which gave 43.1 ps
-of slew and 9.5 fF of load at the pin in sign-off at SS (run 17).
+delay in their arcs. The pin drives one BUFx16f_ASAP7_75t_R placed next to
+it, from which the tree is built, and the views give the pin 2.34 fF at SS,
+2.50 fF at TT and 2.76 fF at FF (release 1.2: 13.6 fF at SS, with the tree's
+root 92 um inland; release 1.1: 2.9 fF). The tree was built for a pin driven
+like a BUFx4f at SS (``set_driving_cell`` in the block's constraints).
 
 .. list-table::
    :header-rows: 1
@@ -209,23 +213,23 @@ of slew and 9.5 fF of load at the pin in sign-off at SS (run 17).
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the registers (sign-off, run 31)
-     - 394.9 ps
-     - 277.1 ps
-     - 211.6 ps
+   * - Mean clock arrival at the registers (sign-off, run 36)
+     - 372.2 ps
+     - 268.8 ps
+     - 209.7 ps
    * - Mean arrival, midway between early and late (hand-off measurement)
-     - 394.8 ps
-     - 277.1 ps
-     - 211.7 ps
+     - 372.2 ps
+     - 268.8 ps
+     - 209.8 ps
    * - Reference register's early and late arrival in the hand-off
        constraints
-     - 365.6, 424.1 ps
-     - 256.2, 298.2 ps
-     - 196.4, 227.1 ps
+     - 341.1, 403.0 ps
+     - 247.9, 289.7 ps
+     - 194.0, 225.4 ps
    * - Early insertion to the reset synchronizer from the clock pin
-     - 340.0 ps
-     - 238.9 ps
-     - 181.5 ps
+     - 328.0 ps
+     - 237.9 ps
+     - 185.4 ps
 
 The hand-off constraints measure the arrivals on the sign-off's extraction,
 at the register that the sign-off chose as its reference at each corner.
@@ -240,16 +244,12 @@ synchronously, so the top needs no timing on it beyond a bound on its wire
 The interface specification, section Reset, gives the cycles. The views' arc
 from ``rst_n`` to the clock carries the tree's insertion to the first stage,
 so the hand-off constraints shorten the bound by that insertion at each corner
-(to 160.0 ps at SS, 261.1 ps at TT and 318.5 ps at FF). At the top it is
-meant to stand for what 500 ps means in the block, and in release 1.1 it did
-to 0.4 ps. With release 1.2's tree the views read it 8.7 ps better than the
-flat block (5.5 ps in ``hce_c8``), more than the 5 ps that
-``make handoff-compare`` allows. The tree's root buffer stands 92 um from the
-clock pin (78 um in ``hce_c8``), where release 1.1's stood next to it, so the
-pin drives 13.6 fF (10.0 fF) of wire and input instead of 2.9 fF (2.3 fF), and
-the views' arc, tabulated over the pin's transition, no longer matches the
-insertion measured on the flat block. The path keeps about 400 ps of slack,
-and the views' clock pin capacitance gives the top the larger load.
+(to 172.0 ps at SS, 262.1 ps at TT and 314.6 ps at FF). At the top it is
+meant to stand for what 500 ps means in the block, and in release 1.2.1 it
+does to 0.1 ps in both products. In release 1.2 the tree's root buffer stood
+92 um from the clock pin (78 um in ``hce_c8``), the pin drove 13.6 fF
+(10.0 fF) of wire and input, and the views' arc, tabulated over the pin's
+transition, read the bound 8.7 ps (5.5 ps) better than the flat block.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +316,9 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-Every row but the reset reads within 5 ps of the flat block or worse than it
-(the outputs of the descriptor and ingress 0 read 5.2 and 5.1 ps worse at
-setup), and the reset reads 8.7 ps better (run 31). In release 1.1 every row
-read within 1.7 ps. In release 1.0.1 the views
+Every row reads at most 0.8 ps better than the flat block (the scan inputs at
+FF hold), and the reset 0.1 ps (run 36). In release 1.2 the reset read 8.7 ps
+better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the views
 were written on the flow's extraction and the reference register was chosen
 on it by the sign-off's rule, so outputs read 5 to 11 ps worse at setup; with
 release 1.1's layout that choice fell on another register than the
@@ -348,18 +347,18 @@ causes were found and removed in release 1.0.1:
 - The reset bound allowed the tree's insertion again at the top.
 
 In scan shift the top read the views under hce_shift.sdc at all three
-corners with every boundary path constrained and met (run 31: the worst setup
-slack at SS is +7,481.1 ps, at the scan inputs against the 10 ns shift clock,
-and the worst hold slack at FF +5.3 ps, at egress 0's inputs).
+corners with every boundary path constrained and met (run 36: the worst setup
+slack at SS is +7,564.2 ps, at the scan inputs against the 10 ns shift clock,
+and the worst hold slack at FF +8.0 ps, at ingress 0's inputs).
 No driver or clock-port delay is counted twice: the views have no driving
 cell on the clock pin, and the top's own driver stands for the block's.
 
 Power
 -----
 
-On the workload run at TT the sign-off gives 117.7 mW (run 31), of which
-93.8 mW in the 14 SRAMs and 5.2 mW in the clock network (release 1.1:
-118.1 mW). The SRAM figures are estimates: the macros have typical
+On the workload run at TT the sign-off gives 117.8 mW (run 36), of which
+93.8 mW in the 14 SRAMs and 5.2 mW in the clock network (release 1.2:
+117.7 mW, release 1.1: 118.1 mW). The SRAM figures are estimates: the macros have typical
 views only, and their power comes from those views' tables.
 
 Derivative hce_c8
@@ -376,8 +375,9 @@ hce_c8_func.sdc and hce_c8_shift.sdc), and ``make DESIGN=hce_c8
 release-checks`` reads them at a minimal top level in both modes at SS, TT and
 FF. The views are made as ``hce``'s are (section Views). The cell in the
 views and the netlist is ``hce_c8``; its ports are ``hce``'s, name for name
-and bit for bit. The figures of this section come from run 31, the release
-run of release 1.2 (runs/r15_release_1.2.rst), unless they name another run.
+and bit for bit. The figures of this section come from run 36, the release
+run of release 1.2.1 (runs/r17_release_1.2.1.rst), unless they name another
+run.
 
 .. list-table::
    :header-rows: 1
@@ -395,24 +395,27 @@ run of release 1.2 (runs/r15_release_1.2.rst), unless they name another run.
      - 270.270 x 193.050 um
      - 289.548 x 206.820 um (59,884.3 um2)
    * - Cells after synthesis; in the final layout without taps and fill
-     - 63,310; 72,211
-     - 72,339; 84,657
+     - 63,310; 72,350
+     - 72,339; 83,396
    * - Registers, scan chains
      - 22,459 in 16 chains of 1,403 or 1,404
      - 24,479 in 16 chains of 1,529 or 1,530
    * - Power on the workload at TT, in the macros
-     - 117.7 mW, 93.8 mW
-     - 132.0 mW, 109.4 mW
+     - 117.8 mW, 93.8 mW
+     - 131.9 mW, 109.4 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 1.18%
-     - 1.07%, 1.33%
-   * - Mean clock arrival at the registers, SS, TT, FF (sign-off, run 31)
-     - 394.9, 277.1, 211.6 ps
-     - 394.6, 282.0, 218.7 ps
+     - 1.20%, 0.97%
+     - 1.07%, 0.92%
+   * - Mean clock arrival at the registers, SS, TT, FF (sign-off, run 36)
+     - 372.2, 268.8, 209.7 ps
+     - 391.1, 280.2, 217.8 ps
+   * - Clock pin capacitance in the views, SS, TT, FF
+     - 2.34, 2.50, 2.76 fF
+     - 2.33, 2.50, 2.75 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
-     - 160.0, 261.1, 318.5 ps
-     - 151.4, 248.8, 304.7 ps
+     - 172.0, 262.1, 314.6 ps
+     - 152.8, 250.1, 305.6 ps
 
 The ports, their budgets, their order, edges and layers, the clock, the reset
 and scan rules and the views' formats are those of ``hce``: a top that takes
@@ -424,7 +427,7 @@ Pins
 
 Every stream pin is on the south edge in the fabric bridge's order
 (flow/pin_order.txt), as in ``hce``, over the wider edge; the pin centres
-below are read from the abstract hce_c8.lef of run 25, and run 31's has the
+below are read from the abstract hce_c8.lef of run 25, and run 36's has the
 same pin shapes.
 
 .. list-table::
@@ -484,8 +487,8 @@ Power grid
 and the first ``VSS`` at x = 5.252 um, from y = 2.151 to 204.669 um; M8 runs
 across the core below them as in ``hce``. The SoC grid must land on every M9
 strap, since the drop of 1.07% on ``VDD`` (7.5 mV, at station bank 0) and
-1.33% on ``VSS`` (9.3 mV, at a clock buffer below the row) is computed with each strap fed over its
-whole length. The drop run puts the macros' Liberty power on the workload
+0.92% on ``VSS`` (6.4 mV, at station bank 6) is computed with each strap fed
+over its whole length. The drop run puts the macros' Liberty power on the workload
 and adds the specification's 3 mW for each station bank and 5 mW for each
 buffer (64 mW in all), 109.4 mW in the 16 macros.
 
@@ -494,15 +497,16 @@ Timing at the top
 
 The hand-off constraints count the same budgets as ``hce``'s from the clock
 port, with the reference register that the sign-off chose at each corner
-(early and late arrival 365.7 and 423.7 ps at SS, 261.5 and 302.7 ps at TT,
-202.5 and 235.1 ps at FF, run 31). ``make DESIGN=hce_c8 handoff-check`` timed
+(early and late arrival 361.5 and 420.7 ps at SS, 258.8 and 301.8 ps at TT,
+201.9 and 233.9 ps at FF, run 36). ``make DESIGN=hce_c8 handoff-check`` timed
 every boundary path of both modes at the three corners with all constrained
-and met, and ``make DESIGN=hce_c8 handoff-compare`` gave every interface
-within 5 ps of the flat block or worse than it but the reset, which reads
-5.5 ps better (release 1.1: every interface within 1.6 ps):
+and met, and ``make DESIGN=hce_c8 handoff-compare`` gave every interface at
+most 2.8 ps better than the flat block (the scan inputs at FF hold) and the
+reset 0.1 ps (release 1.2: the reset 5.5 ps better; release 1.1: every
+interface within 1.6 ps):
 
 .. include:: integration_boundary_hce_c8.rst
 
-In scan shift the worst setup slack at the top at SS is +7,500.6 ps, at the
+In scan shift the worst setup slack at the top at SS is +7,530.4 ps, at the
 scan outputs against the 10 ns shift clock (the reset's bound aside), and the
-worst hold slack at FF +6.7 ps, at egress 0's inputs (run 31).
+worst hold slack at FF +9.1 ps, at ingress 0's inputs (run 36).
