@@ -216,3 +216,7 @@ every item below in the README.
 * ``hce_c8``'s hold slack at FF is +0.8 ps, on a path into buffer 3's SRAM
   without a hold cell.
 * Release 1.1's open items stand for both products.
+
+Release 1.2.1 (doc/release_1.2.1.rst) keeps this layout flow, puts a buffer
+at the clock pin so that the views' reset row reads within 5 ps, and makes
+the ECO stage's last hold repair hold its cells at RVT.
