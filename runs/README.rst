@@ -360,7 +360,7 @@ beside this file give the cause and the fix of each run.
      - 15,176 (hce_c8), 13,446 (hce)
      - r15_release_1.2.rst
    * - 32
-     - 8955cdb on run 31's placed database
+     - 67a0ed0 on run 31's placed database
      - placement of ``hce`` timed at 833 ps (and at 1,000 ps), then a plain
        setup repair of a copy
      - -112.2 (placement, 833 ps), -0.5 after the repair
@@ -371,7 +371,7 @@ beside this file give the cause and the fix of each run.
      - 13,067 (placement), 13,041 after the repair
      - r16_speed_grade_scale.rst
    * - 33
-     - 8955cdb on ``hce_1g2``'s own placed database (sha256 a0bcff2b...)
+     - 67a0ed0 on ``hce_1g2``'s own placed database (sha256 a0bcff2b...)
      - placement of ``hce_1g2``, synthesized and placed at 833 ps, timed at
        833 ps, then a plain setup repair of a copy
      - -13.6 (placement, 833 ps), +14.4 after the repair
@@ -381,3 +381,39 @@ beside this file give the cause and the fix of each run.
      - not run
      - 13,066 (placement), 13,076 after the repair
      - r16_speed_grade_scale.rst
+   * - 34
+     - working tree of 70e4b51 with the clock tree change of 1c4d149 and
+       release 1.2's ECO stage
+     - both products laid out with the clock pin buffer; the sign-off's
+       timing alone: hold missed at FF into SRAM write data
+     - +52.0 (hce_c8), +56.4 (hce) (sign-off, SS)
+     - 0
+     - -1.9 (hce_c8), -11.4 (hce) (sign-off, FF)
+     - not read
+     - not run
+     - not read
+     - r17_release_1.2.1.rst
+   * - 35
+     - working tree of 70e4b51 with the flow of 1c4d149 (two comments aside)
+     - both products laid out again with the changed ECO stage; the sign-off's
+       timing, hand-off views, handoff-check and handoff-compare (reset row
+       +0.1 ps in both)
+     - +54.0 (hce_c8), +53.9 (hce) (sign-off, SS)
+     - 0
+     - +2.0 (hce_c8), +1.6 (hce) (sign-off, FF)
+     - not read
+     - not run
+     - 15,080 (hce_c8), 13,450 (hce)
+     - r17_release_1.2.1.rst
+   * - 36
+     - 1c4d149 (clean clone), records committed as 9f34537 in the clone
+     - both products from one clean clone: the whole sign-off of each (PASS,
+       28 checks each), release checks 9 of 9 each, release bars
+       PASS with 29 checks each
+     - +54.0 (hce_c8), +53.9 (hce) (sign-off, SS)
+     - 0
+     - +2.0 (hce_c8), +1.6 (hce) (sign-off, FF)
+     - 1,682 (hce_c8), 889 (hce) at global route
+     - 0
+     - 15,080 (hce_c8), 13,450 (hce)
+     - r17_release_1.2.1.rst
