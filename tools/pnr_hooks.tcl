@@ -7,3 +7,10 @@
 proc hce_repair_hold { margin } {
   repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
 }
+
+# laypnr's setup repair before detailed routing sizes all cells together,
+# whichever ends fail; -few_cells limits it to the cells of failing paths.
+# Used by the global route stage's repair.
+proc hce_grt_setup_args { } {
+  return {-few_cells}
+}
