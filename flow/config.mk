@@ -181,6 +181,6 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_r
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_DIR)/scan_enable.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts_finish.tcl \
     $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_reset.tcl $(FLOW_DIR)/hold_repair.tcl $(HCE_PNR_HOOKS)
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_prepare.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt_prepare.tcl $(HCE_PNR_HOOKS)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/6_report.log: $(FLOW_DIR)/final_prepare.tcl
 .DEFAULT_GOAL :=

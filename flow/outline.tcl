@@ -75,3 +75,10 @@ puts [format "outline: die %.3f x %.3f um (ratio %.4f), core %.3f x %.3f um" \
   $die_width $die_height [expr { $die_width / $die_height }] $core_width $core_height]
 puts [format "outline: utilization %.2f%% of the core" \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+
+# The floorplan stage's setup repair runs before any later stage sets the
+# barred list, so without this it sized thousands of cells to the platform's
+# barred fractional sizes, and they stayed through every later stage (6,938 in
+# hce's floorplan database of release 1.2.1). The list applies from here on.
+set_dont_use $::env(DONT_USE_CELLS)
+puts "outline: barred cells set before the floorplan stage's repair: $::env(DONT_USE_CELLS)"
