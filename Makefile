@@ -134,6 +134,7 @@ test-speed-grade-sdc:
 ci-flow: place
 	$(MAKE) --no-print-directory $(FLOW_WORK)/$(DESIGN)_placed.def
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan flow-picture
+	$(MAKE) --no-print-directory barred-cells test-barred-cells BARRED_NETLISTS=$(FLOW_WORK)/$(DESIGN)_placed.v
 
 # Layout from the netlist to GDS. The stock flow takes the design through
 # clock tree, global and detailed routing to its routed database. The ECO

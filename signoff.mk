@@ -42,7 +42,7 @@ $(CELL_MODELS): $(wildcard $(CELL_DIR)/*.v)
 	   done; cat $(CELL_DIR)/empty.v; } > $@
 
 .PHONY: signoff-scripts scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
-  slvt-share test-slvt-share lookup-latency test-lookup-latency
+  slvt-share test-slvt-share barred-cells test-barred-cells lookup-latency test-lookup-latency
 
 # Scan shift
 SCAN_CHAINS ?= 16
@@ -123,6 +123,24 @@ test-slvt-share:
 	  || { echo "test-slvt-share: no miss on the SLVT share"; exit 1; }
 	@grep MISS $(SIGNOFF_WORK)/vt/slvt_heavy.log
 	@echo "test-slvt-share: the SLVT-heavy case was rejected"
+
+# Barred cells: none of the layout's barred list in the placed or final netlist,
+# beyond the scan flops, clock gates and hold cells that the flow places itself
+BARRED_NETLISTS ?= $(wildcard $(SIGNOFF_FLOW)/$(DESIGN)_placed.v) $(NETLIST)
+
+barred-cells:
+	@python3 scripts/barred_cells.py $(BARRED_NETLISTS) --config flow/config.mk
+
+test-barred-cells:
+	@mkdir -p $(SIGNOFF_WORK)/barred
+	@! python3 scripts/barred_cells.py tests/cases/barred_netlist.v --config flow/config.mk \
+	  > $(SIGNOFF_WORK)/barred/one_barred.log || { echo "test-barred-cells: the netlist with a barred cell passed"; exit 1; }
+	@grep -q "MISS: 1 barred cells of 1 masters" $(SIGNOFF_WORK)/barred/one_barred.log \
+	  || { echo "test-barred-cells: no miss on the barred cell"; exit 1; }
+	@grep -q "barred INVxp33_ASAP7_75t_R  *1$$" $(SIGNOFF_WORK)/barred/one_barred.log \
+	  || { echo "test-barred-cells: the barred master was not named"; exit 1; }
+	@grep MISS $(SIGNOFF_WORK)/barred/one_barred.log
+	@echo "test-barred-cells: the netlist with a barred cell was rejected"
 
 # Lookup latency
 LOOKUP_MAX_CYCLES ?= 8
@@ -289,8 +307,8 @@ test-lookup-latency: $(CELL_MODELS)
 
 # All own checks and their bad inputs, one after the other
 SIGNOFF_SCRIPTS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-x \
-  reset-x-netlist test-reset-x slvt-share test-slvt-share lookup-latency test-lookup-latency \
-  return-probe test-return-probe
+  reset-x-netlist test-reset-x slvt-share test-slvt-share barred-cells test-barred-cells \
+  lookup-latency test-lookup-latency return-probe test-return-probe
 
 signoff-scripts: $(CELL_MODELS)
 	@passed=0; failed=0; \
