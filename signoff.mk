@@ -42,7 +42,7 @@ $(CELL_MODELS): $(wildcard $(CELL_DIR)/*.v)
 	   done; cat $(CELL_DIR)/empty.v; } > $@
 
 .PHONY: signoff-scripts scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
-  slvt-share test-slvt-share barred-cells test-barred-cells lookup-latency test-lookup-latency
+  slvt-share test-slvt-share barred-cells test-barred-cells test-skid-stage lookup-latency test-lookup-latency
 
 # Scan shift
 SCAN_CHAINS ?= 16
@@ -141,6 +141,31 @@ test-barred-cells:
 	  || { echo "test-barred-cells: the barred master was not named"; exit 1; }
 	@grep MISS $(SIGNOFF_WORK)/barred/one_barred.log
 	@echo "test-barred-cells: the netlist with a barred cell was rejected"
+
+# Skid stage at the ready inputs: the bench must fail an egress stage that
+# reads a registered copy of tready instead, which loses or repeats a beat
+# when the ready falls or rises under a valid beat.
+SKID_VARIANT_DIR = $(SIGNOFF_WORK)/skid/registered_ready
+SKID_VARIANT_RUNS = backpressure:7 mixed:12
+
+test-skid-stage:
+	@rm -rf $(SKID_VARIANT_DIR) && mkdir -p $(SKID_VARIANT_DIR)/rtl
+	@cp $(RTL_FILES) $(SKID_VARIANT_DIR)/rtl/
+	@sed -i -e "s/^  assign pop = count != 4'd0 \&\& !skid_valid;/  assign pop = count != 4'd0 \&\& output_free;/" \
+	  -e "s/^  assign output_free = !tvalid || tready;/  assign output_free = !tvalid || ready_q;/" \
+	  -e "s/^      skid_valid <= (skid_valid || pop) \&\& !output_free;/      skid_valid <= 1'b0;/" \
+	  $(SKID_VARIANT_DIR)/rtl/hce_egress.sv
+	@test "$$(diff rtl/hce_egress.sv $(SKID_VARIANT_DIR)/rtl/hce_egress.sv | grep -c '^>')" -eq 3 \
+	  || { echo "test-skid-stage: the three lines of the skid stage to replace were not found"; exit 1; }
+	@printf '%s\n' $(SIGNOFF_DEFINES) $(addprefix $(SKID_VARIANT_DIR)/,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) \
+	  > $(SKID_VARIANT_DIR)/files.f
+	@for run in $(SKID_VARIANT_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(SKID_VARIANT_DIR)/$$test.log; \
+	  $(SIM_RUN) rtl hce_tb $(SKID_VARIANT_DIR)/files.f $$log +test=$$test +seed=$$seed; \
+	  grep -q "^BENCH FAIL" $$log || { echo "test-skid-stage: the registered ready passed $$test"; tail -5 $$log; exit 1; }; \
+	  grep -m 3 "^ERROR" $$log; grep "^BENCH FAIL" $$log; \
+	done
+	@echo "test-skid-stage: the bench failed the egress stage with a registered ready"
 
 # Lookup latency
 LOOKUP_MAX_CYCLES ?= 8

@@ -1,6 +1,8 @@
 // Descriptor queue of two entries, the head of which drives the port.
 // Both ports can be assigned in one cycle, port 0's descriptor going first.
 // A port has at most one descriptor waiting, so two entries always suffice.
+// desc_ready drives only the head register's load, the valid flags and the
+// waiting flags; the clock gates open on registered state and pushes alone.
 module hce_descriptor (
   input  logic                                   clk,
   input  logic                                   reset,
@@ -38,41 +40,37 @@ module hce_descriptor (
 
   // queue order
   logic        pop;
+  logic        head_free;
   logic        keep_head;
+  logic        any_push;
+  logic        offer;
   logic        spare_valid;
   logic [63:0] spare_data;
-  logic        head_load;
   logic [63:0] head_next;
-  logic        spare_load;
   logic [63:0] spare_next;
   logic        spare_valid_next;
   logic [63:0] first_push;
 
   assign pop = desc_valid && desc_ready;
-  assign keep_head = desc_valid && !pop;
+  assign head_free = !desc_valid || desc_ready;
+  assign keep_head = !head_free;
+  assign any_push = push[0] || push[1];
   assign first_push = push[0] ? word[0] : word[1];
 
+  // The head takes the spare entry first, else the first push.
+  assign offer = spare_valid || any_push;
+  assign head_next = spare_valid ? spare_data : first_push;
+
+  // The spare entry takes the second of two pushes into an empty queue, else
+  // the first push. Under a kept head at most one push comes, so the choice
+  // needs no desc_ready.
+  assign spare_next = !spare_valid && push[0] && push[1] ? word[1] : first_push;
+
   always_comb begin
-    head_load = 1'b0;
-    head_next = first_push;
-    spare_load = 1'b0;
-    spare_next = first_push;
-    spare_valid_next = spare_valid;
-    if (keep_head) begin
-      if (!spare_valid && (push[0] || push[1])) begin
-        spare_load = 1'b1;
-        spare_valid_next = 1'b1;
-      end
-    end else if (spare_valid) begin
-      head_load = 1'b1;
-      head_next = spare_data;
-      spare_load = push[0] || push[1];
-      spare_valid_next = push[0] || push[1];
+    if (head_free) begin
+      spare_valid_next = spare_valid ? any_push : push[0] && push[1];
     end else begin
-      head_load = push[0] || push[1];
-      spare_load = push[0] && push[1];
-      spare_next = word[1];
-      spare_valid_next = push[0] && push[1];
+      spare_valid_next = spare_valid || any_push;
     end
   end
 
@@ -85,25 +83,27 @@ module hce_descriptor (
       desc_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      desc_valid <= keep_head || head_load;
+      desc_valid <= keep_head || offer;
       spare_valid <= spare_valid_next;
     end
   end
 
   hce_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (offer),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    desc_data <= head_next;
+    if (head_free) begin
+      desc_data <= head_next;
+    end
   end
 
   hce_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (any_push),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );

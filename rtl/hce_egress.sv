@@ -4,7 +4,11 @@
 // context are copied at that moment, so the port never reads the context again. Every read returns from the chain a fixed time later into the
 // FIFO, and the credits equal the FIFO depth, which covers the loop from a
 // pop through the next read to its data, so the port streams without gaps.
-// tready acts only on the output registers and the FIFO pop.
+// The output stage is a skid stage. The tready pin drives only the output
+// registers' load and their choice between the skid register and the FIFO
+// head. The FIFO pops whenever the skid register is free, so pop, count and
+// credits follow registers alone, and a beat popped under a stalled output
+// waits in the skid register.
 module hce_egress #(
   parameter int NUM_CONTEXTS = 8
 ) (
@@ -113,8 +117,11 @@ module hce_egress #(
   logic [3:0] read_pointer;
   logic [3:0] count;
   logic       pop;
+  logic       skid_valid;
+  logic       ready_q;
+  logic       valid_last_q;
 
-  assign pop = count != 4'd0 && (!tvalid || tready);
+  assign pop = count != 4'd0 && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -171,12 +178,11 @@ module hce_egress #(
     end
   end
 
-  // output registers
+  // FIFO head
   logic [127:0] head_data;
   logic         head_last;
   logic [3:0]   head_bytes;
   logic [15:0]  head_keep;
-  logic         output_clk;
 
   always_comb begin
     head_data = '0;
@@ -197,45 +203,97 @@ module hce_egress #(
     end
   end
 
+  // skid register: takes every popped beat, which counts as held while the
+  // output registers are full and stalled
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic         skid_last;
+  logic         skid_clk;
+  logic         output_free;
+
+  assign output_free = !tvalid || tready;
+
+  hce_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head_data;
+    skid_keep <= head_keep;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      skid_last <= head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || pop) && !output_free;
+    end
+  end
+
+  // output registers: the gate opens on a beat to offer, the pin picks load or hold
+  logic         offer;
+  logic [127:0] offer_data;
+  logic [15:0]  offer_keep;
+  logic         offer_last;
+  logic         output_clk;
+
+  assign offer = skid_valid || pop;
+  assign offer_data = skid_valid ? skid_data : head_data;
+  assign offer_keep = skid_valid ? skid_keep : head_keep;
+  assign offer_last = skid_valid ? skid_last : head_last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tvalid <= 1'b0;
-    end else if (pop) begin
-      tvalid <= 1'b1;
-    end else if (tready) begin
-      tvalid <= 1'b0;
+    end else if (output_free) begin
+      tvalid <= offer;
     end
   end
 
   hce_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (offer),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    tdata <= head_data;
-    tkeep <= head_keep;
+    if (output_free) begin
+      tdata <= offer_data;
+      tkeep <= offer_keep;
+    end
   end
 
   // tlast is a control output, so it is reset and sits on the free clock
   always_ff @(posedge clk) begin
     if (reset) begin
       tlast <= 1'b0;
-    end else if (pop) begin
-      tlast <= head_last;
+    end else if (output_free && offer) begin
+      tlast <= offer_last;
     end
   end
 
-  // end of A-MSDU at the port
+  // end of A-MSDU at the port, from registered copies of the handshake
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_accepted <= 1'b0;
+      ready_q <= 1'b0;
+      valid_last_q <= 1'b0;
     end else begin
-      last_accepted <= tvalid && tready && tlast;
+      ready_q <= tready;
+      valid_last_q <= tvalid && tlast;
     end
   end
+
+  assign last_accepted = ready_q && valid_last_q;
 
   // credits bound the FIFO
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(chain_valid && count == FULL_CREDITS && !pop));
