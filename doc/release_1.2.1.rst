@@ -153,6 +153,6 @@ What stays open
   recovery, on the path from ``eg0_tready`` into egress 0's credits.
 * Hold at sign-off stays within 2 ps of zero (+1.6 and +2.0 ps, into SRAM
   write data), though the ECO stage's own extraction reads +7.0 ps.
-* The speed grade ``hce_1g2`` is prepared, not laid out or released (README,
-  section Speed grade hce_1g2).
-* Release 1.2's other open items hold (README, Status).
+* The speed grade ``hce_1g2`` is prepared, not laid out or released (design
+  status, section Speed grade hce_1g2).
+* Release 1.2's other open items hold (design status, section Open items).

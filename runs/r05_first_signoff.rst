@@ -88,4 +88,4 @@ now stands between ``scan_in[5]`` and its first cell, so it runs on the placed
 netlist instead.
 
 Not judged here: a mutant that survives in the contexts' tail row load (see
-the README), and drop with real bump positions, which the SoC has not given.
+the design status), and drop with real bump positions, which the SoC has not given.
