@@ -217,6 +217,58 @@ clock-tables-signoff: $(ECO_RESULTS)/6_final.gds flow/clock_report.tcl scripts/c
 	  --source "the final layout in $(FLOW_WORK) on the sign-off's extraction in $(SIGNOFF_PARASITICS)" \
 	  > $(CLOCK_TABLES_SIGNOFF)/tables.rst
 
+# Hold slack of every endpoint at the fast corner on the ECO stage's own
+# extraction and on the sign-off's, after make signoff. Each is timed in a
+# session of its own with the fast corner alone. The paths can name another
+# build's files.
+HOLD_GAP_DIR ?= $(FLOW_WORK)/hold_gap
+HOLD_GAP_DB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_GAP_SDC ?= $(ECO_RESULTS)/5_route.sdc
+HOLD_GAP_SPEF ?= $(SIGNOFF_PARASITICS)/FF.spef
+HOLD_GAP_REPORT ?= $(SIGNOFF_TIMING)/func/FF/sta.tsv
+HOLD_GAP_SOURCE ?= $(HOLD_GAP_DB) on the ECO stage's extraction and on $(HOLD_GAP_SPEF)
+HOLD_GAP = python3 scripts/hold_gap.py $(HOLD_GAP_DIR)/eco.tsv $(HOLD_GAP_DIR)/signoff.tsv
+# The flow's settings come from flow/config.mk itself, so that the build's staged inputs stay as they are.
+HOLD_GAP_RUN = $(ORFS_ECO) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(TOOL_THREADS) CORNERS=fast \
+  run RUN_SCRIPT=$(CURDIR)/flow/hold_gap.tcl HCE_GAP_DB=$(abspath $(HOLD_GAP_DB)) HCE_GAP_SDC=$(abspath $(HOLD_GAP_SDC))
+
+.PHONY: hold-gap test-hold-gap
+
+hold-gap:
+	@for file in $(HOLD_GAP_DB) $(HOLD_GAP_SDC) $(HOLD_GAP_SPEF); do \
+	  test -s $$file || { echo "MISS: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_GAP_DIR)
+	$(HOLD_GAP_RUN) RUN_LOG_NAME_STEM=7_hold_gap_eco HCE_GAP_SPEF=eco HCE_GAP_TABLE=$(abspath $(HOLD_GAP_DIR))/eco.tsv > /dev/null
+	$(HOLD_GAP_RUN) RUN_LOG_NAME_STEM=7_hold_gap_signoff HCE_GAP_SPEF=$(abspath $(HOLD_GAP_SPEF)) \
+	  HCE_GAP_TABLE=$(abspath $(HOLD_GAP_DIR))/signoff.tsv > /dev/null
+	@grep -h "^hold_gap:" $(FLOW_LOGS)/eco/7_hold_gap_eco.log $(FLOW_LOGS)/eco/7_hold_gap_signoff.log
+	$(HOLD_GAP) $(if $(wildcard $(HOLD_GAP_REPORT)),--signoff-report $(HOLD_GAP_REPORT)) --source "$(HOLD_GAP_SOURCE)" \
+	  > $(HOLD_GAP_DIR)/hold_gap.rst
+
+# Tables that cannot be read, have no rows, or lack endpoints of the other must fail.
+HOLD_GAP_BAD = $(HOLD_GAP_DIR)/bad
+
+test-hold-gap:
+	@test -s $(HOLD_GAP_DIR)/eco.tsv && test -s $(HOLD_GAP_DIR)/signoff.tsv \
+	  || { echo "MISS: no tables of make hold-gap in $(HOLD_GAP_DIR)"; exit 1; }
+	@rm -rf $(HOLD_GAP_BAD) && mkdir -p $(HOLD_GAP_BAD)
+	@$(HOLD_GAP) > $(HOLD_GAP_BAD)/whole.log 2>&1 || { cat $(HOLD_GAP_BAD)/whole.log; exit 1; }
+	@sed '2s/\t[^\t]*$$/\tnone/' $(HOLD_GAP_DIR)/signoff.tsv > $(HOLD_GAP_BAD)/number.tsv
+	@! python3 scripts/hold_gap.py $(HOLD_GAP_DIR)/eco.tsv $(HOLD_GAP_BAD)/number.tsv > $(HOLD_GAP_BAD)/number.log
+	@grep -q "MISS: .* has a slack that is not a number" $(HOLD_GAP_BAD)/number.log \
+	  || { echo "hold_gap missed the slack that is no number"; exit 1; }
+	@head -1 $(HOLD_GAP_DIR)/signoff.tsv > $(HOLD_GAP_BAD)/empty.tsv
+	@! python3 scripts/hold_gap.py $(HOLD_GAP_DIR)/eco.tsv $(HOLD_GAP_BAD)/empty.tsv > $(HOLD_GAP_BAD)/empty.log
+	@grep -q "MISS: .* has no rows" $(HOLD_GAP_BAD)/empty.log || { echo "hold_gap missed the empty table"; exit 1; }
+	@sed '2,11d' $(HOLD_GAP_DIR)/signoff.tsv > $(HOLD_GAP_BAD)/short.tsv
+	@! python3 scripts/hold_gap.py $(HOLD_GAP_DIR)/eco.tsv $(HOLD_GAP_BAD)/short.tsv > $(HOLD_GAP_BAD)/short.log 2>&1
+	@grep -q "MISS: 10 endpoints are in one table alone" $(HOLD_GAP_BAD)/short.log \
+	  || { echo "hold_gap missed the endpoints of one table alone"; exit 1; }
+	@grep -h MISS $(HOLD_GAP_BAD)/number.log $(HOLD_GAP_BAD)/empty.log $(HOLD_GAP_BAD)/short.log
+	@echo "test-hold-gap: the tables were read, and the slack that is no number, the empty table and the table" \
+	  "without 10 endpoints were rejected"
+
 # Each scan chain's end as chosen after the tree against the sign-off's
 # extraction; a log cut before the chain ends must fail.
 CHAIN_ENDS_SINKS ?= $(CLOCK_TABLES_SIGNOFF)/clock_sinks.tsv
