@@ -577,6 +577,9 @@ In run 36 ``make signoff`` took 51 minutes for ``hce_c8`` and 40 for ``hce``
 on 8 threads, and each ``make handoff release-checks`` 2 minutes. The three
 tables after it (clock arrivals and hold cells on the sign-off's extraction,
 the scan chain ends, and the breakdown of power, area and hold cells by class
-of cell) take a minute. ``make release-checks`` also checks
+of cell) take a minute. ``make hold-gap`` then times hold at FF on the ECO
+stage's own extraction and on the sign-off's, endpoint by endpoint, in about
+20 s (run record Hold slack on the ECO stage's extraction and the sign-off's,
+run 36). ``make release-checks`` also checks
 scripts/gds_digest.py, which compares a rebuilt GDS with an earlier one
 without the time stamps.
