@@ -170,9 +170,10 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::en
   # A hold miss can come back once the repaired nets are routed: hold into
   # bank 4's SRAM in hce stood at +5.2 ps after the repair and at -6.0 ps on
   # the routed extraction (run 34), where the slew repair had made a new hold
-  # cell an SLVT buffer. One more round repairs what falls under half the
-  # margin.
-  if { $hold < $hold_margin / 2.0 } {
+  # cell an SLVT buffer. The margin covers the sign-off's extraction, which
+  # reads SRAM inputs near the margin up to 10.9 ps worse than this one, so one
+  # more round repairs any end that routing left under it.
+  if { $hold < $hold_margin } {
     set before {}
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [[$inst getMaster] getName]

@@ -10,7 +10,7 @@ proc hold_repair { margin } {
   if { [llength [info procs hce_repair_hold]] > 0 } {
     hce_repair_hold $margin
   } else {
-    repair_timing -hold -hold_margin $margin -verbose
+    repair_timing -hold -hold_margin $margin -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
   }
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use $::env(HCE_HOLD_DONT_USE)
