@@ -119,13 +119,15 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75
 # hce_c8's endpoints fell by no more than 2.0 ps (run 25), so the repair after
 # the tree, which runs on global routes, keeps 3 ps. The flow's own repair
 # after global routing makes none. The ECO stage repairs what is left on the
-# routed extraction to 12 ps: on release 1.2.1's final layouts the sign-off's
-# extraction, with 8% less wire capacitance, read hold at FF up to 10.9 ps
-# worse on SRAM inputs and 4.2 ps on registers among the ends that this stage
-# left under 20 ps, and the sign-off's timer up to 1.0 ps worse than the
-# router's on the same extraction (runs/hold_gap_run36.rst).
+# routed extraction to 12 ps at SRAM inputs and 6 ps elsewhere: on release
+# 1.2.1's final layouts the sign-off's extraction, with 8% less wire
+# capacitance, read hold at FF up to 10.9 ps worse on SRAM inputs and 4.2 ps
+# on registers among the ends that this stage left under 20 ps, and the
+# sign-off's timer up to 1.0 ps worse than the router's on the same
+# extraction (runs/hold_gap_run36.rst).
 export HOLD_SLACK_MARGIN = 3
-export HCE_ECO_HOLD_MARGIN = 12
+export HCE_ECO_HOLD_MARGIN = 6
+export HCE_ECO_SRAM_HOLD_MARGIN = 12
 # Setup slack kept by the power recovery on the routed layout, above the 30 ps
 # of uncertainty: release 1.1 signed off at +43.4 ps (hce_c8) and +64.5 ps
 # (hce), about 6 ps above the ECO stage's own figure. A recovery that ends under

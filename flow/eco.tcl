@@ -89,6 +89,21 @@ proc route_changes { before } {
   check_placement
 }
 
+# The SRAM inputs keep a wider hold margin than the other ends, given as extra
+# hold uncertainty on the macros' clock pins while this stage runs.
+set sdc_text [read [set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]]]
+close $sdc_file
+if { ![regexp {set_clock_uncertainty -hold ([0-9.]+) clk} $sdc_text -> hold_uncertainty] } {
+  error "no hold uncertainty of clk in 5_route.sdc"
+}
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+if { [llength $sram_clock_pins] == 0 } {
+  error "no SRAM clock pin found"
+}
+set sram_extra [expr { $::env(HCE_ECO_SRAM_HOLD_MARGIN) - $::env(HCE_ECO_HOLD_MARGIN) }]
+set_clock_uncertainty -hold [expr { $hold_uncertainty + $sram_extra }] $sram_clock_pins
+puts "eco: hold margin $::env(HCE_ECO_HOLD_MARGIN) ps, $::env(HCE_ECO_SRAM_HOLD_MARGIN) ps at the [llength $sram_clock_pins] SRAM clock pins"
+
 extract_corners
 lassign [report_slack routed] setup hold
 set limits [report_limits routed]
@@ -170,9 +185,10 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::en
   # A hold miss can come back once the repaired nets are routed: hold into
   # bank 4's SRAM in hce stood at +5.2 ps after the repair and at -6.0 ps on
   # the routed extraction (run 34), where the slew repair had made a new hold
-  # cell an SLVT buffer. The margin covers the sign-off's extraction, which
-  # reads SRAM inputs near the margin up to 10.9 ps worse than this one, so one
-  # more round repairs any end that routing left under it.
+  # cell an SLVT buffer. The margins cover the sign-off's extraction, which
+  # reads ends near them up to 10.9 ps (SRAM inputs) and 4.2 ps (registers)
+  # worse than this one, so one more round repairs any end that routing left
+  # under its margin.
   if { $hold < $hold_margin } {
     set before {}
     foreach inst [$block getInsts] {
@@ -193,5 +209,7 @@ if { $setup < 0 || $hold < $hold_margin || $limits > 0 || $setup > [lindex $::en
   }
 }
 
+unset_clock_uncertainty -hold $sram_clock_pins
+report_slack "without the SRAM margin"
 write_db $eco_results/5_route.odb
 write_sdc $eco_results/5_route.sdc
