@@ -68,7 +68,8 @@ equiv: $(NETLIST)
 # Comparison with an earlier release
 # The earlier release's RTL is taken from git and synthesized by the rule above in a folder of
 # its own, and eqcheck pairs the registers of the two netlists one to one.
-RELEASE_BASE ?= 37566c3
+# Release 1.2.1
+RELEASE_BASE ?= 1c4d149
 RELEASE_DIR ?= $(BUILD)/release_compare
 RELEASE_FILES = $(filter %.sv,$(shell git ls-tree --name-only $(RELEASE_BASE) rtl/))
 RELEASE_RTL = $(addprefix $(RELEASE_DIR)/base/,rtl/hce_pkg.sv \
