@@ -333,7 +333,7 @@ test-lookup-latency: $(CELL_MODELS)
 # All own checks and their bad inputs, one after the other
 SIGNOFF_SCRIPTS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-x \
   reset-x-netlist test-reset-x slvt-share test-slvt-share barred-cells test-barred-cells \
-  lookup-latency test-lookup-latency return-probe test-return-probe
+  test-skid-stage lookup-latency test-lookup-latency return-probe test-return-probe
 
 signoff-scripts: $(CELL_MODELS)
 	@passed=0; failed=0; \
