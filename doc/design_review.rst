@@ -589,7 +589,8 @@ limits and release 1.2's records and RTL, with cases worked through at the
 limits, at mode changes and against the budgets at 833 ps. The plan was
 changed for each row below. Figures of the release layouts are from run 36
 (runs/r17_release_1.2.1.rst), those of the speed grade from runs 32 and 33
-(runs/r16_speed_grade_scale.rst).
+(runs/r16_speed_grade_scale.rst) and, for the closure of rows P2 and P5, from
+runs 39 and 40 (runs/r18_release_1.3_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -621,10 +622,13 @@ changed for each row below. Figures of the release layouts are from run 36
        beats, a registered copy drives pop, count, credits and the last-beat
        flag), the same for ``desc_ready``, and the pin-to-enable path gets
        its own budget. The egress outputs are closed by layout.
-     - Planned for the closure, not built in release 1.2.1. At placement
-       (run 33) the ready inputs already fail on SLVT cells: five endpoints
-       from ``eg0_tready`` into egress 0's count and credits, worst
-       -13.6 ps.
+     - Closed in release 1.3 (425af29, design plan, Release 1.3). The
+       locked bench passes unchanged in all three products, and its
+       backpressure and mixed runs fail a copy whose egress stage reads a
+       registered ``tready`` instead (``make test-skid-stage``: "egress 0
+       changed a beat that was not taken"). At 833 ps on the sign-off's
+       extraction (run 39) the worst ready path, ``eg1_tready`` into an
+       egress output register, meets setup with +23.8 ps.
    * - P3
      - medium
      - The bench derives its lookup figure from the idle latency from a
@@ -637,7 +641,8 @@ changed for each row below. Figures of the release layouts are from run 36
        moving logic between its existing stages.
      - No RTL changes in release 1.2.1. The bench's lookup figure is 8 in
        all three products and ``make lookup-latency`` 8 on both released
-       final netlists (run 36).
+       final netlists (run 36). With release 1.3's skid stage the bench's
+       figure stays 8 in all three products (``make ci`` at 6d64854).
    * - P4
      - medium
      - Before the tree, ``clk`` drives the clock gates and registers
@@ -658,8 +663,8 @@ changed for each row below. Figures of the release layouts are from run 36
      - The port skew bar at 833 ps is the larger of 5% of the period and
        30 ps, 41.65 ps, not 41.7 ps.
      - 41.65 ps in both tables.
-     - The sign-off's port skew at SS, TT and FF, once ``hce_1g2`` is routed.
-       Not run in release 1.2.1.
+     - The sign-off's port skew of ``hce_1g2`` (run 39): 30.2, 25.9 and
+       23.9 ps at SS, TT and FF, against 41.65 ps.
 
 Not checked in this round: reset and scan shift slack at 833 ps, the drop
 with the scaled macro power, and whether a registered ``desc_ready`` adds

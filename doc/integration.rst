@@ -510,3 +510,80 @@ interface within 1.6 ps):
 In scan shift the worst setup slack at the top at SS is +7,530.4 ps, at the
 scan outputs against the 10 ns shift clock (the reset's bound aside), and the
 worst hold slack at FF +9.1 ps, at ingress 0's inputs (run 36).
+
+Speed grade hce_1g2
+-------------------
+
+``hce_1g2`` is ``hce`` at six contexts closed at 833 ps (1.2 GHz), for the
+SoC's higher bin. It is delivered as a hardened block of its own, in
+``hce``'s outline with ``hce``'s pins, pin order, macro placement, grid and
+M9 straps, so a top that takes ``hce`` takes ``hce_1g2`` with the cell's name
+changed. ``make DESIGN=hce_1g2 handoff`` writes its views into
+build/hce_1g2/handoff, each named ``hce_1g2`` (hce_1g2.gds, hce_1g2.lef,
+hce_1g2_slow.lib to hce_1g2_shift_fast.lib, hce_1g2.v, hce_1g2.spef,
+hce_1g2_func.sdc and hce_1g2_shift.sdc), and ``make DESIGN=hce_1g2
+release-checks`` reads them at a minimal top level in both modes at SS, TT
+and FF. The figures of this section come from run 40 (runs/r18_release_1.3_closure.rst),
+the sign-off of the working build at commit 0e6b6dd, which is not yet the
+release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``hce``
+     - ``hce_1g2``
+   * - Clock ``clk`` in operation
+     - 1,000 ps
+     - 833 ps (the scan clock stays 10 ns)
+   * - Port budgets
+     - 400 ps ingress, 500 ps egress and descriptor
+     - the same, in picoseconds
+   * - Port skew bar (5% of the period or 30 ps)
+     - 50 ps
+     - 41.65 ps
+   * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
+     - see section Clock
+     - 367.8, 265.1, 206.6 ps
+   * - Port skew at SS, TT, FF (sign-off)
+     - see section Clock
+     - 29.8, 25.7, 23.8 ps
+   * - Clock pin capacitance in the views, SS, TT, FF
+     - 2.34, 2.50, 2.76 fF (release 1.2.1)
+     - 2.34, 2.50, 2.76 fF
+   * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
+       synchronizer)
+     - see section Reset
+     - 157.1, 253.9, 310.0 ps
+   * - Scan chains
+     - 16 chains of 1,403 or 1,404 registers, shift at 10 ns
+     - the same; the chain ends lie within 6.9 ps of the mean arrival
+   * - Power on the workload at TT, in the macros
+     - 117.8 mW, 93.8 mW (release 1.2.1)
+     - 142.2 mW, 112.1 mW
+   * - Static drop, VDD and VSS
+     - 1.20%, 0.97% (release 1.2.1)
+     - 1.43%, 1.15%
+
+The drop run puts the macros' Liberty power on the workload and adds the
+specification's figures scaled to 1.2 GHz, 3.6 mW for each station bank and
+6.0 mW for each buffer. The worst drop on ``VDD`` is 10.0 mV at station bank
+0 and on ``VSS`` 8.1 mV in the middle of the core, with every M9 strap fed
+over its whole length, as for ``hce``.
+
+The hand-off constraints count the budgets from the clock port, with the
+reference register that the sign-off chose at each corner (early and late
+arrival 338.1 and 397.8 ps at SS, 243.5 and 287.0 ps at TT, 191.1 and
+222.4 ps at FF). ``make DESIGN=hce_1g2 handoff-check`` timed every boundary
+path of both modes at the three corners with all constrained and met, and
+``make DESIGN=hce_1g2 handoff-compare`` gave no interface more than 0.5 ps
+better than the flat block:
+
+.. include:: integration_boundary_hce_1g2.rst
+
+The ready inputs ``eg0_tready``, ``eg1_tready`` and ``desc_ready`` drive the
+egress output registers and the descriptor's head register through one mux
+level each (design plan, Release 1.3), so their setup slack at SS is the
+smallest of the block's (+28.2 ps at the sign-off of run 40, egress 1). A top
+that misses its own budget to these pins has no margin in the block to draw
+on.

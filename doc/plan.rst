@@ -561,3 +561,67 @@ is changed. The closure goes in four steps, each measured before the next:
 Release 1.2.1 prepares the product and changes no layout or RTL for it. The
 closure is judged against this release's bench, with its selection of
 ``hce_1g2``.
+
+Release 1.3: the speed grade closed, one flow for the three products
+--------------------------------------------------------------------
+
+Release 1.3 closes ``hce_1g2`` at 833 ps on its routed layout and lays out
+``hce`` and ``hce_c8`` again from the same flow and RTL. Four changes serve
+all three products.
+
+**Skid stage at the ready inputs.** On the first routed layout at 833 ps
+(run 37) every failing endpoint lay behind ``eg0_tready`` or ``eg1_tready``:
+the enables of the egress output registers' clock gate, whose clock arrives
+about 160 ps ahead of the mean register arrival, and the port's count and
+credits, nine cells from the pin. No layout lever reaches the gate enable,
+since clocking the gate later moves the egress data outputs' launch later as
+well. Each egress port now holds a skid register behind its output
+registers:
+
+* The FIFO pops whenever the skid register is free, so pop, count, credits
+  and the read pointer follow registers alone.
+* The skid register takes every popped beat. The beat counts as held only
+  when the output registers are full and ``tready`` is low.
+* The output registers' clock gate opens when a beat is on offer (a held
+  skid beat or a pop). ``tready`` only selects load or hold at the registers'
+  inputs and updates ``tvalid``, so it reaches about 150 inputs through one
+  mux level.
+* A beat that finds the output registers empty goes straight into them, so
+  the idle latency stays 27 cycles (``hce``, ``hce_1g2``) and 28
+  (``hce_c8``), and the bench's lookup figure stays 8.
+* The end-of-A-MSDU flag comes from registered copies of ``tready`` and of
+  ``tvalid`` with ``tlast``, in the same cycle as before.
+
+The descriptor queue is treated the same way. Its head register's clock gate
+opens on the spare entry or a push, ``desc_ready`` selects load or hold, and
+the spare entry's choice no longer reads ``desc_ready``. The pending flags of
+the two ports still clear in the cycle after a descriptor is taken, through
+two gates from the pin.
+
+**Barred cells.** The flow's floorplan stage runs a setup repair before any
+later stage sets the platform's barred list, so release 1.2.1's placed
+netlists held 4,665 (``hce``) cells of barred fractional sizes. The list now
+applies before that repair, and ``make barred-cells`` fails on any barred
+master in the placed or final netlist other than the scan flops, clock gates
+and hold repair's delay cells that the flow places on purpose.
+
+**Setup repair after global routing.** The flow's repair there sized every
+cell together even where setup met its 20 ps margin, which took
+``hce_c8``'s SLVT share from 3.64% to 4.36% in release 1.2.1. It now changes
+only the cells of failing paths.
+
+**Hold margin.** On release 1.2.1's final layouts the sign-off's extraction
+has about 8% less wire capacitance than the ECO stage's, and reads hold at FF
+up to 10.9 ps worse on SRAM inputs and 4.2 ps worse on registers among the
+ends that the ECO stage leaves under 20 ps. The ECO stage therefore repairs
+hold to 12 ps, repeats its repair once where routing leaves any end under
+that, and no hold repair takes setup below the flow's 20 ps margin. Without
+that last rule, the ECO stage's hold repair in run 38 resized
+``eg1_tready``'s input buffer to a delay cell and took setup from +23.8 to
++1.8 ps.
+
+The port budgets of ``hce_1g2`` stay those of ``hce`` in picoseconds, so the
+ready inputs keep 303 ps after the 500 ps budget. On the sign-off's
+extraction of run 39 the worst of them, ``eg1_tready`` into egress port 1's
+output register, takes 207 ps from the pin to the register input and meets
+setup with 23.8 ps.

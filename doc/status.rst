@@ -2,17 +2,42 @@ Design status
 =============
 
 Release 1.2.1 of ``hce`` and ``hce_c8`` (eight contexts, 16 SRAM macros) is
-signed off. It drives the clock pin into one buffer placed next to it, so that
-the hand-off views read every interface within 5 ps of the flat block, and it
-makes the ECO stage's last hold repair hold its cells at RVT. The RTL and the
-synthesized netlists are release 1.2's, which were release 1.1's. Release 1.2
-changed only the physical implementation (split clock gates, a tree of smaller
-cells, repairs judged on global routes, RVT hold cells and a power recovery),
-and release 1.1 the RTL, so that frames of two beats keep the specification's
-rate. The outline, the pin order and the port budgets of ``hce`` are those of
-release 1.0; ``hce_c8`` has its own frozen outline and the same ports and pin
-order. A third product, the speed grade ``hce_1g2`` at 1.2 GHz, is prepared
-and not yet closed (section Speed grade hce_1g2 below).
+the signed-off release (run 36, commit 1c4d149). Release 1.3 is built and
+signed off on the working build, and its own run from a clean checkout has
+not been made. It closes the speed grade ``hce_1g2`` (``hce`` at 833 ps) on
+its routed layout, puts a skid stage at the ready inputs ``eg0_tready``,
+``eg1_tready`` and ``desc_ready`` in every product, keeps the platform's
+barred cells out of every netlist, limits the repair after global routing to
+failing paths, and sets the ECO stage's hold margins from the measured gap to
+the sign-off's extraction (design plan, Release 1.3).
+
+Release 1.3 on the working build (run 40)
+-----------------------------------------
+
+Run 40 laid out and signed off all three products at commit 0e6b6dd, one
+sign-off after the other (runs/r18_release_1.3_closure.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (run 40)
+     - ``hce_c8``
+     - ``hce``
+     - ``hce_1g2``
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks; own checks 16 of 16
+     - SIGNOFF PASS, 29 checks; own checks 16 of 16
+     - 28 of 29 checks pass; ``record`` fails, since runs/signoff.csv has no
+       row for ``hce_1g2`` before the release run's ``--record``; own checks
+       15 of 15
+   * - ``make handoff release-checks``
+     - 9 of 9
+     - 9 of 9
+     - 9 of 9
+
+The figures of ``hce`` and ``hce_c8`` stay within the recorded bars of
+release 1.2.1 (the ``record`` check passed). The README's table and the run
+record give them beside release 1.2.1's.
 
 Sign-off of release 1.2.1
 -------------------------
@@ -133,11 +158,12 @@ chain's end against the mean (runs/chain_ends_release_1.2.1_*.rst).
 Closed
 ------
 
-For both products these are closed: the specification, the review table with
+For the three products these are closed: the specification, the review table with
 its rounds for the block, the derivative, release 1.1, release 1.2 (rows G1 to
 G5, and D4 for the egress FIFO depth against the credit loop) and release
-1.2.1 with the speed grade (rows P1 to P5, with P2 and P5 left to the speed
-grade's closure), the RTL, the testbench (12 runs, all passing, coverage and
+1.2.1 with the speed grade (rows P1 to P5, P2 and P5 by release 1.3's skid
+stage and run 40), the speed grade's closure at 833 ps, the barred cells (none
+in any netlist, checked by ``make barred-cells``), the RTL, the testbench (12 runs, all passing, coverage and
 mutants within the sign-off's bars, the survivors that no test catches listed
 with their reasons in tb/README.rst, and ``hce_c8``'s control survivor of
 releases 1.1 and 1.2 now caught by the review run), the proof that the tail
@@ -145,8 +171,9 @@ bit survivor reaches no output in operation (tests/formal), the egress credit
 check (tests/egress), the constraints for both modes, the flow through
 placement in CI and on to GDS in ``make signoff``, the static drop, the own
 checks (floorplan and pins, scan shift through 16 chains, unknown outputs
-after reset, SLVT share, the lookup latency measured at the converter, the
-header loop and the context return), and the hand-off views of both modes with
+after reset, SLVT share, barred cells, the skid stage's bench test, the lookup
+latency measured at the converter, the header loop and the context return),
+and the hand-off views of both modes with
 stand-alone constraints, read at a top level in operation and in scan shift,
 within 5 ps of the flat block on every interface (``make handoff``, ``make
 release-checks``, and the integration notes).
@@ -156,37 +183,42 @@ Open items
 
 Each item that belongs to a release target is also listed in signoff/pending.
 
-* Clock network power is 3.2% (``hce``) and 6.3% (``hce_c8``) below release
-  1.1's, against release 1.2's target of 20%. The tree buffers' switching
-  power, the registers' clock pins and the leaf wires (about 3 mW in both),
-  did not change, and the clock gate copies added 0.11 to 0.14 mW.
-* Register arrivals spread over 71.3 ps (``hce``) and 73.1 ps (``hce_c8``)
-  at SS, against 60. ``hce_c8`` met it in release 1.2 (48.5 ps); with the pin
-  buffer its tree taps the contexts unit's context 6 local gate from a leaf
-  60 um away, and those registers come 41 ps later.
-* ``hce_c8``'s SLVT share is 2.29%, above release 1.1's 1.88%. The flow's
-  repair after global routing sizes every cell together even where setup
-  meets its margin, and took the share from 3.64% to 4.36% in this layout
-  (it lowered it in release 1.2's); the power recovery brought it back to
-  2.29%. A repair there that changes only failing ends is the fix to try.
-* ``hce_c8`` has 831 hold cells, 18% more than release 1.2: 762 from the
-  repair after the tree (686) and 69 from the ECO stage's margin of 8 ps
-  (17 at 5 ps).
-* ``hce``'s setup slack at SS is +53.9 ps, 10.6 ps below release 1.1's: the
+* Clock network power is 0.1% above (``hce``, 5.425 mW) and 5.0% below
+  (``hce_c8``, 5.380 mW) release 1.1's, against release 1.2's target of 20%
+  below (run 40). The tree buffers' switching power, the registers' clock
+  pins and the leaf wires (about 3.1 mW in both), did not fall, and the skid
+  stage added 294 registers behind two new clock gates in ``hce``.
+* Register arrivals spread over 90.7 ps (``hce``), 67.2 ps (``hce_c8``) and
+  69.4 ps (``hce_1g2``) at SS, against 60. ``hce``'s latest registers sit
+  behind one part of buffer 1's input gate, 9 registers over 76 x 80 um,
+  which the gate split leaves whole (it keeps at least 8 registers a part).
+* ``hce_c8``'s SLVT share is 2.09%, above release 1.1's 1.88%. The repair
+  after global routing no longer changes it; the slew repair there and the
+  tree stage's setup repair leave 3.49% before the ECO stage's power
+  recovery.
+* ``hce`` has 1,101 hold cells (release 1.2.1: 609). The tree stage's
+  repair adds 937: the barred fractional cells had slowed short paths, and
+  the skid stage's output register inputs take their load select straight
+  from a pin. ``hce_c8`` has 716 (831) and ``hce_1g2`` 664.
+* ``hce``'s setup slack at SS is +55.1 ps, 9.4 ps below release 1.1's: the
   ECO stage gives back setup slack above 50 ps for power, and the worst path
-  is the ``eg0_tready`` capture into egress port 0's credits.
-* Hold at sign-off stays within 2 ps of zero (+1.6 and +2.0 ps, into SRAM
-  write data), where the ECO stage's own extraction reads +7.0 ps. The two
-  extractions differ by up to 6.5 ps on these paths (run 34), and the cause
-  was not traced.
-* The flow's setup repair at the floorplan runs before the platform's barred
-  cells are set, and puts thousands of them (weak fractional sizes) into the
-  placed netlist (6,938 in ``hce``, found in run 32). The sign-off passes
-  with them; they were not removed.
+  runs from ``desc_ready`` into the descriptor's head register.
+* ``hce_1g2``'s worst setup paths are the skid stage's own, from the ready
+  pins through one mux level (+28.2 ps at 833 ps). A top that misses its
+  500 ps budget to these pins has no margin in the block.
+* Hold at sign-off stays within 6 ps of zero (+3.9, +5.1 and +4.1 ps). The
+  ECO stage's margins (12 ps at SRAM inputs, 6 ps elsewhere) come from the
+  gap measured on release 1.2.1's layouts, and ``make hold-gap`` on run 40's
+  ``hce_1g2`` confirms them; the cause of the sign-off's 8% lower wire
+  capacitance was not traced.
+* The router's emulation of the constraints' mean-arrival reference reads
+  the reference register 23.7 ps later at SS than the sign-off does, so the
+  flow judges port paths that much more harshly.
 * Input port registers get no early clock (design review, row G2). Port
-  paths hold most hold cells (462 of 609, 508 of 831).
-* Global routing overflows (889 and 1,682 tracks, all with free tracks);
-  detailed routing is clean.
+  paths hold many of the hold cells (498 of 1,101 in ``hce``, 477 of 716 in
+  ``hce_c8``).
+* Global routing overflows (413, 2,497 and 890 tracks in ``hce``, ``hce_c8``
+  and ``hce_1g2``, all with free tracks); detailed routing is clean.
 * The mutant proof covers operation only (``scan_en`` at 0). With
   ``scan_en`` at 1 every clock gate is open, and that case has not been
   checked.
@@ -303,12 +335,12 @@ Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
      - 0 markers outside the kit's stock rules, LVS clean
      - sign-off
 
-The picture shows the routed layout of run 36 without its supply and signal
+The picture shows the routed layout of run 40 without its supply and signal
 wires (doc/routed.png, made by ``make layout-picture`` with
 flow/picture.tcl): the macro row of eight station banks and six buffers along
 the north edge, and the clock tree from the pin buffer at the south end of the
-west edge through the logic below the row. doc/hce_c8_routed.png shows
-``hce_c8``'s of run 36.
+west edge through the logic below the row. doc/hce_c8_routed.png and
+doc/hce_1g2_routed.png show ``hce_c8``'s and ``hce_1g2``'s of run 40.
 
 Derivative hce_c8
 -----------------
@@ -441,108 +473,75 @@ mutant: with the fault put into a copy of the RTL by hand, the review run
 fails at context 4 from both ingresses, and the sign-off's mutation check of
 run 36 names the review run as the one that caught it.
 
-Speed grade hce_1g2 (prepared, not released)
---------------------------------------------
+Speed grade hce_1g2
+-------------------
 
 ``hce_1g2`` is ``hce`` at six contexts clocked at 1.2 GHz (833 ps), for the
-SoC's higher bin. It is prepared as a product and not yet closed or released.
-The architecture (section Speed grade at 1.2 GHz) gives its targets and the
-order of the closure work, and the review of the plan (row P1) the bench's
-selection of its top. Its frame follows ``hce_c8``'s:
+SoC's higher bin, in ``hce``'s outline, pin order, macro placement, grid and
+SoC straps. The architecture (section Speed grade at 1.2 GHz) gives its
+targets, and the design plan (sections Speed grade at 1.2 GHz and Release
+1.3) the closure. Its frame follows ``hce_c8``'s:
 
 * rtl/hce_1g2.sv, the top module ``hce_1g2``, instantiates ``hce`` with
-  ``NUM_CONTEXTS`` = 6 and the same ports; no RTL file of ``hce`` changes.
-* designs/hce_1g2.json: clock 0.833 ns (period and target), ``hce``'s twelve
-  bench runs, bench define ``HCE_1G2``, which selects ``hce_1g2`` as the
-  device under test at six contexts.
+  ``NUM_CONTEXTS`` = 6 and the same ports.
+* designs/hce_1g2.json: clock 0.833 ns, ``hce``'s twelve bench runs and the
+  bench define ``HCE_1G2``, which selects ``hce_1g2`` as the device under
+  test.
 * signoff/hce_1g2.toml with the locked signoff/hce_1g2.limits.toml (833 ps in
   ``func``, 10 ns in ``shift``, port budgets in picoseconds, macro power
   scaled to 1.2 GHz, ``hce``'s outline as the die area goal). It shares
-  signoff/hce_base.toml with the other products (shift budgets, macros,
-  inserted scan, reset crossing) and names its own modes, because
-  signoff/hce_common.toml reads the 1.0 ns constraints and holds the scan
-  ports to at least 0.2 ns, where the speed grade's 20% of the period is
-  166.6 ps. signoff/hce_1g2.toml keeps the scan rule as 20% of the period.
+  signoff/hce_base.toml with the other products and names its own modes.
 * constraints/hce_1g2_func.sdc, hce_1g2_flow.sdc and hce_1g2_views.sdc are
-  ``hce``'s with the clock at 833 ps and the scan ports at 166.6 ps, every
-  interface budget (400 ps ingress, 500 ps egress and descriptor) and the
-  reset bound as in ``hce``. They are generated by ``make speed-grade-sdc``
-  (scripts/period_sdc.py) and committed with it; ``make
-  test-speed-grade-sdc`` finds them equal to its output. The shift
-  constraints are ``hce``'s. ``hce``'s and ``hce_c8``'s constraint files do
-  not change, and their synthesized netlists stay those of release 1.2 byte
-  for byte.
-* The layout takes ``hce``'s settings under its own name: the frozen outline
-  270.270 x 193.050 um, the pin order, the macro placement, the grid and the
-  SoC straps. flow/config.mk and every stage input of ``hce`` and ``hce_c8``
-  are unchanged.
+  ``hce``'s with the clock at 833 ps and the scan ports at 166.6 ps (20% of
+  the period), generated by ``make speed-grade-sdc`` (scripts/period_sdc.py)
+  and checked by ``make test-speed-grade-sdc``.
+* The layout takes ``hce``'s settings under its own name, and every flow
+  setting is shared with ``hce`` and ``hce_c8`` except the period and what
+  follows from it.
 
-It is built in build/hce_1g2 from the same scripts::
-
-    make DESIGN=hce_1g2 synth           # synthesis at 833 ps
-    make DESIGN=hce_1g2 equiv           # the netlist against the RTL
-    make DESIGN=hce_1g2 place-detail    # the flow's placed database 3_place.odb
-    make DESIGN=hce_1g2 ci-flow lookup-place
-    make DESIGN=hce_1g2 signoff-scripts # own checks on the placed netlist
-    signoff run signoff/hce_1g2.toml --only lock,design,bench --out build/hce_1g2/signoff-function -j 4
-
-``make ci`` runs it as its fifth job (``make ci-speed-grade``): the sign-off
-command's lock, design and bench checks, the return probe and its bad inputs,
-the flow through placement with the floorplan check and the lookup registers'
-placement, and the test of the constraints' generator. Coverage and mutants
-are left to ``hce``, whose RTL below the top module and whose bench runs are
-the speed grade's. Run for ``hce_1g2`` itself on the frame before the review
-run's newest section was added (``--only coverage,mutants``), they pass: 99.77% of lines and 99.2% of
-branches, mutants 29 of 30 and 18 of 20, in 44 and 331 s, which would put
-``make ci`` near 20 minutes or above; ``make ci
-CI_SPEED_GRADE_CHECKS=lock,design,bench,coverage,mutants`` adds them.
-
-First figures, from ``make ci`` in a clean clone of commit 1c4d149 (function
-checks, synthesis, placement, floorplan check and lookup stages), from runs on
-the frame before it was merged (equivalence and own checks), and from the
-study of the job's scale at placement (runs 32 and 33,
-runs/r16_speed_grade_scale.rst), all on the speed grade's own netlist,
-synthesized and placed at 833 ps:
+The closure took the skid stage at the ready inputs and three changes to the
+shared flow (runs 37 to 40, runs/r18_release_1.3_closure.rst). Run 40 signed
+off the working build at commit 0e6b6dd (later commits change no input of the
+layout): every check of ``make DESIGN=hce_1g2 signoff`` passed but ``record``,
+which needs the release run's row in runs/signoff.csv, the own checks passed
+15 of 15, and ``make DESIGN=hce_1g2 handoff release-checks`` passed 9 of 9.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - ``hce_1g2``
-   * - Sign-off function checks
-     - lock, design (14 of 14) and bench (15 of 15) pass; lookup 8 cycles,
-       ingress stall excess 0, 102 cycles outside the egress condition, as
-       ``hce``
-   * - Synthesis
-     - 64,131 cells (``hce``: 63,310), SLVT 3.2%; equivalent to the RTL
-   * - Placed setup slack at SS, 833 ps (the flow's placed report)
-     - -80.8 ps, TNS -182.0 ps, in pipe 1's converter (``hr_station``)
-   * - Floorplan check
-     - PASS: die 270.270 x 193.050 um, 53.13% at the floorplan; macros, pins
-       and supply straps as in ``hce``'s placed layout of release 1.2
-   * - Lookup stages at placement
-     - request slack at least +103.3 ps (bank 0), return at least +350.8 ps
-   * - Own checks on the placed netlist
-     - 13 of 13, SLVT share 5.56%
-   * - Setup at 833 ps on the placed database after the flow's placement
-       repair, ideal clock (run 33)
-     - -13.6 ps, 6 failing endpoints: five from ``eg0_tready`` into egress
-       0's count and credits on SLVT cells, one from the contexts unit's
-       local write into buffer 2. A plain repair of a copy closes it at
-       +14.4 ps with 3.76% SLVT cells
-   * - ``hce``'s placed database of release 1.2.1 at 833 ps (run 32)
-     - -112.2 ps, 98 failing endpoints (write crossbar into the buffers'
-       input registers 37, converters 29, lookup 10, ready inputs 5); the
-       far-bank request and return stages keep +157.2 and +337.2 ps
+   * - Target
+     - ``hce_1g2``, run 40
+   * - Setup at SS, 833 ps, at least 0
+     - +28.2 ps (the worst path from ``eg1_tready`` into egress port 1's
+       output registers)
+   * - Hold at FF, at least 0
+     - +4.1 ps
+   * - Port skew at SS, TT and FF, at most 41.65 ps
+     - 29.8, 25.7 and 23.8 ps
+   * - SLVT share, at most 25%
+     - 4.34%
+   * - Static drop per rail with the macros at 3.6 and 6.0 mW, at most 2.5%
+     - 1.43% (VDD), 1.15% (VSS)
+   * - Lookup, at most 8 cycles; excess ingress stall 0
+     - 8 (bench and ``make lookup-latency``); 0
+   * - Scan shift at 100 MHz in 16 chains
+     - passes (``make scan-shift`` on the final netlist); the chain ends lie
+       within 6.9 ps of the mean arrival
+   * - DRC, LVS, signals on M1 to M7
+     - clean, clean, no net above M7
+   * - Hand-off views at a top level
+     - 9 of 9 release checks; no interface more than 0.5 ps better than the
+       flat block; clock pin capacitance 2.34, 2.50 and 2.76 fF at SS, TT
+       and FF
+   * - Power at TT on the workload
+     - 142.2 mW, 112.1 mW of it in the macros; clock network 6.66 mW
+   * - Cells, area, hold cells
+     - 65,065 after synthesis; 13,729 um2 of standard cells; 664 hold cells
+   * - Register arrival spread at SS
+     - 69.4 ps (sign-off's extraction)
 
-The flow's placed report times the global placement, before the flow's
-placement repair, which is why it reads -80.8 ps where run 33 reads -13.6 ps
-after that repair.
-
-Open: the closure at 833 ps (the placed setup slack above, and the port paths
-that the architecture lists, with the skid stage at the ready inputs), the
-routed layout, the whole sign-off, the hand-off views and the speed grade's
-release rows in runs/.
+Open: the release run from a clean checkout, with its ``--record`` and
+``--release`` runs and the speed grade's release rows in runs/.
 
 Test and release runs
 ---------------------

@@ -417,3 +417,50 @@ beside this file give the cause and the fix of each run.
      - 0
      - 15,080 (hce_c8), 13,450 (hce)
      - r17_release_1.2.1.rst
+   * - 37
+     - working tree of 807116e with a3b42ad's flow (barred list before the
+       floorplan repair, repair after global routing on failing paths alone)
+     - all three products to the ECO stage; ``hce_1g2`` misses 833 ps at the
+       ready inputs (output gate enable, count and credits)
+     - -16.5 (hce_1g2 at 833 ps), +44.5 (hce_c8), +20.5 (hce)
+     - -84.5 (hce_1g2)
+     - +7.8 (hce_1g2), +6.4 (hce_c8), +6.1 (hce)
+     - 1,698 (hce_1g2), 2,327 (hce_c8), 665 (hce) at global route
+     - 0
+     - not read
+     - r18_release_1.3_closure.rst
+   * - 38
+     - working tree of 425af29 (skid stage at the ready inputs)
+     - all three products to the ECO stage; ``hce_1g2`` routes at +23.8 ps
+       and its ECO hold repair takes setup to +1.8 ps
+     - +1.8 (hce_1g2 at 833 ps), +43.5 (hce_c8), +41.9 (hce)
+     - 0
+     - +8.1 (hce_1g2), +6.2 (hce_c8), +7.9 (hce)
+     - 900 (hce_1g2), 2,176 (hce_c8), 368 (hce) at global route
+     - 0
+     - not read
+     - r18_release_1.3_closure.rst
+   * - 39
+     - 6d64854 (hold margin 12 ps, hold repair keeps 20 ps of setup)
+     - all three products to the ECO stage, the sign-off's timing of
+       ``hce_1g2`` (36 of 36 slack items, port skew 30.2 ps at SS)
+     - +23.8 (hce_1g2 at 833 ps, sign-off), +44.2 (hce_c8), +46.0 (hce)
+     - 0
+     - +6.7 (hce_1g2, sign-off), +12.1 (hce_c8), +12.1 (hce)
+     - 890 (hce_1g2), 2,497 (hce_c8), 413 (hce) at global route
+     - 0
+     - not read
+     - r18_release_1.3_closure.rst
+   * - 40
+     - 0e6b6dd (ECO hold margin 12 ps at SRAM inputs, 6 ps elsewhere)
+     - all three products through ``make signoff`` and ``make handoff
+       release-checks`` on the working build: SIGNOFF PASS with 29 checks
+       (``hce_c8``, ``hce``), 28 of 29 for ``hce_1g2`` (no record row yet),
+       release checks 9 of 9 each
+     - +28.2 (hce_1g2 at 833 ps), +52.3 (hce_c8), +55.1 (hce) (sign-off, SS)
+     - 0
+     - +4.1 (hce_1g2), +5.1 (hce_c8), +3.9 (hce) (sign-off, FF)
+     - 890 (hce_1g2), 2,497 (hce_c8), 413 (hce) at global route
+     - 0
+     - 13,729 (hce_1g2), 15,263 (hce_c8), 13,634 (hce)
+     - r18_release_1.3_closure.rst
