@@ -272,11 +272,36 @@ registers have no partner:
 The flush's points rest on the port's end-of-A-MSDU flag, which now comes
 from the two registered copies. No point of an unchanged unit differs.
 
-The ready pins' paths to their load selects at 833 ps, on the sign-off's
-extraction of run 39 (router's timing of the same paths with the sign-off's
-parasitics read 23.7 ps worse, because its mean-arrival reference register
-arrives later): ``eg1_tready`` +23.8 ps into ``tdata[26]`` of egress port 1,
-207 ps from the pin through one mux level; in run 40 +28.2 ps.
+The ready pins' paths to their load selects, from the sign-off's own table
+of worst paths by endpoint (timing/func/SS/sta.tsv) in run 40, counting the
+endpoints whose worst setup path starts at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``hce_1g2`` at 833 ps
+     - ``hce``
+     - ``hce_c8``
+   * - ``eg0_tready``
+     - +28.6 ps, 148 endpoints
+     - +78.8 ps, 126
+     - +118.4 ps, 132
+   * - ``eg1_tready``
+     - +28.2 ps, 148
+     - +65.1 ps, 146
+     - +103.2 ps, 137
+   * - ``desc_ready``
+     - +43.1 ps, 64
+     - +55.1 ps, 68
+     - +59.4 ps, 61
+
+Each worst path ends at an output register's input (``tdata``, ``tkeep`` or
+``desc_data``). In run 39 the worst, ``eg1_tready`` into egress port 1's
+``tdata[26]``, took 207 ps from the pin through one mux level. The router's
+own timing of these paths with the sign-off's parasitics reads them 23.7 ps
+worse, because its emulation of the mean-arrival reference register arrives
+that much later.
 
 Figures by run
 --------------
