@@ -26,7 +26,13 @@ placement (a3b42ad):
   cells at +42.7 ps against 20 ps, 3,378 of them by threshold voltage). It now
   changes only the cells of failing paths.
 
-No final netlist of run 37 holds a barred cell. ``hce_1g2`` missed 833 ps by
+No final netlist of run 37 holds a barred cell. ``make barred-cells`` checks
+the placed and final netlists in ``make signoff-scripts``, and the placed
+netlist of each product in CI; it fails on tests/cases/barred_netlist.v and
+on release 1.2.1's placed netlist of ``hce``. Run 40's floorplan database
+(2_1_floorplan), routed database and the ECO stage's routed database, written
+out as netlists by the router and read by the same script, hold none either
+in any product. ``hce_1g2`` missed 833 ps by
 16.5 ps on its routed layout, with ten failing endpoints, all behind
 ``eg0_tready`` and ``eg1_tready``:
 
