@@ -1,5 +1,5 @@
 Release 1.3: the speed grade closed, one flow for the three products
-===================================================================
+====================================================================
 
 Release 1.2.1 prepared the speed grade ``hce_1g2`` (``hce`` at 833 ps) and
 measured it only at placement (runs 32 and 33). This record covers the
