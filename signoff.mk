@@ -144,28 +144,32 @@ test-barred-cells:
 
 # Skid stage at the ready inputs: the bench must fail an egress stage that
 # reads a registered copy of tready instead, which loses or repeats a beat
-# when the ready falls or rises under a valid beat.
-SKID_VARIANT_DIR = $(SIGNOFF_WORK)/skid/registered_ready
+# when the ready falls or rises under a valid beat, and a descriptor queue
+# that reads a registered copy of desc_ready.
+SKID_VARIANT_DIR = $(SIGNOFF_WORK)/skid
 SKID_VARIANT_RUNS = backpressure:7 mixed:12
 
+# variant folder $(1), RTL file $(2), its sed program $(3), lines it must add $(4)
+skid_variant = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(RTL_FILES) $(1)/rtl/ && sed -i $(3) $(1)/rtl/$(2) && \
+  { test "$$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" -eq $(4) \
+    || { echo "test-skid-stage: the lines of $(2) to replace were not found"; exit 1; }; } && \
+  printf '%s\n' $(SIGNOFF_DEFINES) $(addprefix $(1)/,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) > $(1)/files.f && \
+  for run in $(SKID_VARIANT_RUNS); do \
+    test=$${run%%:*}; seed=$${run\#\#*:}; log=$(1)/$$test.log; \
+    $(SIM_RUN) rtl hce_tb $(1)/files.f $$log +test=$$test +seed=$$seed; \
+    grep -q "^BENCH FAIL" $$log || { echo "test-skid-stage: $(2) with a registered ready passed $$test"; tail -5 $$log; exit 1; }; \
+    grep -m 3 "^ERROR" $$log; grep "^BENCH FAIL" $$log; \
+  done
+
+SKID_EGRESS_SED = -e "s/^  assign pop = count != 4'd0 \&\& !skid_valid;/  assign pop = count != 4'd0 \&\& output_free;/" \
+  -e "s/^  assign output_free = !tvalid || tready;/  assign output_free = !tvalid || ready_q;/" \
+  -e "s/^      skid_valid <= (skid_valid || pop) \&\& !output_free;/      skid_valid <= 1'b0;/"
+SKID_DESCRIPTOR_SED = -e "s/^  assign head_free = !desc_valid || desc_ready;/  logic desc_ready_q;\n  always_ff @(posedge clk) desc_ready_q <= desc_ready;\n  assign head_free = !desc_valid || desc_ready_q;/"
+
 test-skid-stage:
-	@rm -rf $(SKID_VARIANT_DIR) && mkdir -p $(SKID_VARIANT_DIR)/rtl
-	@cp $(RTL_FILES) $(SKID_VARIANT_DIR)/rtl/
-	@sed -i -e "s/^  assign pop = count != 4'd0 \&\& !skid_valid;/  assign pop = count != 4'd0 \&\& output_free;/" \
-	  -e "s/^  assign output_free = !tvalid || tready;/  assign output_free = !tvalid || ready_q;/" \
-	  -e "s/^      skid_valid <= (skid_valid || pop) \&\& !output_free;/      skid_valid <= 1'b0;/" \
-	  $(SKID_VARIANT_DIR)/rtl/hce_egress.sv
-	@test "$$(diff rtl/hce_egress.sv $(SKID_VARIANT_DIR)/rtl/hce_egress.sv | grep -c '^>')" -eq 3 \
-	  || { echo "test-skid-stage: the three lines of the skid stage to replace were not found"; exit 1; }
-	@printf '%s\n' $(SIGNOFF_DEFINES) $(addprefix $(SKID_VARIANT_DIR)/,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) \
-	  > $(SKID_VARIANT_DIR)/files.f
-	@for run in $(SKID_VARIANT_RUNS); do \
-	  test=$${run%%:*}; seed=$${run##*:}; log=$(SKID_VARIANT_DIR)/$$test.log; \
-	  $(SIM_RUN) rtl hce_tb $(SKID_VARIANT_DIR)/files.f $$log +test=$$test +seed=$$seed; \
-	  grep -q "^BENCH FAIL" $$log || { echo "test-skid-stage: the registered ready passed $$test"; tail -5 $$log; exit 1; }; \
-	  grep -m 3 "^ERROR" $$log; grep "^BENCH FAIL" $$log; \
-	done
-	@echo "test-skid-stage: the bench failed the egress stage with a registered ready"
+	@$(call skid_variant,$(SKID_VARIANT_DIR)/egress,hce_egress.sv,$(SKID_EGRESS_SED),3)
+	@$(call skid_variant,$(SKID_VARIANT_DIR)/descriptor,hce_descriptor.sv,$(SKID_DESCRIPTOR_SED),3)
+	@echo "test-skid-stage: the bench failed the egress stage and the descriptor queue with a registered ready"
 
 # Lookup latency
 LOOKUP_MAX_CYCLES ?= 8

@@ -625,10 +625,12 @@ runs 39 and 40 (runs/r18_release_1.3_closure.rst).
      - Closed in release 1.3 (425af29, design plan, Release 1.3). The
        locked bench passes unchanged in all three products, and its
        backpressure and mixed runs fail a copy whose egress stage reads a
-       registered ``tready`` instead (``make test-skid-stage``: "egress 0
-       changed a beat that was not taken"). At 833 ps on the sign-off's
-       extraction (run 39) the worst ready path, ``eg1_tready`` into an
-       egress output register, meets setup with +23.8 ps.
+       registered ``tready`` instead, and one whose descriptor queue reads a
+       registered ``desc_ready`` (``make test-skid-stage``: "egress 0
+       changed a beat that was not taken", "desc_valid fell before the
+       descriptor was taken"). At 833 ps on the sign-off's extraction of
+       run 40 the worst ready path, ``eg1_tready`` into an egress output
+       register, meets setup with +28.2 ps.
    * - P3
      - medium
      - The bench derives its lookup figure from the idle latency from a

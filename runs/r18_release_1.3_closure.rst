@@ -139,7 +139,10 @@ power-breakdown``, one sign-off after the other:
            error run: runs/signoff.csv has no row for hce_1g2: run once with --record, and commit it
 
 The own checks passed 15 of 15 for ``hce_1g2`` and 16 of 16 for the others
-(the skid stage's test joined the list between the runs), and the release
+(the skid stage's test joined the list between the runs; it has since gained
+a second copy, whose descriptor queue reads a registered ``desc_ready``, which
+the backpressure run fails with "desc_valid fell before the descriptor was
+taken"), and the release
 checks 9 of 9 for each. ``hce_1g2``'s ``record`` check waits for the release
 run's ``--record``. ``make hold-gap`` on ``hce_1g2`` of run 40 read the
 sign-off's hold at FF at +6.8 ps on SRAM write data where the ECO stage read
