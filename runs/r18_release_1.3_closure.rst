@@ -307,10 +307,13 @@ endpoints whose worst setup path starts at the pin:
 
 Each worst path ends at an output register's input (``tdata``, ``tkeep`` or
 ``desc_data``). In run 39 the worst, ``eg1_tready`` into egress port 1's
-``tdata[26]``, took 207 ps from the pin through one mux level. The router's
-own timing of these paths with the sign-off's parasitics reads them 23.7 ps
-worse, because its emulation of the mean-arrival reference register arrives
-that much later.
+``tdata[26]``, took 207 ps from the pin through one mux level. An analysis
+session of the router with the sign-off's parasitics read these paths 23.7 ps
+worse. That came from the session, not from the flow: it read the
+constraints before the parasitics, so the mean-arrival helper chose a
+register behind an SRAM's clock buffer as its reference. The flow's own
+reference, chosen after the tree, lies within 0.2 ps of the sign-off's
+(runs/r19_release_1.3.rst, section The router's reference register).
 
 Figures by run
 --------------
@@ -416,10 +419,5 @@ Not measured
 * Runs 37 and 38's clock spread, and run 38's hold cells and SLVT share, for
   all products. Their databases were overwritten by the next run.
 * The sign-off's timing of ``hce`` and ``hce_c8`` before run 40.
-* The router's own view of the ready pins' paths with the mean-arrival
-  reference that the sign-off takes: the router's emulation of the
-  constraints' reference register reads it 23.7 ps later at SS than the
-  sign-off does, so its port paths read that much worse. The cause was not
-  traced further.
 * Release 1.3's run from a clean checkout with ``--record`` and
-  ``--release``.
+  ``--release`` (run 41, runs/r19_release_1.3.rst).
