@@ -4,13 +4,14 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. The figures on this page come from run 36, the release
-run of release 1.2.1 (runs/r17_release_1.2.1.rst), unless they name another
-run. Releases 1.2 and 1.2.1 changed the layout of both products and kept
+a minimal top level. The figures on this page come from run 41, the release
+run of release 1.3 (runs/r19_release_1.3.rst), unless they name another
+run. Releases 1.2, 1.2.1 and 1.3 laid the products out again and kept
 their pins. Release 1.2.1 drives the clock pin into one buffer next to it,
 so the views' clock pin load is that buffer's input and a short wire again. The
-derivative ``hce_c8``, with eight contexts, is a block of its own with the
-same ports; the last section, Derivative hce_c8, gives what differs.
+derivative ``hce_c8``, with eight contexts, and the speed grade ``hce_1g2``,
+``hce`` at 833 ps, are blocks of their own with the same ports. The sections
+Derivative hce_c8 and Speed grade hce_1g2 give what differs.
 
 What changes at the ports in release 1.1
 ----------------------------------------
@@ -47,6 +48,62 @@ its netlist or constraints. What the radio MACs and the packet processor see:
 The last row matters only where software breaks the rule of the interface
 specification, section Aggregation buffer and A-MSDU, and writes a BSSID
 register while a context of that radio is open.
+
+What changes at the ports in release 1.3
+----------------------------------------
+
+Release 1.3 adds a skid stage behind the egress ports' output registers and
+the descriptor queue's head register (design plan, Release 1.3), and keeps
+the ports, the pin order, the outline, the port budgets and the views'
+formats of release 1.2.1. The abstracts of run 41 have release 1.2.1's pins,
+shape for shape, in ``hce`` and ``hce_c8``. The protocol at the ports is
+unchanged. A two-beat frame still takes 27 cycles at idle from its header
+beat to its first egress beat in ``hce`` and ``hce_1g2`` and 28 in
+``hce_c8``, and the lookup still takes 8 cycles.
+
+What changed lies behind the ready inputs. ``eg0_tready`` and ``eg1_tready``
+now only select load or hold at their port's output registers, about 150
+inputs through one mux level, and update ``tvalid``. ``desc_ready`` does the
+same at the descriptor queue's head register, and still clears the ports'
+pending flags through two gates. The ``tready`` pins no longer reach the
+FIFO's pop, count or credits. Each pin still drives one input buffer, so its
+capacitance in the views hardly moves (SS, TT and FF, in fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``hce`` 1.2.1
+     - ``hce`` 1.3
+     - ``hce_c8`` 1.2.1
+     - ``hce_c8`` 1.3
+     - ``hce_1g2`` 1.3
+   * - ``eg0_tready``
+     - 0.88, 0.92, 1.00
+     - 0.87, 0.91, 0.99
+     - 1.15, 1.20, 1.28
+     - 0.82, 0.86, 0.91
+     - 1.56, 1.66, 1.81
+   * - ``eg1_tready``
+     - 0.88, 0.93, 1.01
+     - 0.88, 0.93, 1.00
+     - 0.86, 0.90, 0.98
+     - 0.83, 0.88, 0.95
+     - 0.74, 0.77, 0.81
+   * - ``desc_ready``
+     - 1.02, 1.07, 1.14
+     - 1.00, 1.05, 1.13
+     - 1.01, 1.06, 1.13
+     - 1.02, 1.06, 1.14
+     - 1.59, 1.69, 1.83
+
+Release 1.2.1's values are read from the views of run 36. At the top, under
+the hand-off constraints at SS, ``hce``'s ready inputs now meet setup with
++73.0 ps (``eg0_tready``), +57.1 ps (``eg1_tready``) and +52.4 ps
+(``desc_ready``), against +53.4, +58.2 and +57.4 ps in release 1.2.1.
+
+Release 1.3 also delivers ``hce_1g2``, a new product with views of its own
+named ``hce_1g2`` (section Speed grade hce_1g2).
 
 Views
 -----
@@ -191,9 +248,9 @@ the straps at fewer points adds its own drop to the block's.
      - Offset 4 um from the core edge
      - Across the core
 
-The static drop of run 36 (release 1.2.1) is 1.20% of VDD (8.4 mV) and 0.97%
-on VSS, against the specification's limit of 2.5%, which is the block's share of
-the SoC's budget.
+The static drop of run 41 is 1.20% of VDD (8.4 mV) and 0.92% on VSS
+(6.5 mV), against the specification's limit of 2.5%, which is the block's
+share of the SoC's budget.
 
 Clock
 -----
@@ -213,23 +270,23 @@ like a BUFx4f at SS (``set_driving_cell`` in the block's constraints).
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the registers (sign-off, run 36)
-     - 372.2 ps
-     - 268.8 ps
-     - 209.7 ps
+   * - Mean clock arrival at the registers (sign-off, run 41)
+     - 375.2 ps
+     - 269.9 ps
+     - 210.0 ps
    * - Mean arrival, midway between early and late (hand-off measurement)
-     - 372.2 ps
-     - 268.8 ps
-     - 209.8 ps
+     - 375.2 ps
+     - 269.9 ps
+     - 210.0 ps
    * - Reference register's early and late arrival in the hand-off
        constraints
-     - 341.1, 403.0 ps
-     - 247.9, 289.7 ps
-     - 194.0, 225.4 ps
+     - 343.4, 407.2 ps
+     - 248.7, 291.2 ps
+     - 193.1, 227.0 ps
    * - Early insertion to the reset synchronizer from the clock pin
-     - 328.0 ps
-     - 237.9 ps
-     - 185.4 ps
+     - 333.2 ps
+     - 239.3 ps
+     - 185.7 ps
 
 The hand-off constraints measure the arrivals on the sign-off's extraction,
 at the register that the sign-off chose as its reference at each corner.
@@ -244,12 +301,13 @@ synchronously, so the top needs no timing on it beyond a bound on its wire
 The interface specification, section Reset, gives the cycles. The views' arc
 from ``rst_n`` to the clock carries the tree's insertion to the first stage,
 so the hand-off constraints shorten the bound by that insertion at each corner
-(to 172.0 ps at SS, 262.1 ps at TT and 314.6 ps at FF). At the top it is
-meant to stand for what 500 ps means in the block, and in release 1.2.1 it
-does to 0.1 ps in both products. In release 1.2 the tree's root buffer stood
-92 um from the clock pin (78 um in ``hce_c8``), the pin drove 13.6 fF
-(10.0 fF) of wire and input, and the views' arc, tabulated over the pin's
-transition, read the bound 8.7 ps (5.5 ps) better than the flat block.
+(to 166.8 ps at SS, 260.7 ps at TT and 314.3 ps at FF). At the top it is meant
+to stand for what 500 ps means in the block, and in release 1.3 it does to 0.1
+ps in ``hce`` and ``hce_1g2`` and to 0.2 ps in ``hce_c8``. In release 1.2 the
+tree's root buffer stood 92 um from the clock pin (78 um in ``hce_c8``), the
+pin drove 13.6 fF (10.0 fF) of wire and input, and the views' arc, tabulated
+over the pin's transition, read the bound 8.7 ps (5.5 ps) better than the flat
+block.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +336,7 @@ Scan
    * - Chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - Length
-     - 1,403 cells in five chains and 1,404 in eleven (22,459 in all)
+     - 1,422 cells in fifteen chains and 1,423 in one (22,753 in all)
    * - Shift clock
      - 10 ns, ``scan_en`` = 1 opens every clock gate
    * - Data
@@ -316,18 +374,22 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-Every row reads at most 0.8 ps better than the flat block (the scan inputs at
-FF hold), and the reset 0.1 ps (run 36). In release 1.2 the reset read 8.7 ps
-better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the views
-were written on the flow's extraction and the reference register was chosen
-on it by the sign-off's rule, so outputs read 5 to 11 ps worse at setup; with
-release 1.1's layout that choice fell on another register than the
+Every row reads at most 1.1 ps better than the flat block (the scan inputs at
+FF hold), and the reset 0.1 ps (release 1.2.1: 0.8 and 0.1 ps). The ready
+inputs read worse in the views than in the flat block at SS setup, by 5.8 ps
+(egress 0), 8.0 ps (egress 1) and 2.7 ps (descriptor), where release 1.2.1
+read them within 0.5 ps. That errs on the safe side for the top, and the check
+allows it. Its cause was not traced. In release 1.2 the reset read 8.7 ps
+better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the
+views were written on the flow's extraction and the reference register was
+chosen on it by the sign-off's rule, so outputs read 5 to 11 ps worse at
+setup; with release 1.1's layout that choice fell on another register than the
 sign-off's at every corner, and ingress 1's outputs read 6.1 ps better at FF
-hold, past the 5 ps allowed, until both moved to the sign-off's extraction
-and register. The release 1.0 views read inputs 24 to 64 ps better and
-outputs 13 to 43 ps worse; test-handoff-compare writes views as release 1.0
-did and sees them fail, and the reset bound of release 1.0 as well. Three
-causes were found and removed in release 1.0.1:
+hold, past the 5 ps allowed, until both moved to the sign-off's extraction and
+register. The release 1.0 views read inputs 24 to 64 ps better and outputs 13
+to 43 ps worse; test-handoff-compare writes views as release 1.0 did and sees
+them fail, and the reset bound of release 1.0 as well. Three causes were found
+and removed in release 1.0.1:
 
 - The views had no on-chip variation on their setup and hold arcs, so input
   checks at the top lacked 13 to 33 ps. They are now written with the block's
@@ -347,19 +409,20 @@ causes were found and removed in release 1.0.1:
 - The reset bound allowed the tree's insertion again at the top.
 
 In scan shift the top read the views under hce_shift.sdc at all three
-corners with every boundary path constrained and met (run 36: the worst setup
-slack at SS is +7,564.2 ps, at the scan inputs against the 10 ns shift clock,
-and the worst hold slack at FF +8.0 ps, at ingress 0's inputs).
+corners with every boundary path constrained and met (run 41: the worst setup
+slack at SS is +7,515.4 ps, at the scan inputs against the 10 ns shift clock,
+and the worst hold slack at FF +10.0 ps, also at the scan inputs).
 No driver or clock-port delay is counted twice: the views have no driving
 cell on the clock pin, and the top's own driver stands for the block's.
 
 Power
 -----
 
-On the workload run at TT the sign-off gives 117.8 mW (run 36), of which
-93.8 mW in the 14 SRAMs and 5.2 mW in the clock network (release 1.2:
-117.7 mW, release 1.1: 118.1 mW). The SRAM figures are estimates: the macros have typical
-views only, and their power comes from those views' tables.
+On the workload run at TT the sign-off gives 118.5 mW (run 41), of which
+93.8 mW in the 14 SRAMs and 5.4 mW in the clock network (release 1.2.1:
+117.8 mW, release 1.2: 117.7 mW, release 1.1: 118.1 mW). The SRAM figures
+are estimates: the macros have typical views only, and their power comes
+from those views' tables.
 
 Derivative hce_c8
 -----------------
@@ -375,8 +438,8 @@ hce_c8_func.sdc and hce_c8_shift.sdc), and ``make DESIGN=hce_c8
 release-checks`` reads them at a minimal top level in both modes at SS, TT and
 FF. The views are made as ``hce``'s are (section Views). The cell in the
 views and the netlist is ``hce_c8``; its ports are ``hce``'s, name for name
-and bit for bit. The figures of this section come from run 36, the release
-run of release 1.2.1 (runs/r17_release_1.2.1.rst), unless they name another
+and bit for bit. The figures of this section come from run 41, the release
+run of release 1.3 (runs/r19_release_1.3.rst), unless they name another
 run.
 
 .. list-table::
@@ -395,27 +458,27 @@ run.
      - 270.270 x 193.050 um
      - 289.548 x 206.820 um (59,884.3 um2)
    * - Cells after synthesis; in the final layout without taps and fill
-     - 63,310; 72,350
-     - 72,339; 83,396
+     - 64,275; 73,338
+     - 73,355; 84,358
    * - Registers, scan chains
-     - 22,459 in 16 chains of 1,403 or 1,404
-     - 24,479 in 16 chains of 1,529 or 1,530
+     - 22,753 in 16 chains of 1,422 or 1,423
+     - 24,773 in 16 chains of 1,548 or 1,549
    * - Power on the workload at TT, in the macros
-     - 117.8 mW, 93.8 mW
-     - 131.9 mW, 109.4 mW
+     - 118.5 mW, 93.8 mW
+     - 132.5 mW, 109.4 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 0.97%
+     - 1.20%, 0.92%
      - 1.07%, 0.92%
-   * - Mean clock arrival at the registers, SS, TT, FF (sign-off, run 36)
-     - 372.2, 268.8, 209.7 ps
-     - 391.1, 280.2, 217.8 ps
+   * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
+     - 375.2, 269.9, 210.0 ps
+     - 410.8, 294.2, 227.7 ps
    * - Clock pin capacitance in the views, SS, TT, FF
      - 2.34, 2.50, 2.76 fF
-     - 2.33, 2.50, 2.75 fF
+     - 2.33, 2.50, 2.76 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
-     - 172.0, 262.1, 314.6 ps
-     - 152.8, 250.1, 305.6 ps
+     - 166.8, 260.7, 314.3 ps
+     - 152.9, 250.7, 307.3 ps
 
 The ports, their budgets, their order, edges and layers, the clock, the reset
 and scan rules and the views' formats are those of ``hce``: a top that takes
@@ -427,7 +490,7 @@ Pins
 
 Every stream pin is on the south edge in the fabric bridge's order
 (flow/pin_order.txt), as in ``hce``, over the wider edge; the pin centres
-below are read from the abstract hce_c8.lef of run 25, and run 36's has the
+below are read from the abstract hce_c8.lef of run 25, and run 41's has the
 same pin shapes.
 
 .. list-table::
@@ -497,19 +560,21 @@ Timing at the top
 
 The hand-off constraints count the same budgets as ``hce``'s from the clock
 port, with the reference register that the sign-off chose at each corner
-(early and late arrival 361.5 and 420.7 ps at SS, 258.8 and 301.8 ps at TT,
-201.9 and 233.9 ps at FF, run 36). ``make DESIGN=hce_c8 handoff-check`` timed
+(early and late arrival 379.8 and 441.6 ps at SS, 273.7 and 314.8 ps at TT,
+212.2 and 243.5 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed
 every boundary path of both modes at the three corners with all constrained
 and met, and ``make DESIGN=hce_c8 handoff-compare`` gave every interface at
-most 2.8 ps better than the flat block (the scan inputs at FF hold) and the
-reset 0.1 ps (release 1.2: the reset 5.5 ps better; release 1.1: every
-interface within 1.6 ps):
+most 2.6 ps better than the flat block (the scan inputs at FF hold) and the
+reset 0.2 ps (release 1.2.1: 2.8 and 0.1 ps; release 1.2: the reset 5.5 ps
+better; release 1.1: every interface within 1.6 ps). As in ``hce``, the
+views read egress 1's ready input worse than the flat block, by 7.1 ps at
+SS setup:
 
 .. include:: integration_boundary_hce_c8.rst
 
-In scan shift the worst setup slack at the top at SS is +7,530.4 ps, at the
-scan outputs against the 10 ns shift clock (the reset's bound aside), and the
-worst hold slack at FF +9.1 ps, at ingress 0's inputs (run 36).
+In scan shift the worst setup slack at the top at SS is +7,479.9 ps, at the
+scan inputs against the 10 ns shift clock (the reset's bound aside), and the
+worst hold slack at FF +9.8 ps, at ingress 0's inputs.
 
 Speed grade hce_1g2
 -------------------
@@ -523,9 +588,8 @@ build/hce_1g2/handoff, each named ``hce_1g2`` (hce_1g2.gds, hce_1g2.lef,
 hce_1g2_slow.lib to hce_1g2_shift_fast.lib, hce_1g2.v, hce_1g2.spef,
 hce_1g2_func.sdc and hce_1g2_shift.sdc), and ``make DESIGN=hce_1g2
 release-checks`` reads them at a minimal top level in both modes at SS, TT
-and FF. The figures of this section come from run 40 (runs/r18_release_1.3_closure.rst),
-the sign-off of the working build at commit 0e6b6dd, which is not yet the
-release run.
+and FF. The figures of this section come from run 41, the release run of
+release 1.3 (runs/r19_release_1.3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -549,20 +613,20 @@ release run.
      - see section Clock
      - 29.8, 25.7, 23.8 ps
    * - Clock pin capacitance in the views, SS, TT, FF
-     - 2.34, 2.50, 2.76 fF (release 1.2.1)
+     - 2.34, 2.50, 2.76 fF
      - 2.34, 2.50, 2.76 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
      - see section Reset
      - 157.1, 253.9, 310.0 ps
    * - Scan chains
-     - 16 chains of 1,403 or 1,404 registers, shift at 10 ns
+     - 16 chains of 1,422 or 1,423 registers, shift at 10 ns
      - the same; the chain ends lie within 6.9 ps of the mean arrival
    * - Power on the workload at TT, in the macros
-     - 117.8 mW, 93.8 mW (release 1.2.1)
+     - 118.5 mW, 93.8 mW
      - 142.2 mW, 112.1 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 0.97% (release 1.2.1)
+     - 1.20%, 0.92%
      - 1.43%, 1.15%
 
 The drop run puts the macros' Liberty power on the workload and adds the
@@ -584,6 +648,6 @@ better than the flat block:
 The ready inputs ``eg0_tready``, ``eg1_tready`` and ``desc_ready`` drive the
 egress output registers and the descriptor's head register through one mux
 level each (design plan, Release 1.3), so their setup slack at SS is the
-smallest of the block's (+28.2 ps at the sign-off of run 40, egress 1). A top
+smallest of the block's (+28.2 ps at the sign-off of run 41, egress 1). A top
 that misses its own budget to these pins has no margin in the block to draw
 on.
