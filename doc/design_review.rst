@@ -629,8 +629,8 @@ runs 39 and 40 (runs/r18_release_1.3_closure.rst).
        registered ``desc_ready`` (``make test-skid-stage``: "egress 0
        changed a beat that was not taken", "desc_valid fell before the
        descriptor was taken"). At 833 ps on the sign-off's extraction of
-       run 40 the worst ready path, ``eg1_tready`` into an egress output
-       register, meets setup with +28.2 ps.
+       the release run 41 the worst ready path, ``eg1_tready`` into an
+       egress output register, meets setup with +28.2 ps.
    * - P3
      - medium
      - The bench derives its lookup figure from the idle latency from a
@@ -665,8 +665,9 @@ runs 39 and 40 (runs/r18_release_1.3_closure.rst).
      - The port skew bar at 833 ps is the larger of 5% of the period and
        30 ps, 41.65 ps, not 41.7 ps.
      - 41.65 ps in both tables.
-     - The sign-off's port skew of ``hce_1g2`` (run 39): 30.2, 25.9 and
-       23.9 ps at SS, TT and FF, against 41.65 ps.
+     - The sign-off's port skew of ``hce_1g2`` in the release run 41:
+       29.8, 25.7 and 23.8 ps at SS, TT and FF, against 41.65 ps (run 39:
+       30.2, 25.9 and 23.9 ps).
 
 Not checked in this round: reset and scan shift slack at 833 ps, the drop
 with the scaled macro power, and whether a registered ``desc_ready`` adds
