@@ -464,3 +464,15 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,729 (hce_1g2), 15,263 (hce_c8), 13,634 (hce)
      - r18_release_1.3_closure.rst
+   * - 41
+     - bc5bbd8 (clean clone), records committed as 2d0fa4f in the clone
+     - all three products from one clean clone, the same layouts as run 40:
+       the whole sign-off of each (PASS, 28 checks each), release checks 9 of
+       9 each, release bars PASS with 29 checks each
+     - +28.2 (hce_1g2 at 833 ps), +52.3 (hce_c8), +55.1 (hce) (sign-off, SS)
+     - 0
+     - +4.1 (hce_1g2), +5.1 (hce_c8), +3.9 (hce) (sign-off, FF)
+     - 890 (hce_1g2), 2,497 (hce_c8), 413 (hce) at global route
+     - 0
+     - 13,729 (hce_1g2), 15,263 (hce_c8), 13,634 (hce)
+     - r19_release_1.3.rst
