@@ -1,182 +1,90 @@
 Design status
 =============
 
-Release 1.2.1 of ``hce`` and ``hce_c8`` (eight contexts, 16 SRAM macros) is
-the signed-off release (run 36, commit 1c4d149). Release 1.3 is built and
-signed off on the working build, and its own run from a clean checkout has
-not been made. It closes the speed grade ``hce_1g2`` (``hce`` at 833 ps) on
-its routed layout, puts a skid stage at the ready inputs ``eg0_tready``,
-``eg1_tready`` and ``desc_ready`` in every product, keeps the platform's
-barred cells out of every netlist, limits the repair after global routing to
-failing paths, and sets the ECO stage's hold margins from the measured gap to
-the sign-off's extraction (design plan, Release 1.3).
+Release 1.3 of ``hce``, ``hce_c8`` (eight contexts, 16 SRAM macros) and
+``hce_1g2`` (``hce`` at 833 ps) is the signed-off release (run 41, commit
+bc5bbd8). It closes the speed grade on its routed layout, puts a skid stage
+at the ready inputs ``eg0_tready``, ``eg1_tready`` and ``desc_ready`` in every
+product, keeps the platform's barred cells out of every netlist, limits the
+repair after global routing to failing paths, and sets the ECO stage's hold
+margins from the measured gap to the sign-off's extraction (design plan,
+Release 1.3).
 
-Release 1.3 on the working build (run 40)
------------------------------------------
+Sign-off of release 1.3
+-----------------------
 
-Run 40 laid out and signed off all three products at commit 0e6b6dd, one
-sign-off after the other (runs/r18_release_1.3_closure.rst):
+All three products are **signed off** as release 1.3. Run 41 built them from
+one clean clone of commit bc5bbd8 with the locked files beside it and an empty
+build folder, and signed them off one after the other
+(runs/r19_release_1.3.rst):
 
 .. list-table::
    :header-rows: 1
 
-   * - Step (run 40)
+   * - Step (run 41)
      - ``hce_c8``
      - ``hce``
      - ``hce_1g2``
-   * - ``make signoff``
-     - SIGNOFF PASS, 29 checks; own checks 16 of 16
-     - SIGNOFF PASS, 29 checks; own checks 16 of 16
-     - 28 of 29 checks pass; ``record`` fails, since runs/signoff.csv has no
-       row for ``hce_1g2`` before the release run's ``--record``; own checks
-       15 of 15
-   * - ``make handoff release-checks``
-     - 9 of 9
-     - 9 of 9
-     - 9 of 9
-
-The figures of ``hce`` and ``hce_c8`` stay within the recorded bars of
-release 1.2.1 (the ``record`` check passed). The README's table and the run
-record give them beside release 1.2.1's.
-
-Sign-off of release 1.2.1
--------------------------
-
-Both products are **signed off** as release 1.2.1. Run 36 built them from one
-clean clone of commit 1c4d149 with the locked files beside it and an empty
-build folder (runs/r17_release_1.2.1.rst, and the release note of release
-1.2.1):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step (run 36)
-     - ``hce_c8``
-     - ``hce``
    * - ``make signoff SIGNOFF_RECORD=--record``: synthesis, layout in the
        frozen outline to a merged GDS, the whole sign-off in both modes at
        SS, TT and FF, and the own checks
-     - SIGNOFF PASS, 28 checks; own checks 13 of 13
-     - SIGNOFF PASS, 28 checks; own checks 13 of 13
+     - SIGNOFF PASS, 28 checks (the record not applicable with --record); own checks 16 of 16
+     - SIGNOFF PASS, 28 checks (the record not applicable with --record); own checks 16 of 16
+     - SIGNOFF PASS, 28 checks (the record not applicable with --record); own checks 16 of 16
    * - ``make handoff release-checks``
      - 9 of 9
      - 9 of 9
-   * - ``signoff run ... --release``, after runs/signoff.csv from the two
-       ``--record`` runs was committed in the clone (9f34537)
+     - 9 of 9
+   * - ``signoff run ... --release``, after runs/signoff.csv from the three
+       ``--record`` runs was committed in the clone
      - SIGNOFF PASS, 29 checks (the record included)
      - SIGNOFF PASS, 29 checks (the record included)
+     - SIGNOFF PASS, 29 checks (the record included)
 
-The figures on this page come from run 36 at commit 1c4d149 unless a row
-says otherwise; the commits after it change documents, runs/signoff.csv
-(the figures that the release run recorded), the power breakdown script and
-signoff/pending only. The RTL of ``hce`` is release 1.1's
-(``git diff 816d2b3 -- rtl`` shows only the new top module of the speed
-grade), and so are the synthesized netlists of ``hce`` and ``hce_c8``, byte
-for byte.
-
-.. list-table:: Release 1.2.1 against release 1.2 (sign-off; spread and hold cells on the sign-off's extraction by the project's clock tables)
-   :header-rows: 1
-
-   * - Figure
-     - ``hce`` 1.2
-     - ``hce`` 1.2.1
-     - ``hce_c8`` 1.2
-     - ``hce_c8`` 1.2.1
-     - Target
-   * - Views against the flat block, every interface
-     - reset 8.7 ps better
-     - at most 0.8 ps better
-     - reset 5.5 ps better
-     - at most 2.8 ps better
-     - within 5 ps or worse: met
-   * - Clock pin capacitance in the views, SS
-     - 13.6 fF
-     - 2.34 fF
-     - 10.0 fF
-     - 2.33 fF
-     - release 1.1's 2.9 and 2.3 fF: met
-   * - Clock network power at TT on the workload
-     - 5.225 mW
-     - 5.248 mW
-     - 5.252 mW
-     - 5.309 mW
-     - release 1.2's 20% below release 1.1 (5.422, 5.665 mW): **missed**
-       (3.2%, 6.3%)
-   * - Hold cells (SLVT)
-     - 672 (0)
-     - 609 (0)
-     - 703 (0)
-     - 831 (0)
-     - within 2% of release 1.2: ``hce`` fewer, ``hce_c8`` **18% more**
-   * - Register arrivals at SS, spread
-     - 73.7 ps
-     - 71.3 ps
-     - 48.5 ps
-     - 73.1 ps
-     - at most 60 ps: **missed** in both
-   * - Port skew at SS, TT, FF
-     - 17.1, 12.6, 11.6 ps
-     - 15.4, 10.6, 8.9 ps
-     - 17.1, 11.6, 10.5 ps
-     - 26.0, 19.4, 17.0 ps
-     - at most 40 ps: met
-   * - Setup slack, func, SS
-     - +51.9 ps
-     - +53.9 ps
-     - +57.9 ps
-     - +54.0 ps
-     - within 10 ps of release 1.1 (+64.5, +43.4 ps), or the path and cause
-       named: ``hce``'s are named below
-   * - Hold slack at FF
-     - +2.5 ps
-     - +1.6 ps
-     - +0.8 ps
-     - +2.0 ps
-     - at least 0: met
-   * - Standard-cell area
-     - 13,446 um2
-     - 13,450 um2
-     - 15,176 um2
-     - 15,080 um2
-     - lower than release 1.1 (13,743 and 15,432 um2) by at least the hold
-       cells removed in release 1.2 (274 and 306 um2): met
-   * - SLVT share
-     - 1.26%
-     - 0.89%
-     - 1.08%
-     - 2.29%
-     - no higher than release 1.1's (2.36%, 1.88%): **missed** in ``hce_c8``
+Run 41's three final GDS files have the same digests without their time
+stamps (scripts/gds_digest.py) as those of run 40, the sign-off of the working
+build at commit 0e6b6dd, and its layout pictures are the same byte for
+byte. The layout, timing, power and hand-off figures on this page are therefore the same in
+both runs. The release note (doc/release_1.3.rst) and the run record
+(runs/r19_release_1.3.rst) give them beside release 1.2.1's, and release
+1.2.1's note compares that release with release 1.2.
 
 The lookup takes 8 cycles at the converter for every bank, candidate and pipe
-on the RTL and on both final netlists, the bench's runs pass with no ingress
-stall beyond one a frame, the drop is at most 1.20% per rail, and DRC and LVS
-are clean. ``make power-breakdown`` gives the power, area and hold cells by
-class (runs/breakdown_release_1.2.1_hce.rst and
-runs/breakdown_release_1.2.1_hce_c8.rst), and ``make chain-ends`` each scan
-chain's end against the mean (runs/chain_ends_release_1.2.1_*.rst).
+on the RTL and on every final netlist, the bench's runs pass with no excess
+ingress stall, the drop is at most 1.43% per rail, and DRC and LVS are clean
+in all three products. The release run keeps three tables for each product
+under the release's name, where NAME is ``hce``, ``hce_c8`` or ``hce_1g2``:
+
+* runs/clock_tables_release_1.3_NAME.rst, the register arrivals and hold
+  cells on the sign-off's extraction (``make clock-tables-signoff``)
+* runs/chain_ends_release_1.3_NAME.rst, each scan chain's end against the
+  mean arrival (``make chain-ends``)
+* runs/breakdown_release_1.3_NAME.rst, the power, area and hold cells by
+  class of cell (``make power-breakdown``)
 
 Closed
 ------
 
-For the three products these are closed: the specification, the review table with
-its rounds for the block, the derivative, release 1.1, release 1.2 (rows G1 to
-G5, and D4 for the egress FIFO depth against the credit loop) and release
-1.2.1 with the speed grade (rows P1 to P5, P2 and P5 by release 1.3's skid
-stage and run 40), the speed grade's closure at 833 ps, the barred cells (none
-in any netlist, checked by ``make barred-cells``), the RTL, the testbench (12 runs, all passing, coverage and
-mutants within the sign-off's bars, the survivors that no test catches listed
-with their reasons in tb/README.rst, and ``hce_c8``'s control survivor of
-releases 1.1 and 1.2 now caught by the review run), the proof that the tail
-bit survivor reaches no output in operation (tests/formal), the egress credit
-check (tests/egress), the constraints for both modes, the flow through
-placement in CI and on to GDS in ``make signoff``, the static drop, the own
-checks (floorplan and pins, scan shift through 16 chains, unknown outputs
-after reset, SLVT share, barred cells, the skid stage's bench test, the lookup
-latency measured at the converter, the header loop and the context return),
-and the hand-off views of both modes with
-stand-alone constraints, read at a top level in operation and in scan shift,
-within 5 ps of the flat block on every interface (``make handoff``, ``make
-release-checks``, and the integration notes).
+For the three products these are closed: the specification, the review table
+with its rounds for the block, the derivative, release 1.1, release 1.2 (rows
+G1 to G5, and D4 for the egress FIFO depth against the credit loop) and
+release 1.2.1 with the speed grade (rows P1 to P5, P2 and P5 by release 1.3's
+skid stage and run 41), the speed grade's closure at 833 ps, the release run
+of all three products (run 41), the barred cells (none in any netlist, checked
+by ``make barred-cells``), the RTL, the testbench (12 runs, all passing,
+coverage and mutants within the sign-off's bars, the survivors that no test
+catches listed with their reasons in tb/README.rst, except ``hce_1g2``'s flush
+survivor below, and ``hce_c8``'s control survivor of releases 1.1 and 1.2 now
+caught by the review run), the proof that the tail bit survivor reaches no
+output in operation (tests/formal), the egress credit check (tests/egress),
+the constraints for both modes, the flow through placement in CI and on to GDS
+in ``make signoff``, the static drop, the own checks (floorplan and pins, scan
+shift through 16 chains, unknown outputs after reset, SLVT share, barred
+cells, the skid stage's bench test, the lookup latency measured at the
+converter, the header loop and the context return), and the hand-off views of
+both modes with stand-alone constraints, read at a top level in operation and
+in scan shift, within 5 ps of the flat block on every interface (``make
+handoff``, ``make release-checks``, and the integration notes).
 
 Open items
 ----------
@@ -185,7 +93,7 @@ Each item that belongs to a release target is also listed in signoff/pending.
 
 * Clock network power is 0.1% above (``hce``, 5.425 mW) and 5.0% below
   (``hce_c8``, 5.380 mW) release 1.1's, against release 1.2's target of 20%
-  below (run 40). The tree buffers' switching power, the registers' clock
+  below (run 41). The tree buffers' switching power, the registers' clock
   pins and the leaf wires (about 3.1 mW in both), did not fall, and the skid
   stage added 294 registers behind two new clock gates in ``hce``.
 * Register arrivals spread over 90.7 ps (``hce``), 67.2 ps (``hce_c8``) and
@@ -203,20 +111,29 @@ Each item that belongs to a release target is also listed in signoff/pending.
 * ``hce``'s setup slack at SS is +55.1 ps, 9.4 ps below release 1.1's: the
   ECO stage gives back setup slack above 50 ps for power, and the worst path
   runs from ``desc_ready`` into the descriptor's head register.
+* The sign-off's mutation check leaves one survivor in ``hce_1g2``'s control
+  draw (19 of 20 caught) that the ports can show. It inverts
+  ``u_hce.u_drain.u_flush.slot_pop[15]``, egress 1's pop of slot 7, as the
+  condition that clears ``blocked[q][c][s]`` in rtl/hce_flush.sv, so a later
+  A-MSDU of the same station and TID may start on egress 0 while the older
+  one is still in flight. The bench's overlap check fails such a start, but
+  no run reaches it. tb/README.rst explains the case and the run that would
+  reach it. The bench is locked in this release, so no run was added. In
+  ``hce_c8`` the order run catches the same change.
 * ``hce_1g2``'s worst setup paths are the skid stage's own, from the ready
   pins through one mux level (+28.2 ps at 833 ps). A top that misses its
   500 ps budget to these pins has no margin in the block.
 * Hold at sign-off stays within 6 ps of zero (+3.9, +5.1 and +4.1 ps). The
   ECO stage's margins (12 ps at SRAM inputs, 6 ps elsewhere) come from the
   gap measured on release 1.2.1's layouts, and ``make hold-gap`` on run 40's
-  ``hce_1g2`` confirms them; the cause of the sign-off's 8% lower wire
-  capacitance was not traced.
-* The router's emulation of the constraints' mean-arrival reference reads
-  the reference register 23.7 ps later at SS than the sign-off does, so the
-  flow judges port paths that much more harshly.
+  ``hce_1g2``, whose layout run 41 repeats, confirms them. The gap comes
+  from two extraction engines on the same rules: the router's reads 8% more
+  wire capacitance than the sign-off's, but the SRAM clock nets on M7 up to
+  28% less, so the SRAMs' capture clock arrives later at sign-off (runs/r19_release_1.3.rst). Letting the ECO
+  stage's hold repair read OpenROAD's extraction is the fix to try.
 * Input port registers get no early clock (design review, row G2). Port
   paths hold many of the hold cells (498 of 1,101 in ``hce``, 477 of 716 in
-  ``hce_c8``).
+  ``hce_c8`` and 419 of 664 in ``hce_1g2``).
 * Global routing overflows (413, 2,497 and 890 tracks in ``hce``, ``hce_c8``
   and ``hce_1g2``, all with free tracks); detailed routing is clean.
 * The mutant proof covers operation only (``scan_en`` at 0). With
@@ -251,8 +168,8 @@ Each item that belongs to a release target is also listed in signoff/pending.
 Targets and results of hce
 --------------------------
 
-Figures are from run 36 (release 1.2.1, ``make signoff`` from a clean clone of
-1c4d149), unless a row says otherwise. ``hce_c8``'s table is in the section
+Figures are from run 41 (release 1.3, ``make signoff`` from a clean clone of
+bc5bbd8), unless a row says otherwise. ``hce_c8``'s table is in the section
 Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
 
 .. list-table::
@@ -264,18 +181,20 @@ Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
      - Source
    * - Clock
      - 1.0 GHz, setup slack >= 0 at SS
-     - +53.9 ps (release 1.2: +51.9 ps, release 1.1: +64.5 ps), worst path
-       from ``eg0_tready`` into egress port 0's credits, after the ECO stage
-       gave back slack above 50 ps for power
+     - +55.1 ps (release 1.2.1: +53.9 ps, release 1.1: +64.5 ps), worst path
+       from ``desc_ready`` through its load select into the descriptor's head
+       register (``desc_data[7]``), after the ECO stage gave back slack above
+       50 ps for power
      - sign-off
    * - Hold
      - >= 0 at FF, 8 ps uncertainty
-     - +1.6 ps, into station bank 4's SRAM; 609 hold cells, all RVT (release
-       1.2: 672, release 1.1: 4,387)
+     - +3.9 ps, from ingress 1's port register into lookup pipe 1's hash
+       register (``hash_mac[37]``); 1,101 hold cells, all RVT (release
+       1.2.1: 609, release 1.1: 4,387)
      - sign-off
    * - Scan shift
      - 100 MHz, 16 chains
-     - +393.7 ps setup at SS (the reset bound), 16 chains of 1,403 or 1,404
+     - +399.1 ps setup at SS (the reset bound), 16 chains of 1,422 or 1,423
        cells
      - sign-off and own scan shift check
    * - Station lookup
@@ -294,23 +213,23 @@ Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
      - own return probe on the RTL
    * - Clock tree
      - port skew <= 50 ps
-     - 372 ps latency and 69 ps skew at SS, 15.4 ps port skew (release 1.2:
-       17.1, release 1.1: 43.9), 38.2 ps slew at TT, register arrivals within
-       71.3 ps at SS
+     - 375 ps latency and 86 ps skew at SS, 36.6 ps port skew (release
+       1.2.1: 15.4, release 1.1: 43.9), 36.5 ps slew at TT, register arrivals
+       within 90.7 ps at SS (release 1.2.1: 71.3)
      - sign-off
    * - Static IR drop
      - <= 2.5% per rail
-     - 1.20% on VDD (8.4 mV), 0.97% on VSS
+     - 1.20% on VDD (8.4 mV), 0.92% on VSS
      - sign-off
    * - SLVT share
      - <= 25% of cells, and in release 1.2 no higher than release 1.1's
-     - 0.89% (release 1.2: 1.26%, release 1.1: 2.36%)
+     - 1.49% (release 1.2.1: 0.89%, release 1.1: 2.36%)
      - own check on the final DEF
    * - Outline
      - 1.4:1, 52% at the floorplan at the freeze, die area 52,175.0 to
        52,176.3 um2
      - 270.270 x 193.050 um (52,175.6 um2), 1.4000, 52.10% at the freeze and
-       53.02% with release 1.1's RTL
+       53.38% with release 1.3's RTL
      - sign-off goal and own floorplan check
    * - Pins
      - streams south in the bridge's order, clock, reset and scan west
@@ -318,16 +237,16 @@ Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
      - own floorplan check and top-level read
    * - Size
      - about 50,000 cells (at most 100,000)
-     - 63,310 synthesized, 72,350 in the final layout without taps and fill
+     - 64,275 synthesized, 73,338 in the final layout without taps and fill
      - synthesis and sign-off
    * - Power
      - 
-     - 117.8 mW on the workload at TT (93.8 mW in the macros), 24.0 mW in
-       the standard cells, 5.25 mW of it in the clock network
+     - 118.5 mW on the workload at TT (93.8 mW in the macros), 24.7 mW in
+       the standard cells, 5.425 mW of it in the clock network
      - sign-off (SRAM views are typical only, so an estimate)
    * - Views at a top level
      - within 5 ps of the flat block on every interface
-     - at most 0.8 ps better than the flat block on any interface (scan
+     - at most 1.1 ps better than the flat block on any interface (scan
        inputs at FF), the reset 0.1 ps; clock pin 2.34 fF at SS
      - ``make handoff-compare``
    * - DRC and LVS
@@ -335,12 +254,13 @@ Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
      - 0 markers outside the kit's stock rules, LVS clean
      - sign-off
 
-The picture shows the routed layout of run 40 without its supply and signal
+The picture shows the routed layout of run 41 without its supply and signal
 wires (doc/routed.png, made by ``make layout-picture`` with
 flow/picture.tcl): the macro row of eight station banks and six buffers along
 the north edge, and the clock tree from the pin buffer at the south end of the
 west edge through the logic below the row. doc/hce_c8_routed.png and
-doc/hce_1g2_routed.png show ``hce_c8``'s and ``hce_1g2``'s of run 40.
+doc/hce_1g2_routed.png show ``hce_c8``'s and ``hce_1g2``'s of run 41. All
+three pictures are identical byte for byte to those of run 40.
 
 Derivative hce_c8
 -----------------
@@ -348,7 +268,7 @@ Derivative hce_c8
 ``hce_c8`` is the engine with eight contexts and 16 macros (eight station
 banks and eight buffers), so that four open streams keep the full rate. It
 is the module in rtl/hce_c8.sv, which instantiates ``hce`` with
-``NUM_CONTEXTS`` = 8 and the same ports, from release 1.1's RTL. Its sign-off
+``NUM_CONTEXTS`` = 8 and the same ports. Its sign-off
 configuration is signoff/hce_c8.toml with the locked signoff/hce_c8.limits.toml,
 its description designs/hce_c8.json (bench define ``HCE_C8``), and every view
 is named ``hce_c8``. The specification (Derivative hce_c8), the plan and the
@@ -364,16 +284,16 @@ is built in build/hce_c8 from the same scripts::
 
 Its freeze was declared at commit 555b821: die 289.548 x 206.820 um
 (59,884.3 um2, ratio 1.4000), core 285.444 x 202.500 um, 52.05% utilization
-at the floorplan (53.51% with release 1.1's RTL). Runs 20 and 22 laid it out
+at the floorplan (53.84% with release 1.3's RTL). Runs 20 and 22 laid it out
 from release 1.0's RTL (SIGNOFF OPEN), and run 24 (commit 2a1b25a,
 runs/r13_hce_c8_release_1.1.rst) from release 1.1's, where it missed only the
 port skew at SS: 51.0 ps against 50 at the register that ends scan chain 15,
 behind a buffer's input clock gate. Run 25 released it with chains that end
-near the mean (27.1 ps), and since release 1.2 both products choose their
+near the mean (27.1 ps), and since release 1.2 every product chooses its
 chain ends that way on global routes (17.1 ps in release 1.2, 26.0 ps in
-release 1.2.1).
+release 1.2.1, 26.7 ps in release 1.3).
 
-Figures are from run 36 (release 1.2.1, commit 1c4d149,
+Figures are from run 41 (release 1.3, commit bc5bbd8,
 ``make DESIGN=hce_c8 signoff`` from a clean clone), unless a row says
 otherwise.
 
@@ -386,17 +306,19 @@ otherwise.
      - Source
    * - Clock
      - 1.0 GHz, setup slack >= 0 at SS
-     - +54.0 ps, from ``desc_ready`` into the descriptor's head clock gate
-       enable (release 1.2: +57.9 ps, release 1.1: +43.4 ps)
+     - +52.3 ps (release 1.2.1: +54.0 ps, release 1.1: +43.4 ps), worst path
+       from converter 1's delay line read pointer into its drop flag
+       (``read_pointer[3]`` to ``a_drop``)
      - sign-off
    * - Hold
      - >= 0 at FF, 8 ps uncertainty
-     - +2.0 ps, into buffer 7's SRAM; 831 hold cells, all RVT (release 1.2:
-       703, release 1.1: 4,745)
+     - +5.1 ps, from converter 1's write data into the write crossbar's
+       register (``data_q[108]``); 716 hold cells, all RVT (release 1.2.1:
+       831, release 1.1: 4,745)
      - sign-off
    * - Scan shift
      - 100 MHz, 16 chains
-     - +405.9 ps setup at SS (the reset bound), 16 chains of 1,529 or 1,530
+     - +403.8 ps setup at SS (the reset bound), 16 chains of 1,548 or 1,549
        cells
      - sign-off and own scan shift check
    * - Station lookup
@@ -415,9 +337,9 @@ otherwise.
      - own return probe on the RTL
    * - Clock tree
      - port skew <= 50 ps
-     - 391 ps latency and 70 ps skew at SS, 26.0 ps port skew (release 1.2:
-       17.1), 37.0 ps slew at TT, register arrivals within 73.1 ps at SS
-       (release 1.2: 48.5)
+     - 411 ps latency and 65 ps skew at SS, 26.7 ps port skew (release
+       1.2.1: 26.0), 38.2 ps slew at TT, register arrivals within 67.2 ps at
+       SS (release 1.2.1: 73.1)
      - sign-off
    * - Static IR drop
      - <= 2.5% per rail, with 8 x 3 + 8 x 5 = 64 mW of macro power
@@ -426,12 +348,12 @@ otherwise.
      - sign-off
    * - SLVT share
      - <= 25% of cells, and in release 1.2 no higher than release 1.1's
-     - 2.29% (release 1.2: 1.08%, release 1.1: 1.88%), so release 1.2's
-       bar is **missed** in release 1.2.1
+     - 2.09% (release 1.2.1: 2.29%, release 1.1: 1.88%), so release 1.2's
+       bar is **missed** in release 1.3
      - own check on the final DEF
    * - Outline
      - the frozen die 289.548 x 206.820 um
-     - as frozen, 53.51% at the floorplan
+     - as frozen, 53.84% at the floorplan
      - sign-off goal and own floorplan check
    * - Pins
      - those of ``hce``, in the same order
@@ -439,17 +361,17 @@ otherwise.
      - own floorplan check and top-level read
    * - Size
      - about 50,000 cells (at most 100,000)
-     - 72,339 synthesized, 83,396 in the final layout without taps and fill
+     - 73,355 synthesized, 84,358 in the final layout without taps and fill
      - synthesis and sign-off
    * - Power
      - 
-     - 131.9 mW on the workload at TT (109.4 mW in the macros), 22.5 mW in
-       the standard cells, 5.31 mW of it in the clock network
+     - 132.5 mW on the workload at TT (109.4 mW in the macros), 23.1 mW in
+       the standard cells, 5.380 mW of it in the clock network
      - sign-off (SRAM views are typical only, so an estimate)
    * - Views at a top level
      - within 5 ps of the flat block on every interface
-     - at most 2.8 ps better than the flat block on any interface (scan
-       inputs at FF), the reset 0.1 ps; clock pin 2.33 fF at SS
+     - at most 2.6 ps better than the flat block on any interface (scan
+       inputs at FF), the reset 0.2 ps; clock pin 2.33 fF at SS
      - ``make DESIGN=hce_c8 handoff-compare``
    * - DRC and LVS
      - no violation
@@ -457,7 +379,7 @@ otherwise.
      - sign-off
 
 Its bench passes all 12 runs, coverage is 99.77% of lines and 99.2% of
-branches, and its mutant runs catch 28 of 30 and 20 of 20 (run 36). The
+branches, and its mutant runs catch 28 of 30 and 20 of 20 (run 41). The
 survivors in all logic are listed in tb/README.rst with the reasons why the
 ports cannot show them. Releases 1.1 and 1.2 left one control survivor, which
 inverts a bit of the contexts unit's closing
@@ -470,8 +392,8 @@ contexts left, and neither checks which context a later stream opens. The
 review run now drops an opening frame in every context from either ingress and
 checks that the next new stream opens that context, which catches this
 mutant: with the fault put into a copy of the RTL by hand, the review run
-fails at context 4 from both ingresses, and the sign-off's mutation check of
-run 36 names the review run as the one that caught it.
+fails at context 4 from both ingresses, and the sign-off's mutation checks of
+runs 36 and 41 name the review run as the one that caught it.
 
 Speed grade hce_1g2
 -------------------
@@ -500,22 +422,23 @@ targets, and the design plan (sections Speed grade at 1.2 GHz and Release
   follows from it.
 
 The closure took the skid stage at the ready inputs and three changes to the
-shared flow (runs 37 to 40, runs/r18_release_1.3_closure.rst). Run 40 signed
-off the working build at commit 0e6b6dd (later commits change no input of the
-layout): every check of ``make DESIGN=hce_1g2 signoff`` passed but ``record``,
-which needs the release run's row in runs/signoff.csv, the own checks passed
-15 of 15, and ``make DESIGN=hce_1g2 handoff release-checks`` passed 9 of 9.
+shared flow (runs 37 to 40, runs/r18_release_1.3_closure.rst). The release
+run 41 signed it off from a clean clone of bc5bbd8: ``make DESIGN=hce_1g2
+signoff SIGNOFF_RECORD=--record`` gave SIGNOFF PASS with 28 checks and the
+own checks 16 of 16, ``make DESIGN=hce_1g2 handoff release-checks`` passed
+9 of 9, and the ``--release`` run gave SIGNOFF PASS with 29 checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - ``hce_1g2``, run 40
+     - ``hce_1g2``, run 41
    * - Setup at SS, 833 ps, at least 0
      - +28.2 ps (the worst path from ``eg1_tready`` into egress port 1's
-       output registers)
+       output register ``tdata[29]``)
    * - Hold at FF, at least 0
-     - +4.1 ps
+     - +4.1 ps (from converter 0's ``r_tail[73]`` into the scan input of
+       ``carry[74]``)
    * - Port skew at SS, TT and FF, at most 41.65 ps
      - 29.8, 25.7 and 23.8 ps
    * - SLVT share, at most 25%
@@ -525,8 +448,9 @@ which needs the release run's row in runs/signoff.csv, the own checks passed
    * - Lookup, at most 8 cycles; excess ingress stall 0
      - 8 (bench and ``make lookup-latency``); 0
    * - Scan shift at 100 MHz in 16 chains
-     - passes (``make scan-shift`` on the final netlist); the chain ends lie
-       within 6.9 ps of the mean arrival
+     - +400.7 ps setup at SS (the reset bound), 16 chains of 1,422 or 1,423
+       cells, and ``make scan-shift`` passes on the final netlist; the chain
+       ends lie within 6.9 ps of the mean arrival
    * - DRC, LVS, signals on M1 to M7
      - clean, clean, no net above M7
    * - Hand-off views at a top level
@@ -540,45 +464,45 @@ which needs the release run's row in runs/signoff.csv, the own checks passed
    * - Register arrival spread at SS
      - 69.4 ps (sign-off's extraction)
 
-Open: the release run from a clean checkout, with its ``--record`` and
-``--release`` runs and the speed grade's release rows in runs/.
-
 Test and release runs
 ---------------------
 
-``make ci`` runs five jobs side by side: the sign-off command's checks of the
-lock, the design description, the testbench, coverage and mutants on the RTL;
-the layout flow through global placement with its own checks (unconstrained
-endpoints, constraints that match nothing, macro legality, supplies, and the
-floorplan check against its targets, which is also shown failing on a bad
-input), the equivalence of the placed netlist with the RTL, and the sign-off
-command's early check on the placed DEF; and the formal proof for the
-surviving mutant with its bad inputs (tests/formal) and the egress credit
-check with its short-FIFO copy (tests/egress); for ``hce_c8`` the function
-checks and the flow through placement with the floorplan check and the lookup
-registers' placement (``make ci-derivative``); and the same for the speed
-grade ``hce_1g2`` with the lock, design and bench checks alone, beside the
-test of its constraints' generator (``make ci-speed-grade``). Each product's
-function checks are followed by its return probe and the probe's bad inputs.
-``.ci/run`` calls it from a fresh ``build`` folder. With the speed grade's job
-it took 13.0 minutes from a clean clone at commit 1c4d149 with an empty HOME,
-beside the release run 36, and 10.3 minutes at 8d2586b on an idle machine
-(before it, 15.2 minutes at 918f49a beside run 31 and 9.1 minutes at 5249a9d
-on an idle machine). The speed grade's job alone takes about 100 s.
+``make ci`` first compares the locked files and stops if one differs, then
+runs five jobs side by side: the sign-off command's checks of the lock, the
+design description, the testbench, coverage and mutants on the RTL; the layout
+flow through global placement with its own checks (unconstrained endpoints,
+constraints that match nothing, macro legality, supplies, the barred cells in
+the placed netlist, and the floorplan check against its targets, which is also
+shown failing on a bad input), the equivalence of the placed netlist with the
+RTL, and the sign-off command's early check on the placed DEF; and the formal
+proof for the surviving mutant with its bad inputs (tests/formal) and the
+egress credit check with its short-FIFO copy (tests/egress); for ``hce_c8``
+the function checks and the flow through placement with the floorplan check
+and the lookup registers' placement (``make ci-derivative``); and the same for
+the speed grade ``hce_1g2`` with the lock, design and bench checks alone,
+beside the test of its constraints' generator (``make ci-speed-grade``). Each
+product's function checks are followed by its return probe, the probe's bad
+inputs and the skid stage's bench test. ``.ci/run`` calls it from a fresh
+``build`` folder. With the speed grade's job it took 12.9 minutes from a clean
+clone of a0e8022 (before it, 13.0 minutes at 1c4d149 beside the release run 36
+and 10.3 minutes at 8d2586b on an idle machine). The speed grade's job alone
+takes about 100 s.
 
-``make signoff`` rebuilds everything to GDS and runs the whole sign-off and the
-own checks. ``make handoff`` writes the hand-off views into build/handoff
+``make signoff`` rebuilds everything to GDS and runs the whole sign-off and
+the own checks. ``make handoff`` writes the hand-off views into build/handoff
 (build/hce_c8/handoff for ``hce_c8``), and ``make release-checks`` reads them
 at a top level and writes the tables of the run records (clock arrivals and
 hold cells, worst paths, boundary slack). The ``--release`` run writes into
 build/signoff/NAME, over the tables that the hand-off read, so it comes last.
-In run 36 ``make signoff`` took 51 minutes for ``hce_c8`` and 40 for ``hce``
-on 8 threads, and each ``make handoff release-checks`` 2 minutes. The three
-tables after it (clock arrivals and hold cells on the sign-off's extraction,
-the scan chain ends, and the breakdown of power, area and hold cells by class
-of cell) take a minute. ``make hold-gap`` then times hold at FF on the ECO
-stage's own extraction and on the sign-off's, endpoint by endpoint, in about
-20 s (run record Hold slack on the ECO stage's extraction and the sign-off's,
-run 36). ``make release-checks`` also checks
-scripts/gds_digest.py, which compares a rebuilt GDS with an earlier one
-without the time stamps.
+In run 41, from a clean clone, the three layouts took 6.2 minutes side by
+side at 8 threads each. ``make signoff`` then took 48.8 minutes for
+``hce_c8``, 38.6 for ``hce`` and 36.6 for ``hce_1g2`` on 8 threads, own checks
+included, and each ``make handoff release-checks`` with the three tables
+about 2 minutes. The three tables (clock arrivals
+and hold cells on the sign-off's extraction, the scan chain ends, and the
+breakdown of power, area and hold cells by class of cell) take a minute.
+``make hold-gap`` then times hold at FF on the ECO stage's own extraction and
+on the sign-off's, endpoint by endpoint, in about 20 s (run record Hold slack
+on the ECO stage's extraction and the sign-off's, run 36). ``make
+release-checks`` also checks scripts/gds_digest.py, which compares a rebuilt
+GDS with an earlier one without the time stamps.
