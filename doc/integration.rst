@@ -322,8 +322,8 @@ block.
      - 265
 
 No transfer may be offered as complete while the block is in reset or clears
-its table: ``ig*_tready`` are low then, and ``eg*_tvalid`` and ``desc_valid``
-fall with the reset.
+its table: ``ig*_tready``, ``eg*_tvalid`` and ``desc_valid`` fall a cycle
+before the logic behind them takes its reset and stay low until it ends.
 
 Scan
 ----

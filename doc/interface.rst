@@ -240,7 +240,8 @@ has ``tuser[1]`` set. Commands before it have taken effect.
 Any other value of byte 0 is no operation. A configuration packet takes no
 lookup and produces no output. The frame that follows a configuration packet on
 ingress 0 sees every write of that packet: its header beat is not accepted
-until all of them have taken effect. Frames on ingress 1 see a write either
+until all of them have taken effect. A frame ahead of a packet on ingress 0
+sees none of its writes. Frames on ingress 1 see a write either
 before or after it takes effect, and the order between them is free.
 
 Registers
@@ -586,7 +587,9 @@ resets the control state synchronously. Buffers and the data path are not
 reset. When the reset ends, each station bank clears the valid bit of its 256
 rows, all banks at once, in 256 cycles. Registers return to their reset
 values, all contexts are free, all queues are empty, and an A-MSDU that was
-leaving is cut off: ``tvalid`` and ``desc_valid`` fall with the reset.
+leaving is cut off. ``tready``, ``tvalid`` and ``desc_valid`` fall a cycle
+before the control state takes its reset, so no transfer completes at that
+edge, and they are held low until it ends.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +600,7 @@ leaving is cut off: ``tvalid`` and ``desc_valid`` fall with the reset.
      - 4 (2 synchronizer + 2 distribution stages)
    * - From ``rst_n`` low to ``tready``, ``tvalid`` and ``desc_valid`` low,
        at most
-     - 5
+     - 4
    * - From ``rst_n`` high to ``tready`` high
      - 261 (4 stages, 256 clear cycles, 1 port register)
    * - Minimum reset length, ``rst_n`` low to the first accepted beat

@@ -139,7 +139,10 @@ There is one clock, ``clk``, at 1.0 ns in operation (mode ``func``) and 10 ns
 during scan shift (mode ``shift``). There are no other clock domains, so the
 only asynchronous input is ``rst_n``. It enters ``hce_reset_sync`` through two
 flip-flops and then passes two distribution stages, and the resulting
-``reset`` acts synchronously on the control state. No ASAP7 scan flip-flop has
+``reset`` acts synchronously on the control state. The port handshakes
+(``ig*_tready``, ``eg*_tvalid`` and ``desc_valid``) take ``port_reset``, which
+rises with the first distribution stage and falls with the second, so they are
+low in the cycle before the control state takes its reset. No ASAP7 scan flip-flop has
 an asynchronous reset, which is why the reset is synchronous everywhere past
 the synchronizer. Data registers, the SRAMs and the tail rows are not reset.
 

@@ -42,11 +42,13 @@ module hce #(
 
   // reset
   logic reset;
+  logic port_reset;
 
   hce_reset_sync u_reset_sync (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .reset   (reset)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reset      (reset),
+    .port_reset (port_reset)
   );
 
   // frames from the parsers, two pipes
@@ -100,6 +102,7 @@ module hce #(
   hce_front u_front (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (scan_en),
     .ig0_tdata         (ig0_tdata),
     .ig0_tkeep         (ig0_tkeep),
@@ -188,6 +191,7 @@ module hce #(
   ) u_drain (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (scan_en),
     .write_valid       (write_valid),
     .write_context     (write_context),

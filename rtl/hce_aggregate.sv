@@ -70,6 +70,7 @@ module hce_aggregate #(
   logic [1:0][CB-1:0]    forward_context;
   logic [1:0]            forward_fit;
   logic [1:0]            forward_close;
+  logic [1:0]            forward_empty;
   logic [1:0]            commit_valid;
   logic [1:0][CB-1:0]    commit_context;
   logic [1:0]            commit_drop;
@@ -137,6 +138,7 @@ module hce_aggregate #(
       .forward_context      (forward_context[p]),
       .forward_fit          (forward_fit[p]),
       .forward_close        (forward_close[p]),
+      .forward_empty        (forward_empty[p]),
       .commit_valid         (commit_valid[p]),
       .commit_context       (commit_context[p]),
       .commit_drop          (commit_drop[p]),
@@ -185,6 +187,7 @@ module hce_aggregate #(
     .forward_context      (forward_context),
     .forward_fit          (forward_fit),
     .forward_close        (forward_close),
+    .forward_empty        (forward_empty),
     .commit_valid         (commit_valid),
     .commit_context       (commit_context),
     .commit_drop          (commit_drop),

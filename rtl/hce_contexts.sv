@@ -32,6 +32,7 @@ module hce_contexts #(
   input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0] forward_context,
   input  logic [1:0]                            forward_fit,
   input  logic [1:0]                            forward_close,
+  input  logic [1:0]                            forward_empty,
 
   input  logic [1:0]                            commit_valid,
   input  logic [1:0][hce_pkg::CONTEXT_BITS-1:0] commit_context,
@@ -156,15 +157,27 @@ module hce_contexts #(
   logic [1:0]         ready;
   logic [1:0]         granted_previous;
   logic [1:0]         evicted;
+  logic               pipe1_deferred;
+  logic               pipe1_first;
+  logic [1:0]         want_open;
+  logic [1:0]         open_now;
+  logic [1:0]         lost_now;
   logic [1:0]         grant_now;
   logic [1:0][1:0]    grant_kind_now;
   logic [1:0][N-1:0]  grant_onehot_now;
+  logic [1:0]         renew_now;
+  logic [1:0][N-1:0]  close_step;
+  logic [1:0][N-1:0]  close_evict;
   logic [1:0][N-1:0]  close_now;
   logic [1:0][N-1:0]  pend_now;
+  logic [1:0]         evict_want;
   logic [1:0]         evict_now;
   logic [N-1:0]       lowest_free;
   logic [N-1:0]       highest_free;
   logic [N-1:0]       forward_onehot [2];
+  logic [N-1:0]       candidates;
+  logic [N-1:0]       oldest;
+  logic [N-1:0]       second_oldest;
 
   assign ready = request_valid & ~request_fresh;
 
@@ -185,15 +198,25 @@ module hce_contexts #(
     end
   end
 
+  // Requests of one station and TID go in the order in which they reached the converters, pipe 0
+  // first in the same cycle. pipe1_first tells which of two waiting requests came first.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pipe1_first <= 1'b0;
+    end else if (request_fresh[1]) begin
+      pipe1_first <= 1'b0;
+    end else if (request_fresh[0]) begin
+      pipe1_first <= request_valid[1];
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [N-1:0] hit;
-      logic [N-1:0] candidates;
-      logic [N-1:0] oldest;
-      logic         want_open;
       logic         hit_any;
       logic         owner_other;
       logic         owner_self;
+      logic         other_first;
 
       for (int c = 0; c < N; c++) begin
         forward_onehot[p][c] = forward_valid[p] && forward_context[p] == CB'(c);
@@ -203,34 +226,34 @@ module hce_contexts #(
       hit_any     = |hit;
       owner_other = |(hit & owned & (p == 0 ? owner : ~owner));
       owner_self  = |(hit & owned & (p == 0 ? ~owner : owner));
+      other_first = ready[1-p] && (p == 0 ? pipe1_first : !pipe1_first);
 
       grant_now[p]        = 1'b0;
       grant_kind_now[p]   = KIND_OPEN;
       grant_onehot_now[p] = '0;
-      close_now[p]        = '0;
+      close_step[p]       = '0;
       pend_now[p]         = '0;
-      evict_now[p]        = 1'b0;
-      want_open           = 1'b0;
+      want_open[p]        = 1'b0;
 
       if (!ready[p] || grant_valid[p]) begin
-        want_open = 1'b0;
-      end else if ((granted_previous[1-p] && crossing[p]) || (p == 1 && ready[0] && crossing[1])) begin
-        want_open = 1'b0;
+        want_open[p] = 1'b0;
+      end else if (crossing[p] && (granted_previous[1-p] || other_first)) begin
+        want_open[p] = 1'b0;
       end else if (hit_any && owner_other) begin
-        want_open = 1'b0;
+        want_open[p] = 1'b0;
       end else if (hit_any && |(hit & held_other[p])) begin
-        want_open = 1'b0;
+        want_open[p] = 1'b0;
       end else if (hit_any && owner_self) begin
         if (!(|(hit & forward_onehot[p]))) begin
-          want_open = 1'b0;
+          want_open[p] = 1'b0;
         end else if (|(hit & match_same[p]) && forward_fit[p] && !forward_close[p] &&
                      !(|(hit & (expired | close_pending)))) begin
           grant_now[p]        = 1'b1;
           grant_kind_now[p]   = KIND_CONTINUE;
           grant_onehot_now[p] = hit;
         end else begin
-          pend_now[p] = hit;
-          want_open   = 1'b1;
+          pend_now[p]  = hit;
+          want_open[p] = 1'b1;
         end
       end else if (hit_any) begin
         if (|(hit & match_same[p] & match_fit[p] & ~expired)) begin
@@ -238,57 +261,87 @@ module hce_contexts #(
           grant_kind_now[p]   = KIND_JOIN;
           grant_onehot_now[p] = hit;
         end else begin
-          close_now[p] = hit;
-          want_open    = 1'b1;
+          close_step[p] = hit;
+          want_open[p]  = 1'b1;
         end
       end else begin
-        want_open = 1'b1;
-      end
-
-      // open a free context, pipe 0 from the bottom and pipe 1 from the top
-      candidates = active & ~provisional & ~owned & ~close_now[p] & ~match_key[0] & ~match_key[1];
-      for (int c = 0; c < N; c++) begin
-        oldest[c] = candidates[c] && !(|(older[c] & candidates));
-      end
-      if (want_open) begin
-        if (p == 0 && |free) begin
-          grant_now[p]        = 1'b1;
-          grant_onehot_now[p] = lowest_free;
-        end else if (p == 1 && |free && (lowest_free != highest_free || !ready[0])) begin
-          grant_now[p]        = 1'b1;
-          grant_onehot_now[p] = highest_free;
-        end else if (!(|free) && !evicted[p]) begin
-          close_now[p] = close_now[p] | oldest;
-          evict_now[p] = 1'b1;
-        end
+        want_open[p] = 1'b1;
       end
     end
+
+    // Pipe 0 opens from the bottom and pipe 1 from the top. Of one free context pipe 0 takes it,
+    // unless pipe 1 lost the last one to pipe 0, in which case this one is pipe 1's.
+    open_now[0] = want_open[0] && |free && !(pipe1_deferred && want_open[1] && lowest_free == highest_free);
+    open_now[1] = want_open[1] && |free && (lowest_free != highest_free || !want_open[0] || pipe1_deferred);
+    lost_now    = want_open & ~open_now & {2{|free}};
+    if (open_now[0]) begin
+      grant_now[0]        = 1'b1;
+      grant_onehot_now[0] = lowest_free;
+    end
+    if (open_now[1]) begin
+      grant_now[1]        = 1'b1;
+      grant_onehot_now[1] = highest_free;
+    end
+
+    // A continue behind frames that were all dropped starts the context afresh.
+    for (int p = 0; p < 2; p++) begin
+      renew_now[p] = grant_now[p] && grant_kind_now[p] == KIND_CONTINUE && forward_empty[p];
+    end
+
+    // With none free, each waiting frame closes the oldest open context that no pipe is writing
+    // or is about to join, once. Two frames in one cycle close the two oldest.
+    candidates = active & ~provisional & ~owned & ~close_step[0] & ~close_step[1] &
+                 ~(match_key[0] & {N{ready[0]}}) & ~(match_key[1] & {N{ready[1]}});
+    for (int c = 0; c < N; c++) begin
+      oldest[c] = candidates[c] && !(|(older[c] & candidates));
+    end
+    for (int c = 0; c < N; c++) begin
+      second_oldest[c] = candidates[c] && !oldest[c] && !(|(older[c] & candidates & ~oldest));
+    end
+    evict_want     = want_open & ~evicted & {2{!(|free)}};
+    close_evict[0] = evict_want[0] ? oldest : '0;
+    close_evict[1] = evict_want[1] ? (evict_want[0] ? second_oldest : oldest) : '0;
+    evict_now[0]   = |close_evict[0];
+    evict_now[1]   = |close_evict[1];
+    close_now      = close_step | close_evict;
   end
 
   // grant registers
   logic [1:0][N-1:0] grant_onehot;
   logic [N-1:0]      all_opens;
 
-  assign all_opens = (grant_now[0] && grant_kind_now[0] == KIND_OPEN ? grant_onehot_now[0] : '0) |
-                     (grant_now[1] && grant_kind_now[1] == KIND_OPEN ? grant_onehot_now[1] : '0);
+  assign all_opens = (grant_now[0] && (grant_kind_now[0] == KIND_OPEN || renew_now[0]) ? grant_onehot_now[0] : '0) |
+                     (grant_now[1] && (grant_kind_now[1] == KIND_OPEN || renew_now[1]) ? grant_onehot_now[1] : '0);
 
+  // A frame that lost a free context to the other pipe keeps its close only when the other pipe's
+  // own close is still on its way, which it then inherits. Otherwise it closes again.
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid      <= '0;
       granted_previous <= '0;
       evicted          <= '0;
+      pipe1_deferred   <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         granted_previous[p] <= grant_now[p];
         if (grant_now[p]) begin
           grant_valid[p] <= 1'b1;
           evicted[p]     <= 1'b0;
-        end else if (grant_taken[p]) begin
-          grant_valid[p] <= 1'b0;
+        end else begin
+          if (grant_taken[p]) begin
+            grant_valid[p] <= 1'b0;
+          end
+          if (evict_now[p]) begin
+            evicted[p] <= 1'b1;
+          end else if (lost_now[p]) begin
+            evicted[p] <= evicted[p] && evicted[1-p];
+          end
         end
-        if (evict_now[p]) begin
-          evicted[p] <= 1'b1;
-        end
+      end
+      if (grant_now[1]) begin
+        pipe1_deferred <= 1'b0;
+      end else if (lost_now[1]) begin
+        pipe1_deferred <= 1'b1;
       end
     end
   end
@@ -407,6 +460,8 @@ module hce_contexts #(
     logic       join_event;
     logic       join_pipe;
     logic       continue_event;
+    logic       renew_event;
+    logic       renew_pipe;
     logic       commit_event;
     logic       commit_pipe;
     logic       commit_keep;
@@ -427,6 +482,8 @@ module hce_contexts #(
       join_event     = 1'b0;
       join_pipe      = 1'b0;
       continue_event = 1'b0;
+      renew_event    = 1'b0;
+      renew_pipe     = 1'b0;
       for (int p = 0; p < 2; p++) begin
         if (grant_now[p] && grant_onehot_now[p][c]) begin
           case (grant_kind_now[p])
@@ -440,6 +497,8 @@ module hce_contexts #(
             end
             default: begin
               continue_event = 1'b1;
+              renew_event    = renew_now[p];
+              renew_pipe     = p == 1;
             end
           endcase
         end
@@ -470,7 +529,7 @@ module hce_contexts #(
     always_comb begin
       other_opens = '0;
       for (int p = 0; p < 2; p++) begin
-        if (grant_now[p] && grant_kind_now[p] == KIND_OPEN && !grant_onehot_now[p][c]) begin
+        if (grant_now[p] && (grant_kind_now[p] == KIND_OPEN || renew_now[p]) && !grant_onehot_now[p][c]) begin
           other_opens = other_opens | grant_onehot_now[p];
         end
       end
@@ -507,6 +566,11 @@ module hce_contexts #(
             age[c] <= age[c] + 16'd1;
           end
           older[c] <= older[c] & ~all_opens;
+          if (renew_event) begin
+            age[c]     <= '0;
+            expired[c] <= 1'b0;
+            older[c]   <= ~(N'(1) << c) & ~(renew_pipe ? '0 : other_opens);
+          end
           if (join_event) begin
             owned[c] <= 1'b1;
             owner[c] <= join_pipe;

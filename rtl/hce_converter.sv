@@ -55,6 +55,7 @@ module hce_converter #(
   output logic [hce_pkg::CONTEXT_BITS-1:0] forward_context,
   output logic                             forward_fit,
   output logic                             forward_close,
+  output logic                             forward_empty,
 
   output logic                             commit_valid,
   output logic [hce_pkg::CONTEXT_BITS-1:0] commit_context,
@@ -684,6 +685,7 @@ module hce_converter #(
   assign forward_context = fwd_context;
   assign forward_fit     = fwd_end <= hr_threshold;
   assign forward_close   = fwd_count >= fwd_max_subframes || fwd_end > fwd_threshold;
+  assign forward_empty   = fwd_count == 6'd0;
 
   // rotator
   logic [3:0]   rotate_offset;

@@ -6,6 +6,7 @@
 module hce_descriptor (
   input  logic                                   clk,
   input  logic                                   reset,
+  input  logic                                   port_reset,
   input  logic                                   scan_en,
 
   input  logic [1:0]                             push,
@@ -79,11 +80,17 @@ module hce_descriptor (
   logic spare_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       desc_valid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
       desc_valid <= keep_head || offer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_valid <= 1'b0;
+    end else begin
       spare_valid <= spare_valid_next;
     end
   end

@@ -4,6 +4,7 @@ module hce_drain #(
 ) (
   input  logic                                   clk,
   input  logic                                   reset,
+  input  logic                                   port_reset,
   input  logic                                   scan_en,
 
   input  logic [1:0]                             write_valid,
@@ -163,6 +164,7 @@ module hce_drain #(
     ) u_egress (
       .clk           (clk),
       .reset         (reset),
+      .port_reset    (port_reset),
       .scan_en       (scan_en),
       .start         (start[p]),
       .start_context (start_context[p]),
@@ -200,6 +202,7 @@ module hce_drain #(
   hce_descriptor u_descriptor (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
     .scan_en      (scan_en),
     .push         (start),
     .push_context (start_context),

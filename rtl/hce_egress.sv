@@ -14,6 +14,7 @@ module hce_egress #(
 ) (
   input  logic                             clk,
   input  logic                             reset,
+  input  logic                             port_reset,
   input  logic                             scan_en,
 
   input  logic                             start,
@@ -252,7 +253,7 @@ module hce_egress #(
   assign offer_last = skid_valid ? skid_last : head_last;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       tvalid <= 1'b0;
     end else if (output_free) begin
       tvalid <= offer;

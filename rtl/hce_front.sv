@@ -2,6 +2,7 @@
 module hce_front (
   input  logic              clk,
   input  logic              reset,
+  input  logic              port_reset,
   input  logic              scan_en,
 
   input  logic [127:0]      ig0_tdata,
@@ -73,6 +74,7 @@ module hce_front (
   ) u_parser0 (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (scan_en),
     .in_tdata          (ig0_tdata),
     .in_tkeep          (ig0_tkeep),
@@ -118,6 +120,7 @@ module hce_front (
   ) u_parser1 (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (scan_en),
     .in_tdata          (ig1_tdata),
     .in_tkeep          (ig1_tkeep),

@@ -9,6 +9,7 @@ module hce_parser #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             scan_en,
 
   input  logic [127:0]     in_tdata,
@@ -298,8 +299,8 @@ module hce_parser #(
   end
   assign head_valid = occupancy != '0;
 
-  // A command waits until every earlier frame has taken its registers at the converter, so that
-  // configuration acts only on the frames behind its packet.
+  // A command is offered only once every earlier frame has taken its registers at the converter,
+  // so that configuration acts only on the frames behind its packet.
   assign pop = head_valid & (head.config_beat ? config_ready & earlier_taken : beat_ready);
 
   always_ff @(posedge clk) begin
@@ -329,7 +330,7 @@ module hce_parser #(
   assign beat_length_coded = head.length_coded;
   assign beat_type_length = head.type_length;
 
-  assign config_valid = head_valid & head.config_beat;
+  assign config_valid = head_valid & head.config_beat & earlier_taken;
   assign config_data = head.data;
   assign config_full = head.full;
   assign config_last = head.last;
@@ -391,7 +392,7 @@ module hce_parser #(
                       (beats_bound <= (COUNT_BITS+2)'(SKID_DEPTH)) & (results_bound <= 4'(RESULT_SLOTS));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       in_tready <= 1'b0;
     end else begin
       in_tready <= ready_next;

@@ -2,7 +2,8 @@
 module hce_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic reset
+  output logic reset,
+  output logic port_reset
 );
 
   logic [1:0] sync;
@@ -22,5 +23,9 @@ module hce_reset_sync (
   end
 
   assign reset = stage[1];
+
+  // The port handshakes fall a cycle ahead of the logic behind them, so that no transfer completes
+  // at the first edge of reset, and rise with it.
+  assign port_reset = stage[0] | stage[1];
 
 endmodule
