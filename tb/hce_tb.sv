@@ -48,6 +48,10 @@ module hce_tb;
   // pipe with six contexts, and four open streams need eight.
   localparam int OPEN_PER_PIPE = (NUM_CONTEXTS >= 8) ? 2 : 1;
 
+  // edges from the first one that samples rst_n low to the first one that samples tready, tvalid
+  // and desc_valid low
+  localparam int RESET_OUTPUTS_LOW_CYCLES = 6;
+
   // cycles by which the order at the converters may differ from the port order
   localparam int ORDER_SLACK = 8;
 
@@ -639,9 +643,9 @@ module hce_tb;
       if (low && !outputs_low_seen) begin
         outputs_low_seen = 1;
         outputs_low_delay = int'(cycle - reset_low_cycle);
-        if (outputs_low_delay > 6) fail($sformatf("outputs low %0d cycles after rst_n fell", outputs_low_delay));
+        if (outputs_low_delay > RESET_OUTPUTS_LOW_CYCLES) fail($sformatf("outputs low %0d cycles after rst_n fell", outputs_low_delay));
       end
-      if (cycle - reset_low_cycle >= 6 && !low && !(outputs_low_seen && reset_high_cycle > reset_low_cycle && (ig_tready[0] === 1'b1 || ig_tready[1] === 1'b1)))
+      if (cycle - reset_low_cycle >= RESET_OUTPUTS_LOW_CYCLES && !low && !(outputs_low_seen && reset_high_cycle > reset_low_cycle && (ig_tready[0] === 1'b1 || ig_tready[1] === 1'b1)))
         fail("a port is active or unknown during reset");
       if (outputs_low_seen && reset_high_cycle > reset_low_cycle && (ig_tready[0] === 1'b1 || ig_tready[1] === 1'b1)) begin
         in_reset = 0;
@@ -1153,6 +1157,11 @@ module hce_tb;
       end
       "order":        test_order();
       "mixed":        test_mixed();
+      "eviction":     test_eviction();
+      "turns":        test_turns();
+      "dropped":      test_dropped();
+      "ahead":        test_ahead();
+      "reset_edge":   test_reset_edge();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
@@ -3113,6 +3122,402 @@ module hce_tb;
       random_traffic(90, 1000, 5);
       wait_drain(30000);
     end
+  endtask
+
+  // cycles from a frame's header beat to the first beat of its A-MSDU, -1 when it did not leave
+  function automatic longint leave_delay(int id); /*verilator no_inline_task*/
+    if (!result_of.exists(id) || !header_cycle_of.exists(id)) return -1;
+    return result_of[id].start_cycle - header_cycle_of[id];
+  endfunction
+
+  // ---------------------------------------------------------------- eviction
+
+  localparam int EVICTION_TIMEOUT = 2000;
+  localparam int EVICTION_BOUND = 200;
+
+  // An A-MSDU of a newcomer leaves one timeout after the frame got its context, so a leave delay
+  // above the timeout is the time that the frame waited for a context.
+  function automatic void check_newcomer(string name, int id, int p); /*verilator no_inline_task*/
+    longint delay;
+    delay = leave_delay(id);
+    if (delay < 0) fail($sformatf("%s: the frame of ingress %0d that found no free context is missing", name, p));
+    else if (delay > EVICTION_TIMEOUT + EVICTION_BOUND)
+      fail($sformatf("%s: the frame of ingress %0d that found no free context left %0d cycles after its header beat, so it waited about %0d cycles for a context",
+                     name, p, delay, delay - EVICTION_TIMEOUT));
+  endfunction
+
+  // Every context holds a one-frame stream of ingress 0, opened 20 cycles apart. A new stream then
+  // comes on each pipe, in one cycle or with ingress 1 lead cycles ahead. Each newcomer must close
+  // one A-MSDU, so the two oldest close and both newcomers find a context a few tens of cycles later.
+  task automatic eviction_pair_round(int lead); /*verilator no_inline_task*/
+    string name;
+    int open_ids [$];
+    int newcomer [2];
+    longint latest;
+    name = $sformatf("eviction with ingress 1 %0d cycles ahead", lead);
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      open_ids.push_back(send(0, make_frame(stations[i].mac, 40, 16'h88B5)));
+      tick(20);
+    end
+    tick(80);
+    if (lead == 0) begin
+      frame_c f [2];
+      for (int p = 0; p < 2; p++) begin
+        f[p] = make_frame(stations[NUM_CONTEXTS + p].mac, 40, 16'h88B5);
+        f[p].sync = 400;
+        newcomer[p] = send(p, f[p]);
+      end
+    end else begin
+      newcomer[1] = send(1, make_frame(stations[NUM_CONTEXTS + 1].mac, 40, 16'h88B5));
+      tick(lead);
+      newcomer[0] = send(0, make_frame(stations[NUM_CONTEXTS].mac, 40, 16'h88B5));
+    end
+    wait_drain();
+
+    if (!header_cycle_of.exists(newcomer[0]) || !header_cycle_of.exists(newcomer[1])) begin
+      fail($sformatf("%s: header beats missing", name));
+      return;
+    end
+    if (header_cycle_of[newcomer[0]] - header_cycle_of[newcomer[1]] != lead)
+      fail($sformatf("%s: header beats %0d cycles apart", name, header_cycle_of[newcomer[0]] - header_cycle_of[newcomer[1]]));
+    latest = header_cycle_of[newcomer[0]];
+    foreach (open_ids[i]) begin
+      if (!result_of.exists(open_ids[i])) begin
+        fail($sformatf("%s: the stream opened %0d-th is missing", name, i));
+      end else if (i < 2) begin
+        if (result_of[open_ids[i]].start_cycle > latest + EVICTION_BOUND)
+          fail($sformatf("%s: the %s oldest A-MSDU (context %0d) left %0d cycles after the newcomers", name,
+                         (i == 0) ? "first" : "second", result_of[open_ids[i]].context_index,
+                         result_of[open_ids[i]].start_cycle - latest));
+      end else if (leave_delay(open_ids[i]) < EVICTION_TIMEOUT) begin
+        fail($sformatf("%s: the A-MSDU opened %0d-th (context %0d) closed before its timeout", name, i,
+                       result_of[open_ids[i]].context_index));
+      end
+    end
+    for (int p = 0; p < 2; p++) check_newcomer(name, newcomer[p], p);
+    $display("eviction: ingress 1 %0d cycles ahead, newcomers left %0d and %0d cycles after their header beats",
+             lead, leave_delay(newcomer[0]), leave_delay(newcomer[1]));
+  endtask
+
+  // The oldest stream comes from one pipe, which then stays idle, and the other pipe opens every
+  // other context and then brings a new stream. The idle pipe writes nothing, so the oldest one must
+  // close, and no other.
+  task automatic eviction_idle_round(int idle_pipe); /*verilator no_inline_task*/
+    string name;
+    int busy_pipe;
+    int oldest;
+    int others [$];
+    int newcomer;
+    busy_pipe = 1 - idle_pipe;
+    name = $sformatf("eviction with ingress %0d idle", idle_pipe);
+    oldest = send(idle_pipe, make_frame(stations[0].mac, 40, 16'h88B5));
+    tick(20);
+    for (int i = 1; i < NUM_CONTEXTS; i++) begin
+      others.push_back(send(busy_pipe, make_frame(stations[i].mac, 40, 16'h88B5)));
+      tick(20);
+    end
+    newcomer = send(busy_pipe, make_frame(stations[NUM_CONTEXTS].mac, 40, 16'h88B5));
+    wait_drain();
+
+    if (!result_of.exists(oldest) || !header_cycle_of.exists(newcomer)) begin
+      fail($sformatf("%s: frames missing", name));
+      return;
+    end
+    if (result_of[oldest].start_cycle > header_cycle_of[newcomer] + EVICTION_BOUND)
+      fail($sformatf("%s: the oldest A-MSDU (context %0d) left %0d cycles after the frame that found no free context",
+                     name, result_of[oldest].context_index, result_of[oldest].start_cycle - header_cycle_of[newcomer]));
+    foreach (others[i]) begin
+      if (result_of.exists(others[i]) && leave_delay(others[i]) < EVICTION_TIMEOUT)
+        fail($sformatf("%s: the A-MSDU in context %0d closed in place of the oldest", name, result_of[others[i]].context_index));
+    end
+    check_newcomer(name, newcomer, busy_pipe);
+    $display("eviction: ingress %0d idle, oldest A-MSDU left %0d cycles after the newcomer's header beat", idle_pipe,
+             result_of[oldest].start_cycle - header_cycle_of[newcomer]);
+  endtask
+
+  // Ingress 0 opens a new stream with every frame, and one new stream comes on ingress 1. Each frame
+  // of ingress 0 closes the oldest context, so ingress 1 may wait for a few of them but not for the
+  // whole stream.
+  task automatic eviction_stream_round(); /*verilator no_inline_task*/
+    int late;
+    longint delay;
+    for (int i = 0; i < 300; i++) void'(send(0, make_frame(stations[i % (2 * NUM_CONTEXTS)].mac, 40, 16'h88B5)));
+    tick(300);
+    late = send(1, make_frame(stations[2 * NUM_CONTEXTS].mac, 40, 16'h88B5));
+    wait_drain(20000);
+    delay = leave_delay(late);
+    $display("eviction: ingress 1 among new streams of ingress 0 left %0d cycles after its header beat", delay);
+    if (delay < 0) fail("eviction: the ingress 1 frame among new streams of ingress 0 is missing");
+    else if (delay > 1000)
+      fail($sformatf("eviction: the ingress 1 frame among new streams of ingress 0 left %0d cycles after its header beat", delay));
+  endtask
+
+  task automatic test_eviction(); /*verilator no_inline_task*/
+    add_radio_stations(2 * NUM_CONTEXTS + 1);
+    set_registers(3839, 2304, 63, EVICTION_TIMEOUT);
+    for (int idle_pipe = 0; idle_pipe < 2; idle_pipe++) eviction_idle_round(idle_pipe);
+    eviction_pair_round(0);
+    eviction_pair_round(10);
+    eviction_stream_round();
+  endtask
+
+  // ---------------------------------------------------------------- turns at one context
+
+  // One pipe streams 64-byte frames of station s, and one frame of s comes on the other pipe,
+  // followed by a frame of station t. The single frame must take its turn among the stream by its
+  // header beat, within ORDER_SLACK, and must not hold the frame behind it.
+  task automatic turns_round(int stream_pipe); /*verilator no_inline_task*/
+    station_c s;
+    station_c t;
+    int other;
+    int stream_ids [$];
+    int single;
+    int passer;
+    int later_ahead;
+    int earlier_behind;
+    longint single_key;
+    longint delay;
+    s = stations[0];
+    t = stations[1];
+    other = 1 - stream_pipe;
+    for (int i = 0; i < 400; i++) stream_ids.push_back(send(stream_pipe, make_frame(s.mac, 64, 16'h88B5)));
+    tick(100);
+    single = send(other, make_frame(s.mac, 40, 16'h88B5));
+    passer = send(other, make_frame(t.mac, 40, 16'h88B5));
+    wait_drain(20000);
+
+    if (!result_of.exists(single) || !result_of.exists(passer)) begin
+      fail($sformatf("turns: frames of ingress %0d missing", other));
+      return;
+    end
+    delay = leave_delay(single);
+    $display("turns: the ingress %0d frame left %0d cycles after its header beat, in subframe %0d", other, delay,
+             result_of[single].position);
+    if (delay > 300) fail($sformatf("turns: the ingress %0d frame of a stream on ingress %0d left %0d cycles after its header beat",
+                                   other, stream_pipe, delay));
+
+    // A-MSDUs of one stream leave in order, so start cycle and position give the order
+    single_key = 64 * result_of[single].start_cycle + result_of[single].position;
+    later_ahead = 0;
+    earlier_behind = 0;
+    foreach (stream_ids[i]) begin
+      longint key;
+      if (!result_of.exists(stream_ids[i])) continue;
+      key = 64 * result_of[stream_ids[i]].start_cycle + result_of[stream_ids[i]].position;
+      if (header_cycle_of[stream_ids[i]] > header_cycle_of[single] + ORDER_SLACK && key < single_key) later_ahead++;
+      if (header_cycle_of[stream_ids[i]] + ORDER_SLACK < header_cycle_of[single] && key > single_key) begin
+        earlier_behind++;
+        $display("turns: frame %0d with its header beat %0d cycles earlier left in subframe %0d at %0d, the single frame in subframe %0d at %0d",
+                 stream_ids[i], header_cycle_of[single] - header_cycle_of[stream_ids[i]], result_of[stream_ids[i]].position,
+                 result_of[stream_ids[i]].start_cycle, result_of[single].position, result_of[single].start_cycle);
+      end
+    end
+    if (later_ahead > 0)
+      fail($sformatf("turns: the ingress %0d frame left behind %0d frames of ingress %0d whose header beats came more than %0d cycles after its own",
+                     other, later_ahead, stream_pipe, ORDER_SLACK));
+    if (earlier_behind > 0)
+      fail($sformatf("turns: the ingress %0d frame left ahead of %0d frames of ingress %0d whose header beats came more than %0d cycles before its own",
+                     other, earlier_behind, stream_pipe, ORDER_SLACK));
+    if (result_of[passer].start_cycle - header_cycle_of[single] > timeout_of(model.regs) + 300)
+      fail($sformatf("turns: a frame of another station behind it on ingress %0d left %0d cycles after its header beat",
+                     other, result_of[passer].start_cycle - header_cycle_of[single]));
+  endtask
+
+  task automatic test_turns(); /*verilator no_inline_task*/
+    add_radio_stations(2);
+    set_registers(3839, 2304, 4, 100);
+    turns_round(0);
+    turns_round(1);
+  endtask
+
+  // ---------------------------------------------------------------- frames behind a drop
+
+  localparam int DROP_TIMEOUT = 400;
+
+  function automatic frame_c drop_frame(station_c s, int cause); /*verilator no_inline_task*/
+    frame_c f;
+    case (cause)
+      0: begin
+        f = make_frame(s.mac, 2000, 16'h88B5);
+        f.user_drop = 1;
+      end
+      1: f = make_frame(s.mac, 2400, 16'h88B5);
+      default: f = length_frame(s.mac, 1500, 1200);
+    endcase
+    return f;
+  endfunction
+
+  // A 34-byte frame right behind a dropped frame of its own stream opens a context of its own, so
+  // it must leave as late as the same frame alone.
+  task automatic test_dropped(); /*verilator no_inline_task*/
+    string causes [3] = '{"tuser[1]", "an MSDU above the maximum", "a length field beyond the frame"};
+    station_c s;
+    add_radio_stations(1);
+    s = stations[0];
+    set_registers(3839, 2304, 16, DROP_TIMEOUT);
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      int lone_id;
+      longint lone;
+      lone_id = send(pipe, length_frame(s.mac, 20, 34));
+      wait_drain();
+      lone = leave_delay(lone_id);
+      $display("dropped: a lone frame on ingress %0d left %0d cycles after its header beat", pipe, lone);
+      if (lone < DROP_TIMEOUT) fail($sformatf("dropped: a lone frame on ingress %0d left %0d cycles after its header beat", pipe, lone));
+      for (int cause = 0; cause < 3; cause++) begin
+        for (int gap = 0; gap <= 5; gap++) begin
+          frame_c f;
+          int id;
+          longint delay;
+          void'(send(pipe, drop_frame(s, cause)));
+          f = length_frame(s.mac, 20, 34);
+          f.gap = gap;
+          id = send(pipe, f);
+          wait_drain();
+          delay = leave_delay(id);
+          if (delay < 0)
+            fail($sformatf("dropped: the frame %0d cycles behind a drop for %s on ingress %0d is missing", gap, causes[cause], pipe));
+          else if (delay < lone - 2 || delay > lone + 2)
+            fail($sformatf("dropped: on ingress %0d a frame %0d cycles behind a drop for %s left %0d cycles after its header beat, a lone one %0d",
+                           pipe, gap, causes[cause], delay, lone));
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- a frame ahead of a packet
+
+  // A two-beat frame of station s on ingress 0 with a configuration packet right behind it, then
+  // frames behind the packet. With MAX_SUBFRAMES the packet writes 2 over 1, so the frame ahead
+  // must close after its own subframe and the two frames behind must share an A-MSDU. With
+  // MAX_MSDU it writes a value below the frame's MSDU, so the frame ahead must be taken and the
+  // same frame behind dropped.
+  task automatic ahead_round(bit max_msdu, int length); /*verilator no_inline_task*/
+    string name;
+    station_c s;
+    byte_queue_t commands;
+    int ahead;
+    int packet;
+    int behind [2];
+    int small_max;
+    s = stations[0];
+    small_max = length - 14 + 8 - 4;
+    name = $sformatf("ahead of a packet that writes %s, %0d-byte frame", max_msdu ? "MAX_MSDU" : "MAX_SUBFRAMES", length);
+    set_registers(3839, 2304, 1, 2000);
+    tick(20);
+    ahead = send(0, make_frame(s.mac, length, 16'h88B5));
+    if (max_msdu) add_register_write(commands, 8'h01, small_max);
+    else add_register_write(commands, 8'h02, 2);
+    packet = send(0, config_frame(commands));
+    if (max_msdu) begin
+      behind[0] = send(0, make_frame(s.mac, length, 16'h88B5));
+      behind[1] = send(0, length_frame(s.mac, length - 16, length));
+    end else begin
+      behind[0] = send(0, make_frame(s.mac, 40, 16'h88B5));
+      behind[1] = send(0, make_frame(s.mac, 40, 16'h88B5));
+    end
+    wait_drain();
+
+    if (header_cycle_of.exists(packet) && header_cycle_of.exists(ahead))
+      $display("%s: packet %0d cycles after the frame's header beat", name, header_cycle_of[packet] - header_cycle_of[ahead]);
+    if (!result_of.exists(ahead)) begin
+      fail($sformatf("%s: the frame ahead did not leave", name));
+    end else if (!max_msdu) begin
+      if (result_of[ahead].count != 1 || leave_delay(ahead) > EVICTION_BOUND)
+        fail($sformatf("%s: the frame ahead left in an A-MSDU of %0d subframes, %0d cycles after its header beat", name,
+                       result_of[ahead].count, leave_delay(ahead)));
+    end
+    if (max_msdu) begin
+      if (result_of.exists(behind[0])) fail($sformatf("%s: the same frame behind the packet was taken", name));
+      if (!result_of.exists(behind[1])) fail($sformatf("%s: a frame within the new maximum behind the packet is missing", name));
+    end else if (!result_of.exists(behind[0]) || !result_of.exists(behind[1])) begin
+      fail($sformatf("%s: frames behind the packet missing", name));
+    end else if (result_of[behind[0]].amsdu != result_of[behind[1]].amsdu || result_of[behind[0]].count != 2) begin
+      fail($sformatf("%s: the two frames behind the packet left in A-MSDUs of %0d and %0d subframes", name,
+                     result_of[behind[0]].count, result_of[behind[1]].count));
+    end
+  endtask
+
+  task automatic test_ahead(); /*verilator no_inline_task*/
+    add_radio_stations(1);
+    for (int kind = 0; kind < 2; kind++) begin
+      ahead_round(kind[0], 20);
+      ahead_round(kind[0], 32);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- reset at a busy edge
+
+  // Both pipes offer long frames, both egress ports send, and with descriptor_waiting a descriptor
+  // is held. rst_n falls before edge E1, and the pipes keep offering beats through the reset. From
+  // edge E5 on no port may complete a transfer. The descriptor is released for edge E5.
+  task automatic reset_edge_round(bit descriptor_waiting); /*verilator no_inline_task*/
+    int n;
+    set_registers(3839, 2304, 1, 4000);
+    add_radio_stations(4);
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < 2; p++) void'(send(p, make_frame(stations[(2 * i + p) % 4].mac, 1500, 16'h88B5)));
+    end
+    n = 0;
+    while (!(eg_tvalid[0] === 1'b1 && eg_tvalid[1] === 1'b1) && n < 1000) begin
+      tick();
+      n++;
+    end
+    if (descriptor_waiting) begin
+      descriptor_hold = 1;
+      n = 0;
+      while (desc_valid !== 1'b1 && n < 400) begin
+        tick();
+        n++;
+      end
+    end
+    n = 0;
+    while (!(ig_tvalid[0] === 1'b1 && ig_tready[0] === 1'b1 && ig_tvalid[1] === 1'b1 && ig_tready[1] === 1'b1
+             && eg_tvalid[0] === 1'b1 && (!descriptor_waiting || (eg_tvalid[1] === 1'b1 && desc_valid === 1'b1))) && n < 400) begin
+      tick();
+      n++;
+    end
+    if (n >= 400) begin
+      fail($sformatf("reset_edge: no cycle with both pipes and the egress side busy (descriptor waiting %0d)", descriptor_waiting));
+      descriptor_hold = 0;
+      return;
+    end
+
+    rst_n = 0;
+    send_queue0.delete();
+    send_queue1.delete();
+    for (int step = 1; step <= 8; step++) begin
+      // values that edge E<step> samples
+      if (step == 5)
+        $display("reset_edge: before E5, ig_tready %b %b, eg_tvalid %b %b, desc_valid %b (descriptor waiting %0d)",
+                 ig_tready[0], ig_tready[1], eg_tvalid[0], eg_tvalid[1], desc_valid, descriptor_waiting);
+      if (step >= 5) begin
+        for (int p = 0; p < 2; p++) begin
+          if (ig_tvalid[p] === 1'b1 && ig_tready[p] !== 1'b0)
+            fail($sformatf("reset_edge: ingress %0d takes a beat at edge E%0d after rst_n fell", p, step));
+          if (eg_tvalid[p] !== 1'b0 && eg_tready[p] === 1'b1)
+            fail($sformatf("reset_edge: egress %0d sends a beat at edge E%0d after rst_n fell", p, step));
+        end
+        if (desc_valid !== 1'b0 && desc_ready === 1'b1)
+          fail($sformatf("reset_edge: a descriptor is taken at edge E%0d after rst_n fell", step));
+      end
+      @(negedge clk);
+      // The bench drops tvalid once it sees the reset, so the beats are offered here.
+      for (int p = 0; p < 2; p++) ig_tvalid[p] = 1'b1;
+      if (step == 3) descriptor_hold = 0;
+    end
+    for (int p = 0; p < 2; p++) ig_tvalid[p] = 1'b0;
+    rst_n = 1;
+    shadow.delete();
+    stations.delete();
+    wait_ready();
+  endtask
+
+  task automatic test_reset_edge(); /*verilator no_inline_task*/
+    reset_edge_round(0);
+    reset_edge_round(1);
+    set_registers(3839, 2304, 4, 300);
+    add_radio_stations(4);
+    random_traffic(20, 300, 0);
   endtask
 
   // check values of both hashes over "123456789"
