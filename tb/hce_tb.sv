@@ -746,6 +746,17 @@ module hce_tb;
       end
     end
 
+    // Control outputs must be known once the engine is out of reset. Verilator never shows
+    // unknown values, so this matters in a four-state simulator only.
+    if (judging) begin
+      if ($isunknown({ig_tready[0], ig_tready[1], eg_tvalid[0], eg_tvalid[1], desc_valid}))
+        fail($sformatf("control output unknown: ig_tready %b %b, eg_tvalid %b %b, desc_valid %b",
+                       ig_tready[0], ig_tready[1], eg_tvalid[0], eg_tvalid[1], desc_valid));
+      for (int p = 0; p < 2; p++) begin
+        if (eg_tvalid[p] === 1'b1 && $isunknown(eg_tlast[p])) fail($sformatf("egress %0d: tlast unknown", p));
+      end
+    end
+
     // descriptor monitor
     descriptor_taken = 0;
     if (!judging) begin
