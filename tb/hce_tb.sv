@@ -50,7 +50,7 @@ module hce_tb;
 
   // edges from the first one that samples rst_n low to the first one that samples tready, tvalid
   // and desc_valid low
-  localparam int RESET_OUTPUTS_LOW_CYCLES = 6;
+  localparam int RESET_OUTPUTS_LOW_CYCLES = 4;
 
   // cycles by which the order at the converters may differ from the port order
   localparam int ORDER_SLACK = 8;
