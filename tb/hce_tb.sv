@@ -3212,16 +3212,17 @@ module hce_tb;
 
   // The oldest stream comes from one pipe, which then stays idle, and the other pipe opens every
   // other context and then brings a new stream. The idle pipe writes nothing, so the oldest one must
-  // close, and no other.
-  task automatic eviction_idle_round(int idle_pipe); /*verilator no_inline_task*/
+  // close, and no other. With never_used the idle pipe carries no frame at all, so that its
+  // converter has held no request since reset.
+  task automatic eviction_idle_round(int idle_pipe, bit never_used = 0); /*verilator no_inline_task*/
     string name;
     int busy_pipe;
     int oldest;
     int others [$];
     int newcomer;
     busy_pipe = 1 - idle_pipe;
-    name = $sformatf("eviction with ingress %0d idle", idle_pipe);
-    oldest = send(idle_pipe, make_frame(stations[0].mac, 40, 16'h88B5));
+    name = $sformatf("eviction with ingress %0d idle%s", idle_pipe, never_used ? " since reset" : "");
+    oldest = send(never_used ? busy_pipe : idle_pipe, make_frame(stations[0].mac, 40, 16'h88B5));
     tick(20);
     for (int i = 1; i < NUM_CONTEXTS; i++) begin
       others.push_back(send(busy_pipe, make_frame(stations[i].mac, 40, 16'h88B5)));
@@ -3242,7 +3243,7 @@ module hce_tb;
         fail($sformatf("%s: the A-MSDU in context %0d closed in place of the oldest", name, result_of[others[i]].context_index));
     end
     check_newcomer(name, newcomer, busy_pipe);
-    $display("eviction: ingress %0d idle, oldest A-MSDU left %0d cycles after the newcomer's header beat", idle_pipe,
+    $display("%s: oldest A-MSDU left %0d cycles after the newcomer's header beat", name,
              result_of[oldest].start_cycle - header_cycle_of[newcomer]);
   endtask
 
@@ -3266,6 +3267,7 @@ module hce_tb;
   task automatic test_eviction(); /*verilator no_inline_task*/
     add_radio_stations(2 * NUM_CONTEXTS + 1);
     set_registers(3839, 2304, 63, EVICTION_TIMEOUT);
+    eviction_idle_round(1, 1);
     for (int idle_pipe = 0; idle_pipe < 2; idle_pipe++) eviction_idle_round(idle_pipe);
     eviction_pair_round(0);
     eviction_pair_round(10);
