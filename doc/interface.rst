@@ -35,7 +35,7 @@ table, each bus LSB first.
      - in
      - 2
      - Bit 0 on the first beat: configuration packet. Bit 1 on the last beat:
-       drop this frame
+       drop this frame. Both are ignored on every other beat
    * - ``ig0_tlast``, ``ig0_tvalid``
      - in
      - 1, 1
@@ -144,21 +144,22 @@ end of the MSDU that a length field gives (Ethernet padding) are discarded.
 TID
 ---
 
-The TID is taken once for each frame from its first beat.
+The TID is taken once for each frame from its first beat, through the maps as
+they stand when its second beat is taken.
 
 .. list-table::
    :header-rows: 1
 
    * - Frame
      - TID
-   * - Tagged
+   * - Tagged, length-encoded too
      - ``PCP_MAP`` entry of PCP (byte 14, bits 7 to 5)
    * - Untagged, EtherType 0x0800 (IPv4)
      - ``DSCP_MAP`` entry of DSCP (byte 15, bits 7 to 2)
    * - Untagged, EtherType 0x86DD (IPv6)
      - ``DSCP_MAP`` entry of DSCP (byte 14 bits 3 to 0, then byte 15 bits 7
        and 6)
-   * - Anything else, length-encoded frames too
+   * - Untagged, anything else, length-encoded frames too
      - 0
 
 Station table
@@ -237,12 +238,13 @@ has ``tuser[1]`` set. Commands before it have taken effect.
      - value, bits 7:0 in byte 8
      - entry, bits 7:0 in byte 8
 
-Any other value of byte 0 is no operation. A configuration packet takes no
-lookup and produces no output. The frame that follows a configuration packet on
-ingress 0 sees every write of that packet: its header beat is not accepted
-until all of them have taken effect. A frame ahead of a packet on ingress 0
-sees none of its writes. Frames on ingress 1 see a write either
-before or after it takes effect, and the order between them is free.
+Bytes 7:4 are ignored. Any other value of byte 0 is no operation. A
+configuration packet takes no lookup and produces no output. The frame that
+follows a configuration packet on ingress 0 sees every write of that packet:
+its header beat is not accepted until all of them have taken effect. A frame
+ahead of a packet on ingress 0 sees none of its writes. Frames on ingress 1
+see a write either before or after it takes effect, and the order between them
+is free.
 
 Registers
 ---------
@@ -280,7 +282,10 @@ a register's field are ignored, and a clamp applies to the field as written
      - ``TIMEOUT``
      - 15:0
      - 4096
-     - Cycles from opening a context to its close. Zero reads as 1
+     - Cycles from opening a context to its close. Zero reads as 1. A
+       context closes once its age reaches the current value, so a smaller
+       value written while it is open closes it at once where its age is
+       already beyond
    * - 0x04
      - ``PCP_MAP``
      - 31:0
@@ -299,8 +304,9 @@ a register's field are ignored, and a clamp applies to the field as written
 
 The effective maximum MSDU length is ``min(MAX_MSDU, AMSDU_LIMIT - 14)``, so an
 empty context always admits a frame of that size. Both values are sampled once
-for each frame, when its header beat reaches the converter, so a write during a frame
-never acts on that frame. Station index bits 10:9 select the radio and so the BSSID.
+for each frame, when its header beat reaches the converter, so a write that
+takes effect after that never acts on that frame. Station index bits 10:9
+select the radio and so the BSSID.
 
 Subframes
 ---------
@@ -349,7 +355,7 @@ in bytes 0 to 25 and the first subframe from byte 26.
      - MAC address of the station entry
    * - 15:10
      - Address 2
-     - ``BSSID`` of the station's radio, read at close
+     - ``BSSID`` of the station's radio, read at open
    * - 21:16
      - Address 3
      - ``BSSID`` of the station's radio, read at open
@@ -378,7 +384,9 @@ A context collects the subframes of one (station index, TID). There are
 and MAC address of the frame that opened it.
 
 A frame whose lookup found (station, key, MAC) with TID ``t`` goes as follows,
-at its header beat:
+when its header beat reaches the converter, which is after its lookup and not
+before its second beat has been taken. A frame whose sender pauses after its
+header beat is therefore handled as if it had come later.
 
 1. If an open context has the same station index and TID but another MAC
    address or key index, that context is closed, and the frame continues at
@@ -396,15 +404,25 @@ at its header beat:
 
 ``pad(A) = (4 - A mod 4) mod 4``. Frames of one station and TID keep their
 order on one ingress pipe. Between the two pipes they are taken in the order in
-which their header beats reach the converters, which can differ from the order
-at the ports by a few cycles, so the packet processor sends the frames of one
-station and TID on one pipe where their order matters. A new context is provisional until its first
-frame is complete. If that frame is dropped, the context is free again, and a
-context without a subframe is never closed or sent.
+which their header beats reach the converters, pipe 0 first in the same cycle.
+The order at the ports between the two pipes is free, because a frame that
+waits behind a long one or for its second beat reaches its converter
+arbitrarily late. The packet processor sends the frames of one station and TID
+on one pipe where their order matters.
+
+A new context is provisional until its first frame is complete. If that frame
+is dropped, the context is free again for a frame whose header beat reaches its
+converter 13 or more cycles after the edge that accepts the dropped frame's
+last beat at the port (12 when the dropped frame's length field is larger
+than the frame). On an idle pipe that is a header beat accepted 5 (4) or more
+cycles after that last beat. A frame of the same station and TID on the same
+pipe whose header beat reaches its converter sooner continues in the context,
+which then counts as opened by that frame (its age starts at that frame's
+grant). A context without a subframe is never closed or sent.
 
 A context closes, always between frames:
 
-* right after a frame completes, when its subframe count reaches
+* right after a frame completes, when its subframe count reaches or passes
   ``MAX_SUBFRAMES``, or when a frame of the effective maximum could no longer
   join;
 * when ``TIMEOUT`` cycles have passed since it was opened, once no frame is
@@ -495,29 +513,37 @@ that still holds two Length rows waits one more cycle before its first read.
 The rate holds while every frame that needs a new context finds one free.
 Each pipe may keep ``k = (NUM_CONTEXTS - 4) / 2`` streams (station and TID)
 open at once, one in ``hce`` and two in ``hce_c8``, and the four contexts left
-hold closed A-MSDUs until egress has read them. Egress keeps up when both
+hold closed A-MSDUs until egress has read them. Egress keeps up when all three
 of these hold:
 
 * Every A-MSDU meets the egress condition. Its rows plus the cycles ``I``
-  that its port idles before taking it are at most the cycles that its frames
-  take at ingress:
+  that its port idles before taking it are at most the cycles ``C`` that its
+  frames take at ingress:
 
   .. math::
 
-     \lceil (26 + \sum S) / 16 \rceil + I \le \sum (N + 1)
+     \lceil (26 + \sum S) / 16 \rceil + I \le \sum C
 
-  with ``S`` the bytes of a subframe (pad included) and ``N`` the number of
-  beats of its frame. ``I`` is 0 while ``tready`` and ``desc_ready`` stay high
-  and no A-MSDU of the same station and TID holds the other port.
+  with ``S`` the bytes of a subframe (pad included). A frame of ``N`` beats
+  takes ``C = N`` cycles, one more where its subframe has more 16-byte chunks
+  than the frame has beats, and at least the header loop's 3. ``I`` is 0
+  while ``tready`` and ``desc_ready`` stay high and no A-MSDU of the same
+  station and TID holds the other port.
 * The pipe's ``k``-th close after an A-MSDU of ``R`` rows comes no sooner than
   ``k (R - 1 + I)`` cycles after it. With one stream on a pipe that is the
   pipe's next close, and with two streams that alternate frame by frame it is
   the same stream's next close.
+* The A-MSDUs that the two pipes close within one return, ``R + 5 + P`` cycles
+  from a close with that close included, are no more than the
+  ``NUM_CONTEXTS - 2k`` contexts left.
 
 A-MSDUs alike in size meet the second rule whenever they meet the first. A
 short A-MSDU right after a long one does not, and must wait until the long one
-has been read, or the ports fall behind and the buffers fill. A-MSDUs of one
-to three subframes whose frames fill their last beat break the first rule,
+has been read, or the ports fall behind and the buffers fill. Short A-MSDUs
+can break the third rule alone: in ``hce``, A-MSDUs of two 20-byte frames (6
+rows in 6 cycles) from one stream on each pipe close every 3 cycles, and each
+returns 11 to 13 cycles after its last commit. A-MSDUs of one to three
+subframes whose frames fill their last beat break the first rule,
 because the 128-bit egress ports carry no more. Both egress ports together
 carry two beats a cycle, so four open streams of 32-byte frames, four to an
 A-MSDU, use every egress cycle.
@@ -526,12 +552,26 @@ Latency
 -------
 
 On an idle engine with the default six contexts and ``MAX_SUBFRAMES`` at 1, the
-first beat of a two-beat frame's A-MSDU appears on egress 27 cycles after the
-edge that completes the frame's header beat at the ingress port. Eight of
-those cycles are the station lookup, up to the edge that loads the station and
-key at the converter, and the figure is the same for every bank and both
-candidates. A lookup that took longer for one bank would show there as
-a longer latency.
+first beat of a two-beat frame's A-MSDU appears on egress after the edge that
+completes the frame's header beat at the ingress port by the cycles below, the
+same on both pipes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Two-beat frame
+     - Cycles
+   * - Untagged with an EtherType, up to 24 bytes; tagged with an EtherType,
+       up to 28 bytes; untagged length-encoded; tagged length-encoded, up to
+       20 bytes
+     - 26
+   * - Any other
+     - 27
+
+Eight of those cycles are the station lookup, up to the edge that loads the
+station and key at the converter, and the figures are the same for every bank
+and both candidates. A lookup that took longer for one bank would show there
+as a longer latency.
 
 Where requests meet
 -------------------
@@ -555,8 +595,8 @@ Where requests meet
      - Both pipes' frames for one (station, TID)
      - The frame whose header beat reaches its converter first goes first,
        pipe 0 in the same cycle. The other waits until that frame completes
-       or is dropped, then joins if it fits. The order between the pipes is
-       not the order at the ports
+       or is dropped, then joins if it fits. The order at the ports between
+       the two pipes is free
    * - Context
      - Both pipes need a new context and one is free
      - Pipe 0 takes it. Pipe 1 waits for the next
@@ -577,7 +617,9 @@ Where requests meet
      - Port 0's descriptor first
    * - Registers
      - Write while frames pass on ingress 1
-     - Free: each frame sees the value at its header beat, old or new
+     - Free: each frame sees the values as they stand when its header beat
+       reaches its converter (the maps when its second beat is taken), old or
+       new
 
 Reset
 -----
@@ -596,6 +638,9 @@ edge, and they are held low until it ends.
 
    * - Item
      - Cycles
+   * - Counting
+     - ``clk`` edges, the first edge that samples the new level of ``rst_n``
+       being the first
    * - ``rst_n`` low, least
      - 4 (2 synchronizer + 2 distribution stages)
    * - From ``rst_n`` low to ``tready``, ``tvalid`` and ``desc_valid`` low,
@@ -603,7 +648,7 @@ edge, and they are held low until it ends.
      - 4
    * - From ``rst_n`` high to ``tready`` high
      - 261 (4 stages, 256 clear cycles, 1 port register)
-   * - Minimum reset length, ``rst_n`` low to the first accepted beat
+   * - Minimum reset length, ``rst_n`` low to ``tready`` high
      - 4 + 261 = 265
 
 No port accepts a transfer while the logic behind it is in reset or during the
@@ -656,8 +701,8 @@ six contexts, does not change.
      - One on each pipe
      - Four
    * - Idle latency of a two-beat frame (see Latency)
-     - 27 cycles
-     - 28 cycles
+     - 26 or 27 cycles
+     - 27 or 28 cycles
    * - Return of a closed 12-row A-MSDU at idle egress (see Throughput)
      - 17 to 19 cycles
      - 17 to 20 cycles
@@ -672,6 +717,6 @@ cycle later than in ``hce``. The lookup's share of the latency is still 8
 cycles, the same for every bank and both candidates. Each egress port counts
 one more credit for the longer read loop and still sends one beat a cycle.
 With eight contexts the rate of the Throughput section holds for two open
-streams on each pipe, under the same two rules. Reset takes as long as in ``hce``,
+streams on each pipe, under the same three rules. Reset takes as long as in ``hce``,
 because neither the synchronizer nor the table clear depends on the number of
 contexts.
