@@ -28,12 +28,12 @@ its netlist or constraints. What the radio MACs and the packet processor see:
    * - Item
      - Release 1.0.1
      - Release 1.1
-   * - Two-beat frames (18 to 32 bytes) at ingress, one stream on each pipe
+   * - Two-beat frames (17 to 32 bytes) at ingress, one stream on each pipe
      - 4 cycles a frame, one more than the specification's rate
      - 3 cycles a frame, the specification's rate
    * - Idle latency of a two-beat frame, header beat to first egress beat
      - 34 cycles
-     - 27 cycles
+     - 26 or 27 cycles (interface specification, Latency)
    * - A closed A-MSDU of 10 to 12 rows back to a free context at idle
        egress, from its last commit (make return-probe, workload run)
      - 26 to 28 cycles
@@ -57,9 +57,10 @@ the descriptor queue's head register (design plan, Release 1.3), and keeps
 the ports, the pin order, the outline, the port budgets and the views'
 formats of release 1.2.1. The abstracts of run 41 have release 1.2.1's pins,
 shape for shape, in ``hce`` and ``hce_c8``. The protocol at the ports is
-unchanged. A two-beat frame still takes 27 cycles at idle from its header
-beat to its first egress beat in ``hce`` and ``hce_1g2`` and 28 in
-``hce_c8``, and the lookup still takes 8 cycles.
+unchanged. A two-beat frame still takes 26 or 27 cycles at idle from its
+header beat to its first egress beat in ``hce`` and ``hce_1g2`` and 27 or 28
+in ``hce_c8``, by its kind and length (interface specification, Latency), and
+the lookup still takes 8 cycles.
 
 What changed lies behind the ready inputs. ``eg0_tready`` and ``eg1_tready``
 now only select load or hold at their port's output registers, about 150
@@ -318,7 +319,7 @@ block.
      - 4
    * - From ``rst_n`` high to ``tready`` high (the table clear)
      - 261
-   * - Minimum reset length, ``rst_n`` low to the first accepted beat
+   * - Minimum reset length, ``rst_n`` low to ``tready`` high
      - 265
 
 No transfer may be offered as complete while the block is in reset or clears

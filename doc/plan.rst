@@ -411,7 +411,8 @@ the rows and P the buffer's pair: one cycle to decide the close, one to queue
 and pick, two for the read command to reach the first pair, P down the chain,
 R reads, and one to release. For 12 rows that is at most 19 cycles in ``hce``
 and 20 in ``hce_c8``. The idle latency of a two-beat frame falls by 7 cycles,
-to 27 in ``hce`` and 28 in ``hce_c8``, and a context is free P + 3 cycles
+to 26 or 27 in ``hce`` and 27 or 28 in ``hce_c8`` by the frame's kind and
+length, and a context is free P + 3 cycles
 after the issue register of its last read, where release 1.0 freed it
 PAIRS + 2 cycles after (the figures of the section Derivative hce_c8 are
 release 1.0's). The lookup is not touched and still
@@ -552,7 +553,7 @@ is changed. The closure goes in four steps, each measured before the next:
    the 25% cap, sizing and buffering, placement regions and useful skew
    within the port skew bar. Hold cells stay RVT and HB cells.
 3. RTL changes only where a placed run shows that a path cannot close by
-   layout. The lookup keeps its 8 cycles and the idle latency its 27 cycles,
+   layout. The lookup keeps its 8 cycles and the idle latency its 26 or 27 cycles,
    so no stage can be added in the data path. The expected change is a skid
    stage at each egress output and the descriptor, where the pin's ready
    drives only the output registers' load enable and the choice among held
@@ -590,8 +591,8 @@ registers:
   inputs and updates ``tvalid``, so it reaches about 150 inputs through one
   mux level.
 * A beat that finds the output registers empty goes straight into them, so
-  the idle latency stays 27 cycles (``hce``, ``hce_1g2``) and 28
-  (``hce_c8``), and the bench's lookup figure stays 8.
+  the idle latency stays 26 or 27 cycles (``hce``, ``hce_1g2``) and 27 or
+  28 (``hce_c8``), and the bench's lookup figure stays 8.
 * The end-of-A-MSDU flag comes from registered copies of ``tready`` and of
   ``tvalid`` with ``tlast``, in the same cycle as before.
 

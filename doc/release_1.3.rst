@@ -23,7 +23,8 @@ What changed
   updates ``tvalid``. The descriptor queue's head register opens on the spare
   entry or a push, and ``desc_ready`` selects load or hold. A beat that finds
   the output registers empty goes straight into them, so the idle latency
-  (27 cycles in ``hce`` and ``hce_1g2``, 28 in ``hce_c8``) and the lookup
+  of a two-beat frame (26 or 27 cycles in ``hce`` and ``hce_1g2``, 27 or 28
+  in ``hce_c8``) and the lookup
   figure of 8 cycles are unchanged. The locked bench passes unchanged in all
   three products, and ``make test-skid-stage`` shows it failing copies of the
   RTL that read a registered ``tready`` or a registered ``desc_ready``.

@@ -151,9 +151,10 @@ Each item that belongs to a release target is also listed in signoff/pending.
 * Scan shift is timed at the top against the hand-off budgets, not compared
   with the flat block's shift timing.
 * With six contexts the rate holds for one open stream on each ingress pipe,
-  and with eight for two (interface specification, Throughput). The
-  conditions stated there are sufficient ones, derived from the return time
-  and checked by the workloads; they are not proved necessary.
+  and with eight for two, under the three rules of the interface
+  specification, section Throughput. The rules are derived from the header
+  loop and the return time and checked by the workloads, and they are proved
+  neither sufficient nor necessary.
 * ``make release-compare`` cannot show release 1.1's converter change as
   confined: every converter point that it reaches rests on registers that
   exist in one release only, which the equivalence checker counts (6,961
@@ -162,8 +163,8 @@ Each item that belongs to a release target is also listed in signoff/pending.
   the specification states. The testbench's run outside it measured 102
   cycles of ingress stall (``ingress_stall_outside``, 228 in release 1.0.1).
 * The review run's new section waits 40 cycles after each dropped frame
-  before the next stream; that margin was chosen, not derived from the
-  pipeline.
+  before the next stream, where the interface specification, section
+  Contexts, needs 4 idle cycles on the pipe.
 
 Targets and results of hce
 --------------------------
@@ -200,7 +201,8 @@ Derivative hce_c8. SS is 0.63 V and 100 C with 5% OCV.
    * - Station lookup
      - <= 8 cycles, every bank
      - 8 cycles measured at the converter for every bank, candidate and pipe;
-       the bench's figure, derived from the 27 cycles to egress, is 8 as well
+       the bench's figure, derived from the 27 cycles of a 30-byte frame to
+       egress, is 8 as well
      - own check on the RTL and on the final netlist, bench
    * - Ingress throughput
      - no excess stall
