@@ -690,7 +690,7 @@ ci-speed-grade:
 	@$(MAKE) --no-print-directory DESIGN=hce_1g2 CI_FUNCTION_CHECKS=$(CI_SPEED_GRADE_CHECKS) -j 2 --output-sync=target -k \
 	  ci-function ci-derivative-flow test-speed-grade-sdc
 
-# The locked limits, bench and model must equal their locked copies.
+# The locked limits must equal their locked copies.
 ci:
 	@$(SIGNOFF) lock || { echo "ci: failed"; exit 1; }
 	@$(MAKE) --no-print-directory -j 4 --output-sync=target -k ci-function ci-layout ci-formal ci-derivative ci-speed-grade; \

@@ -3278,7 +3278,12 @@ module hce_tb;
 
   // One pipe streams 64-byte frames of station s, and one frame of s comes on the other pipe,
   // followed by a frame of station t. The single frame must take its turn among the stream by its
-  // header beat, within ORDER_SLACK, and must not hold the frame behind it.
+  // header beat, within TURN_SLACK, and must not hold the frame behind it. The turn is taken at the
+  // converters: a 64-byte frame needs five converter cycles for its four beats, so the stream's
+  // headers reach their converter 17 cycles after the port, against 8 on an idle pipe, and 27
+  // while the single frame holds the context.
+  localparam int TURN_SLACK = 20;
+
   task automatic turns_round(int stream_pipe); /*verilator no_inline_task*/
     station_c s;
     station_c t;
@@ -3317,8 +3322,8 @@ module hce_tb;
       longint key;
       if (!result_of.exists(stream_ids[i])) continue;
       key = 64 * result_of[stream_ids[i]].start_cycle + result_of[stream_ids[i]].position;
-      if (header_cycle_of[stream_ids[i]] > header_cycle_of[single] + ORDER_SLACK && key < single_key) later_ahead++;
-      if (header_cycle_of[stream_ids[i]] + ORDER_SLACK < header_cycle_of[single] && key > single_key) begin
+      if (header_cycle_of[stream_ids[i]] > header_cycle_of[single] + TURN_SLACK && key < single_key) later_ahead++;
+      if (header_cycle_of[stream_ids[i]] + TURN_SLACK < header_cycle_of[single] && key > single_key) begin
         earlier_behind++;
         $display("turns: frame %0d with its header beat %0d cycles earlier left in subframe %0d at %0d, the single frame in subframe %0d at %0d",
                  stream_ids[i], header_cycle_of[single] - header_cycle_of[stream_ids[i]], result_of[stream_ids[i]].position,
@@ -3327,10 +3332,10 @@ module hce_tb;
     end
     if (later_ahead > 0)
       fail($sformatf("turns: the ingress %0d frame left behind %0d frames of ingress %0d whose header beats came more than %0d cycles after its own",
-                     other, later_ahead, stream_pipe, ORDER_SLACK));
+                     other, later_ahead, stream_pipe, TURN_SLACK));
     if (earlier_behind > 0)
       fail($sformatf("turns: the ingress %0d frame left ahead of %0d frames of ingress %0d whose header beats came more than %0d cycles before its own",
-                     other, earlier_behind, stream_pipe, ORDER_SLACK));
+                     other, earlier_behind, stream_pipe, TURN_SLACK));
     if (result_of[passer].start_cycle - header_cycle_of[single] > timeout_of(model.regs) + 300)
       fail($sformatf("turns: a frame of another station behind it on ingress %0d left %0d cycles after its header beat",
                      other, result_of[passer].start_cycle - header_cycle_of[single]));
