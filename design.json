@@ -60,12 +60,7 @@
       "+test=reset +seed=9",
       "+test=review +seed=10",
       "+test=order +seed=11",
-      "+test=mixed +seed=12",
-      "+test=eviction +seed=13",
-      "+test=turns +seed=14",
-      "+test=dropped +seed=15",
-      "+test=ahead +seed=16",
-      "+test=reset_edge +seed=17"
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1087,6 +1087,15 @@ module hce_tb;
     configure(commands);
   endtask
 
+  // a later part of a run starts after a reset, on an empty station table
+  task automatic restart(); /*verilator no_inline_task*/
+    wait_drain();
+    apply_reset(8);
+    shadow.delete();
+    stations.delete();
+    wait_ready();
+  endtask
+
   task automatic start_run(int reset_cycles = 8);
     rst_n = 0;
     for (int p = 0; p < 2; p++) begin
@@ -1154,19 +1163,31 @@ module hce_tb;
       "limits":       test_limits();
       "contention":   test_contention();
       "backpressure": test_backpressure();
-      "config":       test_config();
-      "reset":        test_reset();
+      "config": begin
+        test_config();
+        restart();
+        test_ahead();
+      end
+      "reset": begin
+        test_reset();
+        restart();
+        test_reset_edge();
+      end
       "review": begin
         // The rows of release 1.1 run after a reset, on an empty station table.
         test_review();
-        wait_drain();
-        apply_reset(8);
-        shadow.delete();
-        stations.delete();
-        wait_ready();
+        restart();
         test_return();
+        restart();
+        test_eviction();
+        restart();
+        test_dropped();
       end
-      "order":        test_order();
+      "order": begin
+        test_order();
+        restart();
+        test_turns();
+      end
       "mixed":        test_mixed();
       "eviction":     test_eviction();
       "turns":        test_turns();
