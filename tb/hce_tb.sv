@@ -1167,6 +1167,8 @@ module hce_tb;
         test_config();
         restart();
         test_ahead();
+        restart();
+        test_closes();
       end
       "reset": begin
         test_reset();
@@ -1194,6 +1196,7 @@ module hce_tb;
       "dropped":      test_dropped();
       "ahead":        test_ahead();
       "reset_edge":   test_reset_edge();
+      "closes":       test_closes();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
@@ -3557,6 +3560,128 @@ module hce_tb;
     set_registers(3839, 2304, 4, 300);
     add_radio_stations(4);
     random_traffic(20, 300, 0);
+  endtask
+
+  // ---------------------------------------------------------------- closes at the header step
+
+  // cycles from the header beat of a frame that closes a context at its header step to the first
+  // egress beat of the closed A-MSDU, on idle egress
+  localparam int STEP_CLOSE_BOUND = 60;
+  localparam int STEP_CLOSE_WAIT = 400;
+
+  int     step_station = 0;
+  longint step_close_delay [$];
+
+  // The stream of a new station opens context place from pipe, behind one-frame fillers in the
+  // contexts that the pipe takes first, which stay open on a long TIMEOUT. Then a frame of the
+  // stream meets the open context after the station's entry was rewritten (step 1, a new key or a
+  // new MAC) or after MAX_MSDU was raised from 500, so that it no longer fits (step 2). The context
+  // must close at that frame's header step and send exactly the frames before it at once.
+  task automatic step_close_round(int pipe, int place, bit by_entry, bit new_mac); /*verilator no_inline_task*/
+    station_c s;
+    station_c renewed;
+    byte_queue_t commands;
+    int earlier [$];
+    int closer;
+    int fillers;
+    int n;
+    longint waited;
+    string step;
+    string name;
+    step = "step 2";
+    if (by_entry) step = new_mac ? "step 1 (new MAC)" : "step 1 (new key)";
+    name = $sformatf("closes: %s on ingress %0d in context %0d", step, pipe, place);
+    set_registers(3839, by_entry ? 2304 : 500, 16, 3000);
+    s = new_station(station_index(step_station % 4, 300 + step_station), step_station % 16);
+    step_station++;
+    add_station_write(commands, s);
+    configure(commands);
+    wait_sent();
+    if (pipe == 1) tick(WINDOW_BEFORE + 8);
+
+    // fillers, then the stream
+    fillers = (pipe == 0) ? place : NUM_CONTEXTS - 1 - place;
+    for (int i = 0; i < fillers; i++) void'(send(pipe, make_frame(stations[i].mac, 64, 16'h88B5)));
+    for (int i = 0; i < (by_entry ? 2 : 4); i++) begin
+      int length;
+      length = by_entry ? rng.range(60, 200) : rng.range(400, 460);
+      earlier.push_back(send(pipe, make_frame(s.mac, length, 16'h88B5)));
+    end
+    wait_sent();
+    tick(30);
+
+    // rewrite the entry or raise MAX_MSDU
+    commands.delete();
+    renewed = s;
+    if (by_entry) begin
+      renewed = new();
+      renewed.station = s.station;
+      renewed.key = (s.key + 5) % 16;
+      if (new_mac) begin
+        shadow.delete(s.address);
+        add_table_write(commands, s.address, 64'd0);
+        renewed = new_station(s.station, renewed.key);
+      end else begin
+        renewed.mac = s.mac;
+        renewed.address = s.address;
+        renewed.at_b = s.at_b;
+        shadow[s.address] = make_entry(renewed.mac, renewed.station, renewed.key);
+      end
+      add_station_write(commands, renewed);
+    end else begin
+      add_register_write(commands, 8'h01, 2304);
+    end
+    configure(commands);
+    wait_sent();
+    if (pipe == 1) tick(WINDOW_BEFORE + 8);
+
+    closer = send(pipe, make_frame(renewed.mac, 100, 16'h88B5));
+    n = 0;
+    while (!result_of.exists(earlier[0]) && n < STEP_CLOSE_WAIT) begin
+      tick();
+      n++;
+    end
+
+    // TIMEOUT at 1 closes the fillers and the closer's context
+    write_register(8'h03, 1);
+    wait_drain();
+    foreach (earlier[i]) begin
+      if (!result_of.exists(earlier[i])) begin
+        fail($sformatf("%s: frame %0d of the stream is missing", name, i));
+        return;
+      end
+    end
+    if (!result_of.exists(closer)) begin
+      fail($sformatf("%s: the closing frame is missing", name));
+      return;
+    end
+    waited = result_of[earlier[0]].start_cycle - header_cycle_of[closer];
+    if (result_of[earlier[0]].context_index != place)
+      fail($sformatf("%s: the stream opened context %0d", name, result_of[earlier[0]].context_index));
+    if (result_of[earlier[0]].count != earlier.size() || result_of[earlier[earlier.size() - 1]].amsdu != result_of[earlier[0]].amsdu)
+      fail($sformatf("%s: the closed A-MSDU holds %0d subframes, not the %0d frames before the closing one", name,
+                     result_of[earlier[0]].count, earlier.size()));
+    if (result_of[closer].amsdu == result_of[earlier[0]].amsdu)
+      fail($sformatf("%s: the closing frame joined the A-MSDU it closes", name));
+    if (waited < 0 || waited > STEP_CLOSE_BOUND)
+      fail($sformatf("%s: the closed A-MSDU started %0d cycles after the closing frame's header beat, not within %0d",
+                     name, waited, STEP_CLOSE_BOUND));
+    step_close_delay.push_back(waited);
+  endtask
+
+  task automatic test_closes(); /*verilator no_inline_task*/
+    longint worst;
+    add_radio_stations(NUM_CONTEXTS);
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      for (int place = 0; place < NUM_CONTEXTS; place++) begin
+        step_close_round(pipe, place, 0, 0);
+        step_close_round(pipe, place, 1, place % 2 == 1);
+      end
+    end
+    worst = 0;
+    foreach (step_close_delay[i]) if (step_close_delay[i] > worst) worst = step_close_delay[i];
+    $display("closes: %0d contexts closed at a header step, first egress beat at most %0d cycles after that header beat",
+             step_close_delay.size(), worst);
   endtask
 
   // check values of both hashes over "123456789"
