@@ -1189,6 +1189,8 @@ module hce_tb;
         test_order();
         restart();
         test_turns();
+        restart();
+        test_picks();
       end
       "mixed":        test_mixed();
       "eviction":     test_eviction();
@@ -1197,6 +1199,7 @@ module hce_tb;
       "ahead":        test_ahead();
       "reset_edge":   test_reset_edge();
       "closes":       test_closes();
+      "picks":        test_picks();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
@@ -3682,6 +3685,90 @@ module hce_tb;
     foreach (step_close_delay[i]) if (step_close_delay[i] > worst) worst = step_close_delay[i];
     $display("closes: %0d contexts closed at a header step, first egress beat at most %0d cycles after that header beat",
              step_close_delay.size(), worst);
+  endtask
+
+  // ---------------------------------------------------------------- the scheduler's second pick
+
+  // Each port sends a short A-MSDU while desc_ready is low, so that neither is free until its
+  // descriptor is taken. Two long A-MSDUs, the second shift rows longer, and NUM_CONTEXTS - 2
+  // short ones of other stations close behind them. Once desc_ready rises, egress 0 takes the
+  // first long one and egress 1 the second. The ports then free in one cycle or within a few
+  // cycles of each other in either order, with tready high, so that their read FIFOs are nearly
+  // empty and a port that takes its next A-MSDU late shows a gap. A port freed from a hold still
+  // has a full read FIFO, which hides a late take. The queued ones must start in close order,
+  // egress 0 first in one cycle, and each without a gap after the port's previous one.
+  task automatic pick_round(int shift, int pattern); /*verilator no_inline_task*/
+    int done;
+    int order [$];
+    int base;
+    string name;
+    name = $sformatf("picks: rows %0d apart, pattern %0d", shift, pattern);
+    descriptor_hold = 1;
+    for (int p = 0; p < 2; p++) begin
+      done = amsdus_done[0] + amsdus_done[1];
+      void'(send(0, make_frame(stations[p].mac, 64, 16'h88B5)));
+      while (amsdus_done[0] + amsdus_done[1] == done) tick();
+    end
+
+    // long ones, then the queue, in close order
+    base = rng.range(280, 320);
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      int length;
+      int pipe;
+      length = (i == 0) ? base : (i == 1) ? base + 16 * shift : 100;
+      pipe = (pattern == 0) ? 0 : (pattern == 1) ? i % 2 : (i + 1) % 2;
+      order.push_back(send(pipe, make_frame(stations[2 + i].mac, length, 16'h88B5)));
+      wait_sent();
+      tick(16);
+    end
+    tick(20);
+    descriptor_hold = 0;
+    wait_drain();
+
+    foreach (order[i]) begin
+      if (!result_of.exists(order[i])) begin
+        fail($sformatf("%s: frame %0d missing", name, i));
+        return;
+      end
+    end
+    if (result_of[order[0]].port != 0 || result_of[order[1]].port != 1)
+      fail($sformatf("%s: the long A-MSDUs left on egress %0d and %0d, not 0 and 1", name, result_of[order[0]].port,
+                     result_of[order[1]].port));
+    for (int i = 1; i < order.size(); i++) begin
+      result_c older;
+      result_c newer;
+      older = result_of[order[i - 1]];
+      newer = result_of[order[i]];
+      if (newer.start_cycle < older.start_cycle || (newer.start_cycle == older.start_cycle && older.port != 0))
+        fail($sformatf("%s: queued A-MSDU %0d started at %0d on egress %0d, the older %0d at %0d on egress %0d", name, i,
+                       newer.start_cycle, newer.port, i - 1, older.start_cycle, older.port));
+    end
+    for (int i = 2; i < order.size(); i++) begin
+      result_c r;
+      longint previous_end;
+      r = result_of[order[i]];
+      previous_end = -1;
+      for (int k = 0; k < order.size(); k++) begin
+        result_c o;
+        o = result_of[order[k]];
+        if (k != i && o.port == r.port && o.end_cycle < r.start_cycle && o.end_cycle > previous_end) previous_end = o.end_cycle;
+      end
+      if (previous_end < 0) fail($sformatf("%s: queued A-MSDU %0d has no predecessor on egress %0d", name, i, r.port));
+      else if (r.start_cycle - previous_end > BACK_TO_BACK_GAP)
+        fail($sformatf("%s: egress %0d waited %0d cycles for queued A-MSDU %0d (context %0d)", name, r.port,
+                       r.start_cycle - previous_end, i, r.context_index));
+    end
+    $display("%s: long A-MSDUs ended at %0d and %0d, queued ones started at %0d on egress %0d and %0d on egress %0d", name,
+             result_of[order[0]].end_cycle, result_of[order[1]].end_cycle, result_of[order[2]].start_cycle,
+             result_of[order[2]].port, result_of[order[3]].start_cycle, result_of[order[3]].port);
+  endtask
+
+  task automatic test_picks(); /*verilator no_inline_task*/
+    add_radio_stations(NUM_CONTEXTS + 2);
+    set_registers(3839, 2304, 1, 6000);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int shift = -3; shift <= 2; shift++) pick_round(shift, pattern);
+    end
   endtask
 
   // check values of both hashes over "123456789"
