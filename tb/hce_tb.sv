@@ -1191,6 +1191,8 @@ module hce_tb;
         test_turns();
         restart();
         test_picks();
+        restart();
+        test_slots();
       end
       "mixed":        test_mixed();
       "eviction":     test_eviction();
@@ -1200,6 +1202,7 @@ module hce_tb;
       "reset_edge":   test_reset_edge();
       "closes":       test_closes();
       "picks":        test_picks();
+      "slots":        test_slots();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
@@ -3769,6 +3772,81 @@ module hce_tb;
     for (int pattern = 0; pattern < 3; pattern++) begin
       for (int shift = -3; shift <= 2; shift++) pick_round(shift, pattern);
     end
+  endtask
+
+  // ---------------------------------------------------------------- blocks of every slot
+
+  // The first A-MSDU of a stream is held on egress port in entry slot of the port's list of
+  // A-MSDUs in flight, which the port fills in the order in which it takes A-MSDUs, from entry 0
+  // after a reset. The other port is idle when the second A-MSDU of the stream closes, and may not
+  // start it before the first one's last beat. For egress 1, egress 0 is kept busy with a long
+  // A-MSDU of another station while egress 1 takes its fillers and the first A-MSDU.
+  task automatic slot_round(int port, int slot, station_c s); /*verilator no_inline_task*/
+    int accepted [2];
+    int tries;
+    int first;
+    int second;
+    string name;
+    name = $sformatf("slots: egress %0d, slot %0d", port, slot);
+    if (port == 1) begin
+      accepted = descriptors_accepted;
+      egress_hold[0] = 1;
+      void'(send(0, make_frame(stations[0].mac, 1500, 16'h88B5)));
+      while (descriptors_accepted[0] == accepted[0]) tick();
+    end
+
+    // fillers up to the slot
+    tries = 0;
+    while (descriptors_accepted[port] % 8 != slot) begin
+      accepted = descriptors_accepted;
+      void'(send(0, make_frame(stations[1].mac, 64, 16'h88B5)));
+      while (descriptors_accepted[0] + descriptors_accepted[1] == accepted[0] + accepted[1]) tick();
+      tick(30);
+      if (++tries > 16) begin
+        fail($sformatf("%s: the fillers do not reach the slot", name));
+        break;
+      end
+    end
+
+    // the first A-MSDU, held
+    accepted = descriptors_accepted;
+    egress_hold[port] = 1;
+    first = send(slot % 2, make_frame(s.mac, 600, 16'h88B5));
+    while (descriptors_accepted[0] + descriptors_accepted[1] == accepted[0] + accepted[1]) tick();
+    if (descriptors_accepted[port] == accepted[port]) fail($sformatf("%s: the first A-MSDU went to the other port", name));
+    if (port == 1) begin
+      int done;
+      done = amsdus_done[0];
+      egress_hold[0] = 0;
+      while (amsdus_done[0] == done) tick();
+      tick(4);
+    end
+
+    // the second one closes while the other port is idle
+    second = send((slot + port) % 2, make_frame(s.mac, 100, 16'h88B5));
+    wait_sent();
+    tick(100);
+    egress_hold[port] = 0;
+    wait_drain();
+
+    if (!result_of.exists(first) || !result_of.exists(second)) begin
+      fail($sformatf("%s: frames missing", name));
+      return;
+    end
+    if (result_of[first].port != port) fail($sformatf("%s: the first A-MSDU left on egress %0d", name, result_of[first].port));
+    if (result_of[second].start_cycle <= result_of[first].end_cycle)
+      fail($sformatf("%s: the second A-MSDU of station %0d started at %0d on egress %0d, before the first one ended at %0d",
+                     name, s.station, result_of[second].start_cycle, result_of[second].port, result_of[first].end_cycle));
+  endtask
+
+  task automatic test_slots(); /*verilator no_inline_task*/
+    int targets [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+    add_radio_stations(6);
+    set_registers(3839, 2304, 1, 6000);
+    for (int port = 1; port >= 0; port--) begin
+      foreach (targets[i]) slot_round(port, targets[i], stations[2 + i % 4]);
+    end
+    $display("slots: a held A-MSDU in every slot of both ports, its stream's next one closed behind it");
   endtask
 
   // check values of both hashes over "123456789"
