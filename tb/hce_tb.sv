@@ -1193,6 +1193,8 @@ module hce_tb;
         test_picks();
         restart();
         test_slots();
+        restart();
+        test_orders();
       end
       "mixed":        test_mixed();
       "eviction":     test_eviction();
@@ -1203,6 +1205,7 @@ module hce_tb;
       "closes":       test_closes();
       "picks":        test_picks();
       "slots":        test_slots();
+      "orders":       test_orders();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
@@ -3692,6 +3695,46 @@ module hce_tb;
 
   // ---------------------------------------------------------------- the scheduler's second pick
 
+  // order holds a frame of each A-MSDU, in close order. Egress 0 must take the first A-MSDU and
+  // egress 1 the second once desc_ready rises. The rest must start in close order,
+  // egress 0 first in one cycle, and each without a gap after the last beat before it on its port.
+  function automatic bit check_queue_starts(string name, int order[$]); /*verilator no_inline_task*/
+    foreach (order[i]) begin
+      if (!result_of.exists(order[i])) begin
+        fail($sformatf("%s: frame %0d missing", name, i));
+        return 0;
+      end
+    end
+    if (result_of[order[0]].port != 0 || result_of[order[1]].port != 1)
+      fail($sformatf("%s: the long A-MSDUs left on egress %0d and %0d, not 0 and 1", name, result_of[order[0]].port,
+                     result_of[order[1]].port));
+    for (int i = 1; i < order.size(); i++) begin
+      result_c older;
+      result_c newer;
+      older = result_of[order[i - 1]];
+      newer = result_of[order[i]];
+      if (newer.start_cycle < older.start_cycle || (newer.start_cycle == older.start_cycle && older.port != 0))
+        fail($sformatf("%s: queued A-MSDU %0d started at %0d on egress %0d, the older %0d at %0d on egress %0d", name, i,
+                       newer.start_cycle, newer.port, i - 1, older.start_cycle, older.port));
+    end
+    for (int i = 2; i < order.size(); i++) begin
+      result_c r;
+      longint previous_end;
+      r = result_of[order[i]];
+      previous_end = -1;
+      for (int k = 0; k < order.size(); k++) begin
+        result_c o;
+        o = result_of[order[k]];
+        if (k != i && o.port == r.port && o.end_cycle < r.start_cycle && o.end_cycle > previous_end) previous_end = o.end_cycle;
+      end
+      if (previous_end < 0) fail($sformatf("%s: queued A-MSDU %0d has no predecessor on egress %0d", name, i, r.port));
+      else if (r.start_cycle - previous_end > BACK_TO_BACK_GAP)
+        fail($sformatf("%s: egress %0d waited %0d cycles for queued A-MSDU %0d (context %0d)", name, r.port,
+                       r.start_cycle - previous_end, i, r.context_index));
+    end
+    return 1;
+  endfunction
+
   // Each port sends a short A-MSDU while desc_ready is low, so that neither is free until its
   // descriptor is taken. Two long A-MSDUs, the second shift rows longer, and NUM_CONTEXTS - 2
   // short ones of other stations close behind them. Once desc_ready rises, egress 0 takes the
@@ -3728,39 +3771,7 @@ module hce_tb;
     descriptor_hold = 0;
     wait_drain();
 
-    foreach (order[i]) begin
-      if (!result_of.exists(order[i])) begin
-        fail($sformatf("%s: frame %0d missing", name, i));
-        return;
-      end
-    end
-    if (result_of[order[0]].port != 0 || result_of[order[1]].port != 1)
-      fail($sformatf("%s: the long A-MSDUs left on egress %0d and %0d, not 0 and 1", name, result_of[order[0]].port,
-                     result_of[order[1]].port));
-    for (int i = 1; i < order.size(); i++) begin
-      result_c older;
-      result_c newer;
-      older = result_of[order[i - 1]];
-      newer = result_of[order[i]];
-      if (newer.start_cycle < older.start_cycle || (newer.start_cycle == older.start_cycle && older.port != 0))
-        fail($sformatf("%s: queued A-MSDU %0d started at %0d on egress %0d, the older %0d at %0d on egress %0d", name, i,
-                       newer.start_cycle, newer.port, i - 1, older.start_cycle, older.port));
-    end
-    for (int i = 2; i < order.size(); i++) begin
-      result_c r;
-      longint previous_end;
-      r = result_of[order[i]];
-      previous_end = -1;
-      for (int k = 0; k < order.size(); k++) begin
-        result_c o;
-        o = result_of[order[k]];
-        if (k != i && o.port == r.port && o.end_cycle < r.start_cycle && o.end_cycle > previous_end) previous_end = o.end_cycle;
-      end
-      if (previous_end < 0) fail($sformatf("%s: queued A-MSDU %0d has no predecessor on egress %0d", name, i, r.port));
-      else if (r.start_cycle - previous_end > BACK_TO_BACK_GAP)
-        fail($sformatf("%s: egress %0d waited %0d cycles for queued A-MSDU %0d (context %0d)", name, r.port,
-                       r.start_cycle - previous_end, i, r.context_index));
-    end
+    if (!check_queue_starts(name, order)) return;
     $display("%s: long A-MSDUs ended at %0d and %0d, queued ones started at %0d on egress %0d and %0d on egress %0d", name,
              result_of[order[0]].end_cycle, result_of[order[1]].end_cycle, result_of[order[2]].start_cycle,
              result_of[order[2]].port, result_of[order[3]].start_cycle, result_of[order[3]].port);
@@ -3847,6 +3858,90 @@ module hce_tb;
       foreach (targets[i]) slot_round(port, targets[i], stations[2 + i % 4]);
     end
     $display("slots: a held A-MSDU in every slot of both ports, its stream's next one closed behind it");
+  endtask
+
+  // ---------------------------------------------------------------- queue orders of contexts
+
+  // With MAX_SUBFRAMES at 2, a stream of its own opens every context from ingress 0, so the stream
+  // of context c is known, and its second frame closes the context. The second frames then come
+  // in the order of contexts given. As in picks, the first two are long and take both ports once
+  // desc_ready rises, and the ports free for the queue close together. The queue starts with
+  // contexts oldest, older and newer, so the pick that follows the oldest one meets that pair.
+  task automatic queue_order_round(int contexts[$], int shift, ref int ends[int]); /*verilator no_inline_task*/
+    int done;
+    int streams [$];
+    int order [$];
+    int base;
+    string name;
+    name = $sformatf("orders: contexts %0d, %0d, then %0d, %0d, %0d, rows %0d apart", contexts[0], contexts[1],
+                     contexts[2], contexts[3], contexts[4], shift);
+    descriptor_hold = 1;
+    for (int p = 0; p < 2; p++) begin
+      done = amsdus_done[0] + amsdus_done[1];
+      void'(send(0, make_frame(stations[p].mac, 64, 16'h88B5)));
+      void'(send(0, make_frame(stations[p].mac, 64, 16'h88B5)));
+      while (amsdus_done[0] + amsdus_done[1] == done) tick();
+    end
+
+    // one open stream in every context
+    for (int c = 0; c < NUM_CONTEXTS; c++) streams.push_back(send(0, make_frame(stations[2 + c].mac, 64, 16'h88B5)));
+    wait_sent();
+
+    // closes in the given order
+    base = rng.range(280, 320);
+    foreach (contexts[i]) begin
+      int length;
+      length = (i == 0) ? base : (i == 1) ? base + 16 * shift : 64;
+      void'(send(0, make_frame(stations[2 + contexts[i]].mac, length, 16'h88B5)));
+      order.push_back(streams[contexts[i]]);
+      wait_sent();
+      tick(16);
+    end
+    tick(20);
+    descriptor_hold = 0;
+    wait_drain();
+
+    foreach (streams[c]) begin
+      if (result_of.exists(streams[c]) && result_of[streams[c]].context_index != c)
+        fail($sformatf("%s: the stream meant for context %0d opened context %0d", name, c,
+                       result_of[streams[c]].context_index));
+    end
+    if (!check_queue_starts(name, order)) return;
+    ends[int'(result_of[order[1]].end_cycle - result_of[order[0]].end_cycle)]++;
+  endtask
+
+  // Every ordered pair of contexts, older and newer, follows the oldest queued A-MSDU. The
+  // contexts around them rotate from round to round. Rows -2, -1 and 0 free egress 1 a cycle
+  // ahead, both ports in one cycle and egress 0 a cycle ahead, so that either port, or egress 1
+  // beside egress 0, takes the second pick.
+  task automatic test_orders(); /*verilator no_inline_task*/
+    int rounds;
+    int ends [int];
+    string spread;
+    add_radio_stations(NUM_CONTEXTS + 2);
+    set_registers(3839, 2304, 2, 6000);
+    rounds = 0;
+    for (int older = 0; older < NUM_CONTEXTS; older++) begin
+      for (int newer = 0; newer < NUM_CONTEXTS; newer++) begin
+        int others [$];
+        if (newer == older) continue;
+        for (int c = 0; c < NUM_CONTEXTS; c++) begin
+          if (c != older && c != newer) others.push_back(c);
+        end
+        for (int shift = -2; shift <= 0; shift++) begin
+          int contexts [$];
+          foreach (others[i]) contexts.push_back(others[(i + rounds) % others.size()]);
+          contexts.insert(3, older);
+          contexts.insert(4, newer);
+          queue_order_round(contexts, shift, ends);
+          rounds++;
+        end
+      end
+    end
+    spread = "";
+    foreach (ends[d]) spread = {spread, $sformatf(" %0d:%0d", d, ends[d])};
+    $display("orders: %0d rounds, every ordered pair of contexts behind the oldest, long A-MSDUs ended apart (cycles:rounds)%s",
+             rounds, spread);
   endtask
 
   // check values of both hashes over "123456789"
