@@ -399,8 +399,9 @@ header beat is therefore handled as if it had come later.
    frame continues at step 3.
 3. A free context is opened for the frame: the lowest-numbered free one for
    ingress 0 and the highest-numbered for ingress 1. If none is free, the
-   oldest open context that no pipe is writing is closed, and the frame waits
-   until a context is free.
+   oldest open context that no pipe is writing and no waiting frame is about
+   to join is closed, one for each frame, and the frame waits until a context
+   is free.
 
 ``pad(A) = (4 - A mod 4) mod 4``. Frames of one station and TID keep their
 order on one ingress pipe. Between the two pipes they are taken in the order in
