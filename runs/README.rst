@@ -476,3 +476,14 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,729 (hce_1g2), 15,263 (hce_c8), 13,634 (hce)
      - r19_release_1.3.rst
+   * - 42
+     - 766c2b7 (clean clone), records committed afterwards
+     - all three products with the mended RTL, laid out anew: the whole
+       sign-off of each (PASS, 28 checks each), release checks 9 of 9 each
+     - +60.1 (hce), +35.3 (hce_c8), +29.3 (hce_1g2 at 833 ps) (sign-off, SS)
+     - 0
+     - +5.4 (hce), +4.6 (hce_c8), +2.2 (hce_1g2) (sign-off, FF)
+     - 1,088 (hce), 3,100 (hce_c8), 935 (hce_1g2) at global route
+     - 0
+     - 13,683 (hce), 15,434 (hce_c8), 13,908 (hce_1g2)
+     - r20_release_1.3.1.rst
