@@ -4,9 +4,9 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. The figures on this page come from run 41, the release
-run of release 1.3 (runs/r19_release_1.3.rst), unless they name another
-run. Releases 1.2, 1.2.1 and 1.3 laid the products out again and kept
+a minimal top level. The figures on this page come from run 42, the release
+run of release 1.3.1 (runs/r20_release_1.3.1.rst), where they name it or
+name no run; the others name the run that gave them. Releases 1.2, 1.2.1 and 1.3 laid the products out again and kept
 their pins. Release 1.2.1 drives the clock pin into one buffer next to it,
 so the views' clock pin load is that buffer's input and a short wire again. The
 derivative ``hce_c8``, with eight contexts, and the speed grade ``hce_1g2``,
@@ -105,6 +105,31 @@ the hand-off constraints at SS, ``hce``'s ready inputs now meet setup with
 
 Release 1.3 also delivers ``hce_1g2``, a new product with views of its own
 named ``hce_1g2`` (section Speed grade hce_1g2).
+
+What changes at the ports in release 1.3.1
+------------------------------------------
+
+Release 1.3.1 mends five faults of the RTL behind the ports and keeps the
+ports, the pin order, the outline, the port budgets and the views' formats
+of release 1.3; the products were laid out anew by the same flow. A top
+built for release 1.3 takes release 1.3.1 without a change of its netlist or
+constraints. What the radio MACs and the packet processor see (interface
+specification, sections Contexts, Where requests meet, Configuration packets
+and Reset):
+
+* ``ig0_tready``, ``ig1_tready``, ``eg0_tvalid``, ``eg1_tvalid`` and
+  ``desc_valid`` fall at most 4 cycles after ``rst_n`` falls, a cycle before
+  the control state takes its reset, where release 1.3 took 5 and completed
+  one more transfer at that edge. The release of reset is unchanged.
+* A configuration packet on ingress 0 no longer acts on the frame ahead of
+  it.
+* Each frame that finds no free context closes an open A-MSDU of its own, so
+  A-MSDUs can close earlier under many open streams, and no pipe waits for a
+  TIMEOUT behind the other's close. One station and TID's frames on the two
+  pipes are taken in the order in which they reach the converters.
+* A frame right behind a dropped opening frame of its stream no longer
+  inherits that frame's open time, so its A-MSDU closes a full TIMEOUT after
+  its own open.
 
 Views
 -----
@@ -249,8 +274,8 @@ the straps at fewer points adds its own drop to the block's.
      - Offset 4 um from the core edge
      - Across the core
 
-The static drop of run 41 is 1.20% of VDD (8.4 mV) and 0.92% on VSS
-(6.5 mV), against the specification's limit of 2.5%, which is the block's
+The static drop of run 42 is 1.20% of VDD (8.4 mV) and 1.02% on VSS
+(7.2 mV), against the specification's limit of 2.5%, which is the block's
 share of the SoC's budget.
 
 Clock
@@ -271,23 +296,23 @@ like a BUFx4f at SS (``set_driving_cell`` in the block's constraints).
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the registers (sign-off, run 41)
-     - 375.2 ps
-     - 269.9 ps
-     - 210.0 ps
+   * - Mean clock arrival at the registers (sign-off, run 42)
+     - 368.2 ps
+     - 267.1 ps
+     - 208.8 ps
    * - Mean arrival, midway between early and late (hand-off measurement)
-     - 375.2 ps
-     - 269.9 ps
-     - 210.0 ps
+     - 368.2 ps
+     - 267.2 ps
+     - 208.8 ps
    * - Reference register's early and late arrival in the hand-off
        constraints
-     - 343.4, 407.2 ps
-     - 248.7, 291.2 ps
-     - 193.1, 227.0 ps
+     - 339.1, 397.4 ps
+     - 247.6, 286.9 ps
+     - 194.1, 223.5 ps
    * - Early insertion to the reset synchronizer from the clock pin
-     - 333.2 ps
-     - 239.3 ps
-     - 185.7 ps
+     - 331.4 ps
+     - 244.9 ps
+     - 194.0 ps
 
 The hand-off constraints measure the arrivals on the sign-off's extraction,
 at the register that the sign-off chose as its reference at each corner.
@@ -302,9 +327,9 @@ synchronously, so the top needs no timing on it beyond a bound on its wire
 The interface specification, section Reset, gives the cycles. The views' arc
 from ``rst_n`` to the clock carries the tree's insertion to the first stage,
 so the hand-off constraints shorten the bound by that insertion at each corner
-(to 166.8 ps at SS, 260.7 ps at TT and 314.3 ps at FF). At the top it is meant
-to stand for what 500 ps means in the block, and in release 1.3 it does to 0.1
-ps in ``hce`` and ``hce_1g2`` and to 0.2 ps in ``hce_c8``. In release 1.2 the
+(to 168.6 ps at SS, 255.1 ps at TT and 306.0 ps at FF). At the top it is meant
+to stand for what 500 ps means in the block, and in release 1.3.1 it does to
+0.0 ps in ``hce``, 0.6 ps in ``hce_1g2`` and 0.1 ps in ``hce_c8``. In release 1.2 the
 tree's root buffer stood 92 um from the clock pin (78 um in ``hce_c8``), the
 pin drove 13.6 fF (10.0 fF) of wire and input, and the views' arc, tabulated
 over the pin's transition, read the bound 8.7 ps (5.5 ps) better than the flat
@@ -375,12 +400,13 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-Every row reads at most 1.1 ps better than the flat block (the scan inputs at
-FF hold), and the reset 0.1 ps (release 1.2.1: 0.8 and 0.1 ps). The ready
-inputs read worse in the views than in the flat block at SS setup, by 5.8 ps
-(egress 0), 8.0 ps (egress 1) and 2.7 ps (descriptor), where release 1.2.1
-read them within 0.5 ps. That errs on the safe side for the top, and the check
-allows it. Its cause was not traced. In release 1.2 the reset read 8.7 ps
+Every row reads at most 1.2 ps better than the flat block (the scan inputs at
+FF hold), and the reset 0.0 ps (release 1.3: 1.1 and 0.1 ps). The egress
+ready inputs read worse in the views than in the flat block at SS setup, by
+11.6 ps (egress 0) and 12.8 ps (egress 1), and the descriptor's within 0.1
+ps (release 1.3: 5.8, 8.0 and 2.7 ps; release 1.2.1: within 0.5 ps). That
+errs on the safe side for the top, and the check allows it. Its cause was
+not traced. In release 1.2 the reset read 8.7 ps
 better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the
 views were written on the flow's extraction and the reference register was
 chosen on it by the sign-off's rule, so outputs read 5 to 11 ps worse at
@@ -410,7 +436,7 @@ and removed in release 1.0.1:
 - The reset bound allowed the tree's insertion again at the top.
 
 In scan shift the top read the views under hce_shift.sdc at all three
-corners with every boundary path constrained and met (run 41: the worst setup
+corners with every boundary path constrained and met (release 1.3's run 41: the worst setup
 slack at SS is +7,515.4 ps, at the scan inputs against the 10 ns shift clock,
 and the worst hold slack at FF +10.0 ps, also at the scan inputs).
 No driver or clock-port delay is counted twice: the views have no driving
@@ -419,9 +445,9 @@ cell on the clock pin, and the top's own driver stands for the block's.
 Power
 -----
 
-On the workload run at TT the sign-off gives 118.5 mW (run 41), of which
-93.8 mW in the 14 SRAMs and 5.4 mW in the clock network (release 1.2.1:
-117.8 mW, release 1.2: 117.7 mW, release 1.1: 118.1 mW). The SRAM figures
+On the workload run at TT the sign-off gives 118.7 mW (run 42), of which
+93.8 mW in the 14 SRAMs and 5.6 mW in the clock network (release 1.3:
+118.5 mW, release 1.2.1: 117.8 mW, release 1.1: 118.1 mW). The SRAM figures
 are estimates: the macros have typical views only, and their power comes
 from those views' tables.
 
@@ -439,8 +465,8 @@ hce_c8_func.sdc and hce_c8_shift.sdc), and ``make DESIGN=hce_c8
 release-checks`` reads them at a minimal top level in both modes at SS, TT and
 FF. The views are made as ``hce``'s are (section Views). The cell in the
 views and the netlist is ``hce_c8``; its ports are ``hce``'s, name for name
-and bit for bit. The figures of this section come from run 41, the release
-run of release 1.3 (runs/r19_release_1.3.rst), unless they name another
+and bit for bit. The figures of this section come from run 42, the release
+run of release 1.3.1 (runs/r20_release_1.3.1.rst), unless they name another
 run.
 
 .. list-table::
@@ -458,28 +484,29 @@ run.
    * - Die (fixed at each product's freeze)
      - 270.270 x 193.050 um
      - 289.548 x 206.820 um (59,884.3 um2)
-   * - Cells after synthesis; in the final layout without taps and fill
-     - 64,275; 73,338
-     - 73,355; 84,358
+   * - Cells after synthesis; placed in the final layout (the sign-off's
+       count)
+     - 64,594; 73,950
+     - 73,702; 86,016
    * - Registers, scan chains
-     - 22,753 in 16 chains of 1,422 or 1,423
-     - 24,773 in 16 chains of 1,548 or 1,549
+     - 22,755 in 16 chains
+     - 24,775 in 16 chains of 1,548 or 1,549
    * - Power on the workload at TT, in the macros
-     - 118.5 mW, 93.8 mW
-     - 132.5 mW, 109.4 mW
+     - 118.7 mW, 93.8 mW
+     - 132.7 mW, 109.4 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 0.92%
-     - 1.07%, 0.92%
+     - 1.20%, 1.02%
+     - 1.07%, 0.98%
    * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
-     - 375.2, 269.9, 210.0 ps
-     - 410.8, 294.2, 227.7 ps
+     - 368.2, 267.1, 208.8 ps
+     - 410.9, 297.6, 232.3 ps
    * - Clock pin capacitance in the views, SS, TT, FF
      - 2.34, 2.50, 2.76 fF
      - 2.33, 2.50, 2.76 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
-     - 166.8, 260.7, 314.3 ps
-     - 152.9, 250.7, 307.3 ps
+     - 168.6, 255.1, 306.0 ps
+     - 119.4, 226.3, 288.3 ps
 
 The ports, their budgets, their order, edges and layers, the clock, the reset
 and scan rules and the views' formats are those of ``hce``: a top that takes
@@ -491,7 +518,7 @@ Pins
 
 Every stream pin is on the south edge in the fabric bridge's order
 (flow/pin_order.txt), as in ``hce``, over the wider edge; the pin centres
-below are read from the abstract hce_c8.lef of run 25, and run 41's has the
+below are read from the abstract hce_c8.lef of run 25, and run 41's had the
 same pin shapes.
 
 .. list-table::
@@ -561,15 +588,15 @@ Timing at the top
 
 The hand-off constraints count the same budgets as ``hce``'s from the clock
 port, with the reference register that the sign-off chose at each corner
-(early and late arrival 379.8 and 441.6 ps at SS, 273.7 and 314.8 ps at TT,
-212.2 and 243.5 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed
+(early and late arrival 381.5 and 440.2 ps at SS, 277.4 and 317.9 ps at TT,
+215.6 and 249.0 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed
 every boundary path of both modes at the three corners with all constrained
 and met, and ``make DESIGN=hce_c8 handoff-compare`` gave every interface at
-most 2.6 ps better than the flat block (the scan inputs at FF hold) and the
-reset 0.2 ps (release 1.2.1: 2.8 and 0.1 ps; release 1.2: the reset 5.5 ps
-better; release 1.1: every interface within 1.6 ps). As in ``hce``, the
-views read egress 1's ready input worse than the flat block, by 7.1 ps at
-SS setup:
+most 1.3 ps better than the flat block (the scan inputs at FF hold) and the
+reset 0.1 ps (release 1.3: 2.6 and 0.2 ps; release 1.2: the reset 5.5 ps
+better; release 1.1: every interface within 1.6 ps). No row reads more than
+4.2 ps worse than the flat block (the descriptor's inputs at FF hold; release
+1.3: egress 1's ready input by 7.1 ps at SS setup):
 
 .. include:: integration_boundary_hce_c8.rst
 
@@ -589,8 +616,8 @@ build/hce_1g2/handoff, each named ``hce_1g2`` (hce_1g2.gds, hce_1g2.lef,
 hce_1g2_slow.lib to hce_1g2_shift_fast.lib, hce_1g2.v, hce_1g2.spef,
 hce_1g2_func.sdc and hce_1g2_shift.sdc), and ``make DESIGN=hce_1g2
 release-checks`` reads them at a minimal top level in both modes at SS, TT
-and FF. The figures of this section come from run 41, the release run of
-release 1.3 (runs/r19_release_1.3.rst).
+and FF. The figures of this section come from run 42, the release run of
+release 1.3.1 (runs/r20_release_1.3.1.rst), unless they name another run.
 
 .. list-table::
    :header-rows: 1
@@ -609,46 +636,45 @@ release 1.3 (runs/r19_release_1.3.rst).
      - 41.65 ps
    * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
      - see section Clock
-     - 367.8, 265.1, 206.6 ps
+     - 390.7, 285.8, 225.2 ps
    * - Port skew at SS, TT, FF (sign-off)
      - see section Clock
-     - 29.8, 25.7, 23.8 ps
+     - 34.5, 24.6, 19.5 ps
    * - Clock pin capacitance in the views, SS, TT, FF
      - 2.34, 2.50, 2.76 fF
      - 2.34, 2.50, 2.76 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
      - see section Reset
-     - 157.1, 253.9, 310.0 ps
+     - 158.1, 246.9, 298.7 ps
    * - Scan chains
-     - 16 chains of 1,422 or 1,423 registers, shift at 10 ns
-     - the same; the chain ends lie within 6.9 ps of the mean arrival
+     - 16 chains, shift at 10 ns
+     - the same
    * - Power on the workload at TT, in the macros
-     - 118.5 mW, 93.8 mW
-     - 142.2 mW, 112.1 mW
+     - 118.7 mW, 93.8 mW
+     - 142.5 mW, 112.1 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 0.92%
-     - 1.43%, 1.15%
+     - 1.20%, 1.02%
+     - 1.43%, 1.48%
 
 The drop run puts the macros' Liberty power on the workload and adds the
 specification's figures scaled to 1.2 GHz, 3.6 mW for each station bank and
-6.0 mW for each buffer. The worst drop on ``VDD`` is 10.0 mV at station bank
-0 and on ``VSS`` 8.1 mV in the middle of the core, with every M9 strap fed
-over its whole length, as for ``hce``.
+6.0 mW for each buffer. The worst drop on ``VDD`` is 10 mV (at ``u_hce.u_front.u_lookup.g_bank[0].u_bank.u_sram.u_macro``) and on
+``VSS`` 10.3 mV (at ``clkbuf_leaf_44_clk_pin``), with every M9 strap fed over its whole length, as for
+``hce``.
 
 The hand-off constraints count the budgets from the clock port, with the
 reference register that the sign-off chose at each corner (early and late
-arrival 338.1 and 397.8 ps at SS, 243.5 and 287.0 ps at TT, 191.1 and
-222.4 ps at FF). ``make DESIGN=hce_1g2 handoff-check`` timed every boundary
-path of both modes at the three corners with all constrained and met, and
-``make DESIGN=hce_1g2 handoff-compare`` gave no interface more than 0.5 ps
-better than the flat block:
+arrival 359.5 and 421.8 ps at SS, 264.5 and 307.2 ps at TT, 209.3 and 241.3 ps at FF). ``make DESIGN=hce_1g2 handoff-check`` timed every
+boundary path of both modes at the three corners with all constrained and
+met, and ``make DESIGN=hce_1g2 handoff-compare`` gave no interface more than
+0.2 ps better than the flat block:
 
 .. include:: integration_boundary_hce_1g2.rst
 
 The ready inputs ``eg0_tready``, ``eg1_tready`` and ``desc_ready`` drive the
 egress output registers and the descriptor's head register through one mux
 level each (design plan, Release 1.3), so their setup slack at SS is the
-smallest of the block's (+28.2 ps at the sign-off of run 41, egress 1). A top
+smallest of the block's (+29.3 ps, egress 0 at the sign-off of run 42). A top
 that misses its own budget to these pins has no margin in the block to draw
 on.
