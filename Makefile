@@ -657,6 +657,9 @@ include tests/formal/formal.mk
 # Egress credit loop of the drain group at both context counts
 include tests/egress/egress.mk
 
+# Rate probe: the Throughput rules and the free time of a dropped frame's context
+include tests/rate/rate.mk
+
 .PHONY: ci ci-function ci-layout ci-formal ci-derivative ci-derivative-flow ci-speed-grade
 
 ci-function:
@@ -670,6 +673,7 @@ ci-layout: ci-flow
 ci-formal:
 	$(MAKE) --no-print-directory mutant-proof test-mutant-proof
 	$(MAKE) --no-print-directory egress-credit test-egress-credit
+	$(MAKE) --no-print-directory rate-ci
 
 # The derivative's function checks and its flow through placement run beside
 # those of hce, in its own build folder.
