@@ -54,14 +54,14 @@ def second_rule(rows, count, cycles, streams):
 
 
 def held_contexts(count, cycles, last, rows, streams, contexts):
-    """The third rule: a context is held for H = G + D + R + 8 + P + W cycles from the grant that
+    """The third rule: a context is held for H = G + D + R + 7 + P + W cycles from the grant that
     opens it, with G the cycles between the grants of its first and last frames, D the last
     frame's cycles, P the largest pair and W the wait for a port. The most contexts opened by both
     pipes within H cycles up to and including a grant that opens one."""
     pair = contexts // 2 - 1
     period = streams * count * cycles
     spread = (count - 1) * streams * cycles
-    held = [spread + last + rows + 8 + pair + stream * max(0, rows - cycles) for stream in range(streams)]
+    held = [spread + last + rows + 7 + pair + stream * max(0, rows - cycles) for stream in range(streams)]
     worst = 0
     for stream in range(streams):
         grant = 20 * period + stream * cycles
