@@ -131,6 +131,79 @@ and Reset):
   inherits that frame's open time, so its A-MSDU closes a full TIMEOUT after
   its own open.
 
+Traffic that keeps the full rate
+--------------------------------
+
+The interface specification (Throughput) gives three rules under which both
+ingress pipes keep one beat a cycle, less one cycle for each frame whose
+subframe has more 16-byte chunks than the frame has beats. After release
+1.3.1 the third rule counts the contexts that are held at each grant, where
+it counted the closes within one return, and it takes the wait for a port
+into account. The design did not change; the rules were corrected to what it
+does. The rule of release 1.3.1 admitted traffic that misses the rate, such
+as 41-byte frames two to an A-MSDU with one stream on each pipe of ``hce``
+(the pipes took 961 and 985 cycles for 240 frames each, against 960) and
+32-byte frames four to an A-MSDU with two streams on each pipe of
+``hce_c8`` (739 and 746 cycles against 720, and 14 of 130 A-MSDUs closed
+early).
+
+For a stream of equal untagged frames on each pipe, or two on each pipe of
+``hce_c8`` that alternate frame by frame, with egress always ready, the rules
+admit the frame sizes below (``m`` counts 16-byte steps). The first rule
+(egress condition) sets most of the pattern: a frame whose last beat holds 8
+bytes or fewer takes no extra ingress cycle, while its subframe and the
+26-byte header still fill more egress rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames to an A-MSDU
+     - ``hce`` and ``hce_1g2``, one stream on each pipe
+     - ``hce_c8``, one stream on each pipe
+     - ``hce_c8``, two streams on each pipe
+   * - 2
+     - 16m + 9 and 16m + 10 bytes, from 57
+     - 17 to 26, then 16m + 9 and 16m + 10 from 41
+     - 16m + 9 and 16m + 10, from 57
+   * - 3
+     - 17 to 30, then 16m + 9 to 16m + 14 from 41
+     - 17 to 30, then 16m + 9 to 16m + 14 from 41
+     - 17 to 20, then 16m + 9 to 16m + 14 from 57
+   * - 4
+     - 17 to 32, then 16m + 9 to 16m + 16 from 41
+     - 17 to 32, then 16m + 9 to 16m + 16 from 41
+     - 17 to 24, 41 to 44, then 16m + 9 to 16m + 16 from 57
+
+``make rate-rules`` runs every one of these cases and every other size from
+17 to 400 bytes on the RTL of all three products, 960 frames on each pipe,
+with both pipes starting in the same cycle, and compares the result with the
+rules. In runs/r21_throughput_rules.rst each of the 1,568 admitted cases kept
+the rate and each of the 3,040 others missed it. Traffic of mixed sizes must
+be checked against the rules A-MSDU by A-MSDU.
+
+The rules hold for pipes in step. ``make rate-skew`` runs the admitted cases
+again with ingress 1 starting 1 to 24 cycles after ingress 0. Two streams on
+each pipe of ``hce_c8`` kept the rate in all 8,832 of its runs. With one
+stream on each pipe, 524 of the 28,800 runs missed the rate, at offsets of 4
+cycles or more and only for A-MSDUs of at most 14 rows whose stream closes
+one every 14 cycles or sooner; every admitted case whose A-MSDUs take 15 or
+more ingress cycles kept it at every offset. In 384 of those runs the pipes
+fell short by at most 4%. In the other 140 the A-MSDUs of both pipes took
+turns on one port while the other idled, because an A-MSDU does not start on
+a port while its stream's previous A-MSDU is still in flight on the other,
+and the pipes fell short by 32% to 49% (``hce`` and ``hce_1g2``: 17- to
+20-byte frames four to an A-MSDU; ``hce_c8``: 17- to 26-byte frames two to
+an A-MSDU and 17- to 20-byte frames three to an A-MSDU). A packet processor
+that sends one short stream on each pipe cannot rely on the full rate unless
+the pipes run in step.
+
+A dropped frame's provisional context is free again one cycle sooner than
+release 1.3.1's specification said for most frames: for a header beat at the
+converter 12 cycles after the dropped frame's last beat (4 cycles on an idle
+pipe), and 13 (5) where a frame dropped for ``tuser[1]`` or its size has a
+subframe of more chunks than beats, or a tagged frame is dropped for its
+length field (interface specification, Contexts; ``make drop-free``).
+
 Views
 -----
 
@@ -456,8 +529,9 @@ Derivative hce_c8
 
 ``hce_c8`` is the engine with eight contexts and 16 SRAM macros (eight station
 banks and eight buffers), for a radio that keeps two open streams on each
-ingress pipe at the full rate (interface specification, Throughput, and
-Derivative hce_c8). It is delivered as a hardened block of its own. ``make
+ingress pipe at the full rate, for the traffic that meets the rules of the
+interface specification, Throughput (section Traffic that keeps the full
+rate above, and Derivative hce_c8 in the specification). It is delivered as a hardened block of its own. ``make
 DESIGN=hce_c8 handoff`` writes its views into build/hce_c8/handoff, each named
 ``hce_c8`` where ``hce``'s are named ``hce`` (hce_c8.gds, hce_c8.lef,
 hce_c8_slow.lib to hce_c8_shift_fast.lib, hce_c8.v, hce_c8.spef,
@@ -478,7 +552,7 @@ run.
    * - Contexts, SRAM macros
      - 6, 14 (eight banks, six buffers)
      - 8, 16 (eight banks, eight buffers)
-   * - Open streams at the full rate
+   * - Open streams at the full rate, within the Throughput rules
      - one on each ingress pipe
      - two on each ingress pipe
    * - Die (fixed at each product's freeze)

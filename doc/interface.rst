@@ -413,10 +413,13 @@ on one pipe where their order matters.
 
 A new context is provisional until its first frame is complete. If that frame
 is dropped, the context is free again for a frame whose header beat reaches its
-converter 13 or more cycles after the edge that accepts the dropped frame's
-last beat at the port (12 when the dropped frame's length field is larger
-than the frame). On an idle pipe that is a header beat accepted 5 (4) or more
-cycles after that last beat. A frame of the same station and TID on the same
+converter 12 or more cycles after the edge that accepts the dropped frame's
+last beat at the port. On an idle pipe that is a header beat accepted 4 or
+more cycles after that last beat. It takes a cycle more (13 and 5) where a
+frame dropped for ``tuser[1]`` or its size has a subframe of more 16-byte
+chunks than the frame has beats (an untagged frame whose last beat holds more
+than 8 bytes, a tagged one more than 12), and where a tagged frame is dropped
+for a length field larger than the frame. A frame of the same station and TID on the same
 pipe whose header beat reaches its converter sooner continues in the context,
 which then counts as opened by that frame (its age starts at that frame's
 grant). A context without a subframe is never closed or sent.
@@ -511,11 +514,21 @@ on). An A-MSDU of 12 rows returns in 17 to 19 cycles in ``hce`` and 17 to 20
 in ``hce_c8``. Closes of different contexts proceed in the same cycle. A close
 that still holds two Length rows waits one more cycle before its first read.
 
-The rate holds while every frame that needs a new context finds one free.
-Each pipe may keep ``k = (NUM_CONTEXTS - 4) / 2`` streams (station and TID)
-open at once, one in ``hce`` and two in ``hce_c8``, and the four contexts left
-hold closed A-MSDUs until egress has read them. Egress keeps up when all three
-of these hold:
+The rate holds while every frame that needs a new context finds one free. A
+context is held from the grant that opens it until it can be granted again,
+
+.. math::
+
+   H = G + D + R + 7 + P + W
+
+cycles later, with ``G`` the cycles from the grant of its first frame to that
+of its last, ``D`` the last frame's cycles ``C`` (below) without the floor of
+3, and ``W`` the cycles that the closed A-MSDU waits for a port. The last
+commit comes ``D + 1`` cycles after the last frame's grant, the return takes
+``R + 5 + P + W``, and a waiting frame is granted the context in the cycle
+after it is free. Each pipe may keep ``k`` streams (station and TID) open at
+once, one in ``hce`` and two in ``hce_c8``. With the pipes in step, egress
+keeps up and every frame finds a free context when all three of these hold:
 
 * Every A-MSDU meets the egress condition. Its rows plus the cycles ``I``
   that its port idles before taking it are at most the cycles ``C`` that its
@@ -534,20 +547,44 @@ of these hold:
   ``k (R - 1 + I)`` cycles after it. With one stream on a pipe that is the
   pipe's next close, and with two streams that alternate frame by frame it is
   the same stream's next close.
-* The A-MSDUs that the two pipes close within one return, ``R + 5 + P`` cycles
-  from a close with that close included, are no more than the
-  ``NUM_CONTEXTS - 2k`` contexts left.
+* At each grant that opens a context, the contexts that both pipes opened
+  less than their ``H`` before it, that one included, are no more than
+  ``NUM_CONTEXTS``. Any context may be granted, so ``P`` is taken as the
+  highest pair, 2 in ``hce`` and 3 in ``hce_c8``. ``W`` is 0 where a port is
+  free at the close. With both pipes in step and two streams on each that
+  alternate frame by frame, the pipes close two A-MSDUs and ``C`` cycles later
+  two more, which wait ``W = R - C`` for the ports.
 
 A-MSDUs alike in size meet the second rule whenever they meet the first. A
 short A-MSDU right after a long one does not, and must wait until the long one
-has been read, or the ports fall behind and the buffers fill. Short A-MSDUs
-can break the third rule alone: in ``hce``, A-MSDUs of two 20-byte frames (6
-rows in 6 cycles) from one stream on each pipe close every 3 cycles, and each
-returns 11 to 13 cycles after its last commit. A-MSDUs of one to three
-subframes whose frames fill their last beat break the first rule,
-because the 128-bit egress ports carry no more. Both egress ports together
-carry two beats a cycle, so four open streams of 32-byte frames, four to an
-A-MSDU, use every egress cycle.
+has been read, or the ports fall behind and the buffers fill. A-MSDUs of one
+to three subframes whose frames fill their last beat break the first rule,
+because the 128-bit egress ports carry no more. Short A-MSDUs break the third
+rule. In ``hce``, with one stream on each pipe, A-MSDUs of two 41-byte frames
+(8 rows in 8 cycles) hold a context for ``H`` = 4 + 4 + 8 + 7 + 2 = 25 cycles
+and open one every 8, so each pipe holds four and the pipes stall, while
+three to an A-MSDU (12 rows in 12 cycles, ``H`` = 33) keep the rate. In
+``hce_c8``, with two streams on each pipe, A-MSDUs of four 32-byte frames (12
+rows in 12 cycles) wait 9 cycles for a port and break the third rule, and a
+frame that finds no free context closes an open A-MSDU early (Contexts). Both
+egress ports together carry two beats a cycle, so one stream of 32-byte
+frames on each pipe of ``hce``, four to an A-MSDU, and two streams of 80-byte
+frames on each pipe of ``hce_c8``, four to an A-MSDU, use every egress cycle
+and keep the rate.
+
+The rules are checked by simulation of the RTL, not proved. For equal
+untagged frames of 17 to 400 bytes, two to four to an A-MSDU, with one stream
+on each pipe and, in ``hce_c8``, two, and both pipes starting in the same
+cycle, every case that meets them kept the rate and every other case missed
+it. With one stream on each pipe and the pipes out of step, a stream that
+closes an A-MSDU every 14 cycles or sooner (``\sum C`` of 14 or less) can miss
+the rate although the rules hold. An A-MSDU does not start on a port while its
+station and TID's previous A-MSDU is still in flight on the other, so the
+A-MSDUs of both pipes can take turns on one port while the other idles. With
+ingress 1 starting 4 to 24 cycles after ingress 0, such cases fell short by up
+to 4% where both ports were used and by 32% to 49% where one port carried both
+pipes. Two streams on each pipe of ``hce_c8`` kept the rate at every offset
+from 1 to 24 cycles.
 
 Latency
 -------
@@ -698,9 +735,9 @@ six contexts, does not change.
    * - Egress FIFO rows and read credits, each port
      - 10
      - 11
-   * - Open streams at the full ingress rate
+   * - Open streams at the full ingress rate, within the Throughput rules
      - One on each pipe
-     - Four
+     - Two on each pipe
    * - Idle latency of a two-beat frame (see Latency)
      - 26 or 27 cycles
      - 27 or 28 cycles
@@ -717,7 +754,8 @@ buffers, so the fourth pair adds a stage and every A-MSDU reaches egress one
 cycle later than in ``hce``. The lookup's share of the latency is still 8
 cycles, the same for every bank and both candidates. Each egress port counts
 one more credit for the longer read loop and still sends one beat a cycle.
-With eight contexts the rate of the Throughput section holds for two open
-streams on each pipe, under the same three rules. Reset takes as long as in ``hce``,
+With eight contexts each pipe may keep two streams open at the rate of the
+Throughput section, for the traffic that meets its three rules, where the
+highest pair is 3. Reset takes as long as in ``hce``,
 because neither the synchronizer nor the table clear depends on the number of
 contexts.

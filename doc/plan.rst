@@ -242,7 +242,8 @@ Derivative hce_c8
 file of its own, instantiates ``hce`` with ``NUM_CONTEXTS`` = 8 and has the
 same ports. It therefore has 16 SRAM macros (eight station banks and eight
 buffers) and keeps the full ingress rate with four open streams, where six
-contexts keep it for one stream on each pipe. Release 1.0 stays as it is and
+contexts keep it for one stream on each pipe, for the traffic that meets the
+Throughput rules of the interface specification. Release 1.0 stays as it is and
 stays buildable, because rtl/hce.sv and the other RTL files of ``hce`` are not
 touched. The derivative is built from the same Makefile with
 ``make DESIGN=hce_c8 <target>`` into build/hce_c8/, with its own sign-off

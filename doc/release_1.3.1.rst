@@ -37,7 +37,7 @@ What changes at the ports
 
 The interface specification also gives the idle latency of a two-beat frame
 by its kind and length (26 or 27 cycles, 27 or 28 in ``hce_c8``), a third
-Throughput rule set by the return time, when a header's step happens, the
+Throughput rule on the contexts that A-MSDUs hold, when a header's step happens, the
 TID of a tagged frame whose type field is a length, when a dropped frame's
 context is free again, the reset figures' counting point, the effect of
 TIMEOUT and MAX_SUBFRAMES written while a context is open, which bits are

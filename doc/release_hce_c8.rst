@@ -6,8 +6,8 @@ contexts and 16 SRAM macros (eight station banks and eight buffers), built
 from the RTL of ``hce`` release 1.1 with ``NUM_CONTEXTS`` = 8, in its frozen
 outline of 289.548 x 206.820 um and with ``hce``'s pin order, port budgets and
 scripts. Eight contexts let two open streams on each ingress pipe keep the
-full rate, where ``hce`` keeps one (interface specification, Throughput and
-Derivative hce_c8). The release takes the number of the RTL it is built
+full rate, where ``hce`` keeps one, for the traffic that meets the rules of
+the interface specification (Throughput and Derivative hce_c8). The release takes the number of the RTL it is built
 from. The release run is run 25 (runs/r14_release_hce_c8.rst), from one clean
 clone of commit 816d2b3 with the locked files beside it, which released
 ``hce`` again from the same checkout.

@@ -58,7 +58,10 @@ Closed
 ------
 
 For the three products these are closed: the specification (with release
-1.3.1's four corrections and eight added rules), the review table with its
+1.3.1's four corrections and eight added rules, and, after it, the third
+Throughput rule and a dropped frame's free time corrected to what the design
+does, each checked by the rate probe: ``make rate-rules`` and ``make
+drop-free``, a short set of both in CI), the review table with its
 rounds for the block, the derivative, release 1.1, release 1.2 (rows G1 to
 G5, and D4 for the egress FIFO depth against the credit loop), release 1.2.1
 with the speed grade (rows P1 to P5, P2 and P5 by release 1.3's skid stage),
@@ -155,9 +158,22 @@ Each item that belongs to a release target is also listed in signoff/pending.
   with the flat block's shift timing.
 * With six contexts the rate holds for one open stream on each ingress pipe,
   and with eight for two, under the three rules of the interface
-  specification, section Throughput. The rules are derived from the header
-  loop and the return time and checked by the workloads, and they are proved
-  neither sufficient nor necessary.
+  specification, section Throughput. The rules are checked by simulation
+  (``make rate-rules``), not proved: with both pipes in step, equal frames of
+  17 to 400 bytes met them exactly where they kept the rate
+  (runs/r21_throughput_rules.rst). Traffic of mixed sizes was not checked
+  against the corrected rules; the workload's spacing follows the first two
+  only.
+* With one stream on each pipe and the pipes out of step, short A-MSDUs that
+  meet the Throughput rules can miss the rate (``make rate-skew`` fails: 524
+  of 28,800 runs with one stream a pipe, at offsets of 4 to 24 cycles, for
+  streams that close an A-MSDU every 14 cycles or sooner). In 140 of them the
+  A-MSDUs of both pipes take turns on one port, because the flush keeps an
+  A-MSDU off a port while its stream's previous A-MSDU is in flight on the
+  other and nothing moves a stream back to the idle port, and the pipes fall
+  short by 32% to 49%. This is a weakness of the RTL, found by the rate probe
+  after release 1.3.1 and not mended. The specification states the rules for
+  pipes in step and describes the case.
 * ``make release-compare`` cannot show release 1.1's converter change as
   confined: every converter point that it reaches rests on registers that
   exist in one release only, which the equivalence checker counts (6,961
@@ -266,7 +282,8 @@ Derivative hce_c8
 -----------------
 
 ``hce_c8`` is the engine with eight contexts and 16 macros (eight station
-banks and eight buffers), so that four open streams keep the full rate. It
+banks and eight buffers), so that four open streams keep the full rate, for
+the traffic that meets the Throughput rules of the interface specification. It
 is the module in rtl/hce_c8.sv, which instantiates ``hce`` with
 ``NUM_CONTEXTS`` = 8 and the same ports. Its sign-off
 configuration is signoff/hce_c8.toml with the locked signoff/hce_c8.limits.toml,

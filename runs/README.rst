@@ -487,3 +487,7 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,683 (hce), 15,434 (hce_c8), 13,908 (hce_1g2)
      - r20_release_1.3.1.rst
+
+runs/r21_throughput_rules.rst records runs of the rate probe on the RTL,
+which lays out nothing and has no row above: the Throughput rules and a
+dropped frame's context, measured after release 1.3.1.
