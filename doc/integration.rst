@@ -136,16 +136,13 @@ Traffic that keeps the full rate
 
 The interface specification (Throughput) gives three rules under which both
 ingress pipes keep one beat a cycle, less one cycle for each frame whose
-subframe has more 16-byte chunks than the frame has beats. After release
-1.3.1 the third rule counts the contexts that are held at each grant, where
-it counted the closes within one return, and it takes the wait for a port
-into account. The design did not change; the rules were corrected to what it
-does. The rule of release 1.3.1 admitted traffic that misses the rate, such
-as 41-byte frames two to an A-MSDU with one stream on each pipe of ``hce``
-(the pipes took 961 and 985 cycles for 240 frames each, against 960) and
-32-byte frames four to an A-MSDU with two streams on each pipe of
-``hce_c8`` (739 and 746 cycles against 720, and 14 of 130 A-MSDUs closed
-early).
+subframe has more 16-byte chunks than the frame has beats. Its third rule,
+on the contexts held, and the free time of a dropped frame's context
+(Contexts) were corrected after release 1.3.1 to what the design does, and
+the design is unchanged. Traffic planned by release 1.3.1's third rule should
+be checked again: that rule admitted, among others, 41-byte frames two to an
+A-MSDU with one stream on each pipe of ``hce`` and 32-byte frames four to an
+A-MSDU with two streams on each pipe of ``hce_c8``, which miss the rate.
 
 For a stream of equal untagged frames on each pipe, or two on each pipe of
 ``hce_c8`` that alternate frame by frame, with egress always ready, the rules
@@ -196,13 +193,6 @@ and the pipes fell short by 32% to 49% (``hce`` and ``hce_1g2``: 17- to
 an A-MSDU and 17- to 20-byte frames three to an A-MSDU). A packet processor
 that sends one short stream on each pipe cannot rely on the full rate unless
 the pipes run in step.
-
-A dropped frame's provisional context is free again one cycle sooner than
-release 1.3.1's specification said for most frames: for a header beat at the
-converter 12 cycles after the dropped frame's last beat (4 cycles on an idle
-pipe), and 13 (5) where a frame dropped for ``tuser[1]`` or its size has a
-subframe of more chunks than beats, or a tagged frame is dropped for its
-length field (interface specification, Contexts; ``make drop-free``).
 
 Views
 -----

@@ -576,15 +576,12 @@ The rules are checked by simulation of the RTL, not proved. For equal
 untagged frames of 17 to 400 bytes, two to four to an A-MSDU, with one stream
 on each pipe and, in ``hce_c8``, two, and both pipes starting in the same
 cycle, every case that meets them kept the rate and every other case missed
-it. With one stream on each pipe and the pipes out of step, a stream that
-closes an A-MSDU every 14 cycles or sooner (``\sum C`` of 14 or less) can miss
-the rate although the rules hold. An A-MSDU does not start on a port while its
-station and TID's previous A-MSDU is still in flight on the other, so the
-A-MSDUs of both pipes can take turns on one port while the other idles. With
-ingress 1 starting 4 to 24 cycles after ingress 0, such cases fell short by up
-to 4% where both ports were used and by 32% to 49% where one port carried both
-pipes. Two streams on each pipe of ``hce_c8`` kept the rate at every offset
-from 1 to 24 cycles.
+it. Out of step, one stream on each pipe that closes an A-MSDU every 14 cycles
+or sooner (``\sum C`` of 14 or less) can miss the rate although the rules
+hold. An A-MSDU does not start on a port while its station and TID's previous
+A-MSDU is still in flight on the other, so the A-MSDUs of both pipes can take
+turns on one port while the other idles. The integration notes give the
+measured losses.
 
 Latency
 -------

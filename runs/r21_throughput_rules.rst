@@ -68,7 +68,8 @@ The second pair of a round waits R - C = 9 cycles for the ports, and a
 context is held from the grant that opens it, not from its close: stream B's
 first A-MSDU was granted at 601 and free at 649. A frame that finds no free
 context closes an open A-MSDU of another stream (Contexts, step 3), which
-adds A-MSDUs and header rows, so the shortfall feeds itself.
+adds A-MSDUs and header rows, so the shortfall feeds itself. The extra cycle of a
+close that still holds two Length rows was not needed to match any case.
 
 One stream of 41-byte frames on each pipe of hce
 ------------------------------------------------
