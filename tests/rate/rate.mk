@@ -73,7 +73,10 @@ test-drop-free:
 	@tail -1 $(RATE_WORK)/drop_old/check.log
 	@echo "test-drop-free: release 1.3.1's figure was rejected"
 
-# The short set in CI: frames of 17 to 80 bytes, 240 frames a pipe, and drops of 17 to 49 bytes
+# The short set in CI: frames of 17 to 80 bytes, 240 frames a pipe, and drops of 17 to 49 bytes. Each
+# test reads what the step before it wrote, so the steps run one after the other also under -j.
 rate-ci:
-	@$(MAKE) --no-print-directory rate-rules test-rate-rules RATE_BYTES=17-80 RATE_FRAMES=240
-	@$(MAKE) --no-print-directory drop-free test-drop-free DROP_BYTES=17-49
+	@$(MAKE) --no-print-directory rate-rules RATE_BYTES=17-80 RATE_FRAMES=240
+	@$(MAKE) --no-print-directory test-rate-rules
+	@$(MAKE) --no-print-directory drop-free DROP_BYTES=17-49
+	@$(MAKE) --no-print-directory test-drop-free
