@@ -496,10 +496,12 @@ and the lookup registers' placement (``make ci-derivative``); and the same for
 the speed grade ``hce_1g2`` with the lock, design and bench checks alone,
 beside the test of its constraints' generator (``make ci-speed-grade``). Each
 product's function checks are followed by its return probe, the probe's bad
-inputs and the skid stage's bench test. ``.ci/run`` calls it from a fresh
-``build`` folder. It took 17.2 minutes from a clean clone of 766c2b7 beside
-the sign-off of run 42, and 11.8 minutes from a clean clone of f76327f
-(release 1.3). The speed grade's job alone takes about 100 s.
+inputs and the skid stage's bench test, and the formal checks by the rate
+probe's short set on all three products (``make rate-ci``). ``.ci/run`` calls
+it from a fresh ``build`` folder. It took 19.8 minutes from a clean clone of
+065c61a beside a whole sign-off of ``hce_c8``, 17.2 minutes from a clean
+clone of 766c2b7 beside the sign-off of run 42, and 11.8 minutes from a
+clean clone of f76327f (release 1.3). The speed grade's job alone takes about 100 s.
 
 ``make signoff`` rebuilds everything to GDS and runs the whole sign-off and
 the own checks. ``make handoff`` writes the hand-off views into build/handoff
