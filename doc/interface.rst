@@ -577,8 +577,8 @@ untagged frames of 17 to 400 bytes, two to four to an A-MSDU, with one stream
 on each pipe and, in ``hce_c8``, two, and both pipes starting in the same
 cycle, every case that meets them kept the rate and every other case missed
 it. Out of step, one stream on each pipe that closes an A-MSDU every 14 cycles
-or sooner (``\sum C`` of 14 or less) can miss the rate although the rules
-hold. An A-MSDU does not start on a port while its station and TID's previous
+or sooner (its frames' ``C`` adding up to 14 or less) can miss the rate
+although the rules hold. An A-MSDU does not start on a port while its station and TID's previous
 A-MSDU is still in flight on the other, so the A-MSDUs of both pipes can take
 turns on one port while the other idles. The integration notes give the
 measured losses.
