@@ -37,8 +37,13 @@ metal patch), and signed them off one after the other
      - 9 of 9
      - 9 of 9
 
-The release bars (``signoff run ... --release``) were not run for release
-1.3.1. runs/signoff.csv holds the figures of the three ``--record`` runs.
+runs/signoff.csv holds the figures of the three ``--record`` runs. The
+release bars (``signoff run signoff/NAME.toml --release -j 8``) were run
+afterwards on run 42's layouts, from a checkout of 6c63def, which adds the
+committed runs/signoff.csv, the rate probe and documents to 766c2b7 and
+changes no input of the layouts: SIGNOFF PASS with 29 checks for each
+product, the record check 19 of 19 (``hce_c8`` 63 minutes, ``hce`` 52,
+``hce_1g2`` 56).
 
 The lookup takes 8 cycles at the converter for every bank, candidate and pipe
 on the RTL and on every final netlist, the bench's runs pass with no excess
@@ -90,8 +95,6 @@ Open items
 
 Each item that belongs to a release target is also listed in signoff/pending.
 
-* The release bars (``signoff run ... --release``) were not run for release
-  1.3.1, whose sign-off is run 42's ``make signoff`` of each product.
 * Clock network power is 2.7% above (``hce``, 5.568 mW) and 3.4% below
   (``hce_c8``, 5.473 mW) release 1.1's, against release 1.2's target of 20%
   below (run 42). The tree buffers' switching power, the registers' clock

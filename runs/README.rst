@@ -477,9 +477,11 @@ beside this file give the cause and the fix of each run.
      - 13,729 (hce_1g2), 15,263 (hce_c8), 13,634 (hce)
      - r19_release_1.3.rst
    * - 42
-     - 766c2b7 (clean clone), records committed afterwards
+     - 766c2b7 (clean clone), records committed afterwards; release bars at
+       6c63def
      - all three products with the mended RTL, laid out anew: the whole
-       sign-off of each (PASS, 28 checks each), release checks 9 of 9 each
+       sign-off of each (PASS, 28 checks each), release checks 9 of 9 each,
+       release bars PASS with 29 checks each
      - +60.1 (hce), +35.3 (hce_c8), +29.3 (hce_1g2 at 833 ps) (sign-off, SS)
      - 0
      - +5.4 (hce), +4.6 (hce_c8), +2.2 (hce_1g2) (sign-off, FF)

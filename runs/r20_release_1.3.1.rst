@@ -267,10 +267,26 @@ stall (121 and 124 cycles, against 15 and 111).
 The survivors are those that tb/README.rst lists with the reasons why the
 ports cannot show them.
 
+Release bars
+------------
+
+The release bars ran after the run, on run 42's layouts in the clean clone's
+build folder, from a checkout of 6c63def. It adds the committed
+runs/signoff.csv, the rate probe (tests/rate) and documents to 766c2b7 and
+changes no input of synthesis or layout, so nothing was rebuilt.
+
+::
+
+   signoff run signoff/NAME.toml --release --out build/signoff-release-NAME -j 8
+   PASS  record       19 of 19 items passed, 0 s            (each product)
+   SIGNOFF PASS hce_c8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (63 min)
+   SIGNOFF PASS hce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (52 min)
+   SIGNOFF PASS hce_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults  (56 min)
+
 What was not run
 ----------------
 
-The release bars (``signoff run ... --release``) were not run for release
-1.3.1, and runs/signoff.csv holds the figures of the three ``--record`` runs.
+runs/signoff.csv holds the figures of the three ``--record`` runs, committed
+as 86f9e0b.
 The extraction comparison of release 1.3 (runs/r19_release_1.3.rst) was not
 repeated on run 42's layouts, and ``make hold-gap`` was not run on them.
