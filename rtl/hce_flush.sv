@@ -2,9 +2,12 @@
 // A context joins the queue in the cycle its close is decided, while its closing writes are still
 // on their way, with an age matrix for close order and a matrix of older queued A-MSDUs of the same
 // station and TID. Each port keeps a list of its A-MSDUs in flight until their last beat is
-// accepted, which blocks the same station and TID on the other port. The oldest A-MSDU that may
-// start is picked one cycle ahead, and a port takes it in the cycle in which it issues its last row
-// read. The A-MSDU's figures are read from the contexts unit at that moment.
+// accepted, which blocks the same station and TID on the other port. While one port is free with
+// nothing in flight, the other port takes an A-MSDU only if all that it has in flight is of that
+// A-MSDU's station and TID, so that two streams never share one port while the other idles. The
+// oldest A-MSDU that may start on each port is picked one cycle ahead, and a port takes it in the
+// cycle in which it issues its last row read. The A-MSDU's figures are read from the contexts unit
+// at that moment.
 module hce_flush #(
   parameter int NUM_CONTEXTS = 8
 ) (
@@ -222,16 +225,31 @@ module hce_flush #(
 
   // oldest entry that may start on each port
   logic [N-1:0]      waiting;
+  logic [1:0]        port_vacant;
+  logic [1:0][N-1:0] shared;
   logic [1:0][N-1:0] eligible;
 
+  // A port is vacant when it has nothing in flight and no descriptor waiting, so it is free. A port
+  // shares when it has in flight an A-MSDU of another station or TID than the queued one, whose own
+  // predecessors in flight there are its blocked slots. A port that shares leaves the A-MSDU to a
+  // vacant port: a stream whose predecessor is still in flight waits for that one's last beat and
+  // can then move, and a stream without one starts on the vacant port at once.
   always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      port_vacant[q] = slot_valid[q] == '0 && !port_pending[q];
+    end
     for (int c = 0; c < N; c++) begin
       waiting[c] = 1'b0;
       for (int j = 0; j < N; j++) begin
         waiting[c] = waiting[c] | (queued[j] & predecessor[j][c]);
       end
-      eligible[0][c] = queued[c] && !settle[c] && !waiting[c] && blocked[1][c] == '0;
-      eligible[1][c] = queued[c] && !settle[c] && !waiting[c] && blocked[0][c] == '0;
+      for (int q = 0; q < 2; q++) begin
+        shared[q][c] = (slot_valid[q] & ~blocked[q][c]) != '0;
+      end
+      eligible[0][c] = queued[c] && !settle[c] && !waiting[c] && blocked[1][c] == '0
+                       && !(shared[0][c] && port_vacant[1]);
+      eligible[1][c] = queued[c] && !settle[c] && !waiting[c] && blocked[0][c] == '0
+                       && !(shared[1][c] && port_vacant[0]);
     end
   end
 
