@@ -26,7 +26,7 @@ PRODUCTS = {
 TOPS = {"hce": "rtl/hce.sv", "hce_c8": "rtl/hce_c8.sv", "hce_1g2": "rtl/hce_1g2.sv"}
 
 RATE = re.compile(r"^RATE product=(\S+) bytes=(\d+) subframes=(\d+) streams=(\d+) pipe=(\d) frames=(\d+) "
-                  r"cycles=(\d+) rule=(\d+) skew=(\d+)$")
+                  r"cycles=(\d+) rule=(\d+) skew=(-?\d+)$")
 AMSDUS = re.compile(r"^AMSDUS product=\S+ bytes=\d+ subframes=\d+ streams=\d+ total=(\d+) before_end=(\d+) "
                     r"early=(\d+) early_first19=(\d+) out=(\d+) of (\d+) port0=(\d+) port1=(\d+) counts:(.*)$")
 
@@ -97,7 +97,8 @@ def main():
     parser.add_argument("--bytes", default="17-400", help="first-last frame size")
     parser.add_argument("--subframes", default="2,3,4")
     parser.add_argument("--streams", default="1", help="streams a pipe; hce_c8 also takes 2")
-    parser.add_argument("--skews", default="0", help="cycles by which ingress 1 starts after ingress 0")
+    parser.add_argument("--skews", default="0", help="cycles by which ingress 1 starts after ingress 0; below "
+                        "zero, ingress 0 starts -skew cycles after ingress 1")
     parser.add_argument("--frames", type=int, default=240)
     parser.add_argument("--timeout", type=int, default=4096)
     parser.add_argument("--cases", help="CSV with product, bytes, subframes and streams columns, and a skew "

@@ -121,7 +121,8 @@ module hce_rate_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     // 1: the dropped frame carries a VLAN tag of priority 0
     if (!$value$plusargs("tagged=%d", with_vlan)) with_vlan = 0;
-    // cycles by which ingress 1's first frame follows ingress 0's in the rate mode
+    // cycles by which ingress 1's first frame follows ingress 0's in the rate mode; below zero,
+    // ingress 0's first frame follows ingress 1's by -skew cycles
     if (!$value$plusargs("skew=%d", skew)) skew = 0;
     // size of the frame that follows the dropped one
     if (!$value$plusargs("next_bytes=%d", next_bytes)) next_bytes = 40;
@@ -347,12 +348,13 @@ module hce_rate_tb;
     queue[0].push_back(setup_packet(count));
     wait_idle();
     wait_cycles(300);
-    // both pipes start in the same cycle, or ingress 1 skew cycles later
+    // both pipes start in the same cycle, or ingress 1 skew cycles later (ingress 0 -skew cycles
+    // later where skew is below zero)
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < frames; i++) begin
         frame_t f;
         f = make_frame(station_mac[p * streams + i % streams], frame_bytes, 16'h0800);
-        f.start = cycle + 2 + ((p == 1) ? skew : 0);
+        f.start = cycle + 2 + ((p == 1 && skew > 0) ? skew : (p == 0 && skew < 0) ? -skew : 0);
         queue[p].push_back(f);
       end
     end

@@ -6,7 +6,7 @@ RATE_JOBS ?= 4
 RATE_BYTES ?= 17-400
 RATE_SUBFRAMES ?= 2,3,4
 RATE_FRAMES ?= 960
-RATE_SKEWS ?= $(shell seq -s, 1 24)
+RATE_SKEWS ?= $(shell seq -s, -24 -1),$(shell seq -s, 1 24)
 DROP_BYTES ?= 17-72
 
 SIM_MK ?= tools/sim.mk
@@ -43,12 +43,12 @@ test-rate-rules:
 	@tail -1 $(RATE_WORK)/rules/old_rules.log
 	@echo "test-rate-rules: release 1.3.1's rules were rejected"
 
-# The cases that meet the rules, with ingress 1 starting 1 to 24 cycles after ingress 0. This fails:
-# with one stream on each pipe some short A-MSDUs miss the rate (doc/status.rst, open items).
+# The cases that meet the rules out of step: ingress 1 starting 1 to 24 cycles after ingress 0, and
+# ingress 0 as much after ingress 1 (skews below zero).
 rate-skew:
 	@test -s $(RATE_WORK)/rules/admitted.csv || { echo "rate-skew: no admitted cases, run make rate-rules"; exit 1; }
 	@rm -rf $(RATE_WORK)/skew && mkdir -p $(RATE_WORK)/skew
-	@$(RATE_SWEEP) --cases $(RATE_WORK)/rules/admitted.csv --skews $(RATE_SKEWS) --frames 480 \
+	@$(RATE_SWEEP) --cases $(RATE_WORK)/rules/admitted.csv --skews=$(RATE_SKEWS) --frames 480 \
 	  --work $(RATE_WORK)/skew/runs --output $(RATE_WORK)/skew/results.csv
 	@python3 scripts/rate_rules.py $(RATE_WORK)/skew/results.csv --table $(RATE_WORK)/skew/table.csv
 
