@@ -175,6 +175,7 @@ module hce_tb;
   int          monitor_after [2];
   int          monitor_beats [2];
   longint      header_cycle_of [int];
+  longint      last_cycle_of [int];
 
   // stall counting, with the excess of each phase summed so that one phase's spare cycles
   // never hide another phase's stalls
@@ -335,6 +336,7 @@ module hce_tb;
       model.command(cycle, beat);
     end
 
+    if (ig_tlast[p]) last_cycle_of[monitor_id[p]] = cycle;
     if (ig_tlast[p] && !monitor_config[p]) create_expect(p, ig_tuser[p][1]);
   endfunction
 
@@ -1161,7 +1163,11 @@ module hce_tb;
       "vlan":         test_vlan();
       "dscp":         test_dscp();
       "limits":       test_limits();
-      "contention":   test_contention();
+      "contention": begin
+        test_contention();
+        restart();
+        test_spread();
+      end
       "backpressure": test_backpressure();
       "config": begin
         test_config();
@@ -1206,6 +1212,7 @@ module hce_tb;
       "picks":        test_picks();
       "slots":        test_slots();
       "orders":       test_orders();
+      "spread":       test_spread();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain();
@@ -3942,6 +3949,75 @@ module hce_tb;
     foreach (ends[d]) spread = {spread, $sformatf(" %0d:%0d", d, ends[d])};
     $display("orders: %0d rounds, every ordered pair of contexts behind the oldest, long A-MSDUs ended apart (cycles:rounds)%s",
              rounds, spread);
+  endtask
+
+  // ---------------------------------------------------------------- pipes out of step
+
+  localparam int SPREAD_FRAMES = 120;
+
+  // ingress cycles C of a frame by the egress condition
+  function automatic int frame_cycles(frame_c f); /*verilator no_inline_task*/
+    outcome_c o;
+    int beats;
+    int chunks;
+    int cycles;
+    o = model.evaluate_at(f.data, 0, cycle);
+    beats = (f.data.size() + 15) / 16;
+    chunks = (o.subframe.size() + 15) / 16;
+    cycles = beats + (chunks > beats);
+    return (cycles < 3) ? 3 : cycles;
+  endfunction
+
+  // One stream on each pipe, the late pipe's first header beat taken lag cycles after the other's
+  task automatic spread_round(int bytes, int late, int lag); /*verilator no_inline_task*/
+    int ids [2][$];
+    int bound [2];
+    int amsdus [2];
+    int offset;
+    string name;
+    name = $sformatf("spread: %0d-byte frames, ingress %0d late by %0d", bytes, late, lag);
+    for (int p = 0; p < 2; p++) begin
+      bound[p] = 0;
+      amsdus[p] = amsdus_done[p];
+    end
+    for (int i = 0; i < SPREAD_FRAMES; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        frame_c f;
+        f = make_frame(stations[p].mac, bytes, 16'h0800, 0, 0, 0);
+        if (i == 0 && p == late) f.gap = lag;
+        bound[p] += frame_cycles(f);
+        ids[p].push_back(send(p, f));
+      end
+    end
+    wait_sent();
+
+    offset = int'(header_cycle_of[ids[late][0]] - header_cycle_of[ids[1 - late][0]]);
+    if (offset != lag) fail($sformatf("%s: the first header beats were taken %0d cycles apart", name, offset));
+    for (int p = 0; p < 2; p++) begin
+      int cycles;
+      cycles = int'(last_cycle_of[ids[p][SPREAD_FRAMES - 1]] - header_cycle_of[ids[p][0]]) + 1;
+      $display("%s: ingress %0d took %0d cycles for %0d frames, bound %0d", name, p, cycles, SPREAD_FRAMES, bound[p]);
+      if (cycles > bound[p])
+        fail($sformatf("%s: ingress %0d took %0d cycles for %0d frames, bound %0d", name, p, cycles, SPREAD_FRAMES, bound[p]));
+    end
+    wait_drain();
+    $display("%s: %0d A-MSDUs on egress 0, %0d on egress 1", name, amsdus_done[0] - amsdus[0], amsdus_done[1] - amsdus[1]);
+  endtask
+
+  // Both sizes meet the three rules of Throughput, with nothing to spare in hce. A-MSDUs of 9 and
+  // 12 rows hold a context for H = 29 and 33 cycles and each pipe opens one every 12, so six are
+  // held at once, and the 32-byte frames take exactly as many cycles as their 12 rows.
+  task automatic test_spread(); /*verilator no_inline_task*/
+    set_registers(3839, 2304, 4, 4096);
+    add_radio_stations(2);
+
+    // Start on an idle engine so that both first header beats are taken in the planned cycles.
+    // Right after the configuration packet, ingress 0 took its next header beat 11 cycles late.
+    tick(WINDOW_BEFORE);
+    spread_round(17, 1, 8);
+    spread_round(17, 0, 8);
+    spread_round(32, 0, 12);
+    spread_round(32, 1, 12);
   endtask
 
   // check values of both hashes over "123456789"
