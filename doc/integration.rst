@@ -138,11 +138,13 @@ The interface specification (Throughput) gives three rules under which both
 ingress pipes keep one beat a cycle, less one cycle for each frame whose
 subframe has more 16-byte chunks than the frame has beats. Its third rule,
 on the contexts held, and the free time of a dropped frame's context
-(Contexts) were corrected after release 1.3.1 to what the design does, and
-the design is unchanged. Traffic planned by release 1.3.1's third rule should
-be checked again: that rule admitted, among others, 41-byte frames two to an
-A-MSDU with one stream on each pipe of ``hce`` and 32-byte frames four to an
-A-MSDU with two streams on each pipe of ``hce_c8``, which miss the rate.
+(Contexts) were corrected after release 1.3.1 to what the design does.
+Traffic planned by release 1.3.1's third rule should be checked again: that
+rule admitted, among others, 41-byte frames two to an A-MSDU with one stream
+on each pipe of ``hce`` and 32-byte frames four to an A-MSDU with two streams
+on each pipe of ``hce_c8``, which miss the rate. Release 1.3.2 changes the
+egress port choice (Egress and descriptor), so that the rules hold with the
+pipes out of step as well.
 
 For a stream of equal untagged frames on each pipe, or two on each pipe of
 ``hce_c8`` that alternate frame by frame, with egress always ready, the rules
@@ -178,21 +180,17 @@ rules. In runs/r21_throughput_rules.rst each of the 1,568 admitted cases kept
 the rate and each of the 3,040 others missed it. Traffic of mixed sizes must
 be checked against the rules A-MSDU by A-MSDU.
 
-The rules hold for pipes in step. ``make rate-skew`` runs the admitted cases
-again with ingress 1 starting 1 to 24 cycles after ingress 0. Two streams on
-each pipe of ``hce_c8`` kept the rate in all 8,832 of its runs. With one
-stream on each pipe, 524 of the 28,800 runs missed the rate, at offsets of 4
-cycles or more and only for A-MSDUs of at most 14 rows whose stream closes
-one every 14 cycles or sooner; every admitted case whose A-MSDUs take 15 or
-more ingress cycles kept it at every offset. In 384 of those runs the pipes
-fell short by at most 4%. In the other 140 the A-MSDUs of both pipes took
-turns on one port while the other idled, because an A-MSDU does not start on
-a port while its stream's previous A-MSDU is still in flight on the other,
-and the pipes fell short by 32% to 49% (``hce`` and ``hce_1g2``: 17- to
-20-byte frames four to an A-MSDU; ``hce_c8``: 17- to 26-byte frames two to
-an A-MSDU and 17- to 20-byte frames three to an A-MSDU). A packet processor
-that sends one short stream on each pipe cannot rely on the full rate unless
-the pipes run in step.
+``make rate-skew`` runs the admitted cases again with either pipe starting 1
+to 24 cycles after the other, 480 frames on each pipe. In
+runs/r22_port_choice.rst all 57,600 runs with one stream on each pipe kept
+the rate, in all three products. Of the 17,664 runs with two streams on each
+pipe of ``hce_c8``, 8 missed it: frames of 57 and 58 bytes two to an A-MSDU,
+which fill both egress ports in every cycle, with ingress 0 starting 16 to 19
+cycles after ingress 1. One to six A-MSDUs then close early within 100
+cycles of the first descriptor, and the pipes take up to 2,406 cycles
+against 2,400. Release 1.3.1's RTL gives the same figures for these runs.
+Before release 1.3.2, one short stream on each pipe out of step could lose up
+to 49% of the rate while both streams took turns on one egress port.
 
 Views
 -----

@@ -447,13 +447,24 @@ Closed A-MSDUs are queued in close order. Each egress port sends one A-MSDU at
 a time. A port is free for its next A-MSDU once every row of the current one
 has been read from its buffer (the last rows then wait in the port's FIFO) and
 its previous descriptor has been accepted, so a port moves from one A-MSDU to
-the next without a gap. A free port takes the oldest queued A-MSDU that may
-start. An A-MSDU
-may not start while an older one of the same station index and TID is queued
-or still being sent on the other port (until its last beat is accepted), so
-A-MSDUs of one station and TID leave in order. Others may pass it. When both
-ports are free in one cycle, port 0 takes the oldest A-MSDU that may start and
-port 1 the next.
+the next without a gap. An A-MSDU is in flight on its port from its
+assignment until its last beat is accepted. A free port takes the oldest
+queued A-MSDU that may start on it:
+
+* An A-MSDU may not start while an older one of the same station index and
+  TID is queued or in flight on the other port, so A-MSDUs of one station and
+  TID leave in order. Others may pass it.
+* While one port is free and has nothing in flight, the other port takes an
+  A-MSDU only if all that it has in flight is of that A-MSDU's station and
+  TID. Two streams therefore never share a port while the other idles. An
+  A-MSDU that the first rule keeps on a shared port waits for the last beat
+  of its predecessor there, and then starts on the other port if that one is
+  still free with nothing in flight.
+
+When both ports are free in one cycle, port 0 takes the oldest A-MSDU that
+may start on it and port 1 the next. Each port's choice is made a cycle
+ahead, so an A-MSDU starts at the earliest in the cycle after the one in which
+these rules let it start.
 
 Beat ``k`` of an A-MSDU on egress carries row ``k`` of its buffer. ``tkeep`` is
 all ones except on the last beat, where it has ``length mod 16`` ones (16 when
@@ -527,8 +538,8 @@ of its last, ``D`` the last frame's cycles ``C`` (below) without the floor of
 commit comes ``D + 1`` cycles after the last frame's grant, the return takes
 ``R + 5 + P + W``, and a waiting frame is granted the context in the cycle
 after it is free. Each pipe may keep ``k`` streams (station and TID) open at
-once, one in ``hce`` and two in ``hce_c8``. With the pipes in step, egress
-keeps up and every frame finds a free context when all three of these hold:
+once, one in ``hce`` and two in ``hce_c8``. Egress keeps up and every frame
+finds a free context when all three of these hold:
 
 * Every A-MSDU meets the egress condition. Its rows plus the cycles ``I``
   that its port idles before taking it are at most the cycles ``C`` that its
@@ -574,14 +585,15 @@ and keep the rate.
 
 The rules are checked by simulation of the RTL, not proved. For equal
 untagged frames of 17 to 400 bytes, two to four to an A-MSDU, with one stream
-on each pipe and, in ``hce_c8``, two, and both pipes starting in the same
-cycle, every case that meets them kept the rate and every other case missed
-it. Out of step, one stream on each pipe that closes an A-MSDU every 14 cycles
-or sooner (its frames' ``C`` adding up to 14 or less) can miss the rate
-although the rules hold. An A-MSDU does not start on a port while its station and TID's previous
-A-MSDU is still in flight on the other, so the A-MSDUs of both pipes can take
-turns on one port while the other idles. The integration notes give the
-measured losses.
+on each pipe and, in ``hce_c8``, two, every case that meets them kept the rate
+with both pipes starting in the same cycle, and every other case missed it.
+With either pipe starting 1 to 24 cycles after the other, the cases that meet
+them kept the rate too, but for one. With two streams on each pipe of
+``hce_c8``, frames of 57 and 58 bytes two to an A-MSDU fill both egress ports
+in every cycle. With ingress 0 starting 16 to 19 cycles after ingress 1, one
+to six of their A-MSDUs close early within 100 cycles of the first descriptor,
+and each pipe takes up to 6 cycles more than the rate for 480 frames. The
+integration notes give the sizes that the rules admit.
 
 Latency
 -------

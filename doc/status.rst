@@ -162,21 +162,22 @@ Each item that belongs to a release target is also listed in signoff/pending.
 * With six contexts the rate holds for one open stream on each ingress pipe,
   and with eight for two, under the three rules of the interface
   specification, section Throughput. The rules are checked by simulation
-  (``make rate-rules``), not proved: with both pipes in step, equal frames of
-  17 to 400 bytes met them exactly where they kept the rate
-  (runs/r21_throughput_rules.rst). Traffic of mixed sizes was not checked
-  against the corrected rules; the workload's spacing follows the first two
-  only.
-* With one stream on each pipe and the pipes out of step, short A-MSDUs that
-  meet the Throughput rules can miss the rate (``make rate-skew`` fails: 524
-  of 28,800 runs with one stream a pipe, at offsets of 4 to 24 cycles, for
-  streams that close an A-MSDU every 14 cycles or sooner). In 140 of them the
-  A-MSDUs of both pipes take turns on one port, because the flush keeps an
-  A-MSDU off a port while its stream's previous A-MSDU is in flight on the
-  other and nothing moves a stream back to the idle port, and the pipes fall
-  short by 32% to 49%. This is a weakness of the RTL, found by the rate probe
-  after release 1.3.1 and not mended. The specification states the rules for
-  pipes in step and describes the case.
+  (``make rate-rules`` and ``make rate-skew``), not proved, and only for
+  equal untagged frames of 17 to 400 bytes, two to four to an A-MSDU, with
+  egress always ready: in step they met them exactly where they kept the
+  rate, and with either pipe 1 to 24 cycles late every admitted case kept it
+  but the one below (runs/r22_port_choice.rst). Traffic of mixed sizes,
+  tagged frames, IPv6, egress or descriptor backpressure, more than two
+  streams a pipe and more than four subframes were not run against the
+  rules; the workload's spacing follows the first two only.
+* Out of step, two streams on each pipe of ``hce_c8`` with 57- or 58-byte
+  frames two to an A-MSDU, which fill both egress ports in every cycle, miss
+  the rate with ingress 0 starting 16 to 19 cycles after ingress 1: one to
+  six A-MSDUs close early within 100 cycles of the first descriptor, and the
+  pipes take up to 2,406 cycles against 2,400 (``make rate-skew`` fails in
+  these 8 of 75,264 runs). Both ports carry equal shares, release 1.3.1's
+  RTL gives the same figures, and the cause was not traced. The
+  specification names the case.
 * ``make release-compare`` cannot show release 1.1's converter change as
   confined: every converter point that it reaches rests on registers that
   exist in one release only, which the equivalence checker counts (6,961
