@@ -664,7 +664,7 @@ include tests/rate/rate.mk
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-function -j 4
-	$(MAKE) --no-print-directory return-probe test-return-probe test-skid-stage
+	$(MAKE) --no-print-directory return-probe test-return-probe test-skid-stage test-limit-clamp
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_WORK)/$(DESIGN)_placed.v

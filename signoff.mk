@@ -42,7 +42,7 @@ $(CELL_MODELS): $(wildcard $(CELL_DIR)/*.v)
 	   done; cat $(CELL_DIR)/empty.v; } > $@
 
 .PHONY: signoff-scripts scan-shift test-scan-shift reset-x reset-x-netlist test-reset-x \
-  slvt-share test-slvt-share barred-cells test-barred-cells test-skid-stage lookup-latency test-lookup-latency
+  slvt-share test-slvt-share barred-cells test-barred-cells test-skid-stage test-limit-clamp lookup-latency test-lookup-latency
 
 # Scan shift
 SCAN_CHAINS ?= 16
@@ -149,17 +149,22 @@ test-barred-cells:
 SKID_VARIANT_DIR = $(SIGNOFF_WORK)/skid
 SKID_VARIANT_RUNS = backpressure:7 mixed:12
 
-# variant folder $(1), RTL file $(2), its sed program $(3), lines it must add $(4)
-skid_variant = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(RTL_FILES) $(1)/rtl/ && sed -i $(3) $(1)/rtl/$(2) && \
+# A copy of the RTL with one file changed must fail the bench: variant folder $(1), RTL file $(2),
+# its sed program $(3), lines it must add $(4), the make target $(5), the runs as test:seed $(6),
+# what the change is $(7)
+bench_variant = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(RTL_FILES) $(1)/rtl/ && sed -i $(3) $(1)/rtl/$(2) && \
   { test "$$(diff rtl/$(2) $(1)/rtl/$(2) | grep -c '^>')" -eq $(4) \
-    || { echo "test-skid-stage: the lines of $(2) to replace were not found"; exit 1; }; } && \
+    || { echo "$(5): the lines of $(2) to replace were not found"; exit 1; }; } && \
   printf '%s\n' $(SIGNOFF_DEFINES) $(addprefix $(1)/,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) > $(1)/files.f && \
-  for run in $(SKID_VARIANT_RUNS); do \
+  for run in $(6); do \
     test=$${run%%:*}; seed=$${run\#\#*:}; log=$(1)/$$test.log; \
     $(SIM_RUN) rtl hce_tb $(1)/files.f $$log +test=$$test +seed=$$seed; \
-    grep -q "^BENCH FAIL" $$log || { echo "test-skid-stage: $(2) with a registered ready passed $$test"; tail -5 $$log; exit 1; }; \
+    grep -q "^BENCH FAIL" $$log || { echo "$(5): $(2) with $(7) passed $$test"; tail -5 $$log; exit 1; }; \
     grep -m 3 "^ERROR" $$log; grep "^BENCH FAIL" $$log; \
   done
+
+# variant folder $(1), RTL file $(2), its sed program $(3), lines it must add $(4)
+skid_variant = $(call bench_variant,$(1),$(2),$(3),$(4),test-skid-stage,$(SKID_VARIANT_RUNS),a registered ready)
 
 SKID_EGRESS_SED = -e "s/^  assign pop = count != 4'd0 \&\& !skid_valid;/  assign pop = count != 4'd0 \&\& output_free;/" \
   -e "s/^  assign output_free = !tvalid || tready;/  assign output_free = !tvalid || ready_q;/" \
@@ -170,6 +175,17 @@ test-skid-stage:
 	@$(call skid_variant,$(SKID_VARIANT_DIR)/egress,hce_egress.sv,$(SKID_EGRESS_SED),3)
 	@$(call skid_variant,$(SKID_VARIANT_DIR)/descriptor,hce_descriptor.sv,$(SKID_DESCRIPTOR_SED),3)
 	@echo "test-skid-stage: the bench failed the egress stage and the descriptor queue with a registered ready"
+
+# Clamp of AMSDU_LIMIT: the limits run must fail a configuration unit that compares
+# only the low 11 bits of the written value with 3839, which lets 3840 to 4095 stand
+# unclamped.
+CLAMP_VARIANT_DIR = $(SIGNOFF_WORK)/clamp
+CLAMP_VARIANT_RUNS = limits:5
+CLAMP_SED = -e "s/^    if (pending_value\[11:0\] > 12'd3839) begin/    if (pending_value[10:0] > 12'd3839) begin/"
+
+test-limit-clamp:
+	@$(call bench_variant,$(CLAMP_VARIANT_DIR),hce_config.sv,$(CLAMP_SED),1,test-limit-clamp,$(CLAMP_VARIANT_RUNS),an 11-bit comparison in the clamp of AMSDU_LIMIT)
+	@echo "test-limit-clamp: the bench failed the clamp of AMSDU_LIMIT that compares 11 bits"
 
 # Lookup latency
 LOOKUP_MAX_CYCLES ?= 8
@@ -337,7 +353,7 @@ test-lookup-latency: $(CELL_MODELS)
 # All own checks and their bad inputs, one after the other
 SIGNOFF_SCRIPTS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-x \
   reset-x-netlist test-reset-x slvt-share test-slvt-share barred-cells test-barred-cells \
-  test-skid-stage lookup-latency test-lookup-latency return-probe test-return-probe
+  test-skid-stage test-limit-clamp lookup-latency test-lookup-latency return-probe test-return-probe
 
 signoff-scripts: $(CELL_MODELS)
 	@passed=0; failed=0; \

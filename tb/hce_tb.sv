@@ -1749,6 +1749,21 @@ module hce_tb;
     for (int i = 0; i < 12; i++) lengths.push_back(rng.range(40, 300));
     stream_case("length limit 500", s, 0, lengths, 16);
 
+    // AMSDU_LIMIT written above 3839 takes 3839: 3840, the top of its 12 bits, and all 64 bits set.
+    // With MAX_MSDU at 2302, three subframes of 508 bytes (500-byte untagged IPv4 frames) leave exactly 3839 - 1524
+    // bytes, one short of the 14 + 2302 that another frame may need, so the context must close after
+    // three. Any limit from 3840 up would let a fourth frame join.
+    for (int k = 0; k < 3; k++) begin
+      int limit_value;
+      string name;
+      limit_value = (k == 0) ? 3840 : (k == 1) ? 4095 : -1;
+      name = $sformatf("length limit written as %0d", limit_value);
+      set_registers(limit_value, 2302, 16, 2000);
+      lengths.delete();
+      for (int i = 0; i < 12; i++) lengths.push_back(500);
+      stream_case(name, s, 0, lengths, 16, 1);
+    end
+
     // back-to-back frames on ingress 1 join before the frame ahead is written,
     // with A-MSDU lengths across 256-byte steps
     for (int k = 0; k < 3; k++) begin
