@@ -4,9 +4,13 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. The figures on this page come from run 42, the release
-run of release 1.3.1 (runs/r20_release_1.3.1.rst), where they name it or
-name no run; the others name the run that gave them. Releases 1.2, 1.2.1 and 1.3 laid the products out again and kept
+a minimal top level. The boundary tables that ``make handoff-compare``
+wrote, and the sentences that describe them, come from run 43, which laid
+out release 1.3.2 (runs/r22_port_choice.rst). The other figures on this page
+come from run 42, the release run of release 1.3.1 (runs/r20_release_1.3.1.rst),
+where they name it or name no run, and the rest name the run that gave them.
+Run 43 replaced run 42's layouts with the same outlines, pins, grid and
+budgets; its other figures are in the status page and the run record. Releases 1.2, 1.2.1 and 1.3 laid the products out again and kept
 their pins. Release 1.2.1 drives the clock pin into one buffer next to it,
 so the views' clock pin load is that buffer's input and a short wire again. The
 derivative ``hce_c8``, with eight contexts, and the speed grade ``hce_1g2``,
@@ -461,11 +465,12 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-Every row reads at most 1.2 ps better than the flat block (the scan inputs at
-FF hold), and the reset 0.0 ps (release 1.3: 1.1 and 0.1 ps). The egress
-ready inputs read worse in the views than in the flat block at SS setup, by
-11.6 ps (egress 0) and 12.8 ps (egress 1), and the descriptor's within 0.1
-ps (release 1.3: 5.8, 8.0 and 2.7 ps; release 1.2.1: within 0.5 ps). That
+In run 43 every row reads at most 2.2 ps better than the flat block (the
+scan inputs at FF hold), and the reset 0.1 ps (run 42: 1.2 and 0.0 ps;
+release 1.3: 1.1 and 0.1 ps). The ready inputs read worse in the views than
+in the flat block at SS setup, by 1.1 ps (egress 0), 9.3 ps (egress 1) and
+10.7 ps (the descriptor's) (run 42: 11.6, 12.8 and within 0.1 ps; release
+1.3: 5.8, 8.0 and 2.7 ps; release 1.2.1: within 0.5 ps). That
 errs on the safe side for the top, and the check allows it. Its cause was
 not traced. In release 1.2 the reset read 8.7 ps
 better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the
@@ -653,12 +658,13 @@ port, with the reference register that the sign-off chose at each corner
 (early and late arrival 381.5 and 440.2 ps at SS, 277.4 and 317.9 ps at TT,
 215.6 and 249.0 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed
 every boundary path of both modes at the three corners with all constrained
-and met, and ``make DESIGN=hce_c8 handoff-compare`` gave every interface at
-most 1.3 ps better than the flat block (the scan inputs at FF hold) and the
-reset 0.1 ps (release 1.3: 2.6 and 0.2 ps; release 1.2: the reset 5.5 ps
-better; release 1.1: every interface within 1.6 ps). No row reads more than
-4.2 ps worse than the flat block (the descriptor's inputs at FF hold; release
-1.3: egress 1's ready input by 7.1 ps at SS setup):
+and met. In run 43 ``make DESIGN=hce_c8 handoff-compare`` gave every
+interface at most 1.2 ps better than the flat block (the scan inputs at FF
+hold) and the reset 0.0 ps (run 42: 1.3 and 0.1 ps; release 1.3: 2.6 and 0.2
+ps; release 1.2: the reset 5.5 ps better; release 1.1: every interface within
+1.6 ps). No row reads more than 5.8 ps worse than the flat block (the
+descriptor's inputs at SS setup; run 42: 4.2 ps, the descriptor's inputs at
+FF hold; release 1.3: egress 1's ready input by 7.1 ps at SS setup):
 
 .. include:: integration_boundary_hce_c8.rst
 
@@ -729,14 +735,16 @@ The hand-off constraints count the budgets from the clock port, with the
 reference register that the sign-off chose at each corner (early and late
 arrival 359.5 and 421.8 ps at SS, 264.5 and 307.2 ps at TT, 209.3 and 241.3 ps at FF). ``make DESIGN=hce_1g2 handoff-check`` timed every
 boundary path of both modes at the three corners with all constrained and
-met, and ``make DESIGN=hce_1g2 handoff-compare`` gave no interface more than
-0.2 ps better than the flat block:
+met. In run 43 ``make DESIGN=hce_1g2 handoff-compare`` gave no interface
+more than 4.2 ps better than the flat block (the scan inputs at FF hold; run
+42: 0.2 ps) and the reset 0.1 ps:
 
 .. include:: integration_boundary_hce_1g2.rst
 
 The ready inputs ``eg0_tready``, ``eg1_tready`` and ``desc_ready`` drive the
 egress output registers and the descriptor's head register through one mux
 level each (design plan, Release 1.3), so their setup slack at SS is the
-smallest of the block's (+29.3 ps, egress 0 at the sign-off of run 42). A top
+smallest of the block's (+19.1 ps, egress 0 at the sign-off of run 43; run
+42: +29.3 ps). A top
 that misses its own budget to these pins has no margin in the block to draw
 on.

@@ -489,6 +489,21 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,683 (hce), 15,434 (hce_c8), 13,908 (hce_1g2)
      - r20_release_1.3.1.rst
+   * - 43
+     - 7662515 (clean clone), records committed in main as 79b0da4
+     - all three products with the mended port choice, laid out anew:
+       ``hce`` release bars PASS with 29 checks; ``hce_c8``'s release run
+       passed 28 checks and failed the record check (setup slack moved by
+       20.3 ps), its repeat not finished; ``hce_1g2`` PASS with 28 checks,
+       release bars not run; own checks 16 of 16 and release checks 9 of 9
+       each
+     - +53.7 (hce), +55.5 (hce_c8), +19.1 (hce_1g2 at 833 ps) (sign-off, SS)
+     - 0
+     - +3.5 (hce), +5.1 (hce_c8), +4.4 (hce_1g2) (sign-off, FF)
+     - 587 (hce), 2,263 (hce_c8), 1,049 (hce_1g2) at global route
+     - 0
+     - 13,691 (hce), 15,314 (hce_c8), 13,765 (hce_1g2)
+     - r22_port_choice.rst
 
 runs/r21_throughput_rules.rst records runs of the rate probe on the RTL,
 which lays out nothing and has no row above: the Throughput rules and a
