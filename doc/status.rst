@@ -50,7 +50,7 @@ recording run first:
      - 23 min, 4
    * - ``hce_c8``
      - ``--release`` again
-     - none: the run was stopped with its working session before its
+     - none: the run was stopped before its
        verdict, and was not repeated
      - 
    * - ``hce_1g2``

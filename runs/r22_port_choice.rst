@@ -195,8 +195,8 @@ Results
        min)
      - ``--release``: SIGNOFF FAIL, 28 checks passed, the record check
        failed on the setup slack (71 min); ``--only slack --record``: two
-       figures recorded (23 min, 4 threads); ``--release`` again: stopped
-       with its working session before its verdict, not repeated
+       figures recorded (23 min, 4 threads); ``--release`` again: stopped before
+       its verdict, not repeated
      - ``--record``: SIGNOFF PASS, 28 checks (68 min); ``--release`` not
        run
    * - Own checks, release checks
