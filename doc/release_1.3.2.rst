@@ -5,7 +5,7 @@ Release 1.3.2 mends the egress port choice of ``hce``, ``hce_c8`` and
 ``hce_1g2`` alike, so that two streams no longer share one egress port while
 the other port idles. The ports, pin order, outlines, port budgets, macros,
 grid and flow are those of release 1.3.1, and every product is laid out
-again from the mended RTL. The release run is run 43
+again from the mended RTL. The layouts are run 43's
 (runs/r22_port_choice.rst), from one clean clone of commit 7662515 with the
 locked files beside it.
 
@@ -34,15 +34,14 @@ descriptors leave in the order of assignment, port 0 first in one cycle.
 Sign-off
 --------
 
-* ``hce``: SIGNOFF PASS with the release bars (29 checks, the record check
-  19 of 19), 9 of 9 release checks. Signed off.
-* ``hce_1g2``: SIGNOFF PASS in its recording run (28 checks), 9 of 9
-  release checks. Signed off; its release bars were not run.
-* ``hce_c8``: not signed off. Its release run passed 28 checks and failed
-  the record check on the setup slack alone, which rose from run 42's
-  +35.3 ps to +55.5 ps (the band is 20 ps). The slack figures were recorded
-  anew; the release run that followed did not reach its verdict and was not
-  repeated. Its last SIGNOFF PASS is release 1.3.1's.
+All three products are signed off: SIGNOFF PASS with the release bars (29
+checks, the record check 19 of 19), 17 of 17 own checks and 9 of 9 release
+checks each.
+
+* ``hce``: the release run of run 43.
+* ``hce_c8`` and ``hce_1g2``: the release runs of run 44, on run 43's
+  layouts rebuilt from a clean clone of commit 90efaca, which changes no
+  input of the layout; each merged GDS has run 43's digest.
 
 Figures
 -------

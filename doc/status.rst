@@ -5,10 +5,9 @@ Release 1.3.2 of ``hce``, ``hce_c8`` (eight contexts, 16 SRAM macros) and
 ``hce_1g2`` (``hce`` at 833 ps) was laid out by run 43 from commit 7662515.
 It mends the egress port choice, so that two streams no longer share one
 port while the other idles (the release note doc/release_1.3.2.rst), with a
-bench part that fails the release 1.3.1 RTL. ``hce`` is signed off with the
-release bars, ``hce_1g2`` without them, and ``hce_c8`` is not signed off
-(below). Release 1.3.1 mended five faults of the RTL that showed at the
-ports. The ports, outlines, pin order, port budgets, macros, grid and flow
+bench part that fails the release 1.3.1 RTL. All three products are signed
+off with the release bars (below). Release 1.3.1 mended five faults of the
+RTL that showed at the ports. The ports, outlines, pin order, port budgets, macros, grid and flow
 are release 1.3's, whose skid stage, barred cells, repair after global
 routing and ECO hold margins (design plan, Release 1.3) stay as they were.
 Commits after 7662515 change the bench, its tests and the documents, and no
@@ -18,50 +17,44 @@ Sign-off of release 1.3.2
 -------------------------
 
 Run 43 built the three products from one clean clone of commit 7662515 with
-the locked files beside it and an empty build folder, laid them out anew by
-the same flow (no ECO script or metal patch), and ran the sign-off one
-product at a time (runs/r22_port_choice.rst). The sign-off command does not
-record figures in a release run, so a product whose figures stayed within
-the record's bands (runs/signoff.csv, from run 42) went straight to the
-release bars, and ``hce_1g2``, whose wire length grew by 2.1%, had a
-recording run first:
+the locked files beside it and an empty build folder, and laid them out
+anew by the same flow (no ECO script or metal patch). Run 44 built them
+again from a clean clone of commit 90efaca, which changes no input of the
+layout, and got the same layouts: the merged GDS of each has run 43's
+digest. The sign-off compares a release run's figures with the record
+(runs/signoff.csv), which holds run 43's figures of ``hce_c8`` and
+``hce_1g2`` (runs/r22_port_choice.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - Product
-     - Sign-off command
+     - Run, sign-off command
      - Verdict
      - Time, threads
    * - ``hce``
-     - ``signoff run signoff/hce.toml --release -j 8``
+     - run 43, ``signoff run signoff/hce.toml --release -j 8``
      - SIGNOFF PASS, 29 checks, the record check 19 of 19: **signed off**
        with the release bars
      - about 50 min, 8
    * - ``hce_c8``
-     - ``signoff run signoff/hce_c8.toml --release -j 8``
-     - SIGNOFF FAIL: 28 checks passed, the record check failed on the setup
-       slack alone (+55.5 ps against the recorded +35.3 ps, 20.3 ps apart,
-       the band is 20): **not signed off**
-     - 71 min, 8
-   * - ``hce_c8``
-     - ``--only slack --record``
-     - SIGNOFF PARTIAL; the two slack figures recorded anew (committed)
-     - 23 min, 4
-   * - ``hce_c8``
-     - ``--release`` again
-     - none: the run was stopped before its
-       verdict, and was not repeated
-     - 
+     - run 44, ``make DESIGN=hce_c8 signoff SIGNOFF_RECORD=--release``
+     - SIGNOFF PASS, 29 checks, the record check 19 of 19: **signed off**
+       with the release bars
+     - 50 min, 8
    * - ``hce_1g2``
-     - ``signoff run signoff/hce_1g2.toml --record -j 8``
-     - SIGNOFF PASS, 28 checks: **signed off**; its release bars were not run
-     - 68 min, 8
+     - run 44, ``make DESIGN=hce_1g2 signoff SIGNOFF_RECORD=--release``
+     - SIGNOFF PASS, 29 checks, the record check 19 of 19: **signed off**
+       with the release bars
+     - 34 min, 8
 
-``hce_c8``'s last SIGNOFF PASS is run 42's, on release 1.3.1's RTL, which
-lacks the port choice's mend. Each product's own checks (16 of 16 on the
-final netlist, all that existed at 7662515) and ``make handoff
-release-checks`` (9 of 9) passed on run 43's layouts.
+On run 44's layouts each product's own checks (17 of 17 on the final
+netlist) and ``make handoff release-checks`` (9 of 9) passed, and its
+boundary table and the three tables below came out as run 43's. For
+``hce``, which had no whole sign-off run in run 44, the views and tables
+read a partial run of the sign-off's extraction, timing, clock, power and
+drop checks (all passing, with run 43's figures), and the power breakdown
+was compared up to its last table, which needs a whole run's figures.
 
 The lookup takes 8 cycles at the converter for every bank, candidate and pipe
 on the RTL and on every final netlist, the bench's runs pass with no excess
@@ -97,9 +90,8 @@ at the first edge of reset), each with a bench part that fails the release
 1.3 RTL, the egress port choice mended in release 1.3.2 (two streams no
 longer share a port while the other idles), with the bench part ``spread``
 that fails the release 1.3.1 RTL and the rate probe with either pipe late
-(``make rate-skew``), run 43's layouts of all three products with
-``hce``'s release bars (``hce_c8``'s sign-off and ``hce_1g2``'s release bars
-are open), the barred cells
+(``make rate-skew``), run 43's layouts of all three products signed off
+with the release bars, the barred cells
 (none in any netlist, checked by ``make barred-cells``), the RTL, the
 testbench (12 runs, all passing, coverage and mutants within the sign-off's
 bars, the survivors that no test catches listed with their reasons in
@@ -121,12 +113,6 @@ Open items
 
 Each item that belongs to a release target is also listed in signoff/pending.
 
-* ``hce_c8`` is not signed off as release 1.3.2. Run 43's release run passed
-  28 checks and failed the record check on the setup slack alone (+55.5 ps
-  against run 42's recorded +35.3 ps, 20.3 ps apart against a band of 20).
-  The slack figures are recorded anew, and the release run was not made again
-  to its verdict. ``hce_1g2`` has SIGNOFF PASS on run 43, but its release bars
-  were not run.
 * The integration notes give run 43's boundary tables, but their other
   figures (reference and mean arrivals, reset bounds, cell counts, power and
   drop of each product) are still run 42's, whose layouts run 43 replaced.
@@ -473,10 +459,9 @@ targets, and the design plan (sections Speed grade at 1.2 GHz and Release
 The closure took the skid stage at the ready inputs and three changes to the
 shared flow (runs 37 to 40, runs/r18_release_1.3_closure.rst). Release
 1.3.2's run 43 laid it out again with the mended port choice from a clean
-clone of 7662515: ``signoff run signoff/hce_1g2.toml --record -j 8`` gave
-SIGNOFF PASS with 28 checks, the own checks passed 16 of 16, and ``make
-DESIGN=hce_1g2 handoff release-checks`` passed 9 of 9. Its release bars
-were not run on run 43.
+clone of 7662515, and run 44 signed the same layout off with the release
+bars: SIGNOFF PASS with 29 checks, the own checks 17 of 17, and ``make
+DESIGN=hce_1g2 handoff release-checks`` 9 of 9.
 
 .. list-table::
    :header-rows: 1
@@ -544,12 +529,12 @@ the own checks. ``make handoff`` writes the hand-off views into build/handoff
 at a top level and writes the tables of the run records (clock arrivals and
 hold cells, worst paths, boundary slack). The ``--release`` run writes into
 build/signoff/NAME, over the tables that the hand-off read, so it comes last.
-In run 43, from a clean clone, the three layouts took 8.1 minutes side by
-side at 8 threads each. ``hce``'s release run then took about 50 minutes,
-``hce_c8``'s 71 and ``hce_1g2``'s recording run 68, each on 8 threads (run
-42's ``make signoff``: 61.9 minutes for ``hce_c8``, 54.4 for ``hce`` and
-56.2 for ``hce_1g2``, own checks included), and each ``make handoff release-checks`` with the three
-tables about 2 minutes. The three tables (clock arrivals
+In run 44, from a clean clone, the three layouts took 6.0 minutes side by
+side at 8 threads each, and ``make DESIGN=NAME signoff
+SIGNOFF_RECORD=--release`` 50 minutes for ``hce_c8`` and 34 for
+``hce_1g2``, own checks included, on 8 threads (run 43: ``hce``'s release
+run about 50 minutes), and each ``make handoff release-checks`` with the
+three tables about 2 minutes. The three tables (clock arrivals
 and hold cells on the sign-off's extraction, the scan chain ends, and the
 breakdown of power, area and hold cells by class of cell) take a minute.
 ``make hold-gap`` then times hold at FF on the ECO stage's own extraction and

@@ -504,6 +504,19 @@ beside this file give the cause and the fix of each run.
      - 0
      - 13,691 (hce), 15,314 (hce_c8), 13,765 (hce_1g2)
      - r22_port_choice.rst
+   * - 44
+     - 90efaca (clean clone); no input of the layout changed after 7662515
+     - the same layouts as run 43 (equal GDS digests): ``hce_c8`` and
+       ``hce_1g2`` release bars PASS with 29 checks; own checks 17 of 17 and
+       release checks 9 of 9 for all three; ``hce`` read by a partial
+       sign-off run for the integration notes
+     - +53.7 (hce), +55.5 (hce_c8), +19.1 (hce_1g2 at 833 ps) (sign-off, SS)
+     - 0
+     - +3.5 (hce), +5.1 (hce_c8), +4.4 (hce_1g2) (sign-off, FF)
+     - as run 43
+     - 0
+     - 13,691 (hce), 15,314 (hce_c8), 13,765 (hce_1g2)
+     - r22_port_choice.rst
 
 runs/r21_throughput_rules.rst records runs of the rate probe on the RTL,
 which lays out nothing and has no row above: the Throughput rules and a

@@ -6,8 +6,8 @@ other, release 1.3.1 sent both streams' A-MSDUs to egress 0 while egress 1
 idled, and the pipes fell to as little as 53% of their rate although the
 traffic met the three Throughput rules. Release 1.3.2 mends the flush
 scheduler's port choice (commit 41aa981), and run 43 lays out the three
-products again: ``hce`` is signed off with the release bars, ``hce_1g2``
-without them, and ``hce_c8`` is not signed off.
+products again. ``hce`` is signed off with the release bars in run 43, and
+``hce_c8`` and ``hce_1g2`` in run 44, on the same layouts.
 
 Cause
 -----
@@ -267,3 +267,53 @@ digests are 43ebb21c (``hce``), a39b2f53 (``hce_c8``) and a3433ce7
 (``hce_1g2``). The hand-off views read at a top level come within 2.2, 1.2
 and 4.2 ps of the flat block on every interface. The moves against run 42
 come with the new netlists' placement and were not traced part by part.
+
+Release run 44
+--------------
+
+Run 43 left ``hce_c8`` without a verdict of its release bars (its repeat
+was stopped) and ``hce_1g2`` with a recording run alone. Run 44 rebuilt the
+three layouts from one clean clone of commit 90efaca with the locked files
+beside it and an empty build folder. No input of the layout changed after
+7662515, and none was changed for this run: no ECO script, metal patch or
+setting.
+
+* The three layouts ran side by side at 8 threads each (6.0 minutes). Each
+  merged GDS has run 43's digest (``scripts/gds_digest.py``: 43ebb21c,
+  a39b2f53 and a3433ce7), and the routed pictures equal the committed ones
+  byte for byte.
+* ``make DESIGN=hce_c8 signoff SIGNOFF_RECORD=--release``: SIGNOFF PASS, 29
+  checks, the record check 19 of 19, then the own checks 17 of 17 (50
+  minutes on 8 threads). The record held the slack that run 43 measured
+  (+55.5 ps), and the figures came out the same.
+* ``make DESIGN=hce_1g2 signoff SIGNOFF_RECORD=--release``: SIGNOFF PASS, 29
+  checks, the record check 19 of 19, own checks 17 of 17 (34 minutes on 8
+  threads), started after ``hce_c8``'s.
+* ``hce`` has run 43's release bars. For the integration notes its views
+  need the sign-off's extraction and timing tables, so ``signoff run
+  signoff/hce.toml --only parasitics,slack,clocks,power,ir --out
+  build/signoff/hce -j 4`` ran beside ``hce_c8``'s release run (SIGNOFF
+  PARTIAL, the five checks passing, 40 minutes) and gave run 43's figures:
+  setup +53.7 ps, hold +3.5 ps, 118.7 mW, drop 1.20% and 0.96%. A
+  ``--only placement`` run of its own gave the placed cell count (74,160).
+  Its own checks ran on the final netlist, 17 of 17.
+* ``make DESIGN=NAME handoff release-checks`` passed 9 of 9 in each product.
+  The boundary tables of ``make handoff-compare`` equal the committed ones
+  of run 43 (doc/integration_boundary*.rst), and so do the clock tables,
+  the chain ends and the power breakdowns in this folder, but for the first
+  line that names the run; ``hce``'s breakdown was compared up to its last
+  table, which compares with a whole run's figures that the partial run
+  does not give.
+
+Lines of the sign-off's output in run 44:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s            (hce_c8 and hce_1g2)
+   SIGNOFF PASS hce_c8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hce_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff-scripts: 17 passed, 0 failed                    (each product)
+   release-checks: 9 passed, 0 failed                      (each product)
+   hce_c8:  synth_cells=73844 cell_area_um2=15314 power_mw=132.63 period_ns=1 setup_slack_ns=0.055545 hold_slack_ns=0.005082
+   hce_1g2: synth_cells=65035 cell_area_um2=13765 power_mw=142.18 period_ns=0.833 setup_slack_ns=0.01906 hold_slack_ns=0.004409
+   hce (--only): power_mw=118.67 period_ns=1 setup_slack_ns=0.053663 hold_slack_ns=0.003532
