@@ -4,15 +4,13 @@ Integration notes
 The engine is delivered as one hardened block, ``hce``, for the SoC's top
 level. ``make handoff`` writes its views into build/handoff from the final
 layout that ``make signoff`` builds, and ``make release-checks`` reads them at
-a minimal top level. The boundary tables that ``make handoff-compare``
-wrote, and the sentences that describe them, come from run 43, which laid
-out release 1.3.2 (runs/r22_port_choice.rst). The other figures on this page
-come from run 42, the release run of release 1.3.1 (runs/r20_release_1.3.1.rst),
-where they name it or name no run, and the rest name the run that gave them.
-Run 43 replaced run 42's layouts with the same outlines, pins, grid and
-budgets; its other figures are in the status page and the run record. Releases 1.2, 1.2.1 and 1.3 laid the products out again and kept
-their pins. Release 1.2.1 drives the clock pin into one buffer next to it,
-so the views' clock pin load is that buffer's input and a short wire again. The
+a minimal top level. The figures on this page are run 43's, the layouts of
+release 1.3.2 that are delivered (runs/r22_port_choice.rst), measured on
+those layouts as run 44 rebuilt them, equal to the bit, unless a figure
+names another run or release. Releases 1.2, 1.2.1 and 1.3 laid the products
+out again and kept their pins. Release 1.2.1 drives the clock pin into one
+buffer next to it, so the views' clock pin load is that buffer's input and a
+short wire again. The
 derivative ``hce_c8``, with eight contexts, and the speed grade ``hce_1g2``,
 ``hce`` at 833 ps, are blocks of their own with the same ports. The sections
 Derivative hce_c8 and Speed grade hce_1g2 give what differs.
@@ -103,9 +101,10 @@ capacitance in the views hardly moves (SS, TT and FF, in fF):
      - 1.59, 1.69, 1.83
 
 Release 1.2.1's values are read from the views of run 36. At the top, under
-the hand-off constraints at SS, ``hce``'s ready inputs now meet setup with
-+73.0 ps (``eg0_tready``), +57.1 ps (``eg1_tready``) and +52.4 ps
-(``desc_ready``), against +53.4, +58.2 and +57.4 ps in release 1.2.1.
+the hand-off constraints at SS, ``hce``'s ready inputs met setup in release
+1.3 with +73.0 ps (``eg0_tready``), +57.1 ps (``eg1_tready``) and +52.4 ps
+(``desc_ready``), against +53.4, +58.2 and +57.4 ps in release 1.2.1; the
+boundary table in section Timing at the top gives release 1.3.2's.
 
 Release 1.3 also delivers ``hce_1g2``, a new product with views of its own
 named ``hce_1g2`` (section Speed grade hce_1g2).
@@ -339,9 +338,9 @@ the straps at fewer points adds its own drop to the block's.
      - Offset 4 um from the core edge
      - Across the core
 
-The static drop of run 42 is 1.20% of VDD (8.4 mV) and 1.02% on VSS
-(7.2 mV), against the specification's limit of 2.5%, which is the block's
-share of the SoC's budget.
+The static drop is 1.20% of VDD (8.4 mV) and 0.96% on VSS (6.7 mV), against
+the specification's limit of 2.5%, which is the block's share of the SoC's
+budget.
 
 Clock
 -----
@@ -361,23 +360,23 @@ like a BUFx4f at SS (``set_driving_cell`` in the block's constraints).
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the registers (sign-off, run 42)
-     - 368.2 ps
-     - 267.1 ps
-     - 208.8 ps
+   * - Mean clock arrival at the registers (sign-off)
+     - 391.0 ps
+     - 280.4 ps
+     - 218.1 ps
    * - Mean arrival, midway between early and late (hand-off measurement)
-     - 368.2 ps
-     - 267.2 ps
-     - 208.8 ps
+     - 391.0 ps
+     - 280.4 ps
+     - 218.1 ps
    * - Reference register's early and late arrival in the hand-off
        constraints
-     - 339.1, 397.4 ps
-     - 247.6, 286.9 ps
-     - 194.1, 223.5 ps
+     - 361.1, 420.9 ps
+     - 258.2, 302.6 ps
+     - 201.7, 234.6 ps
    * - Early insertion to the reset synchronizer from the clock pin
-     - 331.4 ps
-     - 244.9 ps
-     - 194.0 ps
+     - 362.1 ps
+     - 261.0 ps
+     - 203.1 ps
 
 The hand-off constraints measure the arrivals on the sign-off's extraction,
 at the register that the sign-off chose as its reference at each corner.
@@ -392,9 +391,10 @@ synchronously, so the top needs no timing on it beyond a bound on its wire
 The interface specification, section Reset, gives the cycles. The views' arc
 from ``rst_n`` to the clock carries the tree's insertion to the first stage,
 so the hand-off constraints shorten the bound by that insertion at each corner
-(to 168.6 ps at SS, 255.1 ps at TT and 306.0 ps at FF). At the top it is meant
-to stand for what 500 ps means in the block, and in release 1.3.1 it does to
-0.0 ps in ``hce``, 0.6 ps in ``hce_1g2`` and 0.1 ps in ``hce_c8``. In release 1.2 the
+(to 137.9 ps at SS, 239.0 ps at TT and 296.9 ps at FF). At the top it is meant
+to stand for what 500 ps means in the block, and it does to 0.1 ps in
+``hce`` and ``hce_1g2`` and 0.0 ps in ``hce_c8`` (the boundary tables,
+section Timing at the top). In release 1.2 the
 tree's root buffer stood 92 um from the clock pin (78 um in ``hce_c8``), the
 pin drove 13.6 fF (10.0 fF) of wire and input, and the views' arc, tabulated
 over the pin's transition, read the bound 8.7 ps (5.5 ps) better than the flat
@@ -427,7 +427,7 @@ Scan
    * - Chains
      - 16, from ``scan_in[i]`` to ``scan_out[i]``
    * - Length
-     - 1,422 cells in fifteen chains and 1,423 in one (22,753 in all)
+     - 1,422 cells in thirteen chains and 1,423 in three (22,755 in all)
    * - Shift clock
      - 10 ns, ``scan_en`` = 1 opens every clock gate
    * - Data
@@ -465,15 +465,12 @@ two extractions:
 
 .. include:: integration_boundary.rst
 
-In run 43 every row reads at most 2.2 ps better than the flat block (the
-scan inputs at FF hold), and the reset 0.1 ps (run 42: 1.2 and 0.0 ps;
-release 1.3: 1.1 and 0.1 ps). The ready inputs read worse in the views than
-in the flat block at SS setup, by 1.1 ps (egress 0), 9.3 ps (egress 1) and
-10.7 ps (the descriptor's) (run 42: 11.6, 12.8 and within 0.1 ps; release
-1.3: 5.8, 8.0 and 2.7 ps; release 1.2.1: within 0.5 ps). That
-errs on the safe side for the top, and the check allows it. Its cause was
-not traced. In release 1.2 the reset read 8.7 ps
-better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the
+Every row reads at most 2.2 ps better than the flat block (the scan inputs
+at FF hold), and the reset 0.1 ps. The ready inputs read worse in the views
+than in the flat block at SS setup, by 1.1 ps (egress 0), 9.3 ps (egress 1)
+and 10.7 ps (the descriptor's). That errs on the safe side for the top, and
+the check allows it. Its cause was not traced. In release 1.2 the reset read
+8.7 ps better, and in release 1.1 every row read within 1.7 ps. In release 1.0.1 the
 views were written on the flow's extraction and the reference register was
 chosen on it by the sign-off's rule, so outputs read 5 to 11 ps worse at
 setup; with release 1.1's layout that choice fell on another register than the
@@ -502,18 +499,18 @@ and removed in release 1.0.1:
 - The reset bound allowed the tree's insertion again at the top.
 
 In scan shift the top read the views under hce_shift.sdc at all three
-corners with every boundary path constrained and met (release 1.3's run 41: the worst setup
-slack at SS is +7,515.4 ps, at the scan inputs against the 10 ns shift clock,
-and the worst hold slack at FF +10.0 ps, also at the scan inputs).
+corners with every boundary path constrained and met: the worst setup slack
+at SS is +7,525.8 ps, at the scan inputs against the 10 ns shift clock (the
+reset's bound aside), and the worst hold slack at FF +9.4 ps, at
+``desc_ready``.
 No driver or clock-port delay is counted twice: the views have no driving
 cell on the clock pin, and the top's own driver stands for the block's.
 
 Power
 -----
 
-On the workload run at TT the sign-off gives 118.7 mW (run 42), of which
-93.8 mW in the 14 SRAMs and 5.6 mW in the clock network (release 1.3:
-118.5 mW, release 1.2.1: 117.8 mW, release 1.1: 118.1 mW). The SRAM figures
+On the workload run at TT the sign-off gives 118.7 mW, of which 93.8 mW in
+the 14 SRAMs and 5.5 mW in the clock network. The SRAM figures
 are estimates: the macros have typical views only, and their power comes
 from those views' tables.
 
@@ -532,9 +529,7 @@ hce_c8_func.sdc and hce_c8_shift.sdc), and ``make DESIGN=hce_c8
 release-checks`` reads them at a minimal top level in both modes at SS, TT and
 FF. The views are made as ``hce``'s are (section Views). The cell in the
 views and the netlist is ``hce_c8``; its ports are ``hce``'s, name for name
-and bit for bit. The figures of this section come from run 42, the release
-run of release 1.3.1 (runs/r20_release_1.3.1.rst), unless they name another
-run.
+and bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -553,27 +548,27 @@ run.
      - 289.548 x 206.820 um (59,884.3 um2)
    * - Cells after synthesis; placed in the final layout (the sign-off's
        count)
-     - 64,594; 73,950
-     - 73,702; 86,016
+     - 64,990; 74,160
+     - 73,844; 85,115
    * - Registers, scan chains
      - 22,755 in 16 chains
      - 24,775 in 16 chains of 1,548 or 1,549
    * - Power on the workload at TT, in the macros
      - 118.7 mW, 93.8 mW
-     - 132.7 mW, 109.4 mW
+     - 132.6 mW, 109.4 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 1.02%
-     - 1.07%, 0.98%
+     - 1.20%, 0.96%
+     - 1.07%, 0.92%
    * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
-     - 368.2, 267.1, 208.8 ps
-     - 410.9, 297.6, 232.3 ps
+     - 391.0, 280.4, 218.1 ps
+     - 386.7, 279.7, 218.4 ps
    * - Clock pin capacitance in the views, SS, TT, FF
      - 2.34, 2.50, 2.76 fF
      - 2.33, 2.50, 2.76 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
-     - 168.6, 255.1, 306.0 ps
-     - 119.4, 226.3, 288.3 ps
+     - 137.9, 239.0, 296.9 ps
+     - 167.3, 256.3, 308.2 ps
 
 The ports, their budgets, their order, edges and layers, the clock, the reset
 and scan rules and the views' formats are those of ``hce``: a top that takes
@@ -585,8 +580,7 @@ Pins
 
 Every stream pin is on the south edge in the fabric bridge's order
 (flow/pin_order.txt), as in ``hce``, over the wider edge; the pin centres
-below are read from the abstract hce_c8.lef of run 25, and run 41's had the
-same pin shapes.
+below are read from the abstract hce_c8.lef.
 
 .. list-table::
    :header-rows: 1
@@ -655,22 +649,19 @@ Timing at the top
 
 The hand-off constraints count the same budgets as ``hce``'s from the clock
 port, with the reference register that the sign-off chose at each corner
-(early and late arrival 381.5 and 440.2 ps at SS, 277.4 and 317.9 ps at TT,
-215.6 and 249.0 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed
+(early and late arrival 357.3 and 416.2 ps at SS, 258.9 and 300.3 ps at TT,
+202.8 and 234.1 ps at FF). ``make DESIGN=hce_c8 handoff-check`` timed
 every boundary path of both modes at the three corners with all constrained
-and met. In run 43 ``make DESIGN=hce_c8 handoff-compare`` gave every
-interface at most 1.2 ps better than the flat block (the scan inputs at FF
-hold) and the reset 0.0 ps (run 42: 1.3 and 0.1 ps; release 1.3: 2.6 and 0.2
-ps; release 1.2: the reset 5.5 ps better; release 1.1: every interface within
-1.6 ps). No row reads more than 5.8 ps worse than the flat block (the
-descriptor's inputs at SS setup; run 42: 4.2 ps, the descriptor's inputs at
-FF hold; release 1.3: egress 1's ready input by 7.1 ps at SS setup):
+and met. ``make DESIGN=hce_c8 handoff-compare`` gave every interface at most
+1.2 ps better than the flat block (the scan inputs at FF hold) and the reset
+0.0 ps. No row reads more than 5.8 ps worse than the flat block (the
+descriptor's inputs at SS setup):
 
 .. include:: integration_boundary_hce_c8.rst
 
-In scan shift the worst setup slack at the top at SS is +7,479.9 ps, at the
+In scan shift the worst setup slack at the top at SS is +7,496.9 ps, at the
 scan inputs against the 10 ns shift clock (the reset's bound aside), and the
-worst hold slack at FF +9.8 ps, at ingress 0's inputs.
+worst hold slack at FF +5.0 ps, at ingress 0's inputs.
 
 Speed grade hce_1g2
 -------------------
@@ -684,8 +675,7 @@ build/hce_1g2/handoff, each named ``hce_1g2`` (hce_1g2.gds, hce_1g2.lef,
 hce_1g2_slow.lib to hce_1g2_shift_fast.lib, hce_1g2.v, hce_1g2.spef,
 hce_1g2_func.sdc and hce_1g2_shift.sdc), and ``make DESIGN=hce_1g2
 release-checks`` reads them at a minimal top level in both modes at SS, TT
-and FF. The figures of this section come from run 42, the release run of
-release 1.3.1 (runs/r20_release_1.3.1.rst), unless they name another run.
+and FF.
 
 .. list-table::
    :header-rows: 1
@@ -704,47 +694,47 @@ release 1.3.1 (runs/r20_release_1.3.1.rst), unless they name another run.
      - 41.65 ps
    * - Mean clock arrival at the registers, SS, TT, FF (sign-off)
      - see section Clock
-     - 390.7, 285.8, 225.2 ps
+     - 415.7, 297.6, 230.7 ps
    * - Port skew at SS, TT, FF (sign-off)
      - see section Clock
-     - 34.5, 24.6, 19.5 ps
+     - 18.6, 13.2, 11.7 ps
    * - Clock pin capacitance in the views, SS, TT, FF
      - 2.34, 2.50, 2.76 fF
      - 2.34, 2.50, 2.76 fF
    * - Reset bound at the top, SS, TT, FF (500 ps less the insertion to the
        synchronizer)
      - see section Reset
-     - 158.1, 246.9, 298.7 ps
+     - 119.1, 225.8, 287.4 ps
    * - Scan chains
      - 16 chains, shift at 10 ns
      - the same
    * - Power on the workload at TT, in the macros
      - 118.7 mW, 93.8 mW
-     - 142.5 mW, 112.1 mW
+     - 142.2 mW, 112.1 mW
    * - Static drop, VDD and VSS
-     - 1.20%, 1.02%
-     - 1.43%, 1.48%
+     - 1.20%, 0.96%
+     - 1.43%, 1.03%
 
 The drop run puts the macros' Liberty power on the workload and adds the
 specification's figures scaled to 1.2 GHz, 3.6 mW for each station bank and
-6.0 mW for each buffer. The worst drop on ``VDD`` is 10 mV (at ``u_hce.u_front.u_lookup.g_bank[0].u_bank.u_sram.u_macro``) and on
-``VSS`` 10.3 mV (at ``clkbuf_leaf_44_clk_pin``), with every M9 strap fed over its whole length, as for
-``hce``.
+6.0 mW for each buffer. The worst drop on ``VDD`` is 10.0 mV (at station
+bank 0's macro, ``u_hce.u_front.u_lookup.g_bank[0].u_bank.u_sram.u_macro``)
+and on ``VSS`` 7.2 mV (at station bank 7's macro), with every M9 strap fed
+over its whole length, as for ``hce``.
 
 The hand-off constraints count the budgets from the clock port, with the
 reference register that the sign-off chose at each corner (early and late
-arrival 359.5 and 421.8 ps at SS, 264.5 and 307.2 ps at TT, 209.3 and 241.3 ps at FF). ``make DESIGN=hce_1g2 handoff-check`` timed every
-boundary path of both modes at the three corners with all constrained and
-met. In run 43 ``make DESIGN=hce_1g2 handoff-compare`` gave no interface
-more than 4.2 ps better than the flat block (the scan inputs at FF hold; run
-42: 0.2 ps) and the reset 0.1 ps:
+arrival 382.3 and 449.3 ps at SS, 275.0 and 320.7 ps at TT, 214.0 and
+247.5 ps at FF). ``make DESIGN=hce_1g2 handoff-check`` timed every boundary
+path of both modes at the three corners with all constrained and met. ``make
+DESIGN=hce_1g2 handoff-compare`` gave no interface more than 4.2 ps better
+than the flat block (the scan inputs at FF hold) and the reset 0.1 ps:
 
 .. include:: integration_boundary_hce_1g2.rst
 
 The ready inputs ``eg0_tready``, ``eg1_tready`` and ``desc_ready`` drive the
 egress output registers and the descriptor's head register through one mux
 level each (design plan, Release 1.3), so their setup slack at SS is the
-smallest of the block's (+19.1 ps, egress 0 at the sign-off of run 43; run
-42: +29.3 ps). A top
+smallest of the block's (+19.1 ps, egress 0 at the sign-off). A top
 that misses its own budget to these pins has no margin in the block to draw
 on.

@@ -113,9 +113,6 @@ Open items
 
 Each item that belongs to a release target is also listed in signoff/pending.
 
-* The integration notes give run 43's boundary tables, but their other
-  figures (reference and mean arrivals, reset bounds, cell counts, power and
-  drop of each product) are still run 42's, whose layouts run 43 replaced.
 * Clock network power is 1.5% above (``hce``, 5.502 mW) and 4.7% below
   (``hce_c8``, 5.401 mW) release 1.1's, against release 1.2's target of 20%
   below (run 43). The tree buffers' switching power, the registers' clock

@@ -305,6 +305,11 @@ setting.
   table, which compares with a whole run's figures that the partial run
   does not give.
 
+The integration notes take their figures from these views and sign-off
+runs: the mean arrivals, the reference registers' arrivals, the reset
+synchronizer's insertion and the reset bounds at SS, TT and FF, the clock
+pin loads, scan chain lengths, cell counts, power and drop of each product.
+
 Lines of the sign-off's output in run 44:
 
 ::
