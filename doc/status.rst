@@ -513,8 +513,8 @@ product's function checks are followed by its return probe, the probe's bad
 inputs, the skid stage's bench test and the bench test of ``AMSDU_LIMIT``'s
 clamp (``make test-limit-clamp``), and the formal checks by the rate
 probe's short set on all three products (``make rate-ci``). ``.ci/run`` calls
-it from a fresh ``build`` folder. It took 15.8 minutes from a clean clone of
-4190f10 with nothing else running, 18.4 minutes from a clean clone of 1832df2 beside run 43's
+it from a fresh ``build`` folder. It took 10.3 minutes from a clean clone of
+fcc4547 and 15.8 minutes from one of 4190f10, each with nothing else running, 18.4 minutes from a clean clone of 1832df2 beside run 43's
 sign-off of ``hce``, 19.8 minutes from a clean clone of
 065c61a beside a whole sign-off of ``hce_c8``, 17.2 minutes from a clean
 clone of 766c2b7 beside the sign-off of run 42, and 11.8 minutes from a
